@@ -1,0 +1,358 @@
+Osimo-IPF specification
+=======================
+
+Osimo-IPF is the temporal instruction-stream prefetcher on the shared L2 of one server core cluster.
+Four two-thread cores share the L2, so eight threads feed the block, and the chip carries 16 copies.
+One or two *leader* threads run ahead. Their instruction misses are logged as records in a history log.
+The other threads are *trailers*. When a trailer misses on a line that the log holds, the block opens a *stream* for it and replays the leader's records ahead of the trailer as prefetch requests to the L2 fill arbiter.
+
+The block is one flat level, ``osimo_ipf``, in ASAP7 at 850 MHz, with about 50,000 standard cells and 12 SRAM macros.
+Ports, registers and the rules seen from outside are in ``interface.rst``. This page gives the design behind them.
+
+Data formats
+------------
+
+Line addresses are 40-bit cache-line numbers. A 4 KB page holds 64 lines, so the page is ``line[39:6]``.
+
+History record, 64 bits (``record_t`` in ``ipf_pkg``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:24
+     - ``line``
+     - Base line, the miss that opened the record
+   * - 23:16
+     - ``footprint``
+     - Bit i set: the leader missed on ``line + 1 + i`` while the record was open, in the same page
+   * - 15:13
+     - ``tid``
+     - Leader thread
+   * - 12:0
+     - ``seq``
+     - Low 13 bits of the count of records written to this record's log part
+
+Index entry, 32 bits, two per macro word (low half even way, high half odd way): ``valid``, ``tag[19:0]``, ``pos[10:0]``.
+The set is ``line[7:0] ^ line[15:8] ^ line[23:16] ^ line[31:24] ^ line[39:32]`` and the tag is ``line[39:20] ^ line[19:0]``.
+Different lines can share set and tag, so every hit is confirmed against the full line in the record.
+
+Context word A (``u_ctx_a``, written only by ``ipf_replay``): ``valid``, ``gen[2:0]``, ``tid[2:0]``, ``part``, ``leader[2:0]``, ``ptr[12:0]`` in the low 24 bits.
+Context word B (``u_ctx_b``, written only by ``ipf_lag_est``): ``lag[11:0]``, ``dist[4:0]``, ``stop``, ``useful[7:0]``, ``epoch[2:0]``, ``shadow[12:0]`` and ``part``.
+The layouts are the packed structs ``ctx_word_a_t`` and ``ctx_word_b_t`` in ``ipf_pkg``. Unused bits are written 0.
+
+A context (stream) id is ``{thread, slot}``: 64 contexts, 8 per thread.
+
+The log
+-------
+
+The log has 2,048 positions. Position ``p`` lives in history bank ``p mod 8`` at row ``p div 8``.
+With one leader (``leader1_en`` = 0) the whole log is part 0. With two leaders each leader has a part of 1,024 positions: part 0 holds positions 0 to 1,023 and part 1 positions 1,024 to 2,047.
+Each part has a 13-bit count ``countJ`` of the records written to it. The next record of part J goes to index ``countJ mod S`` of the part (S = 2,048 or 1,024) and carries ``seq = countJ``.
+Splitting the log by leader keeps records ``p`` and ``p + 1`` of one part from the same leader, which the first prefetch of a stream start relies on (latency, below).
+
+Pipeline and latency
+--------------------
+
+Cycle 0 is the cycle in which a record is accepted at the west port. Each row ends in a register, except where the macro's own input register stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Unit
+     - Work
+   * - 0
+     - ``ipf_intake``
+     - Port register
+   * - 1
+     - ``ipf_miss_filter``
+     - Filter look-up, classify, stage-1 register
+   * - 2
+     - ``ipf_index``
+     - Look-up queue bypass, set address to both index macros
+   * - 3
+     - ``ipf_index``
+     - Index data, 4-way tag compare, hit register
+   * - 4
+     - ``ipf_replay``, ``ipf_history``
+     - Written check, context choice, bank arbitration, addresses of ``p`` and ``p + 1`` to the banks, lane tags registered
+   * - 5
+     - ``ipf_xbar``, ``ipf_issue_lane``
+     - Bank data through the crossbar into the lane input registers
+   * - 6
+     - ``ipf_issue_lane``
+     - Confirm, line mask, head select, line register
+   * - 7
+     - ``ipf_dup_filter``, ``ipf_credit``
+     - Duplicate look-up, credit check, output register
+   * - 8
+     - port
+     - ``pfK_valid`` high
+
+Eight cycles stand against the limit of ten. The two spare cycles are left for the west-to-east wires and are not spent in RTL.
+Neither this path nor the one-cycle context update is pipelined further.
+
+Units
+-----
+
+All units run on ``core_clk`` except the front end of the register port.
+Every functional unit takes ``unit_rst_n``, which is the synchronised core reset held low while BIST or the clear pass runs.
+Flops are reset synchronously. Data registers that are qualified by a valid bit have no reset.
+
+Reset synchronisers (``ipf_rst_sync``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three plain flops in a row sample the reset pin on their own clock, so reset is synchronised on assertion and on release.
+The second flop's output, ``port_rst_n``, resets the port flops (``missK_ready``, port valid registers, ``pfK_valid``, ``pfK_credit_ready``, ``reg_ack``).
+The third flop's output, ``rst_n``, resets the logic behind them one clock later.
+So the ports close at a clock edge, never between edges, and before the logic behind them is reset.
+A multiplexer after each output selects the pin itself while ``scan_mode`` is 1, so the resets are controllable in test.
+The first flop is the synchroniser's first stage and stays out of the scan chains.
+
+Intake (``ipf_intake``, one per lane)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``missK_ready`` is a flop: ``port_rst_n & open``, where ``open`` is ``clear_done & ~bist_active``.
+- The port register holds valid, line, tid and type of the record accepted in cycle 0.
+- ``rec_leader`` is set for a type-0 record whose tid is ``leader0``, or ``leader1`` with ``leader1_en``. ``rec_part`` is 1 for ``leader1`` when it differs from ``leader0``.
+
+Miss filter (``ipf_miss_filter``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``DEPTH`` entries of valid and line, FIFO replacement, in clock-gated groups of 8 entries. ``DEPTH`` is a multiple of 8 from 16 to 48.
+- A type-0 record hits when a valid entry holds its line. Lane 1's type-0 record also hits when lane 0 carries a type-0 record of the same line in that cycle. A hit is dropped and counted (``stat_hit``, ``stat_pair``).
+- Type-0 records that pass are inserted, lane 0 first. The look-up sees the entries as they were at the start of the cycle.
+- Type-1 records pass untouched.
+- The stage-1 register holds per lane: ``lead_valid`` (passed leader miss), ``trail_valid`` (passed trailer miss), ``use_valid`` (first use), line, tid and part.
+
+Logger (``ipf_logger``)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- One open record per part: valid, base line, footprint, 6-bit idle count.
+- In cycle 2 the stage-1 leader misses are applied, lane 0 then lane 1. A miss 1 to 8 lines above the base in the same page sets its footprint bit. Any other miss closes the open record and opens a new one.
+- An open record whose idle count reaches 63 is closed in a cycle with fewer than two miss-driven closes.
+- Closed records enter a 4-entry write queue, up to two a cycle. A closed record that finds no room is dropped and counted (``stat_drop``).
+- Each cycle the queue writes its oldest entry, and its second entry too when that goes to another bank. The position and the sequence tag are assigned at this write from the part's count, which then increments.
+- Each write also sends an index insert (line and position) in the same cycle.
+- ``restart`` (a write to ``LEADER``) discards open records and queued records, and sets both counts to 0.
+
+Index (``ipf_index``)
+~~~~~~~~~~~~~~~~~~~~~
+
+- A 4-entry look-up queue (line, tid) takes up to two trailer misses a cycle. When it is full the newest requests are dropped and counted.
+- An 8-entry insert queue (line, position) takes up to two inserts a cycle. When it is full the newest are dropped and counted.
+- A look-up reads the set from both macros (ways 0 and 1 in ``u_idx_m0``, ways 2 and 3 in ``u_idx_m1``) and compares the four tags in the next cycle. A hit registers line, tid and position.
+- The macros have no write mask. An insert reads the set, then writes back the whole word of the macro that holds the chosen way, with the other way's entry as read. A way with the same tag is overwritten in place. Else the way named by the set's 2-bit round-robin counter (flops) is replaced and the counter advances.
+- An insert takes two cycles and no look-up runs in its second cycle. Inserts go first when more than 4 are queued, else look-ups go first. So the index serves one look-up a cycle, or one insert every two cycles.
+- When the look-up queue is empty, a new request goes to the macros in the cycle it arrives (cycle 2).
+
+History (``ipf_history``) and crossbar (``ipf_xbar``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``ipf_history`` is the bank arbiter. Log writes go first, then the stream-start read of ``p`` and ``p + 1`` (both banks must be free), then the replay read.
+- A start read that is granted blocks the replay read in that cycle. A refused read is retried by its requester.
+- ``ipf_xbar`` is an AND-OR selector of the eight bank outputs for each lane, driven by one-hot selects that ``ipf_replay`` registers in the cycle the read is issued.
+
+Replay scheduler (``ipf_replay``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ipf_replay`` owns the context valid and generation vectors, each thread's current context and its replay position (flops), and word A.
+
+Stream start, cycle 4:
+
+- From the hit position ``p`` and the part's count it finds whether ``p`` has been written, the sequence tag of the newest record at ``p``, and whether ``p + 1`` is written (``p`` is not the newest record).
+- The thread's current context is re-synchronised when it is valid, in the same part, and ``p`` lies from 16 records behind to 63 records ahead of its position. Else the lowest free slot of the thread is opened, else the slot in the thread's victim register.
+- The start goes ahead when ``CTRL.enable`` is set, no start of the thread is in flight, the lag estimator's open queue has room, and each lane that gets a record has a free entry. Else it is dropped and counted. A start refused by the bank arbiter waits in a one-entry buffer and retries. A hit that finds the buffer busy is dropped.
+- When granted, record ``p`` goes to the lane with more free entries and ``p + 1`` to the other. The lane tags carry kind (start-first, start-second), context, new generation (current + 1), expected sequence tag, leader and the demand line.
+
+Confirm and open, cycle 6:
+
+- The lane holding record ``p`` reports the confirmation. On success the context is opened: word A is written with valid, new generation, thread, part, leader and position (``p + 2``, or ``p + 1`` when only ``p`` was read), the valid and generation vectors and the current context of the thread are updated, and an open event goes to the lag estimator.
+- The replay pipeline does not pick in the cycle after a start is granted, so word A's write port is free for the open.
+
+Replay step:
+
+- R0: pick the next runnable context round-robin among those that are valid and not being opened, when a lane has at least two free entries (one entry stays free for a start). Read word A. The lag estimator clears the context's runnable bit.
+- R1: take word A, or the word written in the previous cycle when it was the same context (bypass). When the position's record is written and the context is not lapped, request the history read. When granted, write word A with the next position, send a reservation event, and register the lane tags (kind replay). A refused request, or one that finds no lane with two free entries, is held and retried, and R0 waits.
+- A trailer miss of a thread with a valid current context sends a recover event for that context.
+- A free event from the lag estimator clears the context's valid bit, and the thread's current context if it is that one. An open in the same cycle wins.
+
+Lag estimator (``ipf_lag_est``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ipf_lag_est`` owns word B, the runnable vector, per-thread victim registers, per-context page tags and per-context event accumulators.
+
+Events are collected in flops from all sources in the cycle they occur:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Source
+     - Effect
+   * - Reservation
+     - ``ipf_replay`` R1
+     - ``res`` flag, +9 at the visit
+   * - Release
+     - each lane at expansion (0 to 9 lines), each channel for a duplicate (1 line)
+     - ``rel`` sum, subtracted at the visit
+   * - First use
+     - stage 1, type-1 records
+     - ``use`` sum, subtracted at the visit, added to usefulness
+   * - Fill
+     - each channel for a line sent
+     - page tag of the context becomes the line's page
+   * - Recover
+     - ``ipf_replay``, trailer miss
+     - when the context is stopped, its counter is set to 0 at the visit
+   * - Open
+     - ``ipf_replay`` at confirm
+     - accumulators cleared, entry into the 4-entry open queue
+
+An event carries the context's generation. It is counted only if it matches the context's generation, or the generation being opened in that cycle. So events of a replaced stream are dropped.
+
+A first use of thread ``t`` is charged to the lowest slot of ``t`` whose page tag equals the line's page tag, else to ``t``'s current context, else it is lost and counted.
+
+Visits. Each cycle the estimator reads word B of one context and writes it back in the next cycle. Cycles are taken in frames of four:
+
+- slot 0 visits the next context in round-robin order over all 64, so each valid context is visited at least every 256 cycles;
+- slot 1 visits the next context with pending events, round-robin;
+- slots 2 and 3 visit the head of the open queue, else a context with pending events.
+
+A visit takes the accumulators of its context and clears them in the same cycle. Events of that cycle count towards the next visit.
+Back-to-back visits of one context take the previous result by bypass instead of the macro's read data.
+
+The update, in one cycle:
+
+- ``shadow`` (the replay position as the estimator knows it) steps by the reservation. At an open it is loaded from the open queue.
+- ``lag = count - shadow`` of the context's part, one 12-bit add.
+- ``dist = max(0, base + 9 * res - rel - use)``, where ``base`` is the stored ``dist``, 0 after a recover of a stopped context, or 8 or 16 at an open.
+- ``stop = dist >= 8``.
+- ``useful`` is first halved once for each step of the thread's epoch since the context's own epoch, then increased by ``use``, saturating at 255. Reaching 255 steps the thread's epoch and halves the count, so all the thread's counts halve as they are visited.
+- The context is freed when ``lag`` reaches the part size. It is runnable when it is valid, not freed, ``lag > 0`` and ``dist < 8``, and it was not picked since its accumulators were taken.
+- The thread's victim register holds a slot and its key ``{~stop, useful}``. A visit of the victim slot updates the key. A visit with a lower key takes the register. An open of the victim slot sets the key to its maximum.
+
+Distance counter
+~~~~~~~~~~~~~~~~
+
+The counter follows "WearCore: A Core for Wearable Workloads", Section 4 and Figure 3: it counts up on fill and down on first use, stops a stream at 16 lines ahead and resumes it below 8.
+Records here carry up to 9 lines, and a record's line count is known only after it is read.
+So the counter includes reservations: a fetch reserves 9 lines, expansion releases the ones not sent, and a line counts from its reservation until its first use.
+A stream fetches only while ``dist < 8``, so ``dist`` and the lines truly ahead never exceed 8 + 9 - 1 = 16.
+A stream start counts 8 lines for record ``p`` (its own line is the demand miss) and 8 for record ``p + 1``, which drops its ninth line, so a start also stays within 16.
+The stream is stopped while ``dist`` is 8 or more and resumes below 8. A demand miss of the thread while its current stream is stopped resets the counter, as the reference recovers from a stale count.
+
+Bounds of the accumulators:
+
+- ``res`` is 1 bit. A pick clears the runnable bit and only a visit sets it again, so a context has at most one reservation between visits.
+- ``rel`` is 5 bits. Releases never exceed the lines reserved and not yet released, which is at most 16 after an open and 9 + 7 after a fetch, so at most 25 between visits.
+- ``use`` is 5 bits and saturates at 31. Since ``base + 9 * res - rel`` is at most 25, any count of 25 or more gives ``dist = 0``, so saturation changes no counter. It can only undercount usefulness, which needs more than 31 first uses of one stream between two visits.
+
+RTL assertions check the ``res`` and ``rel`` bounds and that ``dist`` never exceeds 16.
+
+First-use attribution errors. The interface carries no stream tag. A first use is charged wrongly when two streams of one thread last sent lines in pages with equal low 12 page bits, or when the stream that sent the line has since sent a line in another page and no other stream matches, so the current stream is charged. The counter clamps at 0, and a demand miss recovers a stream left stopped.
+
+Issue lanes (``ipf_issue_lane``, two)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The input register takes the crossbar's record and the tag in cycle 5.
+- In cycle 6 the record is confirmed: replay records by sequence tag and leader, start-first records also by the full line against the demand miss, start-second records by their own check and the start-first record's result from the other lane.
+- The line mask has bit 0 for the own line (not for start-first) and bit ``i + 1`` for each footprint bit whose line lies in the page. Start records keep at most 8 lines. A failed record has an empty mask.
+- The release event carries the reservation (9, or 8 for start records) minus the lines in the mask.
+- A 4-entry queue holds records with their remaining mask, context and generation. Start records go in at the head, ahead of a partly sent record. Others go in at the tail.
+- Each cycle the line register, when free or taken, loads the lowest remaining line of the head record. A record arriving in cycle 6 can be the head at once, so a start's first line reaches the line register in cycle 6.
+- ``free`` is 4 minus the queued records minus the input register.
+
+Duplicate filter (``ipf_dup_filter``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``DEPTH`` entries of sent lines, FIFO, in clock-gated groups of 8.
+- Each lane's line register is looked up in cycle 7. A line in the filter is a duplicate. Lane 1's line is also a duplicate when lane 0 holds the same line.
+- Lines sent are inserted, lane 0 first.
+
+Credits (``ipf_credit``, one per channel)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``pfK_credit_ready`` is a flop, ``port_rst_n & rst_n & open``. While it is low the counter is 0.
+- A line is sent when the line register is valid, not a duplicate and the counter is above 0. The output register then holds it for one cycle with ``pfK_valid`` high, and a fill event goes to the lag estimator.
+- A duplicate is taken from the line register and reported as a one-line release.
+- The counter adds credit pulses and subtracts sends. A pulse at 8 sets the sticky error flag and the counter stays at 8.
+
+Register port (``ipf_regport``, ``ipf_regfile``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``ipf_regport`` (``reg_clk``) registers ``reg_req`` and captures ``reg_we``, ``reg_addr`` and ``reg_wdata`` when it rises. The registered request is the level that crosses to the core domain. The captured fields are held while it is high.
+- ``ipf_regfile`` (``core_clk``) synchronises the level with ``ipf_sync2``. On the rising level it performs the access and sets its acknowledge level. When the request level falls it clears it.
+- ``ipf_regport`` synchronises the acknowledge level. ``reg_ack`` follows it. ``reg_rdata`` loads the core's read data when the acknowledge rises.
+- The captured fields and the read data are held stable by the handshake while the other domain reads them, so they cross without synchronisers.
+
+Memory BIST and clear pass (``ipf_mbist``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- One 8-bit address counter drives all 12 macros through the wrapper multiplexers. The 64x64 macros take part while the address is below 64.
+- The clear pass writes 0 to every row (256 cycles) after every core reset and after every BIST run. Nothing is read from a row before the block has written it.
+- March C- runs with a solid background and then a checkerboard (0x5555... on even rows, 0xAAAA... on odd rows): up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up (r0). A read and a write take one cycle each. One background takes 2,560 cycles, and the run with its clear pass about 5,400 cycles.
+- A read's data is compared in the next cycle. Each macro has a sticky fail flag.
+
+Wrappers
+~~~~~~~~
+
+- ``ipf_sram_sp`` holds ``fakeram_256x64`` (instance ``u_ram``) and the BIST multiplexer.
+- ``ipf_sram_2p`` holds ``fakeregfile_64x64`` (instance ``u_ram``) with both clocks on ``core_clk``, the write mask tied to all ones, and the BIST multiplexer on both ports.
+- ``ipf_clkgate`` is an ``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``.
+- ``ipf_sync2`` is a two-flop synchroniser.
+
+The project's own simulation models (``models/``) give the macros their Liberty pin lists and a true write.
+A read returns the row's contents before a write in the same cycle, at the same address or, for the 64x64 macro, at the write port's address.
+A macro whose enable is low keeps its read data.
+
+Shared resources and rates
+--------------------------
+
+The block accepts two records every cycle and nothing back-pressures the intake. What a shared resource cannot serve is dropped and counted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Rate
+     - Dropped and counted
+   * - Miss filter
+     - 2 look-ups, 2 inserts a cycle
+     - Repeated type-0 lines
+   * - Log write queue
+     - 2 writes a cycle to distinct banks
+     - Closed records when the queue is full
+   * - Index
+     - 1 look-up a cycle, or 1 insert every 2 cycles
+     - Look-ups when the 4-entry queue is full, inserts when the 8-entry queue is full
+   * - History bank
+     - 1 access a cycle
+     - Nothing. Reads retry.
+   * - Stream start
+     - 1 a cycle, one in flight per thread
+     - Starts without room
+   * - Context words
+     - 1 read-modify-write of each word a cycle
+     - Nothing
+   * - Prefetch channels
+     - 1 line a cycle each, with credit
+     - Duplicates
+
+Resets, clear pass and BIST
+---------------------------
+
+A reset of one domain leaves the other running. The rules seen at the ports are in ``interface.rst``.
+BIST and the clear pass hold the functional units in reset, so they start from their reset state with cleared macros.
+The register file and the statistics are reset only by the core reset.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop except the first stages of the reset synchronisers and of ``ipf_sync2``.
+The flow replaces the flops with ``SDFH`` cells, whose only output is inverted, and stitches 16 chains by placement. Chain 15 holds the ``reg_clk`` domain alone, so no chain mixes clocks and no lock-up latch is needed.
+``scan_mode`` makes the resets controllable. ``scan_en`` selects shift and opens every clock gate.
+Clock gates sit on the filter entry groups, the logger's open records, the lane queues, the register file and the statistics, and the MBIST controller.
