@@ -156,7 +156,7 @@ The receiver returns a credit with ``pfK_credit`` high for one cycle when it fre
 - A request is sent only when the counter is above 0 at the start of the cycle. A credit pulse in the same cycle is counted from the next cycle on.
 
 Requests go out in order per channel. There is no order between the channels.
-Neither channel sends a line that either channel sent among its last 32 requests.
+The duplicate filter holds the last ``FILTER_DEPTH`` lines sent on the two channels together. Neither channel sends a line that the filter holds.
 If both channels would send the same line in one cycle, only channel 0 sends it.
 ``pfK_tid`` is the trailer thread of the stream.
 
@@ -200,7 +200,7 @@ Registers
    * - 0x03
      - ``STATUS``
      - RO
-     - [0] ``clear_done``. [1] ``bist_active``. [2] ``credit_error`` of channel 0. [3] ``credit_error`` of channel 1.
+     - [0] ``clear_done``. [1] ``bist_active``, 1 during BIST and during every clear pass. [2] ``credit_error`` of channel 0. [3] ``credit_error`` of channel 1. Both error flags are cleared by a core reset and by BIST.
    * - 0x04
      - ``BIST_CTRL``
      - WO
@@ -208,7 +208,7 @@ Registers
    * - 0x05
      - ``BIST_STATUS``
      - RO
-     - [0] ``active``. [1] ``done`` (a BIST run has finished since reset). [13:2] ``fail``, one bit per macro, valid when ``done``.
+     - [0] ``active``, as ``STATUS.bist_active``. [1] ``done``, set at the end of the clear pass that follows a BIST run. [13:2] ``fail``, one bit per macro, valid when ``done``.
    * - 0x08
      - ``STAT_ACCEPTED``
      - RO

@@ -106,7 +106,7 @@ Reset synchronisers (``ipf_rst_sync``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Three plain flops in a row sample the reset pin on their own clock, so reset is synchronised on assertion and on release.
-The second flop's output, ``port_rst_n``, resets the port flops (``missK_ready``, port valid registers, ``pfK_valid``, ``pfK_credit_ready``, ``reg_ack``).
+The second flop's output, ``port_rst_n``, resets the port flops and gates ``missK_ready``, ``pfK_valid``, ``pfK_credit_ready`` and ``reg_ack`` after their flops. Both inputs of that AND gate are flop outputs of the port's own clock, so the outputs still change only at clock edges.
 The third flop's output, ``rst_n``, resets the logic behind them one clock later.
 So the ports close at a clock edge, never between edges, and before the logic behind them is reset.
 A multiplexer after each output selects the pin itself while ``scan_mode`` is 1, so the resets are controllable in test.
@@ -115,7 +115,7 @@ The first flop is the synchroniser's first stage and stays out of the scan chain
 Intake (``ipf_intake``, one per lane)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- ``missK_ready`` is a flop: ``port_rst_n & open``, where ``open`` is ``clear_done & ~bist_active``.
+- ``missK_ready`` is a flop loaded with ``open`` (``clear_done & ~bist_active``) and gated by ``port_rst_n``.
 - The port register holds valid, line, tid and type of the record accepted in cycle 0.
 - ``rec_leader`` is set for a type-0 record whose tid is ``leader0``, or ``leader1`` with ``leader1_en``. ``rec_part`` is 1 for ``leader1`` when it differs from ``leader0``.
 
@@ -124,7 +124,7 @@ Miss filter (``ipf_miss_filter``)
 
 - ``DEPTH`` entries of valid and line, FIFO replacement, in clock-gated groups of 8 entries. ``DEPTH`` is a multiple of 8 from 16 to 48.
 - A type-0 record hits when a valid entry holds its line. Lane 1's type-0 record also hits when lane 0 carries a type-0 record of the same line in that cycle. A hit is dropped and counted (``stat_hit``, ``stat_pair``).
-- Type-0 records that pass are inserted, lane 0 first. The look-up sees the entries as they were at the start of the cycle.
+- Type-0 records that pass are inserted, lane 0 first. Lane 0 is looked up against the entries as they were at the start of the cycle, and lane 1 against the entries after lane 0's insert, so lane 1 does not see an entry that lane 0 replaces.
 - Type-1 records pass untouched.
 - The stage-1 register holds per lane: ``lead_valid`` (passed leader miss), ``trail_valid`` (passed trailer miss), ``use_valid`` (first use), line, tid and part.
 
@@ -276,7 +276,7 @@ Duplicate filter (``ipf_dup_filter``)
 Credits (``ipf_credit``, one per channel)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- ``pfK_credit_ready`` is a flop, ``port_rst_n & rst_n & open``. While it is low the counter is 0.
+- ``pfK_credit_ready`` is a flop loaded with ``open`` and gated by ``port_rst_n``. While it is low the counter is 0.
 - A line is sent when the line register is valid, not a duplicate and the counter is above 0. The output register then holds it for one cycle with ``pfK_valid`` high, and a fill event goes to the lag estimator.
 - A duplicate is taken from the line register and reported as a one-line release.
 - The counter adds credit pulses and subtracts sends. A pulse at 8 sets the sticky error flag and the counter stays at 8.

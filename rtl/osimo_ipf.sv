@@ -101,7 +101,6 @@ module osimo_ipf
   ipf_intake u_intake0 (
     .clk         (core_clk),
     .port_rst_n  (core_port_rst_n),
-    .rst_n       (unit_rst_n),
     .open        (intake_open),
     .miss_valid  (miss0_valid),
     .miss_ready  (miss0_ready),
@@ -122,7 +121,6 @@ module osimo_ipf
   ipf_intake u_intake1 (
     .clk         (core_clk),
     .port_rst_n  (core_port_rst_n),
-    .rst_n       (unit_rst_n),
     .open        (intake_open),
     .miss_valid  (miss1_valid),
     .miss_ready  (miss1_ready),

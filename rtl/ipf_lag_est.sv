@@ -1,0 +1,717 @@
+// Lag estimator: event accumulators, context word B, distance counters and the runnable vector.
+module ipf_lag_est
+  import ipf_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      test_en,
+  input  logic [SEQ_W-1:0]          count0,
+  input  logic [SEQ_W-1:0]          count1,
+  input  logic                      leader1_en,
+  input  logic [CTX-1:0]            ctx_valid,
+  input  logic [CTX-1:0][GEN_W-1:0] ctx_gen,
+  input  logic [THREADS-1:0]        cur_valid,
+  input  logic [THREADS-1:0][2:0]   cur_slot,
+  output logic                      ctxb_ren,
+  output logic [CTX_W-1:0]          ctxb_raddr,
+  input  logic [63:0]               ctxb_rdata,
+  output logic                      ctxb_wen,
+  output logic [CTX_W-1:0]          ctxb_waddr,
+  output logic [63:0]               ctxb_wdata,
+  input  logic                      res_valid,
+  input  logic [CTX_W-1:0]          res_ctx,
+  input  logic                      open_valid,
+  input  logic [CTX_W-1:0]          open_ctx,
+  input  logic [GEN_W-1:0]          open_gen,
+  input  logic [SEQ_W-1:0]          open_ptr,
+  input  logic                      open_part,
+  input  logic                      open_two,
+  output logic                      open_ready,
+  input  logic [1:0]                recover_valid,
+  input  logic [1:0][CTX_W-1:0]     recover_ctx,
+  input  logic [1:0]                rel_valid,
+  input  logic [1:0][CTX_W-1:0]     rel_ctx,
+  input  logic [1:0][GEN_W-1:0]     rel_gen,
+  input  logic [1:0][3:0]           rel_amount,
+  input  logic [1:0]                drop_valid,
+  input  logic [1:0][CTX_W-1:0]     drop_ctx,
+  input  logic [1:0][GEN_W-1:0]     drop_gen,
+  input  logic [1:0]                fill_valid,
+  input  logic [1:0][CTX_W-1:0]     fill_ctx,
+  input  logic [1:0][GEN_W-1:0]     fill_gen,
+  input  logic [1:0][LINE_W-1:0]    fill_line,
+  input  logic [1:0]                use_valid,
+  input  logic [1:0][TID_W-1:0]     use_tid,
+  input  logic [1:0][LINE_W-1:0]    use_line,
+  output logic [CTX-1:0]            runnable,
+  input  logic                      pick_valid,
+  input  logic [CTX_W-1:0]          pick_ctx,
+  output logic [THREADS-1:0][2:0]   victim_slot,
+  output logic                      free_valid,
+  output logic [CTX_W-1:0]          free_ctx,
+  output logic [1:0]                stat_use_hit,
+  output logic [1:0]                stat_use_miss,
+  output logic                      stat_free
+);
+
+  localparam int OPEN_DEPTH = 4;  // open queue entries
+  localparam int KEY_W      = 9;  // victim key {~stop, useful}
+
+  typedef struct packed {
+    logic [CTX_W-1:0] ctx;
+    logic [SEQ_W-1:0] ptr;
+    logic             two;
+  } open_entry_t;
+
+  // ACCUMULATOR STATE
+  logic [CTX-1:0]      acc_res;
+  logic [CTX-1:0]      acc_rec;
+  logic [CTX-1:0][4:0] acc_rel;
+  logic [CTX-1:0][4:0] acc_use;
+  logic [CTX-1:0]      wake;
+
+  // CONTEXT STATE IN FLOPS
+  logic [CTX-1:0][PAGE_W-1:0]    page;
+  logic [CTX-1:0]                page_valid;
+  logic [CTX-1:0]                ctx_part;
+  logic [THREADS-1:0][2:0]       epoch;
+  logic [THREADS-1:0][KEY_W-1:0] victim_key;
+
+  // OPEN QUEUE STATE
+  logic        open_q_valid;
+  open_entry_t open_q;
+  logic        open_q_part;
+  open_entry_t queue [OPEN_DEPTH];
+  logic [2:0]  queue_count;
+
+  // FIRST-USE REGISTER
+  logic [1:0]            use_q_valid;
+  logic [1:0][CTX_W-1:0] use_q_ctx;
+  logic [1:0]            use_q_miss;
+
+  // VISIT STATE
+  logic             v1_valid;
+  logic [CTX_W-1:0] v1_ctx;
+  logic             v1_open;
+  logic [SEQ_W-1:0] v1_ptr;
+  logic             v1_two;
+  logic             take;
+
+  // EVENT ACCEPTANCE
+  // Events of a replaced stream carry an older generation and are dropped.
+  logic [1:0] rel_ok;
+  logic [1:0] drop_ok;
+  logic [1:0] fill_ok;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      rel_ok[k]  = rel_valid[k] & (rel_gen[k] == ctx_gen[rel_ctx[k]]);
+      drop_ok[k] = drop_valid[k] & (drop_gen[k] == ctx_gen[drop_ctx[k]]);
+      fill_ok[k] = fill_valid[k] & (fill_gen[k] == ctx_gen[fill_ctx[k]]);
+    end
+  end
+
+  // One-hot decodes over the contexts
+  logic [1:0][CTX-1:0] fill_hit;
+  logic [1:0][CTX-1:0] rec_hit;
+  logic [CTX-1:0]      res_hit;
+  logic [CTX-1:0]      pick_hit;
+  logic [CTX-1:0]      open_hit;
+  logic [CTX-1:0]      open_q_hit;
+  logic [CTX-1:0]      take_hit;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      fill_hit[k] = fill_ok[k] ? (CTX'(1) << fill_ctx[k]) : '0;
+      rec_hit[k]  = recover_valid[k] ? (CTX'(1) << recover_ctx[k]) : '0;
+    end
+  end
+
+  assign res_hit    = res_valid ? (CTX'(1) << res_ctx) : '0;
+  assign pick_hit   = pick_valid ? (CTX'(1) << pick_ctx) : '0;
+  assign open_hit   = open_valid ? (CTX'(1) << open_ctx) : '0;
+  assign open_q_hit = open_q_valid ? (CTX'(1) << open_q.ctx) : '0;
+  assign take_hit   = take ? (CTX'(1) << v1_ctx) : '0;
+
+  // RELEASE REGISTER
+  // Releases are checked in the cycle they arrive and added one cycle later.
+  // Events are kept in the order lane 0, lane 1, duplicate 0, duplicate 1.
+  logic [3:0]            rel_event;
+  logic [3:0][CTX_W-1:0] rel_event_ctx;
+  logic [1:0][3:0]       rel_event_lines;
+  logic [3:0][4:0]       rel_event_amount;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rel_event <= '0;
+    end else begin
+      rel_event <= {drop_ok, rel_ok};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rel_event_ctx   <= {drop_ctx, rel_ctx};
+    rel_event_lines <= rel_amount;
+  end
+
+  assign rel_event_amount = {5'd1, 5'd1, {1'b0, rel_event_lines[1]}, {1'b0, rel_event_lines[0]}};
+
+  // RELEASE MERGE
+  // Releases of one cycle that name one context are summed into the first of them,
+  // so each context's accumulator needs a single adder.
+  logic [3:0][3:0]       rel_same;
+  logic [3:0]            rel_lead;
+  logic [3:0][4:0]       rel_total;
+  logic [3:0][CTX-1:0]   rel_hit;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        rel_same[i][j] = rel_event[i] & rel_event[j] & (rel_event_ctx[i] == rel_event_ctx[j]);
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      rel_lead[i]  = rel_event[i];
+      rel_total[i] = 5'd0;
+      for (int j = 0; j < 4; j++) begin
+        if ((j < i) && rel_same[j][i]) begin
+          rel_lead[i] = 1'b0;
+        end
+        if ((j >= i) && rel_same[i][j]) begin
+          rel_total[i] = rel_total[i] + rel_event_amount[j];
+        end
+      end
+      rel_hit[i] = rel_lead[i] ? (CTX'(1) << rel_event_ctx[i]) : '0;
+    end
+  end
+
+  // FIRST-USE ATTRIBUTION
+  // A first use goes to the lowest slot of its thread whose page tag matches, else to the
+  // thread's current context. It is applied from a register one cycle later.
+  logic [1:0][CTX-1:0]   page_match;
+  logic [1:0][SLOTS-1:0] use_match;
+  logic [1:0]            use_hit;
+  logic [1:0][2:0]       use_slot;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      for (int c = 0; c < CTX; c++) begin
+        page_match[k][c] = ctx_valid[c] & page_valid[c] & (page[c] == page_tag(use_line[k]));
+      end
+      use_match[k] = page_match[k][{use_tid[k], 3'd0} +: SLOTS];
+      use_hit[k]   = |use_match[k];
+      if (use_hit[k]) begin
+        use_slot[k] = lowest_one8(use_match[k]);
+      end else begin
+        use_slot[k] = cur_slot[use_tid[k]];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      use_q_valid <= '0;
+      use_q_miss  <= '0;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        use_q_valid[k] <= use_valid[k] & (use_hit[k] | cur_valid[use_tid[k]]);
+        use_q_miss[k]  <= use_valid[k] & ~use_hit[k] & ~cur_valid[use_tid[k]];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      use_q_ctx[k] <= {use_tid[k], use_slot[k]};
+    end
+  end
+
+  assign stat_use_hit  = use_q_valid;
+  assign stat_use_miss = use_q_miss;
+
+  // Two first uses of one context in one cycle are counted in the first.
+  logic                use_same;
+  logic [1:0][CTX-1:0] use_q_hit;
+
+  assign use_same     = use_q_valid[0] & use_q_valid[1] & (use_q_ctx[0] == use_q_ctx[1]);
+  assign use_q_hit[0] = use_q_valid[0] ? (CTX'(1) << use_q_ctx[0]) : '0;
+  assign use_q_hit[1] = (use_q_valid[1] && !use_same) ? (CTX'(1) << use_q_ctx[1]) : '0;
+
+  // PAGE TAGS
+  // Each context's tag has its own clock gate, opened by a fill of that context.
+  // Channel 1's line is kept when both channels fill one context in a cycle.
+  for (genvar c = 0; c < CTX; c++) begin : g_page
+    logic [1:0]        fill_here;
+    logic              page_clk;
+    logic [PAGE_W-1:0] tag;
+
+    assign fill_here[0] = fill_hit[0][c];
+    assign fill_here[1] = fill_hit[1][c];
+
+    ipf_clkgate u_clkgate (
+      .clk     (clk),
+      .enable  (|fill_here),
+      .test_en (test_en),
+      .gclk    (page_clk)
+    );
+
+    always_ff @(posedge page_clk) begin
+      if (fill_here[1]) begin
+        tag <= page_tag(fill_line[1]);
+      end else begin
+        tag <= page_tag(fill_line[0]);
+      end
+    end
+
+    assign page[c] = tag;
+
+    // An open drops the tag of the stream that held the slot before.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        page_valid[c] <= 1'b0;
+      end else if (|fill_here) begin
+        page_valid[c] <= 1'b1;
+      end else if (open_q_hit[c]) begin
+        page_valid[c] <= 1'b0;
+      end
+    end
+  end
+
+  // ACCUMULATORS
+  // A visit takes its context's events and clears them. Events of the same cycle count
+  // towards the next visit. An open clears them one cycle after it is confirmed, and
+  // drops the registered events of that cycle, which belong to the stream it replaces.
+  logic [CTX-1:0]      acc_clear;
+  logic [CTX-1:0][4:0] rel_base;
+  logic [CTX-1:0][4:0] rel_inc;
+  logic [CTX-1:0][4:0] use_base;
+  logic [CTX-1:0][1:0] use_inc;
+  logic [CTX-1:0][5:0] use_sum;
+  logic [CTX-1:0]      res_set;
+  logic [CTX-1:0]      rec_set;
+
+  always_comb begin
+    for (int c = 0; c < CTX; c++) begin
+      acc_clear[c] = take_hit[c] | open_q_hit[c];
+      res_set[c]   = res_hit[c];
+      rec_set[c]   = rec_hit[0][c] | rec_hit[1][c];
+
+      rel_base[c] = acc_clear[c] ? 5'd0 : acc_rel[c];
+      rel_inc[c]  = 5'd0;
+      for (int i = 0; i < 4; i++) begin
+        rel_inc[c] = rel_inc[c] | ((rel_hit[i][c] && !open_q_hit[c]) ? rel_total[i] : 5'd0);
+      end
+
+      use_base[c] = acc_clear[c] ? 5'd0 : acc_use[c];
+      use_inc[c]  = open_q_hit[c] ? 2'd0
+                  : {use_q_hit[0][c] & use_same, (use_q_hit[0][c] & ~use_same) | use_q_hit[1][c]};
+      use_sum[c]  = {1'b0, use_base[c]} + {4'd0, use_inc[c]};
+    end
+  end
+
+  // The use count saturates at 31. Any count of 25 or more already takes the distance to 0.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      acc_res <= '0;
+      acc_rec <= '0;
+      acc_rel <= '0;
+      acc_use <= '0;
+    end else begin
+      for (int c = 0; c < CTX; c++) begin
+        acc_res[c] <= (acc_res[c] & ~acc_clear[c]) | res_set[c];
+        acc_rec[c] <= (acc_rec[c] & ~acc_clear[c]) | rec_set[c];
+        acc_rel[c] <= rel_base[c] + rel_inc[c];
+        acc_use[c] <= use_sum[c][5] ? 5'd31 : use_sum[c][4:0];
+      end
+    end
+  end
+
+  // OPEN QUEUE
+  // The open register delays a confirmed open by one cycle, in step with the generation vector.
+  logic        queue_pop;
+  open_entry_t queue_next [OPEN_DEPTH];
+  logic [2:0]  queue_count_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_q_valid <= 1'b0;
+    end else begin
+      open_q_valid <= open_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (open_valid) begin
+      open_q.ctx  <= open_ctx;
+      open_q.ptr  <= open_ptr;
+      open_q.two  <= open_two;
+      open_q_part <= open_part;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < OPEN_DEPTH; i++) begin
+      queue_next[i] = queue[i];
+    end
+    queue_count_next = queue_count;
+    if (queue_pop) begin
+      for (int i = 0; i < OPEN_DEPTH - 1; i++) begin
+        queue_next[i] = queue[i+1];
+      end
+      queue_count_next = queue_count - 3'd1;
+    end
+    if (open_q_valid) begin
+      queue_next[queue_count_next[1:0]] = open_q;
+      queue_count_next = queue_count_next + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+    end else begin
+      queue_count <= queue_count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < OPEN_DEPTH; i++) begin
+      queue[i] <= queue_next[i];
+    end
+  end
+
+  // Starts in flight at the replay scheduler can add three more opens.
+  assign open_ready = (queue_count == 3'd0) | ((queue_count == 3'd1) & ~open_q_valid);
+
+  // VISIT CHOICE, V0
+  // Visits run in frames of four cycles. Slot 0 sweeps all contexts, slot 1 takes a context
+  // with pending events, and slots 2 and 3 take the open queue first. An idle slot sweeps.
+  logic [1:0]       frame;
+  logic [CTX_W-1:0] sweep;
+  logic [CTX-1:0]   pending;
+  logic [CTX_W-1:0] pending_start;
+  logic [CTX_W-1:0] pending_next;
+  logic             use_pending;
+  logic             use_sweep;
+  logic [CTX_W-1:0] v0_ctx;
+
+  always_comb begin
+    for (int c = 0; c < CTX; c++) begin
+      pending[c] = acc_res[c] | acc_rec[c] | wake[c] | (acc_rel[c] != 5'd0) | (acc_use[c] != 5'd0);
+    end
+  end
+
+  assign pending_next = pick_round_robin(pending, pending_start);
+  assign queue_pop    = frame[1] & (queue_count != 3'd0);
+  assign use_pending  = ~queue_pop & (frame != 2'd0) & (|pending);
+  assign use_sweep    = ~queue_pop & ~use_pending;
+
+  always_comb begin
+    if (queue_pop) begin
+      v0_ctx = queue[0].ctx;
+    end else if (use_pending) begin
+      v0_ctx = pending_next;
+    end else begin
+      v0_ctx = sweep;
+    end
+  end
+
+  assign ctxb_ren   = 1'b1;
+  assign ctxb_raddr = v0_ctx;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame         <= '0;
+      sweep         <= '0;
+      pending_start <= '0;
+    end else begin
+      frame <= frame + 2'd1;
+      if (use_sweep) begin
+        sweep <= sweep + 6'd1;
+      end
+      if (use_pending) begin
+        pending_start <= pending_next + 6'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      v1_valid <= 1'b0;
+    end else begin
+      v1_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    v1_ctx   <= v0_ctx;
+    v1_open  <= queue_pop;
+    v1_ptr   <= queue[0].ptr;
+    v1_two   <= queue[0].two;
+  end
+
+  // VISIT UPDATE, V1
+  // A context with an open still queued or registered is left alone until its open visit.
+  logic        skip;
+  logic        bypass;
+  ctx_word_b_t last_word;
+  ctx_word_b_t stored;
+  ctx_word_b_t word_new;
+
+  always_comb begin
+    skip = open_q_valid & (open_q.ctx == v1_ctx);
+    for (int i = 0; i < OPEN_DEPTH; i++) begin
+      if ((3'(i) < queue_count) && (queue[i].ctx == v1_ctx)) begin
+        skip = 1'b1;
+      end
+    end
+  end
+
+  assign take = v1_valid & ~skip;
+
+  // Back-to-back visits of one context take the word written in the previous cycle.
+  // The choice is registered with the visit, so it adds only a multiplexer after the macro.
+  assign stored = bypass ? last_word : ctx_word_b_t'(ctxb_rdata);
+
+  // Events taken by this visit
+  logic       take_res;
+  logic       take_rec;
+  logic [4:0] take_rel;
+  logic [4:0] take_use;
+
+  assign take_res = acc_res[v1_ctx];
+  assign take_rec = acc_rec[v1_ctx];
+  assign take_rel = acc_rel[v1_ctx];
+  assign take_use = acc_use[v1_ctx];
+
+  // Lag as count - shadow - res in one add
+  // The add keeps all 13 bits, so a lag past 4,095 still reads as lapped.
+  logic [SEQ_W-1:0] v1_count;
+  logic [SEQ_W-1:0] shadow_base;
+  logic [SEQ_W-1:0] lag;
+  logic             lapped;
+
+  assign v1_count    = ctx_part[v1_ctx] ? count1 : count0;
+  assign shadow_base = v1_open ? v1_ptr : stored.shadow;
+  assign lag         = v1_count + ~shadow_base + {12'd0, ~take_res};
+  assign lapped      = leader1_en ? (lag[12:10] != 3'd0) : (lag[12:11] != 2'd0);
+
+  // Distance counter base + 9 * res - rel - use, clamped at 0
+  logic [4:0] dist_base;
+  logic [6:0] adjust;
+  logic [6:0] net;
+  logic [4:0] dist_new;
+  logic       stop_new;
+
+  always_comb begin
+    if (v1_open) begin
+      dist_base = v1_two ? 5'(DIST_LIMIT) : 5'(DIST_RESUME);
+    end else if (take_rec && stored.stop) begin
+      dist_base = 5'd0;
+    end else begin
+      dist_base = stored.distance;
+    end
+  end
+
+  assign adjust   = (take_res ? 7'(RESERVE_LINES) : 7'd0) - {2'd0, take_rel} - {2'd0, take_use};
+  assign net      = {2'd0, dist_base} + adjust;
+  assign dist_new = net[6] ? 5'd0 : net[4:0];
+  assign stop_new = dist_new >= 5'(DIST_RESUME);
+
+  // Usefulness halved once per epoch step of the thread, then first uses added
+  logic [TID_W-1:0] v1_thread;
+  logic [2:0]       age;
+  logic [7:0]       aged;
+  logic [8:0]       useful_sum;
+  logic             saturate;
+  logic [7:0]       useful_new;
+  logic [2:0]       epoch_step;
+  logic [2:0]       epoch_new;
+
+  assign v1_thread  = v1_ctx[5:3];
+  assign age        = epoch[v1_thread] - stored.epoch;
+  assign aged       = v1_open ? 8'd0 : (stored.useful >> age);
+  assign useful_sum = {1'b0, aged} + {4'd0, take_use};
+  assign saturate   = useful_sum >= 9'd255;
+  assign useful_new = saturate ? 8'd127 : useful_sum[7:0];
+  assign epoch_step = epoch[v1_thread] + 3'd1;
+  assign epoch_new  = saturate ? epoch_step : epoch[v1_thread];
+
+  // Runnable and free
+  logic v1_live;
+  logic run_new;
+  logic free_new;
+
+  assign v1_live  = ctx_valid[v1_ctx] & ~(free_valid & (free_ctx == v1_ctx));
+  assign run_new  = v1_live & ~lapped & (lag != 13'd0) & ~stop_new;
+  assign free_new = take & v1_live & lapped & ~(open_valid & (open_ctx == v1_ctx));
+
+  always_comb begin
+    word_new          = '0;
+    word_new.lag      = lag[11:0];
+    word_new.distance = dist_new;
+    word_new.stop     = stop_new;
+    word_new.useful   = useful_new;
+    word_new.epoch    = epoch_new;
+    word_new.shadow   = shadow_base + {12'd0, take_res};
+  end
+
+  assign ctxb_wen   = take;
+  assign ctxb_waddr = v1_ctx;
+  assign ctxb_wdata = word_new;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bypass <= 1'b0;
+    end else begin
+      bypass <= take & (v0_ctx == v1_ctx);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    last_word <= word_new;
+  end
+
+  // RUNNABLE VECTOR
+  // A pick ends the permission and an open withdraws it. Both win over a visit.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      runnable <= '0;
+    end else begin
+      for (int c = 0; c < CTX; c++) begin
+        if (pick_hit[c] || open_hit[c]) begin
+          runnable[c] <= 1'b0;
+        end else if (take_hit[c]) begin
+          runnable[c] <= run_new;
+        end
+      end
+    end
+  end
+
+  // FREE EVENT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_valid <= 1'b0;
+    end else begin
+      free_valid <= free_new;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free_ctx <= v1_ctx;
+  end
+
+  assign stat_free = free_valid;
+
+  // WAKE ON LOG GROWTH
+  // A context that has reached the newest record waits. A new record in its part
+  // makes it pending, so it is visited and resumes within a few cycles.
+  logic [CTX-1:0]   waiting;
+  logic [SEQ_W-1:0] count0_q;
+  logic [SEQ_W-1:0] count1_q;
+  logic [1:0]       grew;
+
+  always_ff @(posedge clk) begin
+    count0_q <= count0;
+    count1_q <= count1;
+  end
+
+  assign grew[0] = count0 != count0_q;
+  assign grew[1] = count1 != count1_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting <= '0;
+      wake    <= '0;
+    end else begin
+      for (int c = 0; c < CTX; c++) begin
+        if (take_hit[c]) begin
+          waiting[c] <= v1_live & (lag == 13'd0) & ~stop_new;
+        end
+        wake[c] <= (wake[c] & ~acc_clear[c]) | (waiting[c] & grew[ctx_part[c]]);
+      end
+    end
+  end
+
+  // PART AND EPOCH
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctx_part <= '0;
+    end else if (open_q_valid) begin
+      ctx_part[open_q.ctx] <= open_q_part;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      epoch <= '0;
+    end else if (take && saturate) begin
+      epoch[v1_thread] <= epoch_new;
+    end
+  end
+
+  // VICTIM REGISTERS, V2
+  // The visit's key is compared one cycle later. An open of the victim slot raises its key
+  // to the maximum so that the next visit of another slot takes the register.
+  logic             v2_valid;
+  logic [CTX_W-1:0] v2_ctx;
+  logic [KEY_W-1:0] v2_key;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      v2_valid <= 1'b0;
+    end else begin
+      v2_valid <= take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    v2_ctx <= v1_ctx;
+    v2_key <= {~stop_new, useful_new};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      victim_slot <= '0;
+      victim_key  <= '1;
+    end else begin
+      for (int t = 0; t < THREADS; t++) begin
+        if (open_q_valid && (open_q.ctx == {TID_W'(t), victim_slot[t]})) begin
+          victim_key[t] <= '1;
+        end else if (v2_valid && (v2_ctx[5:3] == TID_W'(t))) begin
+          if (v2_ctx[2:0] == victim_slot[t]) begin
+            victim_key[t] <= v2_key;
+          end else if (v2_key < victim_key[t]) begin
+            victim_slot[t] <= v2_ctx[2:0];
+            victim_key[t]  <= v2_key;
+          end
+        end
+      end
+    end
+  end
+
+  // CHECKS
+  res_once: assert property (@(posedge clk) disable iff (!rst_n)
+                             !res_valid || !acc_res[res_ctx] || acc_clear[res_ctx]);
+
+  for (genvar c = 0; c < CTX; c++) begin : g_check
+    rel_bound: assert property (@(posedge clk) disable iff (!rst_n)
+                                (6'(rel_base[c]) + 6'(rel_inc[c])) <= 6'd25);
+  end
+
+  dist_bound: assert property (@(posedge clk) disable iff (!rst_n)
+                               !take || net[6] || (net[5:0] <= 6'(DIST_LIMIT)));
+
+  word_b_bypass: assert property (@(posedge clk) disable iff (!rst_n)
+                                  !(take && $past(ctxb_wen) && ($past(ctxb_waddr) == v1_ctx))
+                                  || (stored == $past(ctxb_wdata)));
+
+  open_queue_room: assert property (@(posedge clk) disable iff (!rst_n)
+                                    !open_q_valid || (queue_count < 3'(OPEN_DEPTH)) || queue_pop);
+
+  // The generation check above relies on the vector showing an open one cycle later.
+  open_generation: assert property (@(posedge clk) disable iff (!rst_n)
+                                    !$past(open_valid)
+                                    || (ctx_gen[$past(open_ctx)] == $past(open_gen)));
+
+endmodule
