@@ -25,17 +25,40 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "reg_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "osimo_ipf_tb",
-    "files": ["tb/osimo_ipf_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "tb/ipf_ref_pkg.sv",
+      "tb/ipf_receiver.sv",
+      "tb/ipf_reg_master.sv",
+      "tb/osimo_ipf_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -55,10 +78,23 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "tb/ipf_ref_model.sv",
-  "macros": ["fakeram_256x64", "fakeregfile_64x64"],
+  "model": "tb/ipf_ref_pkg.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": ["WearCore: A Core for Wearable Workloads, Section 4 and Figure 3 (prefetch-distance counter)"]}
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "WearCore: A Core for Wearable Workloads, Section 4 and Figure 3 (prefetch-distance counter)"
+    ]
+  }
 }

@@ -137,7 +137,7 @@ Record types:
 - A type-0 record from any other thread is a *trailer miss*. It is looked up in the index, and a hit can start a prefetch stream.
 - A type-1 record is a *first use* of a line that this block prefetched. It lowers the distance counter of one stream.
 
-The miss filter holds the lines of the last ``FILTER_DEPTH`` (32) type-0 records that it passed, in FIFO order.
+The miss filter holds the lines of the last ``FILTER_DEPTH`` (16) type-0 records that it passed, in FIFO order.
 A type-0 record whose line is in the filter is dropped.
 When both lanes carry type-0 records of the same line in one cycle, lane 1's is dropped and lane 0's is served.
 Type-1 records are never filtered.
@@ -175,7 +175,7 @@ The block performs each access exactly once. A request takes at most 8 ``reg_clk
 Registers
 ~~~~~~~~~
 
-``reg_addr`` is a 32-bit register number. Unlisted numbers read 0 and ignore writes.
+``reg_addr`` is the number of a 32-bit register. Unlisted numbers read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1

@@ -2,6 +2,7 @@
 package ipf_pkg;
 
   // SIZES
+  localparam int FILTER_ENTRIES = 16; // depth of the miss and duplicate filters, set from the first synthesis
   localparam int LINE_W     = 40;
   localparam int TID_W      = 3;
   localparam int THREADS    = 8;

@@ -2,7 +2,7 @@
 module osimo_ipf
   import ipf_pkg::*;
 #(
-  parameter int FILTER_DEPTH = 32
+  parameter int FILTER_DEPTH = FILTER_ENTRIES
 ) (
   // CLOCKS AND RESETS
   input  logic              core_clk,
