@@ -137,6 +137,7 @@ Logger (``ipf_logger``)
 - Closed records enter a 4-entry write queue, up to two a cycle. A closed record that finds no room is dropped and counted (``stat_drop``).
 - Each cycle the queue writes its oldest entry, and its second entry too when that goes to another bank. The position and the sequence tag are assigned at this write from the part's count, which then increments.
 - Each write also sends an index insert (line and position) in the same cycle.
+- Closed records pass a 3-slot register before the queue, and the writes, inserts and the counts seen by readers leave through a register stage. So the bank arbiter and the replay scheduler see only flop outputs from the logger. A reader that sees a count step in the cycle of the matching write is refused by the bank arbiter, because that bank is being written, and reads the new record a cycle later.
 - ``restart`` (a write to ``LEADER``) discards open records and queued records, and sets both counts to 0.
 
 Index (``ipf_index``)

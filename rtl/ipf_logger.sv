@@ -232,6 +232,12 @@ module ipf_logger
   assign oldest = queue[0];
   assign second = queue[1];
 
+  logic [SEQ_W-1:0] seq0;
+  logic [SEQ_W-1:0] seq1;
+  logic [1:0]             write_valid;
+  logic [1:0][POS_W-1:0]  write_pos;
+  logic [1:0][REC_W-1:0]  write_rec;
+
   // POSITIONS AND SEQUENCE TAGS
   // With one leader part 0 spans the whole log. With two each part has 1,024 positions.
   function automatic logic [POS_W-1:0] position(input logic part, input logic [POS_W-1:0] seq, input logic split);
@@ -244,48 +250,43 @@ module ipf_logger
     end
   endfunction
 
-  logic [SEQ_W-1:0] count0_plus1;
-  logic [SEQ_W-1:0] count1_plus1;
-  logic [SEQ_W-1:0] count0_plus2;
-  logic [SEQ_W-1:0] count1_plus2;
+  logic [SEQ_W-1:0] seq0_plus1;
+  logic [SEQ_W-1:0] seq1_plus1;
+  logic [SEQ_W-1:0] seq0_plus2;
+  logic [SEQ_W-1:0] seq1_plus2;
   logic [SEQ_W-1:0] oldest_seq;
   logic [SEQ_W-1:0] second_seq;
   logic             same_part;
   logic [1:0]       part_writes0;
   logic [1:0]       part_writes1;
 
-  assign count0_plus1 = count0 + SEQ_W'(1);
-  assign count1_plus1 = count1 + SEQ_W'(1);
-  assign count0_plus2 = {count0[SEQ_W-1:1] + (SEQ_W-1)'(1), count0[0]};
-  assign count1_plus2 = {count1[SEQ_W-1:1] + (SEQ_W-1)'(1), count1[0]};
+  assign seq0_plus1 = seq0 + SEQ_W'(1);
+  assign seq1_plus1 = seq1 + SEQ_W'(1);
+  assign seq0_plus2 = {seq0[SEQ_W-1:1] + (SEQ_W-1)'(1), seq0[0]};
+  assign seq1_plus2 = {seq1[SEQ_W-1:1] + (SEQ_W-1)'(1), seq1[0]};
   assign same_part    = (oldest.part == second.part);
-  assign oldest_seq   = oldest.part ? count1 : count0;
+  assign oldest_seq   = oldest.part ? seq1 : seq0;
 
   always_comb begin
     if (same_part) begin
-      second_seq = oldest.part ? count1_plus1 : count0_plus1;
+      second_seq = oldest.part ? seq1_plus1 : seq0_plus1;
     end else begin
-      second_seq = second.part ? count1 : count0;
+      second_seq = second.part ? seq1 : seq0;
     end
   end
 
   // HISTORY WRITES AND INDEX INSERTS
   // Records of one part take consecutive positions, so only records of different parts can meet on a bank.
-  assign wr_valid[0] = (queue_count != 3'd0);
-  assign wr_valid[1] = (queue_count >= 3'd2) & (same_part | (second_seq[2:0] != oldest_seq[2:0]));
-  assign wr_pos[0]   = position(oldest.part, oldest_seq[POS_W-1:0], leader1_en);
-  assign wr_pos[1]   = position(second.part, second_seq[POS_W-1:0], leader1_en);
-  assign wr_rec[0]   = {oldest.line, oldest.footprint, oldest.part ? leader1 : leader0, oldest_seq};
-  assign wr_rec[1]   = {second.line, second.footprint, second.part ? leader1 : leader0, second_seq};
+  assign write_valid[0] = (queue_count != 3'd0);
+  assign write_valid[1] = (queue_count >= 3'd2) & (same_part | (second_seq[2:0] != oldest_seq[2:0]));
+  assign write_pos[0]   = position(oldest.part, oldest_seq[POS_W-1:0], leader1_en);
+  assign write_pos[1]   = position(second.part, second_seq[POS_W-1:0], leader1_en);
+  assign write_rec[0]   = {oldest.line, oldest.footprint, oldest.part ? leader1 : leader0, oldest_seq};
+  assign write_rec[1]   = {second.line, second.footprint, second.part ? leader1 : leader0, second_seq};
 
-  assign ins_valid   = wr_valid;
-  assign ins_line[0] = oldest.line;
-  assign ins_line[1] = second.line;
-  assign ins_pos     = wr_pos;
-  assign stat_logged = wr_valid;
 
-  assign part_writes0 = {1'b0, wr_valid[0] & ~oldest.part} + {1'b0, wr_valid[1] & ~second.part};
-  assign part_writes1 = {1'b0, wr_valid[0] & oldest.part} + {1'b0, wr_valid[1] & second.part};
+  assign part_writes0 = {1'b0, write_valid[0] & ~oldest.part} + {1'b0, write_valid[1] & ~second.part};
+  assign part_writes1 = {1'b0, write_valid[0] & oldest.part} + {1'b0, write_valid[1] & second.part};
 
   // ENQUEUE
   // The queue writes at least one record in every cycle in which it holds one, so the first closed record always finds room.
@@ -293,7 +294,7 @@ module ipf_logger
   logic [2:0] kept;
   logic       accept1;
 
-  assign dequeued  = {2'b00, wr_valid[0]} + {2'b00, wr_valid[1]};
+  assign dequeued  = {2'b00, write_valid[0]} + {2'b00, write_valid[1]};
   assign kept      = queue_count - dequeued;
   assign accept1   = closed_valid[1] & (kept <= 3'd2);
   assign stat_drop = {closed_valid[1] & ~accept1, 1'b0};
@@ -313,17 +314,47 @@ module ipf_logger
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_count <= '0;
-      count0      <= '0;
-      count1      <= '0;
+      seq0        <= '0;
+      seq1        <= '0;
     end else if (restart) begin
       queue_count <= '0;
-      count0      <= '0;
-      count1      <= '0;
+      seq0        <= '0;
+      seq1        <= '0;
     end else begin
       queue_count <= kept + {2'b00, closed_valid[0]} + {2'b00, accept1};
-      count0      <= part_writes0[1] ? count0_plus2 : (part_writes0[0] ? count0_plus1 : count0);
-      count1      <= part_writes1[1] ? count1_plus2 : (part_writes1[0] ? count1_plus1 : count1);
+      seq0        <= part_writes0[1] ? seq0_plus2 : (part_writes0[0] ? seq0_plus1 : seq0);
+      seq1        <= part_writes1[1] ? seq1_plus2 : (part_writes1[0] ? seq1_plus1 : seq1);
     end
   end
+
+  // WRITE STAGE
+  // Writes and the counts seen by readers leave through registers, so the bank
+  // arbiter and the written checks of the replay scheduler see flop outputs only.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_valid <= '0;
+      count0   <= '0;
+      count1   <= '0;
+    end else if (restart) begin
+      wr_valid <= '0;
+      count0   <= '0;
+      count1   <= '0;
+    end else begin
+      wr_valid <= write_valid;
+      count0   <= seq0;
+      count1   <= seq1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wr_pos      <= write_pos;
+    wr_rec      <= write_rec;
+    ins_line[0] <= oldest.line;
+    ins_line[1] <= second.line;
+  end
+
+  assign ins_valid   = wr_valid;
+  assign ins_pos     = wr_pos;
+  assign stat_logged = wr_valid;
 
 endmodule
