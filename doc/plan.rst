@@ -357,3 +357,131 @@ Every flop is a scan flop except the first stages of the reset synchronisers and
 The flow replaces the flops with ``SDFH`` cells, whose only output is inverted, and stitches 16 chains by placement. Chain 15 holds the ``reg_clk`` domain alone, so no chain mixes clocks and no lock-up latch is needed.
 ``scan_mode`` makes the resets controllable. ``scan_en`` selects shift and opens every clock gate.
 Clock gates sit on the filter entry groups, the logger's open records, the lane queues, the register file and the statistics, and the MBIST controller.
+
+Floorplan
+---------
+
+The die is a rectangle of 2:1, long west to east, sized from the first synthesis at 54% utilisation with the macros included.
+The first synthesis (16,234 um2 of cells and macros) gave a core of 246.24 um x 122.04 um inside a die of 248.4 um x 124.2 um.
+``flow/floorplan.tcl`` finds the macros by name and places them from their LEF sizes and the core's edges.
+
+- The fakeram pins lie on one long edge of each macro, so the west macro of each pair is mirrored about y and the pair faces a shared 12 um pin channel.
+- The history banks ``u_hist_b0`` to ``b3`` sit flush with the north edge and ``b4`` to ``b7`` flush with the south edge. The south row is also mirrored about x, so its read pins face the band between the rows, where the crossbar, the bank arbiters and the replay scheduler are placed.
+- The index pair sits at the north-west, above the index and logger logic. The context pair sits at the north-east, with the lag estimator between it and the band.
+- Miss pins are on the west edge (lane 0 in the north half, lane 1 in the south half). Prefetch pins are on the east edge (channel 0 north, channel 1 south). The register port, ``reg_clk`` and ``reg_rst_n`` are on the south-west segment, the scan pins on the south-east segment, and ``core_clk`` and ``core_rst_n`` at the centre of the south edge.
+- Macros keep a 2 um halo. Soft blockages over the pin channels keep room for hold buffers and routing.
+- Signals route on M2 to M7. M8 and M9 carry power only.
+
+Clocking
+--------
+
+``core_clk`` (1.176 ns) feeds every unit but the register-port front end. ``reg_clk`` (5.0 ns) feeds about 150 flops of ``ipf_regport`` and chain 15.
+There is no generated clock. The SRAM clock pins are taken off the tree before clock tree synthesis and joined to the register tree after it, so the macros are clocked with the flops that talk to them.
+Clock wires are estimated with M5's resistance, and the tree is built from ``BUFx12f`` cells.
+The plan allows 30 ps of skew among core registers and 300 ps of insertion delay.
+In scan shift both clocks run at 10 ns and keep their names.
+
+Power grid and bumps
+--------------------
+
+Bumps of each rail lie on a 50 um grid over the block. The first VDD bump is 25 um from the die's south-west corner in x and y, and VSS is offset by 25 um in x and y from VDD.
+Sign-off feeds each bump at the M9 strap points under its 16 um pad (``scripts/power_sources.tcl`` writes them).
+
+- M1 and M2 carry the followpins.
+- M5 vertical and M6 horizontal straps, denser over the SRAM rows and the two filters.
+- M7 stubs at the crossings of M5 and M6 with M8.
+- M8 horizontal and M9 vertical straps form a mesh, about 2 um wide every 10 um per rail, the rails interleaved.
+- Each macro's M4 supply pins are joined by an M5 macro grid.
+
+The requirement's 3% of drop at 1.25 times virus power is 2.4% at virus power, because static drop is linear in current. At 0.7 V that is 16.8 mV per rail, shared out as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Share
+     - mV
+   * - M9 to M8
+     - 0.5%
+     - 3.5
+   * - M7 to M5
+     - 0.7%
+     - 4.9
+   * - M4 down to the rails
+     - 1.0%
+     - 7.0
+   * - Margin
+     - 0.2%
+     - 1.4
+
+Each 256x64 macro counts 1.5 mW and each 64x64 macro 1.0 mW on top of the standard cells.
+
+Timing budgets
+--------------
+
+Timing is signed off at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with 5% on-chip variation on cells and nets, 35 ps of setup uncertainty and 8 ps of hold uncertainty.
+The SRAM views are typical only, so their arcs carry 10% instead.
+
+- West and east ports on ``core_clk`` have 530 ps of input delay and 590 ps of output delay. That leaves 646 ps from an input pin to its first flop and 586 ps from the last flop to an output pin, so every port is registered next to its pin with no logic on the port side.
+- Register-port inputs and outputs have 2.0 ns (40% of 5.0 ns). Scan pins have 40% of the 10 ns shift period.
+- Port budgets count from the mean clock arrival at the registers.
+- Reset pins and the register-port crossing are bounded by one core period (1.176 ns) with ``set_max_delay -ignore_clock_latency`` and have no hold check.
+- The longest single-cycle stages are the lag estimator's visit (word B read data through the update to the write port), the replay step (word A read data through the bank arbiter), and the duplicate-filter look-up through the credit check to the lane's take signal.
+
+Size
+----
+
+The plan estimated 43,000 cells after synthesis at ``FILTER_DEPTH`` 32 and about 47,000 after scan, the clock tree and repair.
+The first synthesis at depth 32 (flow run 1) gave 71,372 cells flat, and 74,438 when synthesised by unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Plan
+     - Synthesis (run 1)
+   * - Intake and miss filter
+     - 6,000
+     - 10,109
+   * - Index
+     - 3,000
+     - 8,631
+   * - Logger
+     - 2,000
+     - 3,869
+   * - History arbiters
+     - 3,000
+     - 1,503
+   * - Replay
+     - 3,000
+     - 5,683
+   * - Lag estimator
+     - 5,500
+     - 20,906
+   * - Crossbar
+     - 1,500
+     - 736
+   * - Issue lanes
+     - 4,000
+     - 5,427
+   * - Duplicate filter
+     - 5,000
+     - 8,622
+   * - Credits
+     - 500
+     - 696
+   * - Register port, file and statistics
+     - 4,000
+     - 3,898
+   * - MBIST and wrapper multiplexers
+     - 5,500
+     - 3,118
+   * - Total
+     - 43,000
+     - 74,438
+
+The counts include about 8,100 buffers from ABC.
+The lag estimator is the largest overrun. Its 64 contexts each keep 12 accumulator bits, a 12-bit page tag with its clock gate, and the flags that the visit order needs.
+The index keeps 512 round-robin bits and two queues in flops.
+Each step of ``FILTER_DEPTH`` is worth about 620 cells over both filters, not 380, because ASAP7 has no flop with an enable and each entry is compared twice a cycle.
+The block is over the planned size at every allowed depth, so ``FILTER_DEPTH`` is set to 16, the depth nearest to about 50,000 cells. No function was cut or added to reach a size.

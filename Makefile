@@ -1,0 +1,130 @@
+# SETTINGS
+SHELL := /bin/bash
+FLOW_BUILD := build/flow
+RESULTS := $(FLOW_BUILD)/results/asap7/osimo_ipf/base
+STAMPS := $(FLOW_BUILD)/stamps
+NUM_CORES ?= 8
+
+# The platform overwrites DONT_USE_CELLS, so it is given on the command line. DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE)'
+
+OPENROAD = TMPDIR=/tmp openroad -no_splash -threads $(NUM_CORES) -exit
+
+# STAGE INPUTS
+SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) constraints/common.sdc constraints/ports.sdc constraints/scan_ports.sdc constraints/flow.sdc
+FLOORPLAN_INPUTS := flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl
+PLACE_INPUTS := flow/netlist.tcl flow/scan_replace.tcl flow/scan_stitch.tcl flow/detail_place_post.tcl
+CTS_INPUTS := flow/netlist.tcl flow/cts_pre.tcl flow/cts_post.tcl
+ROUTE_INPUTS :=
+FINAL_INPUTS := flow/final_pre.tcl
+
+.PHONY: all synth floorplan place cts route final gds ci-flow flow-checks clock-tree power-sources flow-tests clean-flow FORCE
+all: gds
+
+# CONTENT STAMPS
+# A stamp file changes only when the hash of its inputs changes, so a fresh checkout with new dates redoes nothing.
+$(STAMPS)/%.hash: FORCE
+	@mkdir -p $(STAMPS)
+	@(cat /dev/null $(STAGE_INPUTS); grep -E '^export [A-Z_]*($(STAGE_SETTINGS))' flow/config.mk; echo '$(DONT_USE)') | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
+
+$(STAMPS)/synth.hash: STAGE_INPUTS = $(SYNTH_INPUTS)
+$(STAMPS)/synth.hash: STAGE_SETTINGS = DESIGN|PLATFORM|VERILOG|SDC_FILE|ADDITIONAL|CORNER|ASAP7|SYNTH|ABC|ADDER
+$(STAMPS)/floorplan.hash: STAGE_INPUTS = $(FLOORPLAN_INPUTS)
+$(STAMPS)/floorplan.hash: STAGE_SETTINGS = DIE_AREA|CORE_AREA|MACRO|FLOORPLAN|TAPCELL|PDN
+$(STAMPS)/place.hash: STAGE_INPUTS = $(PLACE_INPUTS)
+$(STAMPS)/place.hash: STAGE_SETTINGS = PLACE|GPL|ASYNC
+$(STAMPS)/cts.hash: STAGE_INPUTS = $(CTS_INPUTS)
+$(STAMPS)/cts.hash: STAGE_SETTINGS = CTS|HOLD|SETUP|SRAM|OSIMO
+$(STAMPS)/route.hash: STAGE_INPUTS = $(ROUTE_INPUTS)
+$(STAMPS)/route.hash: STAGE_SETTINGS = ROUTING|ROUTE
+$(STAMPS)/final.hash: STAGE_INPUTS = $(FINAL_INPUTS)
+$(STAMPS)/final.hash: STAGE_SETTINGS = FINAL|GDS
+
+# STAGES
+synth: $(RESULTS)/1_synth.odb
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.hash
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+floorplan: $(RESULTS)/2_floorplan.odb
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.hash
+	$(ORFS) do-floorplan
+
+place: $(RESULTS)/3_place.odb
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.hash
+	$(ORFS) do-place
+
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.hash
+	$(ORFS) do-cts
+
+route: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.hash
+	$(ORFS) do-route
+
+final: $(RESULTS)/6_final.odb
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.hash
+	$(ORFS) do-finish
+
+gds: $(RESULTS)/6_final.gds
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+# CI: FLOW THROUGH PLACEMENT
+ci-flow: $(RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory flow-checks
+	signoff run signoff/osimo_ipf.toml --early $(RESULTS)/3_place.odb
+
+# PLACED DESIGN CHECKS
+flow-checks: $(RESULTS)/3_place.odb
+	ODB=$(RESULTS)/3_place.odb SDC=constraints/flow.sdc $(OPENROAD) scripts/check_placed.tcl
+	ODB=$(RESULTS)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+	DESIGN_FILE=$(RESULTS)/3_place.odb $(OPENROAD) scripts/slvt_share.tcl
+
+clock-tree: $(RESULTS)/4_cts.odb
+	for corner in SS TT FF; do ODB=$(RESULTS)/4_cts.odb CORNER=$$corner $(OPENROAD) scripts/clock_tree.tcl || exit 1; done
+
+power-sources: $(RESULTS)/2_floorplan.odb
+	ODB=$(RESULTS)/2_floorplan.odb $(OPENROAD) scripts/power_sources.tcl | sed -n '/^# Generated/,$$p' > $(FLOW_BUILD)/power_sources.toml
+	@echo "wrote $(FLOW_BUILD)/power_sources.toml"
+
+# LAYOUT PICTURES
+$(FLOW_BUILD)/pictures/%.png: $(RESULTS)/%.odb
+	@mkdir -p $(FLOW_BUILD)/pictures
+	ODB=$< DEF=$(FLOW_BUILD)/pictures/$*.def $(OPENROAD) scripts/write_def.tcl
+	klayout -zz -rd def_file=$(FLOW_BUILD)/pictures/$*.def -rd png_file=$@ -r scripts/layout_picture.py
+
+# CHECK TESTS
+# Each check of the flow must fail on a damaged copy or a bad input, with the expected message.
+TESTS := $(FLOW_BUILD)/tests
+
+define expect_failure
+	@if $(2) > $(TESTS)/$(1).log 2>&1; then echo "$(1): the check passed a bad input"; exit 1; fi
+	@grep -q "$(3)" $(TESTS)/$(1).log || { echo "$(1): '$(3)' missing from $(TESTS)/$(1).log"; exit 1; }
+	@echo "$(1): fails as expected"
+endef
+
+flow-tests: $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb
+	@mkdir -p $(TESTS)
+	ODB=$(RESULTS)/3_place.odb OUT=$(TESTS)/floorplan_faults.odb $(OPENROAD) tests/cases/floorplan_faults.tcl > $(TESTS)/floorplan_faults.log 2>&1
+	$(call expect_failure,floorplan,ODB=$(TESTS)/floorplan_faults.odb $(OPENROAD) scripts/check_floorplan.tcl,FAIL port miss0_valid)
+	ODB=$(RESULTS)/3_place.odb OUT=$(TESTS)/placement_faults.odb $(OPENROAD) tests/cases/placement_faults.tcl > $(TESTS)/placement_faults.log 2>&1
+	$(call expect_failure,placement,ODB=$(TESTS)/placement_faults.odb SDC=constraints/flow.sdc $(OPENROAD) scripts/check_placed.tcl,FAIL macro)
+	$(call expect_failure,unmatched,ODB=$(RESULTS)/3_place.odb SDC=tests/cases/unmatched.sdc $(OPENROAD) scripts/check_placed.tcl,not found)
+	$(call expect_failure,unconstrained,ODB=$(RESULTS)/3_place.odb SDC=tests/cases/unconstrained.sdc $(OPENROAD) scripts/check_placed.tcl,FAIL check_setup)
+	$(call expect_failure,slvt,DESIGN_FILE=tests/cases/slvt_heavy.v $(OPENROAD) scripts/slvt_share.tcl,FAIL SLVT share)
+	python3 tests/cases/power_pair_vcd.py $(TESTS)/power_workload.vcd 50
+	python3 tests/cases/power_pair_vcd.py $(TESTS)/power_virus.vcd 60
+	$(call expect_failure,power,DESIGN_FILE=tests/cases/power_pair.v TOP=power_pair SDC=tests/cases/power_pair.sdc SCOPE=tb/dut \
+	  WORKLOAD_VCD=$(TESTS)/power_workload.vcd VIRUS_VCD=$(TESTS)/power_virus.vcd $(OPENROAD) scripts/power_ratio.tcl,FAIL the virus)
+	ODB=$(RESULTS)/4_cts.odb OUT=$(TESTS)/clock_faults.odb $(OPENROAD) tests/cases/clock_faults.tcl > $(TESTS)/clock_faults.log 2>&1
+	$(call expect_failure,clock,ODB=$(TESTS)/clock_faults.odb CORNER=SS $(OPENROAD) scripts/clock_tree.tcl,FAIL skew)
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)

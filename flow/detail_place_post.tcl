@@ -1,0 +1,2 @@
+# Buffers from placement repair join the supply nets.
+global_connect

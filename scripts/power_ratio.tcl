@@ -1,0 +1,57 @@
+set ratio_limit 1.3
+set platform $::env(FLOW_HOME)/platforms/asap7
+set scope $::env(SCOPE)
+
+foreach flavour {L R SL} {
+  foreach {group date} {AO 211120.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz INVBUF 220122.lib.gz SEQ 220123.lib} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_TT_nldm_$date
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
+
+if {[file extension $::env(DESIGN_FILE)] eq ".odb"} {
+  read_db $::env(DESIGN_FILE)
+} else {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach flavour {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  read_verilog $::env(DESIGN_FILE)
+  link_design $::env(TOP)
+}
+read_sdc $::env(SDC)
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+}
+
+# Standard-cell power is the sequential, combinational and clock groups, without the macros.
+proc cell_power {vcd scope} {
+  read_vcd -scope $scope $vcd
+  sta::redirect_string_begin
+  report_power -digits 6
+  set text [sta::redirect_string_end]
+  set total 0.0
+  foreach group {Sequential Combinational Clock} {
+    if {![regexp -line "^$group\\s+\\S+\\s+\\S+\\s+\\S+\\s+(\\S+)" $text -> power]} {
+      puts "FAIL no $group power in the report of $vcd"
+      exit 1
+    }
+    set total [expr {$total + $power}]
+  }
+  return $total
+}
+
+set workload [cell_power $::env(WORKLOAD_VCD) $scope]
+set virus [cell_power $::env(VIRUS_VCD) $scope]
+if {$workload <= 0.0} {
+  puts "FAIL the workload draws no standard-cell power"
+  exit 1
+}
+set ratio [expr {$virus / $workload}]
+puts [format "standard-cell power: workload %.4g W, virus %.4g W, ratio %.2f" $workload $virus $ratio]
+if {$ratio < $ratio_limit} {
+  puts [format "FAIL the virus draws %.2f times the workload's standard-cell power, below %.1f" $ratio $ratio_limit]
+  exit 1
+}
+puts "power ratio: pass"
