@@ -288,7 +288,7 @@ Log
 - Each leader has one *open record*: a base line and an 8-bit footprint.
 - A leader miss to line ``L`` folds into the open record when ``L`` is 1 to 8 lines above the base in the same 4 KB page. It sets footprint bit ``L - base - 1``.
 - Any other leader miss closes the open record and opens a new one with base ``L`` and an empty footprint.
-- An open record that has not changed for 64 cycles is closed.
+- An open record that has not changed for more than 64 cycles is closed. A miss exactly 64 cycles after the last change still folds.
 - A closed record is written to the log with its leader thread and a 13-bit sequence tag, and the index learns its base line.
 - With ``leader1_en`` at 0, leader 0's records fill all 2,048 log positions in order. With ``leader1_en`` at 1, each leader has its own 1,024 positions, so consecutive records of one part always belong to the same leader.
 - Lane 0's record is handled before lane 1's in the same cycle.
@@ -321,15 +321,15 @@ Each stream has a distance counter ``D`` that counts lines sent and not yet used
 - A first use charged to the stream lowers ``D`` by 1. ``D`` never goes below 0.
 - A stream fetches its next record only while ``D`` is below 8, so ``D`` never passes 16. The stream is *stopped* while ``D`` is 8 or more.
 - A replayed record sends its own line and then its footprint lines that lie in its 4 KB page, in ascending order.
-- A stream that reaches the newest record waits. A stream that the log overtakes by its part's size is freed.
+- A stream that reaches the newest record waits. It resumes within 20 cycles after its part logs the next record. A stream that the log overtakes by its part's size is freed.
 
 A first use of thread ``t`` to line ``L`` is charged to the valid stream of thread ``t`` whose last sent line lies in the same page as ``L`` (by the low 12 bits of the page number), else to thread ``t``'s current stream.
-A trailer miss of a thread whose current stream is stopped sets that stream's ``D`` to 0.
+A trailer miss of a thread whose current stream is stopped sets that stream's ``D`` to 0 at the stream's next update. Reservations and releases that arrive after the miss still count.
 
 Latency
 ~~~~~~~
 
-With no other traffic, a trailer miss accepted in cycle 0 that starts a stream gives its first request at the east port in cycle 8.
+With no other traffic, a trailer miss accepted in cycle 0 that starts a stream gives its first request at the east port in cycle 8. A look-up that arrives in the second cycle of an index insert waits one cycle, so such a start takes 9 cycles.
 
 Resets
 ------

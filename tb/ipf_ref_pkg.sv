@@ -98,6 +98,7 @@ package ipf_ref_pkg;
     int          start_total;
     bit          uncontended;
     int          max_latency;
+    int          last_send_slot;
 
     // loose-mode knowledge
     bit          known_line[logic [39:0]];
@@ -573,6 +574,7 @@ package ipf_ref_pkg;
       int latency;
 
       st_sent[channel]++;
+      last_send_slot = -1;
       if (!exact) begin
         if (!known_line.exists(line))
           fail($sformatf("channel %0d sent line %h, which no logged record holds", channel, line));
@@ -602,6 +604,7 @@ package ipf_ref_pkg;
       end
       entry.sent = 1;
       plan = entry.plan;
+      last_send_slot = plan.stream.slot;
       plan.sent++;
       if (plan.channel < 0)
         plan.channel = channel;

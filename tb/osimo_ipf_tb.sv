@@ -186,6 +186,7 @@ module osimo_ipf_tb;
   record_t      lane_q1[$];
   use_t         use_q[$];
   bit           respond[8];
+  int           respond_slot[8];  // -1 answers every stream of the thread
   int           use_delay;
   int           use_jitter;
   send_t        sent_log[$];
@@ -318,7 +319,7 @@ module osimo_ipf_tb;
         sent_log.push_back('{cycle, channel, sent_line, sent_tid});
         unused_line[{3'(sent_tid), sent_line}] = 1;
         model.observe_send(channel, sent_line, sent_tid);
-        if (respond[sent_tid])
+        if (respond[sent_tid] && (respond_slot[sent_tid] < 0 || model.last_send_slot == respond_slot[sent_tid]))
           use_q.push_back('{sent_line, sent_tid, cycle + use_delay + random(use_jitter + 1)});
       end
       if (pf0_valid === 1'b1 && pf1_valid === 1'b1)
@@ -473,10 +474,10 @@ module osimo_ipf_tb;
   endfunction
 
   // Type-0 misses of the flush thread to fresh lines push earlier lines out of the miss filter.
-  task automatic flush_filter(int count = 50);
+  task automatic flush_filter(int count = 50, int tid = FLUSH_TID);
     for (int i = 0; i < count; i++) begin
       flush_count++;
-      push(0, {8'hF7, 24'(flush_count), 8'h00}, FLUSH_TID);
+      push(0, {8'hF7, 24'(flush_count), 8'h00}, tid);
     end
     wait_lanes();
   endtask
@@ -721,8 +722,10 @@ module osimo_ipf_tb;
     both_sent_cycles = 0;
     use_delay = 4;
     use_jitter = 0;
-    foreach (respond[t])
+    foreach (respond[t]) begin
       respond[t] = 0;
+      respond_slot[t] = -1;
+    end
     core_rst_n = 1'b0;
     reg_rst_n = 1'b0;
     miss0_valid = 1'b0;

@@ -87,6 +87,12 @@
     wait_lanes();
     wait_quiet(40);
     check_stats("smoke", 1);
+
+    // every slot of threads 2 and 0, leader 1
+    set_leader(1, 0, 0);
+    slot_sweep(2, 8'h42, 0, 1);
+    slot_sweep(0, 8'h40, 1, 1);
+    check_stats("smoke, every slot", 1);
     print_latency();
   endtask
 
@@ -95,6 +101,8 @@
     logic [39:0] newest;
     logic [39:0] open_record;
     boot();
+    insert_trials();
+    set_leader(0, 0, 0);
     for (int g = 0; g < 3; g++)
       for (int r = 0; r < 3; r++)
         leader_record(0, line_at(8'h21, 1 + g, r * 16), 8'hFF);
@@ -144,7 +152,67 @@
     respond[6] = 0;
     model.check_quiet("starts behind replay traffic");
     check_stats("latency", 1);
+
+    // every slot of threads 4 and 6
+    set_leader(0, 0, 0);
+    slot_sweep(4, 8'h44, 0);
+    slot_sweep(6, 8'h46, 1);
+    check_stats("latency, every slot", 1);
     print_latency();
+  endtask
+
+  // Look-ups during bursts of leader misses that close one record a cycle. The inserts wait behind
+  // the look-up until more than 4 are queued, so each start still sends its first line in cycle 8.
+  // The start's two banks are chosen away from the banks that the burst writes.
+  task automatic insert_trials();
+    localparam int TARGETS = 24;
+    int          bursts[6] = '{3, 5, 6, 10, 10, 10};
+    int          offsets[6] = '{1, 5, 7, 7, 9, 11};
+    logic [39:0] target[TARGETS];
+    bit          used[TARGETS];
+    int          count;
+    int          burst;
+    int          offset;
+    int          pick;
+    int          position;
+    bit          clash;
+    for (int r = 0; r < TARGETS; r++) begin
+      target[r] = line_at(8'h25, 1 + r, 0);
+      leader_record(0, target[r], 8'hFF, 0);
+      used[r] = 0;
+    end
+    flush_filter();
+    wait_quiet(80);
+    model.uncontended = 1;
+    for (int trial = 0; trial < 6; trial++) begin
+      burst = bursts[trial];
+      offset = offsets[trial];
+      count = model.log_count[0];
+      pick = -1;
+      for (int r = 0; r < TARGETS && pick < 0; r++) begin
+        position = model.index_pos[model.index_key(target[r])];
+        clash = used[r] || (r > 0 && used[r - 1]) || (r < TARGETS - 1 && used[r + 1]);
+        for (int m = offset - 3; m <= offset + 1; m++)
+          if (m >= 1 && m < burst && ((count + m - 1) % 8 == position % 8 || (count + m - 1) % 8 == (position + 1) % 8))
+            clash = 1;
+        if (!clash)
+          pick = r;
+      end
+      if (pick < 0) begin
+        fail("bench: no start record clear of the burst banks");
+        continue;
+      end
+      used[pick] = 1;
+      for (int i = 0; i < burst; i++)
+        push(0, line_at(8'h26, 1 + 16 * trial + i, 0), 0);
+      idle(1, offset);
+      push(1, target[pick], 1 + trial);
+      wait_lanes();
+      wait_quiet(90);
+      model.check_quiet($sformatf("start among %0d inserts", burst));
+    end
+    model.uncontended = 0;
+    check_stats("inserts waiting", 1);
   endtask
 
   // DISTANCE
@@ -228,6 +296,156 @@
     wait_quiet(40);
     model.check_quiet("demand-miss recovery");
     check_stats("distance", 1);
+
+    // every slot of threads 5 and 1
+    // Thread 5 keeps its slot 7 current while thread 1's recoveries run, half of them from lane 1.
+    set_leader(0, 0, 0);
+    sweep_records.delete();
+    slot_sweep(5, 8'h45, 0);
+    slot_sweep(1, 8'h46, 1);
+
+    // early records of every bank, read after the log has passed 1,024 records
+    bank_starts();
+    check_stats("distance, every slot", 1);
+  endtask
+
+  // EVERY SLOT OF A THREAD
+  // Streams open in slots 0 to 7 in turn. Each catches up with the leader, resumes when new records
+  // are logged, and is left stopped. The probes then charge first uses to each slot by its page tag.
+  localparam int SEPARATION    = 72;  // over the 63-record resync window plus one recovered fetch
+  localparam int RESUME_CYCLES = 20;  // the wake on log growth takes 14 to 15 cycles, a sweep visit up to 64
+  localparam int WAITS         = 5;
+  localparam int RECORDS_PER_SLOT = 3 + WAITS + 2;
+
+  logic [39:0] sweep_records[$];
+  int          flush_tid;
+
+  task automatic slot_sweep(int tid, logic [7:0] region, int first_lane, int leader = 0);
+    logic [7:0]  footprint[8] = '{8'h00, 8'hFF, 8'h81, 8'h3C, 8'h00, 8'hF0, 8'h0F, 8'h55};
+    logic [39:0] group[3];
+    logic [39:0] wait_line[WAITS];
+    logic [39:0] lines[$];
+    ipf_stream   stream;
+    int          closed_at;
+    int          worst_resume;
+
+    // The miss filter is flushed by a thread without streams, because a miss of a thread
+    // whose stream is stopped would recover it.
+    worst_resume = 0;
+    flush_tid = -1;
+    for (int t = 7; t >= 0; t--)
+      if (flush_tid < 0 && t != tid && t != leader && model.current[t] == null)
+        flush_tid = t;
+    model.uncontended = 0;
+    for (int slot = 0; slot < 8; slot++) begin
+      fillers(leader, SEPARATION, 1);
+      for (int r = 0; r < 3; r++) begin
+        group[r] = line_at(region, 16 * slot + r + 1, r == 2 ? 40 : 0);
+        sweep_records.push_back(group[r]);
+      end
+      leader_record(leader, group[0], footprint[slot]);
+      leader_record(leader, group[1], 8'hFF);
+      leader_record(leader, group[2], 8'h00);
+      flush_filter(20, flush_tid);
+      wait_quiet(80);
+
+      // The start also recovers the stopped stream of the slot below.
+      respond[tid] = 1;
+      respond_slot[tid] = slot;
+      use_delay = 4;
+      trailer_miss(tid, group[0], (first_lane + slot) % 2);
+      wait_quiet(40);
+      model.check_quiet($sformatf("thread %0d slot %0d start", tid, slot));
+      if (model.current[tid] == null || model.current[tid].slot != slot)
+        fail($sformatf("bench: thread %0d stream did not open in slot %0d", tid, slot));
+
+      // A stream waiting at the newest record resumes when the leader logs again, after a miss-driven
+      // close and after an idle close.
+      for (int r = 0; r < WAITS; r++) begin
+        wait_line[r] = line_at(region, 16 * slot + 4 + r, 8 * r);
+        check_set(wait_line[r]);
+        sweep_records.push_back(wait_line[r]);
+      end
+      push(0, wait_line[0], leader);
+      wait_lanes();
+      for (int r = 1; r < WAITS; r++) begin
+        cycles(10);
+        push(0, wait_line[r], leader);
+        wait_lanes();
+        closed_at = cycle;
+        wait_sent(tid, wait_line[r - 1], RESUME_CYCLES);
+        if (cycle - closed_at > worst_resume)
+          worst_resume = cycle - closed_at;
+      end
+      wait_sent(tid, wait_line[WAITS - 1], 64 + RESUME_CYCLES - (cycle - closed_at));
+      wait_quiet(40);
+      model.check_quiet($sformatf("thread %0d slot %0d resumed", tid, slot));
+      respond[tid] = 0;
+      respond_slot[tid] = -1;
+
+      // two full records, of which the stream fetches one and stops
+      for (int r = 0; r < 2; r++) begin
+        lines.delete();
+        lines.push_back(line_at(region, 16 * slot + 10 + r, 0));
+        sweep_records.push_back(lines[0]);
+        leader_record(leader, lines[0], 8'hFF, 0);
+      end
+      wait_quiet(80);
+      model.check_quiet($sformatf("thread %0d slot %0d stopped", tid, slot));
+    end
+
+    note($sformatf("thread %0d: waiting streams resumed at most %0d cycles after the closing miss", tid,
+                   worst_resume));
+
+    // page-tag probes
+    // Two first uses in the page of the stream's last line take it from 9 to 7, so it fetches once more.
+    for (int slot = 0; slot < 8; slot++) begin
+      stream = model.slots[8 * tid + slot];
+      if (stream == null || !stream.valid || !stream.has_page || stream.distance != 9) begin
+        fail($sformatf("bench: thread %0d slot %0d is not stopped at 9 lines for its probe", tid, slot));
+        continue;
+      end
+      lines.delete();
+      foreach (unused_line[key])
+        if (key[42:40] == 3'(tid) && page_tag(key[39:0]) == stream.page && lines.size() < 2)
+          lines.push_back(key[39:0]);
+      use_lines(tid, lines, slot % 2);
+      wait_quiet(40);
+      model.check_quiet($sformatf("thread %0d slot %0d probe", tid, slot));
+    end
+  endtask
+
+  // Starts at one record of every bank among the first 512 positions, read after the log has
+  // passed 1,024 records. Only the first and last record of a group start, so no start sends
+  // the lines of another start or of a stream that a later start recovers.
+  task automatic bank_starts();
+    int threads[4] = '{2, 3, 4, 6};
+    bit taken[int];
+    int position;
+    int found;
+    int started;
+    started = 0;
+    for (int bank = 0; bank < 8; bank++) begin
+      found = -1;
+      foreach (sweep_records[i]) begin
+        if (found >= 0 || taken.exists(i) || (i % RECORDS_PER_SLOT != 0 && i % RECORDS_PER_SLOT != RECORDS_PER_SLOT - 1))
+          continue;
+        position = model.index_pos[model.index_key(sweep_records[i])];
+        if (position < 512 && position % 8 == bank)
+          found = i;
+      end
+      if (found < 0) begin
+        fail($sformatf("bench: no early record in bank %0d", bank));
+        continue;
+      end
+      taken[found] = 1;
+      note($sformatf("start at log position %0d, bank %0d", model.index_pos[model.index_key(sweep_records[found])],
+                     bank));
+      trailer_miss(threads[started % 4], sweep_records[found], bank % 2);
+      started++;
+      wait_quiet(40);
+      model.check_quiet($sformatf("start in bank %0d", bank));
+    end
   endtask
 
   // CONTEXTS
@@ -334,6 +552,14 @@
       model.check_quiet($sformatf("probe of group %0d", g));
     end
 
+    two_leaders();
+
+    // every slot of threads 7 and 3
+    set_leader(0, 0, 0);
+    slot_sweep(7, 8'h47, 0);
+    slot_sweep(3, 8'h43, 1);
+    check_stats("contexts, every slot", 1);
+
     // lapped stream (R12)
     set_leader(0, 6, 1);
     first = line_at(8'h54, 12'h901, 0);
@@ -404,6 +630,64 @@
     check_stats("contexts, runnable victim", 0);
   endtask
 
+  // TWO LEADERS
+  // Leaders 2 and 6 log at once on both lanes, with misses folded after gaps of 1 to 62 cycles and
+  // split by 64. Thread 0 trails, and each resync follows an open of another thread in the other part.
+  task automatic two_leaders();
+    int          gaps[6] = '{1, 2, 5, 17, 40, 62};
+    logic [39:0] a[8];
+    logic [39:0] b[8];
+    set_leader(2, 6, 1);
+    for (int r = 0; r < 8; r++) begin
+      a[r] = line_at(8'h5A, 1 + r, 0);
+      b[r] = line_at(8'h5B, 1 + r, 0);
+      leader_record(2, a[r], 8'hFF, r < 6 ? gaps[r] : 0, 0);
+      leader_record(6, b[r], r % 2 ? 8'hFF : 8'h7E, r < 6 ? gaps[5 - r] : 0, 1);
+    end
+    wait_lanes();
+    leader_record(2, line_at(8'h5A, 20, 0), 8'h00, 70, 0);
+    leader_record(2, line_at(8'h5A, 20, 1), 8'h00, 0, 0);
+    leader_record(6, line_at(8'h5B, 20, 0), 8'h00, 64, 1);
+    leader_record(6, line_at(8'h5B, 20, 1), 8'h00, 0, 1);
+    flush_filter();
+    wait_quiet(80);
+
+    // thread 0 in part 0 resyncs after thread 1 opens in part 1
+    model.uncontended = 1;
+    trailer_miss(0, a[0]);
+    wait_quiet(30);
+    trailer_miss(1, b[0], 1);
+    wait_quiet(30);
+    model.uncontended = 0;
+    trailer_miss(0, a[3], 1);
+    wait_quiet(40);
+    model.check_quiet("thread 0 resync in part 0");
+    use_all_sent(0);
+    model.check_quiet("thread 0 after its resync");
+
+    // thread 3 in part 1 resyncs after thread 4 opens in part 0
+    trailer_miss(3, b[3], 1);
+    wait_quiet(30);
+    trailer_miss(4, a[6]);
+    wait_quiet(30);
+    trailer_miss(3, b[5]);
+    wait_quiet(40);
+    model.check_quiet("thread 3 resync in part 1");
+    use_all_sent(3);
+    model.check_quiet("thread 3 after its resync");
+    check_stats("two leaders", 1);
+  endtask
+
+  // first uses of every line sent to a thread and not yet used
+  task automatic use_all_sent(int tid);
+    logic [39:0] lines[$];
+    foreach (unused_line[key])
+      if (key[42:40] == 3'(tid))
+        lines.push_back(key[39:0]);
+    use_lines(tid, lines);
+    wait_quiet(40);
+  endtask
+
   // records sent per chain
   function automatic int_array_t stream_progress();
     int_array_t progress;
@@ -421,33 +705,40 @@
     logic [39:0] companion[4];
     logic [39:0] chain[40];
     int          lookups;
+    logic [7:0]  way_sets[8] = '{8'h37, 8'hAA, 8'h00, 8'h55, 8'hFE, 8'h12, 8'h81, 8'hC3};
+    logic [25:0] companion_page;
     boot();
 
-    // four ways of one set (R3)
-    for (int i = 0; i < 4; i++) begin
-      target[i] = line_in_set(8'h61, 12'h801 + 16 * i, 8'h37);
-      companion[i] = line_at(8'h62, 12'h801 + i, 0);
-      check_set(companion[i]);
-      if (hash_set(companion[i]) == 8'h37)
-        fail("bench: companion record in the test set");
-      leader_record(0, target[i], 8'hFF);
-      leader_record(0, companion[i], 8'hFF);
-    end
-    for (int repeat_index = 0; repeat_index < 3; repeat_index++) begin
+    // four ways of one set (R3), in sets spread over the index
+    // The log restarts between sets, so no start recovers the stream of an earlier set.
+    foreach (way_sets[n]) begin
+      companion_page = 12'h801 + 16 * n;
+      for (int i = 0; i < 4; i++) begin
+        target[i] = line_in_set(8'h61 + 8'(n), 12'h801 + 16 * i, way_sets[n]);
+        do begin
+          companion[i] = line_at(8'h62, companion_page, 0);
+          companion_page++;
+        end while (hash_set(companion[i]) inside {way_sets, FILLER_SET});
+        leader_record(0, target[i], 8'hFF);
+        leader_record(0, companion[i], 8'hFF);
+      end
+      for (int repeat_index = 0; repeat_index < 3; repeat_index++) begin
+        flush_filter();
+        leader_record(0, target[3], 8'hFF);
+        leader_record(0, companion[3], 8'hFF);
+      end
       flush_filter();
-      leader_record(0, target[3], 8'hFF);
-      leader_record(0, companion[3], 8'hFF);
+      wait_quiet(80);
+      model.uncontended = 1;
+      for (int i = 0; i < 4; i++) begin
+        trailer_miss(1 + i, target[i]);
+        wait_quiet(30);
+      end
+      model.check_quiet($sformatf("index ways of set %h", way_sets[n]));
+      check_stats($sformatf("index ways of set %h", way_sets[n]), 1);
+      model.uncontended = 0;
+      set_leader(0, 0, 0);
     end
-    flush_filter();
-    wait_quiet(80);
-    model.uncontended = 1;
-    for (int i = 0; i < 4; i++) begin
-      trailer_miss(1 + i, target[i]);
-      wait_quiet(30);
-    end
-    model.check_quiet("index ways");
-    check_stats("index ways", 1);
-    model.uncontended = 0;
 
     // invariants only from here
     model.exact = 0;
