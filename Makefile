@@ -128,3 +128,25 @@ flow-tests: $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+
+# SIGN-OFF
+SIGNOFF := signoff run signoff/osimo_ipf.toml -j $(NUM_CORES)
+
+.PHONY: ci bench signoff signoff-record
+# The test command of the README: checks of the sources, the flow through placement, the early
+# constraint check and the tests of the project's own scripts.
+ci:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff_ci
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory flow-tests
+
+bench:
+	$(SIGNOFF) --only design,bench --out build/signoff_bench
+
+# Every level from a clean checkout to GDS, then every check of the sign-off and the project's own scripts.
+signoff: gds
+	$(MAKE) --no-print-directory clock-tree
+	$(SIGNOFF)
+
+signoff-record: gds
+	$(SIGNOFF) --record

@@ -1,11 +1,15 @@
-include = "signoff/osimo_ipf.limits.toml"
+include = ["signoff/osimo_ipf.limits.toml", "signoff/osimo_ipf.power.toml"]
 design = "design.json"
 patience = 4
 
+[vars]
+results = "build/flow/results/asap7/osimo_ipf/base"
+final = "6_final"
+
 [files]
-synth = "build/flow/results/asap7/osimo_ipf/base/1_synth.v"
-odb = "build/flow/results/asap7/osimo_ipf/base/6_final.odb"
-gds = "build/flow/results/asap7/osimo_ipf/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/$final.odb"
+gds = "$results/$final.gds"
 
 [[mode]]
 name = "func"
@@ -28,3 +32,40 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronised on assertion and release by ipf_rst_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "scan_mode takes each reset straight from its pin, so the tester controls it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.req_level"]
+reason = "four-phase request level from the register port into the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regfile.ack_level"]
+reason = "four-phase acknowledge level from the core domain back to the register port"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.hold_we", "u_regport.hold_addr", "u_regport.hold_wdata"]
+reason = "captured when the request rises and held until the synchronised acknowledge ends the transfer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.core_rdata"]
+reason = "loaded before the acknowledge level rises and held until the request falls"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[3]", "reg_wdata[7]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has a field at these bits, so writes to them are ignored as interface.rst states"
