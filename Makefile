@@ -24,7 +24,7 @@ CTS_INPUTS := flow/netlist.tcl flow/cts_pre.tcl flow/cts_post.tcl
 ROUTE_INPUTS :=
 FINAL_INPUTS := flow/final_pre.tcl
 
-.PHONY: all synth floorplan place cts route final gds ci-flow flow-checks clock-tree power-sources flow-tests clean-flow FORCE
+.PHONY: all synth floorplan place cts route final gds ci-flow flow-checks clock-tree clock-tests power-sources flow-tests clean-flow FORCE
 all: gds
 
 # CONTENT STAMPS
@@ -110,7 +110,7 @@ define expect_failure
 	@echo "$(1): fails as expected"
 endef
 
-flow-tests: $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb
+flow-tests: $(RESULTS)/3_place.odb
 	@mkdir -p $(TESTS)
 	ODB=$(RESULTS)/3_place.odb OUT=$(TESTS)/floorplan_faults.odb $(OPENROAD) tests/cases/floorplan_faults.tcl > $(TESTS)/floorplan_faults.log 2>&1
 	$(call expect_failure,floorplan,ODB=$(TESTS)/floorplan_faults.odb $(OPENROAD) scripts/check_floorplan.tcl,FAIL port miss0_valid)
@@ -122,7 +122,11 @@ flow-tests: $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb
 	python3 tests/cases/power_pair_vcd.py $(TESTS)/power_workload.vcd 50
 	python3 tests/cases/power_pair_vcd.py $(TESTS)/power_virus.vcd 60
 	$(call expect_failure,power,DESIGN_FILE=tests/cases/power_pair.v TOP=power_pair SDC=tests/cases/power_pair.sdc SCOPE=tb/dut \
-	  WORKLOAD_VCD=$(TESTS)/power_workload.vcd VIRUS_VCD=$(TESTS)/power_virus.vcd $(OPENROAD) scripts/power_ratio.tcl,FAIL the virus)
+	  WORKLOAD_ACTIVITY=$(TESTS)/power_workload.vcd VIRUS_ACTIVITY=$(TESTS)/power_virus.vcd $(OPENROAD) scripts/power_ratio.tcl,FAIL the virus)
+
+# The clock-tree check needs a built tree, so its test runs with make signoff, not in CI.
+clock-tests: $(RESULTS)/4_cts.odb
+	@mkdir -p $(TESTS)
 	ODB=$(RESULTS)/4_cts.odb OUT=$(TESTS)/clock_faults.odb $(OPENROAD) tests/cases/clock_faults.tcl > $(TESTS)/clock_faults.log 2>&1
 	$(call expect_failure,clock,ODB=$(TESTS)/clock_faults.odb CORNER=SS $(OPENROAD) scripts/clock_tree.tcl,FAIL skew)
 
@@ -145,8 +149,21 @@ bench:
 
 # Every level from a clean checkout to GDS, then every check of the sign-off and the project's own scripts.
 signoff: gds
+	$(MAKE) --no-print-directory clock-tests
 	$(MAKE) --no-print-directory clock-tree
 	$(SIGNOFF)
 
 signoff-record: gds
 	$(SIGNOFF) --record
+
+# POWER RATIO
+# Virus and workload activity on the final netlist, and their standard-cell power at TT with extracted parasitics.
+# The compressed activity files are handed over in runs/activity/.
+POWER := build/power/final
+
+.PHONY: power-ratio
+power-ratio: $(RESULTS)/6_final.odb
+	SPEF=$(POWER)/6_final.spef scripts/power_activity.sh $(RESULTS)/6_final.odb $(POWER) runs/activity
+	set -o pipefail; DESIGN_FILE=$(RESULTS)/6_final.odb SDC=constraints/func.sdc SPEF=$(POWER)/6_final.spef \
+	  SCOPE=power_trace_top/bench/dut WORKLOAD_ACTIVITY=$(POWER)/workload.saif VIRUS_ACTIVITY=$(POWER)/virus.saif \
+	  TMPDIR=/tmp openroad -no_splash -threads 4 -exit scripts/power_ratio.tcl 2>&1 | tee $(POWER)/ratio.log

@@ -23,18 +23,28 @@ if {[file extension $::env(DESIGN_FILE)] eq ".odb"} {
 read_sdc $::env(SDC)
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
+} elseif {[file extension $::env(DESIGN_FILE)] eq ".odb"} {
+  puts "no SPEF: wires are estimated from placement"
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
 }
 
 # Standard-cell power is the sequential, combinational and clock groups, without the macros.
-proc cell_power {vcd scope} {
-  read_vcd -scope $scope $vcd
+# Both activity files come from the same netlist, so the second annotates every pin that the first did.
+proc cell_power {activity scope} {
+  if {[regexp {\.saif(\.gz)?$} $activity]} {
+    read_saif -scope $scope $activity
+  } else {
+    read_vcd -scope $scope $activity
+  }
+  report_activity_annotation
   sta::redirect_string_begin
   report_power -digits 6
   set text [sta::redirect_string_end]
   set total 0.0
   foreach group {Sequential Combinational Clock} {
     if {![regexp -line "^$group\\s+\\S+\\s+\\S+\\s+\\S+\\s+(\\S+)" $text -> power]} {
-      puts "FAIL no $group power in the report of $vcd"
+      puts "FAIL no $group power in the report of $activity"
       exit 1
     }
     set total [expr {$total + $power}]
@@ -42,16 +52,16 @@ proc cell_power {vcd scope} {
   return $total
 }
 
-set workload [cell_power $::env(WORKLOAD_VCD) $scope]
-set virus [cell_power $::env(VIRUS_VCD) $scope]
+set workload [cell_power $::env(WORKLOAD_ACTIVITY) $scope]
+set virus [cell_power $::env(VIRUS_ACTIVITY) $scope]
 if {$workload <= 0.0} {
   puts "FAIL the workload draws no standard-cell power"
   exit 1
 }
 set ratio [expr {$virus / $workload}]
-puts [format "standard-cell power: workload %.4g W, virus %.4g W, ratio %.2f" $workload $virus $ratio]
+puts [format "standard-cell power: workload %.3f mW, virus %.3f mW, ratio %.3f" [expr {$workload * 1e3}] [expr {$virus * 1e3}] $ratio]
 if {$ratio < $ratio_limit} {
   puts [format "FAIL the virus draws %.2f times the workload's standard-cell power, below %.1f" $ratio $ratio_limit]
   exit 1
 }
-puts "power ratio: pass"
+puts [format "PASS the virus draws %.2f times the workload's standard-cell power, at least %.1f" $ratio $ratio_limit]

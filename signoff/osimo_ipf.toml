@@ -19,6 +19,25 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Port budgets in the modes that the locked table leaves out: each port keeps the budget of its own clock.
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["miss*", "pf*"]
+modes = ["shift"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.590]
+
+[[timing.port]]
+name = ["reg_req", "reg_we", "reg_addr", "reg_wdata", "reg_ack", "reg_rdata"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/ipf_fault_pkg.sv", "models/fakeram_256x64.sv"]

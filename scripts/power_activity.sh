@@ -1,0 +1,100 @@
+#!/bin/bash
+set -euo pipefail
+if [ $# -lt 2 ]; then
+  echo "usage: [SPEF=FILE] scripts/power_activity.sh DATABASE OUTPUT_DIRECTORY [HANDOFF_DIRECTORY]"
+  exit 2
+fi
+database=$1
+out=$2
+handoff=${3:-}
+platform=$FLOW_HOME/platforms/asap7
+scope=power_trace_top/bench/dut
+mkdir -p "$out"
+export TMPDIR=/tmp
+
+# NETLIST AND PARASITICS
+# With SPEF set, the parasitics are extracted into that file too.
+ODB=$database NETLIST=$out/netlist.v openroad -no_splash -threads 4 -exit scripts/power_netlist.tcl > "$out/netlist.log" 2>&1 \
+  || { tail -20 "$out/netlist.log"; echo "FAIL netlist of $database"; exit 1; }
+
+# CELL MODELS
+python3 scripts/power_cell_models.py "$out/netlist.v" "$out/cells.sv" \
+  "$platform"/lib/NLDM/asap7sc7p5t_{AO,OA,SIMPLE,INVBUF}_{L,R,SL}VT_TT_nldm_*.lib.gz \
+  "$platform"/lib/NLDM/asap7sc7p5t_SEQ_{L,R,SL}VT_TT_nldm_220123.lib
+
+# BENCH ON THE NETLIST
+# The netlist's own cells have names that begin with an underscore, so those must be traced too.
+verilator --binary --timing --trace-saif --trace-underscore --timescale 1ns/1ps \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTIDRIVEN \
+  --top-module power_trace_top --Mdir "$out/obj" -o bench -j 4 --output-groups 4 \
+  --MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" -Itb \
+  rtl/ipf_pkg.sv tb/ipf_ref_pkg.sv models/ipf_fault_pkg.sv models/fakeram_256x64.sv models/fakeregfile_64x64.sv \
+  "$out/cells.sv" "$out/netlist.v" tb/ipf_receiver.sv tb/ipf_reg_master.sv tb/osimo_ipf_tb.sv \
+  scripts/power_trace_top.sv > "$out/build.log" 2>&1 \
+  || { tail -20 "$out/build.log"; echo "FAIL build of the bench on $out/netlist.v"; exit 1; }
+
+# RUNS AND WINDOWS
+# The virus window is its longest stretch with both channels sending, which holds the bench's measured window.
+# The workload window runs from its first record accepted to its last request sent.
+# Verilator counts a SAIF file from time 0, so two more runs stop at the window's ends and are subtracted.
+declare -A window=([virus]=both_channels [workload]=traffic)
+: > "$out/windows.txt"
+for test in virus workload; do
+  "$out/obj/bench" +test=$test +period_ns=1.176 +activity="$out/$test.run.saif" > "$out/$test.log" 2>&1 || true
+  if ! tail -5 "$out/$test.log" | grep -q "^BENCH PASS" || grep -q "BENCH FAIL" "$out/$test.log"; then
+    tail -20 "$out/$test.log"
+    echo "FAIL the $test run does not pass on $out/netlist.v"
+    exit 1
+  fi
+  read -r from_ns to_ns cycles < <(grep -oP "^POWER window ${window[$test]} \K\S+ \S+ \d+" "$out/$test.log") \
+    || { echo "FAIL the $test run printed no ${window[$test]} window"; exit 1; }
+  "$out/obj/bench" +test=$test +period_ns=1.176 +activity="$out/$test.start.saif" +stop_ns="$from_ns" > "$out/$test.start.log" 2>&1
+  "$out/obj/bench" +test=$test +period_ns=1.176 +activity="$out/$test.end.saif" +stop_ns="$to_ns" > "$out/$test.end.log" 2>&1
+  python3 scripts/power_saif_window.py --scope $scope --start "$out/$test.start.saif" "$out/$test.end.saif" "$out/$test.saif"
+  echo "$test ${window[$test]} $from_ns $to_ns $cycles" | tee -a "$out/windows.txt"
+done
+
+# HANDOFF
+if [ -z "$handoff" ]; then
+  exit 0
+fi
+mkdir -p "$handoff"
+for test in virus workload; do
+  gzip -9 -n -c "$out/$test.saif" > "$handoff/$test.saif.gz"
+  echo "$handoff/$test.saif.gz: $(stat -c %s "$handoff/$test.saif.gz") bytes"
+done
+commit=$(git describe --always --dirty=' with local changes')
+read -r _ _ virus_from virus_to virus_cycles < <(grep "^virus " "$out/windows.txt")
+read -r _ _ workload_from workload_to workload_cycles < <(grep "^workload " "$out/windows.txt")
+cat > "$handoff/README.rst" <<END
+Activity files
+==============
+
+This page and the two files beside it are written by \`\`scripts/power_activity.sh\`\` (\`\`make power-ratio\`\`).
+
+The files are SAIF, compressed with gzip, for the standard cells and macros of \`\`osimo_ipf\`\`.
+The design's scope in them is \`\`$scope\`\`.
+They come from the testbench \`\`osimo_ipf_tb\`\`, under \`\`scripts/power_trace_top.sv\`\`, simulated by Verilator on the netlist that OpenROAD \`\`write_verilog\`\` wrote from \`\`$database\`\` at commit \`\`$commit\`\`.
+The cells are zero-delay models made from the TT Liberty files, so glitches are not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Run
+     - Window
+     - Cycles
+   * - \`\`virus.saif.gz\`\`
+     - \`\`+test=virus +period_ns=1.176\`\`
+     - $virus_from ns to $virus_to ns, the longest stretch in which both prefetch channels send
+     - $virus_cycles
+   * - \`\`workload.saif.gz\`\`
+     - \`\`+test=workload +period_ns=1.176\`\`
+     - $workload_from ns to $workload_to ns, from the first record accepted to the last request sent
+     - $workload_cycles
+
+The virus window holds the 1,000 cycles that the testbench measures.
+The workload window holds the testbench's own window, from the first record presented until the lanes are empty, and the requests that follow it.
+Reset, the clear pass, the register accesses before and after the traffic, and the quiet end of each run are left out.
+END
+echo "wrote $handoff/README.rst"
