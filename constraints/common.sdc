@@ -33,17 +33,16 @@ set core_period [get_property [get_clocks core_clk] period]
 set reg_period [get_property [get_clocks reg_clk] period]
 
 # RESETS
-set_input_delay {*}$core_edge 0 [get_ports core_rst_n]
-set_input_delay {*}$reg_edge 0 [get_ports reg_rst_n]
-
-# core_rst_n is asynchronous at the pin and enters only ipf_rst_sync, so it is bound by one core period.
-set_max_delay -ignore_clock_latency 1176 -from [get_ports core_rst_n]
-# The asynchronous core reset has no hold relation to core_clk.
-set_false_path -hold -from [get_ports core_rst_n]
-# reg_rst_n is asynchronous at the pin and enters only ipf_rst_sync, so it is bound by one core period.
-set_max_delay -ignore_clock_latency 1176 -from [get_ports reg_rst_n]
-# The asynchronous register-port reset has no hold relation to reg_clk.
-set_false_path -hold -from [get_ports reg_rst_n]
+# The reset pins are asynchronous and have no input delay. Their paths into registers are bound by one core period.
+# In scan mode a pin also reaches the port outputs through the reset multiplexer, and stays static while it does.
+# core_rst_n enters ipf_rst_sync, and in scan mode the reset nets of all core registers.
+set_max_delay -ignore_clock_latency 1176 -from [get_ports core_rst_n] -to [all_registers -data_pins]
+# The asynchronous core reset has no hold relation to the registers it resets.
+set_false_path -hold -from [get_ports core_rst_n] -to [all_registers -data_pins]
+# reg_rst_n enters ipf_rst_sync, and in scan mode the reset nets of all register-port registers.
+set_max_delay -ignore_clock_latency 1176 -from [get_ports reg_rst_n] -to [all_registers -data_pins]
+# The asynchronous register-port reset has no hold relation to the registers it resets.
+set_false_path -hold -from [get_ports reg_rst_n] -to [all_registers -data_pins]
 
 # REGISTER PORT CROSSING
 # The request level enters ipf_sync2 and the held address and data are sampled after it, so the crossing is bound by one core period.

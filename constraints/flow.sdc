@@ -14,3 +14,8 @@ source constraints/scan_ports.sdc
 # The flow leaves scan_en free, so that shift paths get hold repair with the functional ones.
 # scan_en changes only between shift and capture of the 100 MHz shift clock, so it arrives with the clock edge here.
 set_input_delay {*}$core_edge 0 [get_ports scan_en]
+
+# RESETS
+# The reset pins get an input delay here only, so that the flow's timer counts their bounded paths as constrained.
+set_input_delay {*}$core_edge 0 [get_ports core_rst_n]
+set_input_delay {*}$reg_edge 0 [get_ports reg_rst_n]
