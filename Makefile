@@ -159,11 +159,11 @@ signoff-record: gds
 # POWER RATIO
 # Virus and workload activity on the final netlist, and their standard-cell power at TT with extracted parasitics.
 # The compressed activity files are handed over in runs/activity/.
-POWER := build/power/final
+POWER := build/power
 
 .PHONY: power-ratio
 power-ratio: $(RESULTS)/6_final.odb
 	SPEF=$(POWER)/6_final.spef scripts/power_activity.sh $(RESULTS)/6_final.odb $(POWER) runs/activity
 	set -o pipefail; DESIGN_FILE=$(RESULTS)/6_final.odb SDC=constraints/func.sdc SPEF=$(POWER)/6_final.spef \
 	  SCOPE=power_trace_top/bench/dut WORKLOAD_ACTIVITY=$(POWER)/workload.saif VIRUS_ACTIVITY=$(POWER)/virus.saif \
-	  TMPDIR=/tmp openroad -no_splash -threads 4 -exit scripts/power_ratio.tcl 2>&1 | tee $(POWER)/ratio.log
+	  $(OPENROAD) scripts/power_ratio.tcl 2>&1 | tee $(POWER)/ratio.log

@@ -13,25 +13,34 @@ mkdir -p "$out"
 export TMPDIR=/tmp
 
 # NETLIST AND PARASITICS
-# With SPEF set, the parasitics are extracted into that file too.
-ODB=$database NETLIST=$out/netlist.v openroad -no_splash -threads 4 -exit scripts/power_netlist.tcl > "$out/netlist.log" 2>&1 \
+# With SPEF set, the parasitics are extracted into that file too. An unchanged netlist keeps its date.
+ODB=$database NETLIST=$out/netlist.new.v openroad -no_splash -threads 4 -exit scripts/power_netlist.tcl > "$out/netlist.log" 2>&1 \
   || { tail -20 "$out/netlist.log"; echo "FAIL netlist of $database"; exit 1; }
+if cmp -s "$out/netlist.new.v" "$out/netlist.v"; then
+  rm "$out/netlist.new.v"
+else
+  mv "$out/netlist.new.v" "$out/netlist.v"
+fi
 
 # CELL MODELS
-python3 scripts/power_cell_models.py "$out/netlist.v" "$out/cells.sv" \
-  "$platform"/lib/NLDM/asap7sc7p5t_{AO,OA,SIMPLE,INVBUF}_{L,R,SL}VT_TT_nldm_*.lib.gz \
-  "$platform"/lib/NLDM/asap7sc7p5t_SEQ_{L,R,SL}VT_TT_nldm_220123.lib
+if [ ! -f "$out/cells.sv" ] || [ "$out/netlist.v" -nt "$out/cells.sv" ]; then
+  python3 scripts/power_cell_models.py "$out/netlist.v" "$out/cells.sv" \
+    "$platform"/lib/NLDM/asap7sc7p5t_{AO,OA,SIMPLE,INVBUF}_{L,R,SL}VT_TT_nldm_*.lib.gz \
+    "$platform"/lib/NLDM/asap7sc7p5t_SEQ_{L,R,SL}VT_TT_nldm_220123.lib
+fi
 
 # BENCH ON THE NETLIST
 # The netlist's own cells have names that begin with an underscore, so those must be traced too.
-verilator --binary --timing --trace-saif --trace-underscore --timescale 1ns/1ps \
-  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTIDRIVEN \
-  --top-module power_trace_top --Mdir "$out/obj" -o bench -j 4 --output-groups 4 \
-  --MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" -Itb \
-  rtl/ipf_pkg.sv tb/ipf_ref_pkg.sv models/ipf_fault_pkg.sv models/fakeram_256x64.sv models/fakeregfile_64x64.sv \
-  "$out/cells.sv" "$out/netlist.v" tb/ipf_receiver.sv tb/ipf_reg_master.sv tb/osimo_ipf_tb.sv \
-  scripts/power_trace_top.sv > "$out/build.log" 2>&1 \
-  || { tail -20 "$out/build.log"; echo "FAIL build of the bench on $out/netlist.v"; exit 1; }
+# The build takes minutes, so it is redone only when a source is newer than the simulator.
+sources=(rtl/ipf_pkg.sv tb/ipf_ref_pkg.sv models/ipf_fault_pkg.sv models/fakeram_256x64.sv models/fakeregfile_64x64.sv
+  "$out/cells.sv" "$out/netlist.v" tb/ipf_receiver.sv tb/ipf_reg_master.sv tb/osimo_ipf_tb.sv scripts/power_trace_top.sv)
+if [ ! -x "$out/obj/bench" ] || [ -n "$(find "${sources[@]}" tb/osimo_ipf_tests.svh -newer "$out/obj/bench")" ]; then
+  verilator --binary --timing --trace-saif --trace-underscore --timescale 1ns/1ps \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTIDRIVEN \
+    --top-module power_trace_top --Mdir "$out/obj" -o bench -j 4 --output-groups 4 \
+    --MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" -Itb "${sources[@]}" > "$out/build.log" 2>&1 \
+    || { tail -20 "$out/build.log"; echo "FAIL build of the bench on $out/netlist.v"; exit 1; }
+fi
 
 # RUNS AND WINDOWS
 # The virus window is its longest stretch with both channels sending, which holds the bench's measured window.
@@ -41,7 +50,7 @@ declare -A window=([virus]=both_channels [workload]=traffic)
 : > "$out/windows.txt"
 for test in virus workload; do
   "$out/obj/bench" +test=$test +period_ns=1.176 +activity="$out/$test.run.saif" > "$out/$test.log" 2>&1 || true
-  if ! tail -5 "$out/$test.log" | grep -q "^BENCH PASS" || grep -q "BENCH FAIL" "$out/$test.log"; then
+  if [ "$(grep "^BENCH " "$out/$test.log" | tail -1)" != "BENCH PASS" ]; then
     tail -20 "$out/$test.log"
     echo "FAIL the $test run does not pass on $out/netlist.v"
     exit 1

@@ -1,0 +1,29 @@
+Activity files
+==============
+
+This page and the two files beside it are written by ``scripts/power_activity.sh`` (``make power-ratio``).
+
+The files are SAIF, compressed with gzip, for the standard cells and macros of ``osimo_ipf``.
+The design's scope in them is ``power_trace_top/bench/dut``.
+They come from the testbench ``osimo_ipf_tb``, under ``scripts/power_trace_top.sv``, simulated by Verilator on the netlist that OpenROAD ``write_verilog`` wrote from ``build/flow/run3/results/asap7/osimo_ipf/base/4_cts.odb`` at commit ``893503b with local changes``.
+The cells are zero-delay models made from the TT Liberty files, so glitches are not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Run
+     - Window
+     - Cycles
+   * - ``virus.saif.gz``
+     - ``+test=virus +period_ns=1.176``
+     - 1464.4140 ns to 2753.3100 ns, the longest stretch in which both prefetch channels send
+     - 1096
+   * - ``workload.saif.gz``
+     - ``+test=workload +period_ns=1.176``
+     - 331.9260 ns to 3751.7340 ns, from the first record accepted to the last request sent
+     - 2909
+
+The virus window holds the 1,000 cycles that the testbench measures.
+The workload window holds the testbench's own window, from the first record presented until the lanes are empty, and the requests that follow it.
+Reset, the clear pass, the register accesses before and after the traffic, and the quiet end of each run are left out.
