@@ -17,6 +17,9 @@ module ipf_receiver (
   int     latency_span;     // random extra cycles
   bit     hold;             // keep entries queued
   bit     inject_extra;     // one credit too many
+  bit     in_reset;         // the receiver's own reset
+  bit     stray;            // one credit pulse while credit_ready is low
+  int     returned;         // credit pulses while credit_ready is high
   longint cycle;
   int     occupancy;
   int     pending;          // free entries not yet returned as credits
@@ -34,6 +37,9 @@ module ipf_receiver (
     latency_span = 0;
     hold = 0;
     inject_extra = 0;
+    in_reset = 0;
+    stray = 0;
+    returned = 0;
     cycle = 0;
     occupancy = 0;
     pending = ENTRIES;
@@ -61,7 +67,18 @@ module ipf_receiver (
   always @(negedge clk) begin
     longint leave;
     cycle++;
-    if (checking) begin
+
+    // The receiver's own reset empties its queue, so every entry is free when it ends.
+    if (in_reset) begin
+      if (valid === 1'b1)
+        fail($sformatf("request for line %h while the receiver is in reset", line));
+      free_at.delete();
+      occupancy = 0;
+      pending = ENTRIES;
+      held_credits = 0;
+      pulse_prev = 0;
+      credit = 1'b0;
+    end else if (checking) begin
       if (pulse_prev)
         held_credits++;
       pulse_prev = 0;
@@ -102,6 +119,10 @@ module ipf_receiver (
         credit = 1'b1;
         pending--;
         pulse_prev = 1;
+        returned++;
+      end else if (credit_ready !== 1'b1 && stray) begin
+        credit = 1'b1;
+        stray = 0;
       end
       if (held_credits > ENTRIES)
         fail($sformatf("block holds %0d credits, over %0d", held_credits, ENTRIES));

@@ -201,6 +201,13 @@ module osimo_ipf_tb;
   longint       sent_total;
   int           both_sent_cycles;
 
+  // lines ahead of one watched thread, whose only stream it is
+  int           sends_of[8];
+  int           uses_of[8];
+  int           watch_tid;         // -1 for none
+  int           watch_max;
+  int           watch_from;        // first entry of sent_log for the watched stream
+
   // reset tracking
   int           core_reset_edges;
   int           core_release_cycle;
@@ -258,6 +265,16 @@ module osimo_ipf_tb;
   always @(posedge reg_ack)
     if (monitor_on && core_rst_n === 1'b0)
       fail("reg_ack rose while the core domain was in reset");
+
+  // Credit pulses sampled at the edge, where the block counts them
+  int credit_early[2];
+
+  always @(posedge core_clk) begin
+    if (pf0_credit === 1'b1 && pf0_credit_ready !== 1'b1)
+      credit_early[0]++;
+    if (pf1_credit === 1'b1 && pf1_credit_ready !== 1'b1)
+      credit_early[1]++;
+  end
 
   // DRIVER AND MONITOR, ONE CYCLE AT EACH FALLING EDGE
   always @(negedge core_clk) begin
@@ -317,6 +334,7 @@ module osimo_ipf_tb;
         if (recent_sends.size() > SEND_WINDOW)
           void'(recent_sends.pop_front());
         sent_log.push_back('{cycle, channel, sent_line, sent_tid});
+        sends_of[sent_tid]++;
         unused_line[{3'(sent_tid), sent_line}] = 1;
         model.observe_send(channel, sent_line, sent_tid);
         if (respond[sent_tid] && (respond_slot[sent_tid] < 0 || model.last_send_slot == respond_slot[sent_tid]))
@@ -324,6 +342,15 @@ module osimo_ipf_tb;
       end
       if (pf0_valid === 1'b1 && pf1_valid === 1'b1)
         both_sent_cycles++;
+
+      // Uses count from the edge that accepted them, sends from the cycle they are seen.
+      if (watch_tid >= 0) begin
+        if (sends_of[watch_tid] - uses_of[watch_tid] > watch_max)
+          watch_max = sends_of[watch_tid] - uses_of[watch_tid];
+        if (sends_of[watch_tid] - uses_of[watch_tid] > DIST_LIMIT)
+          fail($sformatf("thread %0d has %0d lines sent and not used, over %0d", watch_tid,
+                         sends_of[watch_tid] - uses_of[watch_tid], DIST_LIMIT));
+      end
 
       // records at the west port
       for (int k = 0; k < 2; k++) begin
@@ -365,8 +392,10 @@ module osimo_ipf_tb;
           use_q.push_front('{line[k], tid[k], cycle});
         if (accepted[k]) begin
           accepted_total++;
-          if (kind[k])
+          if (kind[k]) begin
             unused_line.delete({3'(tid[k]), line[k]});
+            uses_of[tid[k]]++;
+          end
         end
       end
       miss0_valid = valid[0];
@@ -720,6 +749,14 @@ module osimo_ipf_tb;
     accepted_total = 0;
     sent_total = 0;
     both_sent_cycles = 0;
+    foreach (sends_of[t]) begin
+      sends_of[t] = 0;
+      uses_of[t] = 0;
+    end
+    watch_tid = -1;
+    watch_max = 0;
+    watch_from = 0;
+    credit_early = '{0, 0};
     use_delay = 4;
     use_jitter = 0;
     foreach (respond[t]) begin

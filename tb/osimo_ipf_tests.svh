@@ -30,6 +30,73 @@
     $display("FIGURE first_prefetch_cycles %0d", model.max_latency);
   endfunction
 
+  // The watched thread's counts start again with its new stream.
+  function automatic void start_watch(int tid);
+    watch_tid = tid;
+    watch_max = 0;
+    watch_from = sent_log.size();
+    sends_of[tid] = 0;
+    uses_of[tid] = 0;
+  endfunction
+
+  // lines sent to the watched thread and not yet used, oldest first
+  function automatic void unused_sent(int tid, int count, ref logic [39:0] lines[$]);
+    bit taken[logic [39:0]];
+    for (int i = watch_from; i < sent_log.size(); i++)
+      if (sent_log[i].tid == tid && unused_line.exists({3'(tid), sent_log[i].line}) && !taken.exists(sent_log[i].line)
+          && lines.size() < count) begin
+        lines.push_back(sent_log[i].line);
+        taken[sent_log[i].line] = 1;
+      end
+    if (lines.size() < count)
+      fail($sformatf("bench: thread %0d has %0d unused lines, %0d wanted", tid, lines.size(), count));
+  endfunction
+
+  function automatic void expect_ahead(int tid, int expected, string where);
+    if (sends_of[tid] - uses_of[tid] != expected)
+      fail($sformatf("%s: thread %0d has %0d lines sent and not used, expected %0d", where, tid,
+                     sends_of[tid] - uses_of[tid], expected));
+  endfunction
+
+  // A stopped stream sends nothing for longer than the 256-cycle visit bound.
+  task automatic expect_stopped(int tid, int span, string where);
+    int sent_at_start;
+    sent_at_start = sends_of[tid];
+    cycles(span);
+    if (sends_of[tid] != sent_at_start)
+      fail($sformatf("%s: thread %0d sent %0d lines in %0d cycles while its stream should be stopped", where, tid,
+                     sends_of[tid] - sent_at_start, span));
+  endtask
+
+  // Waits until a thread has sent a given number of lines in all, and returns the cycles waited.
+  task automatic wait_sends(int tid, int total, int limit, string where, output int waited);
+    waited = 0;
+    while (sends_of[tid] < total && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (sends_of[tid] < total)
+      fail($sformatf("%s: thread %0d sent %0d lines in all within %0d cycles, expected %0d", where, tid,
+                     sends_of[tid], limit, total));
+  endtask
+
+  // Straight-line code of one leader on both lanes, two lines a cycle. Offset 63 of each page
+  // is left out, so every record holds 9 lines.
+  function automatic void straight_line(int tid, logic [7:0] region, int first_page, int pages,
+                                        ref logic [39:0] bases[$]);
+    int lane;
+    lane = 0;
+    for (int page = first_page; page < first_page + pages; page++)
+      for (int offset = 0; offset < 63; offset++) begin
+        if (offset % 9 == 0) begin
+          check_set(line_at(region, page, offset));
+          bases.push_back(line_at(region, page, offset));
+        end
+        push(lane, line_at(region, page, offset), tid);
+        lane = 1 - lane;
+      end
+  endfunction
+
   // SMOKE
   task automatic test_smoke();
     logic [39:0] base[16];
@@ -158,7 +225,66 @@
     slot_sweep(4, 8'h44, 0);
     slot_sweep(6, 8'h46, 1);
     check_stats("latency, every slot", 1);
+
+    two_leader_latency();
+    check_stats("latency, two leaders", 1);
     print_latency();
+  endtask
+
+  // FIRST PREFETCH WITH TWO LEADERS (S5)
+  // Leaders 0 and 6 log records in turn on one lane, so each record of one leader is followed
+  // in time by a record of the other. A lone trailer miss hits a record with an empty footprint,
+  // so its first request is the own line of the next record of the same log part.
+  task automatic two_leader_latency();
+    localparam int RECORDS = 6;
+    logic [7:0]  footprint[2][RECORDS] = '{'{8'h00, 8'hFF, 8'h00, 8'h00, 8'h00, 8'h3C},
+                                           '{8'h00, 8'h81, 8'hFF, 8'h00, 8'h00, 8'hFF}};
+    int          leader[2] = '{0, 6};
+    logic [39:0] base[2][RECORDS];
+    int          trial_part[4] = '{0, 0, 1, 1};
+    int          trial_record[4] = '{0, 2, 0, 3};
+    int          start_id;
+    int          from;
+    int          first;
+    int          latency;
+    int          tid;
+
+    set_leader(0, 6, 1);
+    for (int r = 0; r < RECORDS; r++)
+      for (int part = 0; part < 2; part++) begin
+        base[part][r] = line_at(8'h27 + 8'(part), 1 + r, 0);
+        leader_record(leader[part], base[part][r], footprint[part][r]);
+      end
+    flush_filter();
+    wait_quiet(80);
+
+    model.uncontended = 1;
+    for (int trial = 0; trial < 4; trial++) begin
+      tid = 1 + trial;
+      start_id = model.start_total;
+      from = sent_log.size();
+      trailer_miss(tid, base[trial_part[trial]][trial_record[trial]]);
+      wait_quiet(30);
+      first = -1;
+      for (int i = from; i < sent_log.size() && first < 0; i++)
+        if (sent_log[i].tid == tid)
+          first = i;
+      if (model.start_total != start_id + 1 || first < 0) begin
+        fail($sformatf("two leaders: the miss of thread %0d started no stream or sent nothing", tid));
+        continue;
+      end
+      latency = sent_log[first].cycle - model.start_cycle[start_id];
+      note($sformatf("two leaders: record %0d of part %0d, first request %h after %0d cycles", trial_record[trial],
+                     trial_part[trial], sent_log[first].line, latency));
+      if (sent_log[first].line != base[trial_part[trial]][trial_record[trial] + 1])
+        fail($sformatf("two leaders: first request of thread %0d is %h, expected %h, the own line of record p + 1 of part %0d",
+                       tid, sent_log[first].line, base[trial_part[trial]][trial_record[trial] + 1], trial_part[trial]));
+      if (latency > MAX_LATENCY)
+        fail($sformatf("two leaders: first request of thread %0d after %0d cycles, limit %0d", tid, latency,
+                       MAX_LATENCY));
+    end
+    model.uncontended = 0;
+    model.check_quiet("two leaders");
   endtask
 
   // Look-ups during bursts of leader misses that close one record a cycle. The inserts wait behind
@@ -307,6 +433,71 @@
     // early records of every bank, read after the log has passed 1,024 records
     bank_starts();
     check_stats("distance, every slot", 1);
+
+    straight_line_stream();
+    check_stats("distance, straight-line stream", 1);
+  endtask
+
+  // STRAIGHT-LINE STREAM (S2)
+  // One stream of records of 9 lines each. The bench counts lines sent minus first uses of its
+  // thread in every cycle, which must never pass 16. Each round brings the count to a new value
+  // with first uses and checks that the stream stays stopped at 8 or more and resumes below 8.
+  localparam int STOP_SPAN   = 300;  // over the 256-cycle visit bound
+  localparam int RESUME_SPAN = 300;
+
+  task automatic straight_line_stream();
+    localparam int TID = 2;
+    int          use_count[4] = '{1, 12, 13, 2};
+    logic [39:0] bases[$];
+    logic [39:0] lines[$];
+    int          ahead;
+    int          waited;
+    int          worst_resume;
+
+    set_leader(0, 0, 0);
+    straight_line(0, 8'h49, 3, 3, bases);
+    wait_lanes();
+    flush_filter();
+    wait_quiet(80);
+    start_watch(TID);
+    worst_resume = 0;
+
+    // The start reads two records and stops at 16 with no first uses.
+    trailer_miss(TID, bases[0]);
+    wait_quiet(40);
+    expect_ahead(TID, 16, "straight line, start");
+    expect_stopped(TID, STOP_SPAN, "straight line, 16 ahead");
+
+    // eight uses leave it stopped at 8
+    lines.delete();
+    unused_sent(TID, 8, lines);
+    use_lines(TID, lines, 1);
+    expect_ahead(TID, 8, "straight line, 8 ahead");
+    expect_stopped(TID, STOP_SPAN, "straight line, 8 ahead");
+    ahead = 8;
+
+    // Each round uses lines until fewer than 8 are ahead, so one record of 9 lines is fetched.
+    foreach (use_count[round]) begin
+      lines.delete();
+      unused_sent(TID, use_count[round], lines);
+      use_lines(TID, lines, round % 2);
+      ahead -= use_count[round];
+      wait_sends(TID, uses_of[TID] + ahead + RESERVE_LINES, RESUME_SPAN,
+                 $sformatf("straight line, round %0d from %0d ahead", round, ahead), waited);
+      if (waited > worst_resume)
+        worst_resume = waited;
+      ahead += RESERVE_LINES;
+      wait_quiet(20);
+      expect_ahead(TID, ahead, $sformatf("straight line, round %0d", round));
+      expect_stopped(TID, STOP_SPAN, $sformatf("straight line, round %0d, %0d ahead", round, ahead));
+      model.check_quiet($sformatf("straight line, round %0d", round));
+    end
+
+    note($sformatf("straight line: at most %0d lines ahead, resumed at most %0d cycles after the last use", watch_max,
+                   worst_resume));
+    if (watch_max != DIST_LIMIT)
+      fail($sformatf("bench: the straight-line stream reached %0d lines ahead, the case needs %0d", watch_max, DIST_LIMIT));
+    watch_tid = -1;
   endtask
 
   // EVERY SLOT OF A THREAD
@@ -786,6 +977,170 @@
     if (stat_value[REG_INSERT_DROPS] < 70)
       fail($sformatf("120 inserts in 60 cycles dropped only %0d", stat_value[REG_INSERT_DROPS]));
     $display("NOTE contention: both channels sent in %0d cycles", both_sent_cycles);
+
+    visit_under_starts();
+    lapped_under_traffic();
+    check_stats("contention, estimator load", 0);
+  endtask
+
+  // STOPPED STREAM UNDER STREAM STARTS (S3)
+  // Stream C of thread 5 is stopped with 16 lines ahead. Lane 0 then carries a trailer miss of
+  // another thread every cycle, each a hit that opens or re-synchronises a stream, while lane 1
+  // carries C's 16 first uses in 16 cycles. C must still be visited, resume and send its next
+  // record. Two more uses then take it from 9 to 7, which shows that no use was lost.
+  task automatic visit_under_starts();
+    localparam int C_TID = 5;
+    localparam int HITS = 48;
+    int          others[6] = '{1, 2, 3, 4, 6, 7};
+    logic [39:0] c_base[$];
+    logic [39:0] other_base[HITS];
+    logic [39:0] lines[$];
+    int          starts_before;
+    int          hits_before;
+    int          waited;
+
+    set_leader(0, 0, 0);
+    straight_line(0, 8'h6A, 1, 2, c_base);
+    wait_lanes();
+    for (int r = 0; r < HITS; r++) begin
+      other_base[r] = line_at(8'h6B, 1 + r / 4, (r % 4) * 16);
+      leader_record(0, other_base[r], 8'hFF, 0);
+    end
+    flush_filter();
+    wait_quiet(80);
+    start_watch(C_TID);
+
+    trailer_miss(C_TID, c_base[0]);
+    wait_quiet(40);
+    expect_ahead(C_TID, 16, "stopped stream C");
+
+    // opens and resyncs on lane 0, C's first uses on lane 1
+    read_stats();
+    starts_before = stat_value[REG_STARTS];
+    hits_before = stat_value[REG_INDEX_HITS];
+    lines.delete();
+    unused_sent(C_TID, 16, lines);
+    for (int i = 0; i < HITS; i++)
+      push(0, other_base[i], others[i % 6]);
+    idle(1, 8);
+    foreach (lines[i])
+      push(1, lines[i], C_TID, 1);
+    while (lane_q1.size() > 0)
+      @(negedge core_clk);
+    if (lane_q0.size() == 0)
+      fail("bench: lane 0 ran out of trailer misses before C's last first use");
+
+    // C resumes from 0 and stops at 9
+    wait_sends(C_TID, uses_of[C_TID] + RESERVE_LINES, RESUME_SPAN, "stream C after 16 uses under stream starts", waited);
+    note($sformatf("stream C resumed %0d cycles after its last first use", waited));
+    wait_lanes();
+    wait_quiet(40);
+    read_stats();
+    note($sformatf("while C was stopped: %0d index hits, %0d streams opened or re-synchronised",
+                   stat_value[REG_INDEX_HITS] - hits_before, stat_value[REG_STARTS] - starts_before));
+    if (stat_value[REG_INDEX_HITS] - hits_before != HITS)
+      fail($sformatf("bench: %0d of the %0d trailer misses on lane 0 hit the index", stat_value[REG_INDEX_HITS] - hits_before,
+                     HITS));
+    if (stat_value[REG_STARTS] - starts_before < 6)
+      fail($sformatf("bench: only %0d streams opened or re-synchronised during C's uses",
+                     stat_value[REG_STARTS] - starts_before));
+    expect_ahead(C_TID, RESERVE_LINES, "stream C after its resume");
+    expect_stopped(C_TID, STOP_SPAN, "stream C at 9 ahead");
+
+    // two more uses, 7 ahead
+    lines.delete();
+    unused_sent(C_TID, 2, lines);
+    use_lines(C_TID, lines, 1);
+    wait_sends(C_TID, uses_of[C_TID] + 7 + RESERVE_LINES, RESUME_SPAN, "stream C from 7 ahead", waited);
+    wait_quiet(40);
+    expect_ahead(C_TID, DIST_LIMIT, "stream C after its second resume");
+    if (watch_max > DIST_LIMIT)
+      fail($sformatf("stream C had %0d lines ahead", watch_max));
+    watch_tid = -1;
+  endtask
+
+  // IDLE STREAM LAPPED UNDER TRAFFIC (S3)
+  // With two leaders, stream I of thread 4 waits idle in part 0 while four streams in part 1
+  // keep both channels sending. Leader 0 logs a record a cycle on lane 0 until part 0 overtakes
+  // stream I, which must then be freed within the 256-cycle visit bound.
+  task automatic lapped_under_traffic();
+    localparam int IDLE_TID = 4;
+    localparam int FLOOD = 1100;
+    localparam int LAP_COUNT = 2 + 1024;  // stream I's position plus the part size
+    int          busy[4] = '{1, 2, 3, 5};
+    logic [39:0] idle_base[2];
+    logic [39:0] busy_base[$];
+    int          lapped_at;
+    int          freed_at;
+    int          flood_start;
+    int          both_start;
+    logic [31:0] freed_before;
+    logic [31:0] lost_before;
+    logic [31:0] value;
+
+    set_leader(0, 6, 1);
+    idle_base[0] = line_at(8'h6C, 1, 0);
+    idle_base[1] = line_at(8'h6C, 1, 16);
+    leader_record(0, idle_base[0], 8'hFF, 0);
+    leader_record(0, idle_base[1], 8'hFF, 0);
+    wait_lanes();
+    straight_line(6, 8'h6D, 3, 20, busy_base);
+    wait_lanes();
+    flush_filter();
+    wait_quiet(80);
+
+    // Stream I reads records 0 and 1 of part 0 and waits at 16 lines ahead.
+    trailer_miss(IDLE_TID, idle_base[0]);
+    wait_quiet(40);
+    foreach (busy[b]) begin
+      trailer_miss(busy[b], busy_base[35 * b]);
+      cycles(4);
+    end
+    reg_read(REG_FREED, freed_before);
+    reg_read(REG_USES_LOST, lost_before);
+
+    // Record flood on lane 0. Lane 1 carries misses that recover the busy streams and first uses,
+    // which leave some busy stream with events to apply in every cycle.
+    for (int i = 0; i < FLOOD; i++) begin
+      push(0, filler_line(), 0);
+      if (i % 2 == 0) begin
+        flush_count++;
+        push(1, {8'hF7, 24'(flush_count), 8'h00}, busy[(i / 2) % 4]);
+      end else
+        push(1, busy_base[i % busy_base.size()] + 1, busy[(i / 2) % 4], 1);
+    end
+    flood_start = cycle;
+    both_start = both_sent_cycles;
+    lapped_at = -1;
+    freed_at = -1;
+    while (freed_at < 0 && (lapped_at < 0 || cycle - lapped_at <= RESUME_SPAN)) begin
+      reg_read(REG_FREED, value);
+      if (lapped_at < 0 && model.log_count[0] >= LAP_COUNT)
+        lapped_at = cycle;
+      if (value != freed_before)
+        freed_at = cycle;
+      if (lane_q0.size() == 0 && lapped_at < 0) begin
+        fail("bench: the flood ended before part 0 overtook stream I");
+        break;
+      end
+    end
+    note($sformatf("idle stream: part 0 overtook it at cycle %0d, STAT_FREED stepped by cycle %0d, both channels sent in %0d of %0d cycles",
+                   lapped_at, freed_at, both_sent_cycles - both_start, cycle - flood_start));
+    if (freed_at < 0)
+      fail($sformatf("idle stream of thread %0d not freed within %0d cycles after the log overtook it", IDLE_TID,
+                     RESUME_SPAN));
+    if (10 * (both_sent_cycles - both_start) < 9 * (cycle - flood_start))
+      fail($sformatf("bench: both channels sent in only %0d of %0d cycles while the log overtook stream I",
+                     both_sent_cycles - both_start, cycle - flood_start));
+    wait_lanes();
+    wait_quiet(60);
+
+    // Only stream I was freed, so a first use of its thread now finds no stream.
+    expect_reg(REG_FREED, freed_before + 1, "streams freed while part 0 overtook stream I");
+    push(0, idle_base[0] + 1, IDLE_TID, 1);
+    wait_lanes();
+    cycles(10);
+    expect_reg(REG_USES_LOST, lost_before + 1, "first use of the freed stream's thread");
   endtask
 
   // REGPORT
@@ -963,10 +1318,9 @@
     model.check_quiet("traffic after the core reset");
     check_stats("after the first core reset", 1);
     respond[1] = 0;
-    core_reset(3);
-    wait_open();
-    cycles(30);
-    expect_reg(REG_STATUS, 32'h1, "STATUS after a reset with every receiver entry free", 32'hF);
+    credit_restart_idle();
+    credit_restart_receiver_first();
+    core_reset_in_traffic();
 
     // register-port reset alone
     set_leader(0, 3, 1);
@@ -985,10 +1339,281 @@
     if (value !== ID_VALUE)
       fail($sformatf("ID read in the first cycle after the port reset gave %h", value));
     expect_reg(REG_LEADER, 32'h0000_0130, "LEADER kept through the port reset");
+    reg_reset_with_ack();
     wait_quiet(60);
     respond[1] = 0;
     model.check_quiet("traffic across the port reset");
     check_stats("after the port reset", 1);
+  endtask
+
+  // CORE RESET IN MID-TRAFFIC (S4)
+  // The pin falls between edges while both channels send, leader misses fill lane 0 every cycle
+  // and the receivers keep freeing entries. The core outputs are sampled 20 ps before and after
+  // every core_clk edge and in mid-cycle. They change only at edges and are low after the second.
+  localparam real NEAR_EDGE = 0.02;  // ns
+
+  function automatic logic [5:0] core_outputs();
+    return {miss0_ready, miss1_ready, pf0_valid, pf1_valid, pf0_credit_ready, pf1_credit_ready};
+  endfunction
+
+  task automatic core_reset_in_traffic();
+    logic [39:0] chain[16];
+    int          waited;
+    set_leader(0, 0, 0);
+    for (int r = 0; r < 16; r++) begin
+      chain[r] = line_at(8'h78, 1 + r / 4, (r % 4) * 16);
+      leader_record(0, chain[r], 8'hFF, 0);
+    end
+    flush_filter();
+    wait_quiet(80);
+    respond[1] = 1;
+    respond[2] = 1;
+    use_delay = 2;
+    trailer_miss(1, chain[0]);
+    trailer_miss(2, chain[8]);
+    for (int page = 1; page <= 4; page++)
+      for (int offset = 0; offset < 63; offset++)
+        push(0, line_at(8'h79, page, offset), 0);
+    cycles(30);
+    waited = 0;
+    while (!(pf0_valid === 1'b1 && pf1_valid === 1'b1) && waited < 200) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (waited >= 200)
+      fail("bench: both channels never sent in one cycle before the reset");
+    fork
+      core_reset(5);
+      sample_core_reset();
+    join
+    wait_open();
+    wait_lanes();
+    wait_quiet(60);
+    respond[1] = 0;
+    respond[2] = 0;
+    model.check_quiet("after a core reset in mid-traffic");
+    check_stats("after a core reset in mid-traffic", 1);
+  endtask
+
+  // Starts at the edge before the one after which core_reset lowers the pin.
+  task automatic sample_core_reset();
+    logic [5:0] previous;
+    logic [5:0] value;
+    bit         sending;
+    string      seen;
+    @(posedge core_clk);
+    #(NEAR_EDGE);
+    previous = core_outputs();
+    #(core_period * 0.2);
+    compare_core_outputs(previous, "before the pin fell");
+    #(core_period * 0.2);
+    if (core_rst_n !== 1'b0)
+      fail("bench: core_rst_n did not fall 0.3 periods after the edge");
+    compare_core_outputs(previous, "just after the pin fell");
+    sending = previous[3:2] != 2'b00;
+    seen = $sformatf("%b", previous);
+    for (int edge_index = 1; edge_index <= 4; edge_index++) begin
+      @(negedge core_clk);
+      #(NEAR_EDGE);
+      compare_core_outputs(previous, $sformatf("in mid-cycle before edge %0d", edge_index));
+      #(core_period / 2.0 - 2.0 * NEAR_EDGE);
+      compare_core_outputs(previous, $sformatf("just before edge %0d", edge_index));
+      if (edge_index == 2 && previous[3:2] != 2'b00)
+        sending = 1;
+      @(posedge core_clk);
+      #(NEAR_EDGE);
+      value = core_outputs();
+      if (edge_index >= 2 && value !== 6'b0)
+        fail($sformatf("core outputs ready %b%b valid %b%b credit_ready %b%b just after edge %0d of the core reset",
+                       value[5], value[4], value[3], value[2], value[1], value[0], edge_index));
+      previous = value;
+      seen = {seen, $sformatf(" %b", value)};
+    end
+    note($sformatf("core outputs ready, valid, credit_ready as the pin fell and after edges 1 to 4: %s", seen));
+    if (!sending)
+      fail("bench: no request was being sent as the core reset began");
+  endtask
+
+  function automatic void compare_core_outputs(logic [5:0] previous, string where);
+    logic [5:0] value;
+    value = core_outputs();
+    if (value !== previous)
+      fail($sformatf("core outputs changed from %b to %b between core_clk edges, %s", previous, value, where));
+  endfunction
+
+  // PORT RESET WITH THE ACKNOWLEDGE HIGH (S4)
+  // A read is acknowledged and its request still high when reg_rst_n falls between reg_clk edges.
+  // reg_ack is sampled as the core outputs are, and must be low after the second edge.
+  task automatic reg_reset_with_ack();
+    logic [31:0] value;
+    int          waited;
+    u_reg.raise(0, REG_STATUS, 32'h0);
+    waited = 0;
+    while (reg_ack !== 1'b1 && waited < 20) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    if (reg_ack !== 1'b1)
+      fail("bench: the read was not acknowledged before the port reset");
+    fork
+      reg_reset(4);
+      sample_reg_reset();
+    join
+    reg_read(REG_ID, value);
+    if (value !== ID_VALUE)
+      fail($sformatf("ID read in the first cycle after a port reset with the acknowledge high gave %h", value));
+  endtask
+
+  task automatic sample_reg_reset();
+    logic  previous;
+    logic  value;
+    string seen;
+    @(posedge reg_clk);
+    #(NEAR_EDGE);
+    previous = reg_ack;
+    if (previous !== 1'b1)
+      fail("bench: reg_ack was low at the edge before the port reset");
+    #(reg_period * 0.2);
+    compare_reg_ack(previous, "before the pin fell");
+    #(reg_period * 0.2);
+    if (reg_rst_n !== 1'b0)
+      fail("bench: reg_rst_n did not fall 0.3 periods after the edge");
+    compare_reg_ack(previous, "just after the pin fell");
+    seen = $sformatf("%b", previous);
+    for (int edge_index = 1; edge_index <= 3; edge_index++) begin
+      @(negedge reg_clk);
+      #(NEAR_EDGE);
+      compare_reg_ack(previous, $sformatf("in mid-cycle before edge %0d", edge_index));
+      #(reg_period / 2.0 - 2.0 * NEAR_EDGE);
+      compare_reg_ack(previous, $sformatf("just before edge %0d", edge_index));
+      @(posedge reg_clk);
+      #(NEAR_EDGE);
+      value = reg_ack;
+      if (edge_index >= 2 && value !== 1'b0)
+        fail($sformatf("reg_ack is %b just after edge %0d of the port reset", value, edge_index));
+      previous = value;
+      seen = {seen, $sformatf(" %b", value)};
+    end
+    note($sformatf("reg_ack as the pin fell and after edges 1 to 3: %s", seen));
+  endtask
+
+  function automatic void compare_reg_ack(logic previous, string where);
+    if (reg_ack !== previous)
+      fail($sformatf("reg_ack changed from %b to %b between reg_clk edges, %s", previous, reg_ack, where));
+  endfunction
+
+  // CREDITS AFTER A CORE RESET WITH AN IDLE RECEIVER (S1)
+  // Both receivers are idle with 8 free entries, so the block holds all 8 credits of each
+  // channel. Only the core reset is pulsed. After it each receiver returns exactly 8 credits.
+  task automatic credit_restart_idle();
+    int returned[2];
+    wait_quiet(40);
+    if (u_rx0.occupancy != 0 || u_rx1.occupancy != 0 || u_rx0.held_credits != 8 || u_rx1.held_credits != 8)
+      fail($sformatf("bench: receivers hold %0d and %0d entries and %0d and %0d credits before the reset",
+                     u_rx0.occupancy, u_rx1.occupancy, u_rx0.held_credits, u_rx1.held_credits));
+    returned = '{u_rx0.returned, u_rx1.returned};
+    core_reset(3);
+    wait_open();
+    cycles(12);
+    check_returned(returned, "core reset with idle receivers");
+    expect_reg(REG_STATUS, 32'h1, "STATUS after a reset with every receiver entry free", 32'hF);
+    exact_credits(8'h75, "core reset with idle receivers");
+  endtask
+
+  // RECEIVERS OUT OF THEIR RESET FIRST (S1)
+  // The receivers are reset with the block while requests are queued, and leave their reset
+  // while pfK_credit_ready is still low. Their 8 free entries wait for pfK_credit_ready.
+  // Channel 0 also sends one pulse while it is low, which the block must ignore.
+  task automatic credit_restart_receiver_first();
+    logic [39:0] chain[12];
+    int          returned[2];
+    int          early[2];
+    for (int r = 0; r < 12; r++) begin
+      chain[r] = line_at(8'h76, 1 + r / 4, (r % 4) * 16);
+      leader_record(0, chain[r], 8'hFF, 0);
+    end
+    flush_filter();
+    wait_quiet(80);
+    u_rx0.hold = 1;
+    u_rx1.hold = 1;
+    trailer_miss(1, chain[0]);
+    cycles(40);
+    note($sformatf("receiver queues hold %0d and %0d entries at the reset", u_rx0.occupancy, u_rx1.occupancy));
+
+    fork
+      core_reset(6);
+    join_none
+    wait (core_closed && core_reset_edges >= 2);
+    u_rx0.in_reset = 1;
+    u_rx1.in_reset = 1;
+    cycles(3);
+    u_rx0.in_reset = 0;
+    u_rx1.in_reset = 0;
+    u_rx0.hold = 0;
+    u_rx1.hold = 0;
+    returned = '{u_rx0.returned, u_rx1.returned};
+    early = credit_early;
+    u_rx0.stray = 1;
+    wait (core_rst_n === 1'b1);
+    cycles(100);
+    if (pf0_credit_ready !== 1'b0 || u_rx0.pending != 8 || u_rx1.pending != 8)
+      fail($sformatf("bench: receivers wait with %0d and %0d credits, credit_ready %b, expected 8 each in the clear pass",
+                     u_rx0.pending, u_rx1.pending, pf0_credit_ready));
+    wait_open();
+    cycles(12);
+    if (credit_early[0] - early[0] != 1 || credit_early[1] != early[1])
+      fail($sformatf("credit pulses while pfK_credit_ready was low: %0d and %0d, expected 1 and 0",
+                     credit_early[0] - early[0], credit_early[1] - early[1]));
+    check_returned(returned, "receivers out of their reset first");
+    exact_credits(8'h77, "receivers out of their reset first");
+  endtask
+
+  function automatic void check_returned(int returned_at_start[2], string where);
+    if (u_rx0.returned - returned_at_start[0] != 8 || u_rx1.returned - returned_at_start[1] != 8)
+      fail($sformatf("%s: receivers returned %0d and %0d credits after pfK_credit_ready rose, expected 8 each", where,
+                     u_rx0.returned - returned_at_start[0], u_rx1.returned - returned_at_start[1]));
+    if (u_rx0.held_credits != 8 || u_rx1.held_credits != 8)
+      fail($sformatf("%s: the block holds %0d and %0d credits as the receivers count them, expected 8 each", where,
+                     u_rx0.held_credits, u_rx1.held_credits));
+  endfunction
+
+  // The receivers keep every request queued while two stream starts want 16 lines on each
+  // channel. Each channel must send exactly 8, one for each credit, and the rest once entries free.
+  task automatic exact_credits(logic [7:0] region, string where);
+    logic [39:0] chain[12];
+    int          sent[2];
+    int          from;
+    for (int r = 0; r < 12; r++) begin
+      chain[r] = line_at(region, 8 + r / 4, (r % 4) * 16);
+      leader_record(0, chain[r], 8'hFF, 0);
+    end
+    flush_filter();
+    wait_quiet(80);
+    u_rx0.hold = 1;
+    u_rx1.hold = 1;
+    from = sent_log.size();
+    trailer_miss(1, chain[0]);
+    cycles(3);
+    trailer_miss(2, chain[6]);
+    cycles(100);
+    sent = '{0, 0};
+    for (int i = from; i < sent_log.size(); i++)
+      sent[sent_log[i].channel]++;
+    if (sent[0] != 8 || sent[1] != 8 || u_rx0.occupancy != 8 || u_rx1.occupancy != 8)
+      fail($sformatf("%s: channels sent %0d and %0d requests into held receivers, expected exactly 8 each", where,
+                     sent[0], sent[1]));
+    u_rx0.hold = 0;
+    u_rx1.hold = 0;
+    from = sent_log.size();
+    cycles(40);
+    wait_quiet(40);
+    sent = '{0, 0};
+    for (int i = from; i < sent_log.size(); i++)
+      sent[sent_log[i].channel]++;
+    if (sent[0] != 8 || sent[1] != 8)
+      fail($sformatf("%s: channels sent %0d and %0d requests after the receivers freed their entries, expected 8 each",
+                     where, sent[0], sent[1]));
+    model.check_quiet(where);
   endtask
 
   // MBIST
