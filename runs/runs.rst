@@ -1,0 +1,51 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. Slack is at SS with ideal clocks before the clock tree and propagated clocks after it, from the flow's own estimate of wire parasitics unless marked.
+Figures that rest on the SRAMs' typical-only Liberty view are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - GR overflow
+     - DRC
+     - Cells
+     - Std-cell area (um2)
+   * - 1
+     - 50ce855, FILTER_DEPTH 32
+     - detailed placement, trial global route
+     - -64.7
+     - -9,741
+     - not run
+     - 0
+     - not run
+     - 66,115
+     - 17,019 with macros
+   * - 2
+     - 86254a2 (the same netlist as run 3), FILTER_DEPTH 16
+     - clock tree, global route (detailed route stopped)
+     - +0.62
+     - 0
+     - +15.97
+     - 0
+     - not run
+     - 69,479 after synthesis
+     - not recorded
+   * - 3
+     - 86254a2, FILTER_DEPTH 16
+     - global route; detailed route at 3,390 violations after three passes, unfinished
+     - -0.40 (global route)
+     - -0.40
+     - +20.0 (global route)
+     - 0
+     - not run
+     - 66,778 after global route
+     - 16,489 with macros
+
+Records: ``run1.rst`` (size and the first long path), ``run2.rst`` (flow constraints and hold repair), ``run3.rst`` (the design of record).

@@ -2,40 +2,53 @@
 
 Osimo-IPF is the temporal instruction-stream prefetcher on the shared L2 of one server core cluster.
 It logs the instruction misses of one or two leader threads, and when a trailing thread misses on a logged line it replays the leader's records ahead of the trailer as prefetch requests to the L2 fill arbiter.
-The block is one flat level, `osimo_ipf`, in ASAP7 at 850 MHz, with 12 SRAM macros.
+The block is one flat level, `osimo_ipf`, in ASAP7 at 850 MHz, with 12 SRAM macros and about 61,000 cells after synthesis.
 
-![Placed layout](runs/layout_place.png)
+![Placed layout of run 3](runs/layout_place.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), and the review of the plan is in [doc/design_review.rst](doc/design_review.rst).
+Runs of the flow are recorded in [runs/runs.rst](runs/runs.rst).
 
 ## Status
 
-The block is **not signed off**. The figures below come from commit `FIGURES_COMMIT`.
+The block is **not signed off**. Run 3 is placed, has its clock tree and is globally routed. Its detailed route, the GDS and a whole sign-off run are still open.
+Bench figures come from commit `e8b34b0`. Layout figures come from run 3 (RTL at commit `86254a2`, unchanged since).
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
 | Records accepted per cycle (virus) | 2.0 | 2.0 | bench `test=virus` |
 | Prefetches sent per cycle (virus) | 2.0 | 2.0 | bench `test=virus` |
 | First prefetch after a miss, uncontended | at most 10 cycles | 8 | bench `test=latency` |
-| Setup at SS 0.63 V 100 C, 5% OCV, 35 ps | slack at least 0 | open | |
-| Hold at SS and FF, 8 ps | slack at least 0 | open | |
-| Context update in one cycle with bypass | one cycle | one cycle (RTL, asserted) | bench, all runs |
-| SLVT share of cells | at most 28% | open | |
-| Virus power over workload power (cells) | at least 1.3 | open | |
-| Static IR drop, VDD and VSS, at virus power | at most 2.4% | open | |
-| Coverage, lines and branches | at least 90% | passes | `signoff --only coverage` |
-| Mutants, all and control | 85% and 70% | open | `signoff --only mutants` |
+| Context update in one cycle with bypass | one cycle | one cycle, asserted in the RTL | bench, all runs |
+| Setup at SS, 5% OCV, 35 ps | slack at least 0 | open (+3.8 ps after the clock tree, -0.4 ps after global route, estimated wires) | run 3 |
+| Hold at SS and FF, 8 ps | slack at least 0 | open (+18.6 ps at SS after the clock tree, estimated wires) | run 3 |
+| Clock skew among core registers | at most 30 ps | 57.2 ps at SS (miss) | run 3, `scripts/clock_tree.tcl` |
+| Clock insertion delay | at most 300 ps | 344.1 ps at SS (miss) | run 3, `scripts/clock_tree.tcl` |
+| SLVT share of cells | at most 28% | 14.0% at placement | run 3, `scripts/slvt_share.tcl` |
+| Utilisation at placement | 54% planned | 52.3% | run 3 |
+| Virus power over workload power (cells) | at least 1.3 | 1.07 on the clock-tree netlist without parasitics (miss) | `scripts/power_ratio.tcl` |
+| Static IR drop, VDD and VSS, at virus power | at most 2.4% | open | needs the routed database |
+| DRC, LVS, antennas | clean | open | needs the routed database |
+| Coverage, lines and branches | at least 90% | 99.8% and 99.0% | `signoff --only coverage` |
+| Mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `signoff --only mutants` |
+| Gate-level simulation | all runs | 24 of 24 on the synthesised and clock-tree netlists | run 3 |
+| Equivalence, crossings, structure | pass | pass on the clock-tree netlist | run 3 |
+
+Every open item has a row in [signoff/pending](signoff/pending).
+`FILTER_DEPTH` is 16, the smallest allowed depth, because the block is over its planned size at every depth ([doc/plan.rst](doc/plan.rst), section Size).
 
 ## Tools
 
-The project needs the `signoff` command (the sign-off of record: only `SIGNOFF PASS` is signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog and KLayout.
+The project needs the `signoff` command, which is its sign-off of record (only `SIGNOFF PASS` is signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog and KLayout.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench and mutant checks, the flow through global placement, the early constraint check and the project's own script tests |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `gds` | Flow stages. Each restarts from the saved database of the stage before it |
-| `make signoff` | The whole flow from a clean checkout and every sign-off check |
+| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with the project's floorplan, scan and SLVT checks, `signoff run --early` on the placed database, and the tests of the project's own scripts |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `gds` | Flow stages. Each restarts from the saved database of the stage before it, and is redone when the content of its inputs changes |
+| `make clock-tree` | Skew and insertion delay at SS, TT and FF |
+| `make power-ratio` | Activity of the virus and workload runs on the final netlist, and their power ratio |
+| `make signoff` | The whole flow from a clean checkout to GDS, then every sign-off check |
 
 Build outputs go to `build/`, which may be a link to a cache folder.
