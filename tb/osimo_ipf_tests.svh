@@ -1779,22 +1779,32 @@
   endtask
 
   // VIRUS
-  // Record lines come from an odd-multiplier scramble, so every bus and compare sees changing data.
+  // Leader 0 logs the even records and leader 1 the odd ones. An odd record's line is the complement of the even
+  // record before it, so lane 0 flips nearly every address bit in every cycle.
+  localparam int VIRUS_LEADER1 = 6;
+
   function automatic logic [39:0] virus_line(int record);
-    logic [25:0] page;
-    page = 26'(record) * 26'h2AA_AAAB + 26'h155_5555;
-    return {(record % 2 ? 8'hAA : 8'h55) ^ 8'(record >> 1), page, 6'(record % 2 ? 0 : 16)};
+    logic [33:0] upper;
+    upper = {8'h55 ^ 8'(record >> 1), 26'(record >> 1) * 26'h2AA_AAAB + 26'h155_5555};
+    return record % 2 ? {~upper, 6'b01_0111} : {upper, 6'b10_1000};
+  endfunction
+
+  function automatic int bits_apart(logic [39:0] a, logic [39:0] b);
+    return $countones(a ^ b);
   endfunction
 
   task automatic test_virus();
-    localparam int HISTORY = 200;
+    localparam int HISTORY = 400;
     localparam int WINDOW = 1000;
     localparam int WARM_UP = 60;
+    localparam int USE_CHOICE = 8;
     logic [7:0]  footprint[4] = '{8'hFF, 8'h7F, 8'hFE, 8'hDF};
     logic [39:0] use_fifo[$];
     int          record_of[logic [39:0]];
     logic [39:0] lines[$];
-    int          next_record;
+    logic [39:0] leader_lines[2][$];
+    int          next_record[2];
+    logic [39:0] last_line1;
     int          demand;
     int          used_sends;
     int          trailer;
@@ -1803,28 +1813,31 @@
     int          window_cycle;
     int          window_both;
     boot();
+    set_leader(0, VIRUS_LEADER1, 1);
     model.exact = 0;
     u_rx0.latency_min = 1;
     u_rx1.latency_min = 1;
 
-    // dense history
+    // dense history in both log parts
     for (int r = 0; r < HISTORY; r++) begin
-      lines_of_record(virus_line(r), footprint[r % 4], lines);
+      lines_of_record(virus_line(r), footprint[(r >> 1) % 4], lines);
       record_of[virus_line(r)] = r;
+      foreach (lines[i])
+        push(r % 2, lines[i], r % 2 ? VIRUS_LEADER1 : 0);
+      lines.delete();
     end
-    foreach (lines[i])
-      push(i % 2, lines[i], 0);
-    lines.delete();
     wait_lanes();
     flush_filter();
     wait_quiet(80);
 
-    // four trailers
+    // four trailers, two in each part
     for (int t = 1; t <= 4; t++)
-      push(t % 2, virus_line((t - 1) * 50), t);
+      push(t % 2, virus_line((t - 1) * 100 + (t - 1) % 2), t);
     wait_lanes();
-    next_record = HISTORY;
+    next_record[0] = HISTORY;
+    next_record[1] = HISTORY + 1;
     demand = 0;
+    last_line1 = '0;
     used_sends = sent_log.size();
     window_cycle = -1;
     window_accepted = 0;
@@ -1848,22 +1861,25 @@
         use_fifo.push_back(sent_log[i].line);
       used_sends = sent_log.size();
 
-      // new leader records
+      // new leader records, the two leaders in turn
       if (lane_q0.size() == 0) begin
-        if (lines.size() == 0) begin
-          lines_of_record(virus_line(next_record), footprint[next_record % 4], lines);
-          record_of[virus_line(next_record)] = next_record;
-          next_record++;
+        int part;
+        part = c % 2;
+        if (leader_lines[part].size() == 0) begin
+          lines_of_record(virus_line(next_record[part]), footprint[(next_record[part] >> 1) % 4], leader_lines[part]);
+          record_of[virus_line(next_record[part])] = next_record[part];
+          next_record[part] += 2;
         end
-        push(0, lines.pop_front(), 0);
+        push(0, leader_lines[part].pop_front(), part ? VIRUS_LEADER1 : 0);
       end
 
       // demand misses, resyncs and uses
       if (lane_q1.size() == 0) begin
+        logic [39:0] line1;
         trailer = 1 + (c / 4) % 4;
         if (c % 64 == 32) begin
           int record;
-          record = 0;
+          record = (trailer - 1) % 2;
           for (int i = sent_log.size() - 1; i >= 0 && i >= sent_log.size() - 64; i--)
             if (sent_log[i].tid == trailer) begin
               for (int back = 0; back < 9; back++)
@@ -1873,20 +1889,31 @@
                 end
               break;
             end
-          push(1, virus_line(record + 6), trailer);
+          line1 = virus_line(record + 6);
+          push(1, line1, trailer);
         end else if (c % 4 == 0 || use_fifo.size() == 0) begin
+          // Offset 62 is never a record line, so a demand miss never hits the index.
           demand++;
-          push(1, {8'h9F ^ 8'(demand), 26'(demand) * 26'h155_5557, 6'(demand)}, trailer);
+          line1 = {~last_line1[39:6] ^ 34'(demand), 6'd62};
+          push(1, line1, trailer);
         end else begin
           int use_tid;
+          int pick;
+          pick = use_fifo.size() - 1;
+          for (int i = use_fifo.size() - 2; i >= 0 && i >= use_fifo.size() - USE_CHOICE; i--)
+            if (bits_apart(use_fifo[i], last_line1) > bits_apart(use_fifo[pick], last_line1))
+              pick = i;
+          line1 = use_fifo[pick];
+          use_fifo.delete(pick);
           use_tid = 1;
           for (int i = sent_log.size() - 1; i >= 0 && i >= sent_log.size() - 256; i--)
-            if (sent_log[i].line == use_fifo[use_fifo.size() - 1]) begin
+            if (sent_log[i].line == line1) begin
               use_tid = sent_log[i].tid;
               break;
             end
-          push(1, use_fifo.pop_back(), use_tid, 1);
+          push(1, line1, use_tid, 1);
         end
+        last_line1 = line1;
       end
       @(negedge core_clk);
     end
