@@ -52,33 +52,41 @@ Global route
 
 After the global-route repair: setup WNS -0.40 ps (one endpoint), hold WNS +20.0 ps, 66,778 cells, 55% utilisation.
 
-Detailed route
---------------
+Detailed route and final stage
+------------------------------
 
-The router's violations fell from 14,204 after the first pass to 3,390 after the third (about 17 minutes a pass, 24 GB at 8 threads).
-It had not finished when this record was written, so there is no routed database, GDS or sign-off run of the layout yet.
+The router's violations fell from 14,204 after the first pass to 3,390 after the third and to 0 in the end (1 h 21 min at 8 threads, 25.6 GB). The antenna checker found no violation.
+The final stage filled the rows and wrote 6_final.odb, and the GDS was merged from it.
+The final layout picture is ``layout_final.png``.
 
-Checks run on this run's databases
-----------------------------------
+Sign-off run
+------------
 
-.. list-table::
-   :header-rows: 1
+``signoff run signoff/osimo_ipf.toml -D results=build/flow/run3/results/asap7/osimo_ipf/base -D final=6_final --record`` (figures in ``signoff.csv``).
+Its verdict was FAIL only because the pending list still named checks that now pass. The checks that miss are:
 
-   * - Check
-     - Database
-     - Result
-   * - signoff gatesim
-     - synthesised and clock-tree netlists
-     - pass, 24 of 24
-   * - signoff equiv
-     - clock-tree against synthesised netlist
-     - pass, 6 of 6
-   * - signoff crossings, structure, size, placement, macros
-     - clock tree
-     - pass
-   * - signoff grid
-     - clock tree
-     - fail: 14,280 supply pins of hold buffers on no net. The final stage's ``global_connect`` joins them, so this is judged again on the final database.
-   * - Power ratio (own script)
-     - clock tree, TT, no SPEF
-     - fail: workload 15.35 mW, virus 16.43 mW, ratio 1.07 against 1.3
+::
+
+    slack       setup/func/SS: -0.013114 ns, u_credit1.fill_ctx[1]$_DFFE_PP_/QN to u_lag_est.g_page[8].u_clkgate.u_icg/ENA;
+                53 of 16735 endpoints miss, by 0.2852 ns in all
+    electrical  slew/func/SS: 14 pins over; worst load_slew15632/A 0.3326 ns (at most 0.32)
+                port_buffers: 12 ports meet logic with no buffer or pad between: scan_in[1], scan_out[10], ...
+    drc         rule/M6.W.2: 181 of 'Max. vertical width of M6 : 640nm'
+                rule/V7.M7.EN.1: 13 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm'
+    ir          drop/VDD: 8.9563 % (at most 2.4), 62.7 mV at u_ctx_a.u_ram (175.58, 109.008)
+                drop/VSS: 11.342 % (at most 2.4), 79.4 mV at u_ctx_a.u_ram (175.58, 109.008)
+
+Everything else passes: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, power, lvs, corners, parasitics, clocks, sdc, constrained, exceptions, goals.
+Hold slack is +5.6 ps at worst over the modes and corners. Clock skew at the port registers is 20.5 ps, and the clock-pin slew at TT 30.3 ps.
+Power at TT on the virus run is 67.4 mW, of which 50.6 mW is in the macros. Utilisation is 54.9% with 66,778 placed cells.
+
+The drop maps at virus load are ``ir_vdd_run3.png`` and ``ir_vss_run3.png`` (``scripts/ir_map.py``, blue no drop, red the worst pin).
+The drop gathers along the north edge, worst over the context pair and in the pin channels of the north history row, where the macros block the M5 and M6 straps and the nearest VDD bump row is 49 um away.
+The grid is the next work, with the DRC markers that it also causes.
+
+Power ratio (``make power-ratio`` on 6_final.odb with its SPEF, TT)::
+
+    standard-cell power: workload 16.336 mW, virus 24.472 mW, ratio 1.498
+    PASS the virus draws 1.50 times the workload's standard-cell power, at least 1.3
+
+An earlier virus, with scrambled but not complementary records, gave 1.07 on the clock-tree netlist. The bench's virus now sends complementary records on both lanes.

@@ -39,13 +39,13 @@ Figures that rest on the SRAMs' typical-only Liberty view are estimates.
      - not recorded
    * - 3
      - 86254a2, FILTER_DEPTH 16
-     - global route; detailed route at 3,390 violations after three passes, unfinished
-     - -0.40 (global route)
-     - -0.40
-     - +20.0 (global route)
+     - GDS and a whole sign-off run
+     - -13.1 (sign-off, func/SS)
+     - -285
+     - +5.6 (sign-off)
      - 0
-     - not run
-     - 66,778 after global route
+     - 0 router markers; 194 deck markers beyond a stock block's
+     - 66,778
      - 16,489 with macros
 
 Records: ``run1.rst`` (size and the first long path), ``run2.rst`` (flow constraints and hold repair), ``run3.rst`` (the design of record).

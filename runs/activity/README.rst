@@ -5,7 +5,7 @@ This page and the two files beside it are written by ``scripts/power_activity.sh
 
 The files are SAIF, compressed with gzip, for the standard cells and macros of ``osimo_ipf``.
 The design's scope in them is ``power_trace_top/bench/dut``.
-They come from the testbench ``osimo_ipf_tb``, under ``scripts/power_trace_top.sv``, simulated by Verilator on the netlist that OpenROAD ``write_verilog`` wrote from ``build/flow/run3/results/asap7/osimo_ipf/base/4_cts.odb`` at commit ``893503b with local changes``.
+They come from the testbench ``osimo_ipf_tb``, under ``scripts/power_trace_top.sv``, simulated by Verilator on the netlist that OpenROAD ``write_verilog`` wrote from ``build/flow/run3/results/asap7/osimo_ipf/base/6_final.odb`` at commit ``dbcc151 with local changes``.
 The cells are zero-delay models made from the TT Liberty files, so glitches are not counted.
 
 .. list-table::
@@ -17,8 +17,8 @@ The cells are zero-delay models made from the TT Liberty files, so glitches are 
      - Cycles
    * - ``virus.saif.gz``
      - ``+test=virus +period_ns=1.176``
-     - 1464.4140 ns to 2753.3100 ns, the longest stretch in which both prefetch channels send
-     - 1096
+     - 2479.3020 ns to 3763.4940 ns, the longest stretch in which both prefetch channels send
+     - 1092
    * - ``workload.saif.gz``
      - ``+test=workload +period_ns=1.176``
      - 331.9260 ns to 3751.7340 ns, from the first record accepted to the last request sent
