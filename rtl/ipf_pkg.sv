@@ -1,4 +1,4 @@
-// Sizes, record formats and helper functions shared by the prefetcher units.
+// Sizes, record formats and functions shared by the prefetcher units.
 package ipf_pkg;
 
   // SIZES
