@@ -12,7 +12,7 @@ Runs of the flow are recorded in [runs/runs.rst](runs/runs.rst).
 ## Status
 
 The block is **not signed off**. Run 3 is routed to GDS, and a whole sign-off run on it passes every check but setup slack (-13.1 ps), electrical (slew and scan-port buffers), DRC (power-grid markers) and static IR drop.
-Bench figures come from commit `dbcc151`. Layout figures come from run 3 (RTL at commit `86254a2`, unchanged since), signed off with the configuration of commit `dbcc151`.
+Bench figures come from commit `dbcc151`. Layout figures come from run 3 (RTL at commit `86254a2`; later commits changed one comment line of the RTL and nothing else), signed off with the configuration of commit `dbcc151`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
