@@ -71,3 +71,7 @@ min = 2.0
 [[goal]]
 figure = "bench_max_first_prefetch_cycles"   # FIGURE first_prefetch_cycles, printed by uncontended runs
 max = 10
+
+[[goal]]
+figure = "die_area_um2"                  # the outline that 54% starting utilization gives: 248.4 x 124.2 um
+max = 30900

@@ -33,6 +33,11 @@ input_ns = [0.0, 0.530]
 output_ns = [0.0, 0.590]
 
 [[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
 name = ["reg_req", "reg_we", "reg_addr", "reg_wdata", "reg_ack", "reg_rdata"]
 modes = ["shift"]
 input_pct = [0.0, 40.0]
