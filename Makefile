@@ -161,7 +161,7 @@ signoff: eco
 	$(MAKE) --no-print-directory reset-xcheck scan-flush checks-tests
 	DESIGN_FILE=$(ECO_RESULTS)/6_final.odb $(OPENROAD) scripts/slvt_share.tcl
 	$(MAKE) --no-print-directory power-ratio
-	$(SIGNOFF) $(SIGNED)
+	$(SIGNOFF) $(SIGNED) --record
 
 signoff-record: eco
 	$(SIGNOFF) $(SIGNED) --record
