@@ -258,6 +258,32 @@ foreach round {1 2} {
 utl::info FLW 43 "Inserted $::pads padding buffers in the clock tree."
 detailed_placement
 
+# CLOCK WIRE RULES
+# The tree builder gives its upper clock nets a non-default rule of double spacing on every routing layer.
+# Clock nets are routed on MIN_CLK_ROUTING_LAYER (M4) to M7, so below M4 they only reach cell pins, between the
+# M1 and M2 supply rails of the cell rows, where double spacing cannot be held. A full detailed route narrows the
+# rule to the default near pins; a detailed route on the routed database (the ECO stage) reads those pieces
+# back with the double rule and cannot repair them. In run 5 that left 223 router markers between clock nets and
+# the rails, 184 on M2 and 39 on M1, on a re-route of the unchanged database. Below M4 the rule therefore takes
+# the layer's own width and spacing, and from M4 up it keeps double spacing.
+set clock_bottom [[[ord::get_db] getTech] findLayer $::env(MIN_CLK_ROUTING_LAYER)]
+set narrowed 0
+foreach rule [$block getNonDefaultRules] {
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] >= [$clock_bottom getRoutingLevel]} {
+      continue
+    }
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL"} {
+      continue
+    }
+    $layer_rule setWidth [$layer getWidth]
+    $layer_rule setSpacing [$layer getSpacing]
+    incr narrowed
+  }
+}
+utl::info FLW 44 "Clock rules: $narrowed layer rules below [$clock_bottom getName] take the layer's default width and spacing."
+
 # TIMING REPAIR
 # Port budgets count from the built tree, so the SDC is read again with propagated clocks.
 set ::clock_tree_built 1
