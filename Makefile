@@ -122,6 +122,7 @@ flow-tests: $(RESULTS)/3_place.odb
 	$(call expect_failure,placement,ODB=$(TESTS)/placement_faults.odb SDC=constraints/flow.sdc $(OPENROAD) scripts/check_placed.tcl,FAIL macro)
 	$(call expect_failure,unmatched,ODB=$(RESULTS)/3_place.odb SDC=tests/cases/unmatched.sdc $(OPENROAD) scripts/check_placed.tcl,not found)
 	$(call expect_failure,unconstrained,ODB=$(RESULTS)/3_place.odb SDC=tests/cases/unconstrained.sdc $(OPENROAD) scripts/check_placed.tcl,FAIL check_setup)
+	$(call expect_failure,router_markers,tclsh scripts/router_markers.tcl tests/cases/router_markers.rpt,FAIL 2 router markers)
 	$(call expect_failure,slvt,DESIGN_FILE=tests/cases/slvt_heavy.v $(OPENROAD) scripts/slvt_share.tcl,FAIL SLVT share)
 	python3 tests/cases/power_pair_vcd.py $(TESTS)/power_workload.vcd 50
 	python3 tests/cases/power_pair_vcd.py $(TESTS)/power_virus.vcd 60

@@ -9,7 +9,11 @@ ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
 .PHONY: eco
 eco: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_SOURCE)/6_final.odb flow/eco.tcl
+# The stage is redone when the content of its scripts changes (see CONTENT STAMPS in the Makefile).
+$(STAMPS)/eco.hash: STAGE_INPUTS = flow/eco.tcl scripts/router_markers.tcl
+$(STAMPS)/eco.hash: STAGE_SETTINGS = ECO
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_SOURCE)/6_final.odb $(STAMPS)/eco.hash
 	$(ECO_ORFS) ECO_SOURCE=$(abspath $(ECO_SOURCE)) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 
 # The final report, the GDS and the hand-off files of the variant follow the stock final stage.

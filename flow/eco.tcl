@@ -172,45 +172,61 @@ dict for {name net} $changed {
     incr destroyed
   }
 }
-utl::info FLW 52 "[dict size $changed] nets changed, $destroyed routed wires removed."
+utl::info FLW 52 "[dict size $changed] nets changed; $destroyed of them still had routed wires, which are removed."
+
+# ROUTER MARKERS
+# The ECO starts from a database that the main route left with no router marker, and must end with none.
+source $::env(PROJECT_DIR)/scripts/router_markers.tcl
+set source_reports [string map {/results/ /reports/} $::env(ECO_SOURCE)]
+set markers_before [router_markers $source_reports/5_route_drc.rpt]
+utl::info FLW 60 "The main route left $markers_before router markers."
 
 # ROUTING
-# On the routed database the incremental global route ends with congestion (GRT-0116), so
-# congestion is allowed here, and the detailed router settles the changed nets.
-global_route -end_incremental -allow_congestion
-
-# The router can stop on a pin of an untouched net (DRT-1231, no access point). The wire of that net
-# is removed as well, and the route runs again.
+# Only the changed nets are routed, on their new global routes. The rest keep their wires, which the
+# detailed router reads as they are. It runs with the main route's settings (ORFS detail_route.tcl:
+# 64 iterations at most, at the flow's thread count).
 set drc_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
-  if {$pins eq {} || $attempt == 5} {
-    utl::error FLW 54 "Detailed routing failed: $message"
-  }
-  foreach {line pin} $pins {
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    if {[$net getWire] eq "NULL"} {
-      utl::error FLW 57 "Detailed routing stopped twice at $pin."
+if {[dict size $changed] == 0} {
+  global_route -end_incremental
+  utl::info FLW 61 "No net changed, so the routed wires stand as they are."
+  set markers_after 0
+  set attempt 0
+} else {
+  # On the routed database the incremental global route ends with congestion (GRT-0116), so
+  # congestion is allowed here, and the detailed router settles the changed nets.
+  global_route -end_incremental -allow_congestion
+
+  # The router can stop on a pin of an untouched net (DRT-1231, no access point). The wire of that net
+  # is removed as well, and the route runs again.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
     }
-    odb::dbWire_destroy [$net getWire]
-    utl::info FLW 55 "Route attempt $attempt stopped at $pin, so [$net getName] is routed again."
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+    if {$pins eq {} || $attempt == 5} {
+      utl::error FLW 54 "Detailed routing failed: $message"
+    }
+    foreach {line pin} $pins {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      if {[$net getWire] eq "NULL"} {
+        utl::error FLW 57 "Detailed routing stopped twice at $pin."
+      }
+      odb::dbWire_destroy [$net getWire]
+      utl::info FLW 55 "Route attempt $attempt stopped at $pin, so [$net getName] is routed again."
+    }
   }
+  set markers_after [router_markers $drc_report]
 }
-set markers 0
-if {[file exists $drc_report]} {
-  set report [open $drc_report]
-  set markers [regexp -all {violation type} [read $report]]
-  close $report
+utl::info FLW 53 "Router markers: $markers_before after the main route, $markers_after after the ECO route ($attempt attempts)."
+if {$markers_after > 0} {
+  write_db $::env(RESULTS_DIR)/6_0_eco_failed.odb
+  utl::error FLW 58 "The ECO route left $markers_after router markers (report $drc_report, database 6_0_eco_failed.odb)."
 }
-utl::info FLW 53 "The router left $markers violations after $attempt attempts."
 if {![design_is_routed]} {
   utl::error FLW 56 "Nets are left unrouted."
 }
