@@ -19,8 +19,19 @@ set_input_delay {*}$core_edge -max [expr {0.4 * $core_period}] [get_ports scan_e
 set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
 set_input_delay {*}$reg_edge -max [expr {0.4 * $reg_period}] -add_delay [get_ports scan_en]
 set_input_delay {*}$reg_edge -min 0 -add_delay [get_ports scan_en]
-# Each of the two delays is timed against the registers of its own clock only. A change of scan_en
-# launched at the core clock edge and captured by a reg_clk register is not a path of the tester,
-# and common.sdc would bind it by the 1176 ps crossing limit; the same holds the other way round.
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
-set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+
+# CROSSINGS IN SHIFT MODE
+# The tester drives both clock ports and scan_en from one cycle, so scan_en is timed against the
+# registers of either clock. common.sdc bounds every path between the two clocks by one core period,
+# which a change of scan_en 4 ns into the cycle cannot meet at the registers of the other clock. Here
+# the setup bounds are restated between the registers of the two clocks, where the data crossings lie,
+# and a port's path into either clock is timed as the port's input delay gives it. The hold cuts of
+# common.sdc between the two clocks stay as they are.
+unset_path_exceptions -setup -from [get_clocks reg_clk] -to [get_clocks core_clk]
+unset_path_exceptions -setup -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set reg_registers [all_registers -clock reg_clk]
+set core_registers [all_registers -clock core_clk]
+# The request level enters ipf_sync2 and the held address and data are sampled after it, so the crossing is bound by one core period.
+set_max_delay -ignore_clock_latency 1176 -from $reg_registers -to $core_registers
+# The acknowledge level enters ipf_sync2 and the read data are held until the request falls, so the crossing is bound by one core period.
+set_max_delay -ignore_clock_latency 1176 -from $core_registers -to $reg_registers
