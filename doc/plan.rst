@@ -366,6 +366,136 @@ The only registers outside the chains are the four synchroniser first stages (``
 The RTL is not used there, because Icarus 13 rejects its assignment patterns with member names.
 Both checks run in CI on the placed database, and each is shown to fail on a damaged copy (``make checks-tests``).
 
+Testbench and mutants
+---------------------
+
+The self-checking testbench (``tb/``) drives every port and compares what it sees with a transaction-level reference model (``tb/ipf_ref_pkg.sv``).
+Its 12 runs are listed in ``design.json``. In run ``build/mut_bench`` they took 2.5 s together on the RTL, and the whole bench check with its build took 159 s.
+Each test runs in its own process, because the simulator inlines every task into its process and one process for all tests made a C++ function too large to build in reasonable time.
+Sign-off's ``mutants`` check plants one mutant at a time in the RTL and reruns the bench. It draws 30 mutants over all modules and 20 more in control logic, and the bench must catch 26 and 14 of them.
+
+The check ran with the default seed (0) and with seeds 2 and 3, before and after the checks in the next table were added. The RTL was the same in all six runs, so each seed drew the same mutants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Run
+     - All modules
+     - Control logic
+     - Survivors left
+   * - 0
+     - ``build/mut_seed0_before``
+     - 28 of 30
+     - 17 of 20
+     - 19, 29, 90, 99, 109
+   * - 0
+     - ``build/mut_seed0``
+     - 29 of 30
+     - 20 of 20
+     - 19
+   * - 2
+     - ``build/mut_seed2_before``
+     - 26 of 30
+     - 17 of 20
+     - 2, 9, 17, 21, 90, 98, 110
+   * - 2
+     - ``build/mut_seed2``
+     - 29 of 30
+     - 19 of 20
+     - 17, 98
+   * - 3
+     - ``build/mut_seed3_before``
+     - 21 of 30 (fails the bar)
+     - 15 of 20
+     - 0, 4, 12, 13, 18, 19, 27, 28, 29, 90, 92, 98, 102, 106
+   * - 3
+     - ``build/mut_seed3``
+     - 29 of 30
+     - 19 of 20
+     - 18, 102
+
+Mutants that the tool proved equivalent, or set aside as changing only a RAM's idle pins, are redrawn and are not in the counts.
+The bench and coverage checks pass with the new checks (run ``build/mut_bench``: 12 of 12 runs, 99.8% of lines and 99.4% of branches covered).
+
+Checks added for the survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each check below is part of an existing run, so the bench still has 12 runs. Each was seen to fail on the mutants in its last column, in the runs after the change.
+The numbers are those of ``mutants/mutants.csv`` in the run of that seed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Check (run)
+     - What it checks
+     - Mutants it catches
+   * - ``replay_order`` (``regport``)
+     - Receiver 1 keeps its entries, so three waiting two-line records fill lane 1 and every replay record takes lane 0. Streams made runnable while ``CTRL.enable`` is 0 must be read round-robin from the context after the last one read when it returns to 1. The second round has five streams, so a read also waits for lane room.
+     - Seed 0 #29 (``ipf_pkg.sv:116``, bit 4 of the pointer inverted in context 24's round-robin compare). Seed 0 #99 (``ipf_replay.sv:371``, R1 drops a waiting read). Seed 3 #13 (``ipf_pkg.sv:116``, bit 4 of the constant inverted in context 17's compare).
+   * - ``ninth_open`` for threads 2 and 7 (``contexts``)
+     - Eight stopped streams of one thread with usefulness counts of 6 to 8, and 2 in one slot. A ninth open must replace that slot, and first uses of every page must then go to the right stream.
+     - Seed 0 #90 and #109 (``ipf_lag_est.sv:660`` and ``:662``, the victim registers updated in the wrong cycles). Seed 2 #2 (``ipf_lag_est.sv:683``, thread 7's victim slot bit 1 inverted). Seed 2 #110 (``ipf_lag_est.sv:684``, thread 2's key compare inverted).
+   * - ``lane_room`` (``resets``)
+     - Both receivers keep their entries and four starts fill both lanes. A start at the newest record must be dropped and counted in ``STAT_START_DROPS``.
+     - Seed 2 #9 (``ipf_issue_lane.sv:276``, lane 1 reports one free entry too many).
+   * - ``duplicate_releases`` (``latency``)
+     - Two stopped streams at exactly 8 lines ahead. A second start at a record pair sends only duplicates, 8 on each channel. Its stream must resume with the next record, and the stopped streams must send nothing. ``STAT_DUPLICATES`` is now compared with the model in every exact check.
+     - Seed 2 #21 (``ipf_lag_est.sv:302``, channel 1 duplicates also released to context 55). Seed 3 #4 (``ipf_lag_est.sv:302``, channel 0 duplicates also released to context 37). Seed 3 #29 (``ipf_lag_est.sv:152``, bit 4 of channel 0's release context stuck at 1).
+   * - ``lapped_with_uses`` (``contention``)
+     - With ``CTRL.enable`` at 0, a stream receives a first use in every cycle while the log overtakes it, so it is visited in successive cycles. ``STAT_FREED`` must step by exactly 1. The case runs twice, two cycles apart in the estimator's 4-cycle frame.
+     - Seed 2 #90 (``ipf_lag_est.sv:545``, a context freed in the last cycle counted live again).
+   * - ``one_channel_stalled`` (``resets``)
+     - Receiver 1 keeps its entries while channel 0 sends 24 lines, so the duplicate filter's write pointer passes every entry while a line waits on channel 1. Every line must still be sent once.
+     - Seed 3 #0 (``ipf_dup_filter.sv:66``, entry 8 written with lane 1's waiting line). ``replay_order`` also holds receiver 1 and fails on it too, and ``mutants.csv`` names that run.
+   * - ``failed_start`` (``smoke``)
+     - An index entry that outlives a log restart hits a position that holds another record with a successor. Nothing may be sent and ``STAT_START_FAILS`` must count it. Record p + 1 goes to lane 0.
+     - Seed 3 #12 (``ipf_regfile.sv:138``, the start-fail event held in reset). Seed 3 #28 (``ipf_issue_lane.sv:106``, lane 0 confirms every start-second record).
+   * - Read time of ``STAT_ACCEPTED`` (``random``, both seeds)
+     - The value read mid-run must not exceed the records accepted two ``reg_clk`` periods before ``reg_ack`` rose. The access is at least that early, because the acknowledge crosses a two-flop synchroniser after it.
+     - Seed 3 #98 (``ipf_regfile.sv:243``, read data loaded in every cycle but the access).
+   * - ``scan_mode_pins_high`` (``resets``)
+     - With ``scan_mode`` at 1 and both reset pins high the ports stay open, a stream starts and the register port answers.
+     - Seed 3 #19 (``ipf_rst_sync.sv:17``, the port reset tied low in test mode).
+   * - Page numbers of the slot sweeps (every run that sweeps)
+     - Odd slots have page bit 6 inverted, so page-tag bit 6 is 1 in slots 1, 3, 4 and 6.
+     - Seed 3 #27 (``ipf_lag_est.sv:260``, bit 6 of context 35's page tag stuck at 0).
+   * - Thread 2's slot sweep in log part 1 (``smoke``)
+     - Every slot of thread 2 opens, waits and resumes behind leader 5 in part 1.
+     - Seed 3 #92 (``ipf_lag_est.sv:641``, context 22's part never set).
+   * - ``start_burst`` (``latency``)
+     - Five trailer misses hit in five successive cycles. The fifth start finds the open queue full with lane room left, so it is dropped. The four streams must replay exactly.
+     - Seed 3 #90 (``ipf_lag_est.sv:384``, the open queue always ready). Seed 3 #106 (``ipf_lag_est.sv:464``, every visit skipped while two opens are queued).
+
+The reference model gained three inputs for these checks. A test lists the index hits that must find no room (``room_drop``). A test can ask it to predict the duplicate filter from the last 16 lines sent (``predict_duplicates``). Starts made while a test holds the receivers' credits are not held to the 10-cycle latency bound (``credit_starved``).
+
+Survivors left
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - Seed and number
+     - Place and change
+     - Why no test catches it
+   * - 0 #19
+     - ``osimo_ipf.sv:80``, ``core_sync_rst_n`` stuck at 1 in ``unit_rst_n``
+     - Equivalent at the ports. A core reset also resets ``ipf_mbist``, which enters its clear pass one edge later and holds ``bist_active`` high until 256 cycles after the reset ends. So the units enter reset one edge late and leave it at the same edge. In that one cycle the port flops are already held by the port reset and the register file is in reset. A macro write that a unit makes then is overwritten by the clear pass. Unit flops without a reset are qualified by valid bits.
+   * - 2 #17
+     - ``ipf_regport.sv:32``, ``hold_we`` loaded in every ``reg_clk`` cycle
+     - The core domain reads ``hold_we`` only in its access cycle, which lies after the request rose and before ``reg_ack`` rises. The interface requires ``reg_we`` to stay stable from the request until it falls, so only a master that breaks the protocol sees a difference. The interface defines no outcome for that, and we do not test it.
+   * - 2 #98
+     - ``ipf_lag_est.sv:464``, the skip term of open-queue entry 3 stuck at 1 in its context compare
+     - Equivalent. The term needs four queued opens. A start is admitted only with at most one queued open and none registered, and at most two earlier starts are then in cycles 5 and 6. So at most four opens are pending, and the queue pops in frame slots 2 and 3 while they arrive over at least three cycles. The queue therefore holds three entries at most. A probe on the queue count in all 12 runs, not kept in the bench, saw at most 3.
+   * - 3 #18
+     - ``ipf_sram_2p.sv:25``, read enable of context word A stuck at 1
+     - Equivalent. ``ipf_replay`` takes the read data only in the cycle after a pick, which reads anyway, and keeps its own copy while a step waits. BIST compares only the data of its read cycles. The extra reads are never used.
+   * - 3 #102
+     - ``ipf_credit.sv:103``, ``drop_ctx`` and ``drop_gen`` loaded in every cycle
+     - Equivalent. Both are read only with ``drop_valid``, which is set exactly when the original loads them, so their value is the same whenever it is used.
+
 Floorplan
 ---------
 

@@ -10,7 +10,7 @@ Power grid
 
 Run 3 joined M5 to the M8 mesh through M6 and M7 pads at each crossing. The pads were as tall as the 1.6 um M8 straps, which broke the deck's 640 nm limit on M6 (M6.W.2, 181 markers), and the M7 pads missed the V7 enclosure (V7.M7.EN.1, 13 markers).
 The current from the macros also had to leave through the 0.288 um M6 straps, and the mesh fed each 16 um bump pad at one M9 strap.
-We compared grids on run 3's routed database, with the grid redrawn and OpenROAD's ``analyze_power_grid`` fed at the instance powers and bump points of run 3's sign-off run.
+Grids were compared on run 3's routed database, with the grid redrawn and OpenROAD's ``analyze_power_grid`` fed at the instance powers and bump points of run 3's sign-off run.
 These are trials on a database whose signal wires were not redrawn, not sign-off figures.
 
 .. list-table::

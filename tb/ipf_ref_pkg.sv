@@ -95,10 +95,20 @@ package ipf_ref_pkg;
     int          start_cycle[int];
     bit          start_seen[int];
     bit          start_uncontended[int];
+    bit          start_timed[int];
     int          start_total;
     bit          uncontended;
+    bit          credit_starved;  // the receivers hold back credits, so the latency bound does not apply
     int          max_latency;
     int          last_send_slot;
+
+    // The model keeps no lane or open-queue room. A test that runs out of room lists the
+    // outcome of the next index hits, 1 for a hit that must find no room.
+    bit          room_drop[$];
+
+    // duplicate filter, predicted only where a test asks for it
+    bit          predict_duplicates;
+    logic [39:0] sent_window[$];
 
     // loose-mode knowledge
     bit          known_line[logic [39:0]];
@@ -118,6 +128,7 @@ package ipf_ref_pkg;
     longint      st_use_records;
     longint      st_freed;
     longint      st_sent[2];
+    longint      st_duplicates;
 
     function new();
       max_errors_shown = 40;
@@ -125,6 +136,8 @@ package ipf_ref_pkg;
       now = 0;
       exact = 1;
       uncontended = 0;
+      credit_starved = 0;
+      predict_duplicates = 0;
       max_latency = 0;
       start_total = 0;
       reset();
@@ -152,6 +165,8 @@ package ipf_ref_pkg;
       free_all();
       expect_map.delete();
       plans.delete();
+      room_drop.delete();
+      sent_window.delete();
       known_line.delete();
       foreach (trailer_seen[t]) trailer_seen[t] = 0;
       foreach (thread_outstanding[t]) thread_outstanding[t] = 0;
@@ -168,6 +183,7 @@ package ipf_ref_pkg;
       st_freed = 0;
       st_sent[0] = 0;
       st_sent[1] = 0;
+      st_duplicates = 0;
     endfunction
 
     function automatic void clear_log();
@@ -203,6 +219,7 @@ package ipf_ref_pkg;
       settle();
       clear_log();
       free_all();
+      sent_window.delete();
       index_pos.delete();
       set_tags.delete();
       set_unsure.delete();
@@ -372,7 +389,7 @@ package ipf_ref_pkg;
       if (!index_pos.exists(key))
         return;
       st_hits++;
-      if (!enable) begin
+      if (!enable || (room_drop.size() > 0 && room_drop.pop_front())) begin
         st_start_drops++;
         return;
       end
@@ -444,11 +461,12 @@ package ipf_ref_pkg;
 
       start_id = start_total++;
       written_note = second != null ? "" : ", record p + 1 not yet written";
-      $display("NOTE model cycle %0d: stream start %0d of thread %0d at record %0d of part %0d%s", now, start_id, tid,
-               first.count, part, written_note);
+      $display("NOTE model cycle %0d: stream start %0d of thread %0d slot %0d at record %0d of part %0d%s", now, start_id,
+               tid, stream.slot, first.count, part, written_note);
       start_cycle[start_id] = now;
       start_seen[start_id] = 0;
       start_uncontended[start_id] = uncontended;
+      start_timed[start_id] = !credit_starved;
       add_plan(stream, first, 1, 0, start_id);
       if (second != null)
         add_plan(stream, second, 0, 1, start_id);
@@ -491,6 +509,16 @@ package ipf_ref_pkg;
           plan.lines.push_back(record.line + 1 + i);
       while ((start_first || start_second) && plan.lines.size() > START_LINES)
         void'(plan.lines.pop_back());
+
+      // A line among the last lines sent is dropped and released at once.
+      if (predict_duplicates)
+        for (int i = plan.lines.size() - 1; i >= 0; i--)
+          foreach (sent_window[j])
+            if (sent_window[j] == plan.lines[i]) begin
+              plan.lines.delete(i);
+              st_duplicates++;
+              break;
+            end
       stream.distance += plan.lines.size();
       plans.push_back(plan);
       foreach (plan.lines[i]) begin
@@ -575,6 +603,9 @@ package ipf_ref_pkg;
 
       st_sent[channel]++;
       last_send_slot = -1;
+      sent_window.push_back(line);
+      if (sent_window.size() > SEND_WINDOW)
+        void'(sent_window.pop_front());
       if (!exact) begin
         if (!known_line.exists(line))
           fail($sformatf("channel %0d sent line %h, which no logged record holds", channel, line));
@@ -622,7 +653,7 @@ package ipf_ref_pkg;
         $display("NOTE model cycle %0d: first request of stream start %0d after %0d cycles", now, plan.start_id, latency);
         if (latency > max_latency)
           max_latency = latency;
-        if (latency > MAX_LATENCY)
+        if (latency > MAX_LATENCY && start_timed[plan.start_id])
           fail($sformatf("first prefetch of a stream start after %0d cycles, limit %0d", latency, MAX_LATENCY));
         if (start_uncontended[plan.start_id] && latency != START_LATENCY)
           fail($sformatf("first prefetch of an uncontended stream start after %0d cycles, specified %0d", latency,

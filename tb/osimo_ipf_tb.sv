@@ -195,6 +195,15 @@ module osimo_ipf_tb;
   int           quiet_cycles;
   int           flush_count;
   int           filler_count;
+  bit           test_ready;        // set-up done, the named test may start
+
+  // records accepted by the model, by time
+  typedef struct {
+    realtime at;
+    longint  count;
+  } count_at_t;
+
+  count_at_t    accept_history[$];
 
   // counters for the figures
   longint       accepted_total;
@@ -407,6 +416,9 @@ module osimo_ipf_tb;
       miss1_tid = tid[1];
       miss1_type = kind[1];
       model.accept_cycle(accepted, line, tid, kind);
+      accept_history.push_back('{$realtime, model.st_accepted});
+      if (accept_history.size() > 256)
+        void'(accept_history.pop_front());
 
       if (any_activity || use_q.size() > 0)
         quiet_cycles = 0;
@@ -414,6 +426,14 @@ module osimo_ipf_tb;
         quiet_cycles++;
     end
   end
+
+  // Records the model had accepted at a given time, taken at the last falling edge before it
+  function automatic longint accepted_by(realtime at);
+    for (int i = accept_history.size() - 1; i >= 0; i--)
+      if (accept_history[i].at <= at)
+        return accept_history[i].count;
+    return 0;
+  endfunction
 
   // LANE AND TIME HELPERS
   task automatic cycles(int count);
@@ -583,7 +603,7 @@ module osimo_ipf_tb;
       compare_stat(where, "STAT_STARTS", value[REG_STARTS], model.st_starts);
       compare_stat(where, "STAT_START_DROPS", value[REG_START_DROPS], model.st_start_drops);
       compare_stat(where, "STAT_START_FAILS", value[REG_START_FAILS], model.st_start_fails);
-      compare_stat(where, "STAT_DUPLICATES", value[REG_DUPLICATES], 0);
+      compare_stat(where, "STAT_DUPLICATES", value[REG_DUPLICATES], model.st_duplicates);
       compare_stat(where, "STAT_USES", value[REG_USES], model.st_uses);
       compare_stat(where, "STAT_USES_LOST", value[REG_USES_LOST], model.st_uses_lost);
       compare_stat(where, "STAT_FREED", value[REG_FREED], model.st_freed);
@@ -736,6 +756,7 @@ module osimo_ipf_tb;
   `include "osimo_ipf_tests.svh"
 
   initial begin
+    test_ready = 0;
     errors = 0;
     cycle = 0;
     core_reset_edges = 0;
@@ -789,21 +810,103 @@ module osimo_ipf_tb;
     u_reg.core_period = core_period;
     model = new();
     $display("RUN %s seed %0d core period %.3f ns", test_name, seed, core_period);
-    case (test_name)
-      "smoke":      test_smoke();
-      "latency":    test_latency();
-      "workload":   test_workload();
-      "virus":      test_virus();
-      "distance":   test_distance();
-      "contexts":   test_contexts();
-      "contention": test_contention();
-      "regport":    test_regport();
-      "resets":     test_resets();
-      "mbist":      test_mbist();
-      "random":     test_random();
-      default:      fail($sformatf("unknown test %s", test_name));
-    endcase
-    finish_run();
+    if (!(test_name inside {"smoke", "latency", "workload", "virus", "distance", "contexts", "contention", "regport",
+                            "resets", "mbist", "random"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+    test_ready = 1;
+  end
+
+  // ONE PROCESS PER TEST
+  // The simulator inlines every task into the process that calls it. With all tests in one
+  // process that process became one C++ function of 226,000 lines, which took 11 minutes to build.
+  initial begin
+    wait (test_ready);
+    if (test_name == "smoke") begin
+      test_smoke();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "latency") begin
+      test_latency();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "virus") begin
+      test_virus();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "distance") begin
+      test_distance();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "contexts") begin
+      test_contexts();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "contention") begin
+      test_contention();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "regport") begin
+      test_regport();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "resets") begin
+      test_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "mbist") begin
+      test_mbist();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "random") begin
+      test_random();
+      finish_run();
+    end
   end
 
 endmodule

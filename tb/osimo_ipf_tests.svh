@@ -155,12 +155,54 @@
     wait_quiet(40);
     check_stats("smoke", 1);
 
-    // every slot of threads 2 and 0, leader 1
-    set_leader(1, 0, 0);
-    slot_sweep(2, 8'h42, 0, 1);
+    // every slot of threads 2 and 0, thread 2 in log part 1 behind leader 5, thread 0 behind leader 1
+    set_leader(1, 5, 1);
+    slot_sweep(2, 8'h42, 0, 5);
     slot_sweep(0, 8'h40, 1, 1);
     check_stats("smoke, every slot", 1);
+
+    failed_start();
+    check_stats("smoke, failed start", 1);
     print_latency();
+  endtask
+
+  // FAILED START
+  // An index entry outlives a log restart. After a second restart a trailer miss on its line finds
+  // another record at its position, with a successor, and must send nothing and change no stream.
+  // It follows a start at the newest record by one cycle, so its record p goes to lane 1 and
+  // record p + 1 to lane 0.
+  task automatic failed_start();
+    logic [39:0] old_line[3];
+    logic [39:0] new_line[5];
+    longint      fails_before;
+    set_leader(0, 0, 0);
+    for (int r = 0; r < 3; r++) begin
+      old_line[r] = line_at(8'h1A, 1 + r, 0);
+      leader_record(0, old_line[r], 8'hFF, 0);
+    end
+    flush_filter();
+    wait_quiet(80);
+    set_leader(0, 0, 0);
+    for (int r = 0; r < 5; r++) begin
+      new_line[r] = line_at(8'h1B, 1 + r, 0);
+      leader_record(0, new_line[r], 8'hFF, 0);
+    end
+    flush_filter();
+    wait_quiet(80);
+    if (model.index_pos[model.index_key(old_line[0])] != 0 || model.log_count[0] != 5)
+      fail("bench: the old index entry does not point at position 0 of a log of 5 records");
+
+    model.uncontended = 0;
+    fails_before = model.st_start_fails;
+    push(0, new_line[4], 3);
+    push(1, old_line[0], 4);
+    wait_lanes();
+    wait_quiet(60);
+    model.check_quiet("failed start");
+    if (model.st_start_fails != fails_before + 1)
+      fail($sformatf("bench: the model counts %0d failed starts, the case needs 1", model.st_start_fails - fails_before));
+    if (model.current[4] != null)
+      fail("bench: the failed start opened a stream in the model");
   endtask
 
   // LATENCY
@@ -224,11 +266,128 @@
     set_leader(0, 0, 0);
     slot_sweep(4, 8'h44, 0);
     slot_sweep(6, 8'h46, 1);
+    duplicate_releases();
     check_stats("latency, every slot", 1);
 
     two_leader_latency();
+    start_burst();
     check_stats("latency, two leaders", 1);
     print_latency();
+  endtask
+
+  // DUPLICATE RELEASES
+  // Thread 4 slot 5 and thread 6 slot 7 are left stopped at exactly 8 lines ahead. Thread 2 starts
+  // at a record pair and sends its 16 lines, and thread 1 then starts at the same pair, so all 16
+  // of its lines are duplicates, 8 on each channel. Each duplicate is released to thread 1's stream
+  // alone: it resumes from 0 with the next record, and the two stopped streams send nothing.
+  task automatic duplicate_releases();
+    int          target_tid[2] = '{4, 6};
+    int          target_slot[2] = '{5, 7};
+    logic [39:0] pair[4];
+    logic [39:0] lines[$];
+    ipf_stream   stream;
+    int          from;
+    int          sent_dup;
+    int          sent_target;
+    logic [31:0] dup_before;
+    longint      model_before;
+
+    // stop the targets at exactly 8 with first uses in their pages
+    foreach (target_tid[i]) begin
+      stream = model.slots[8 * target_tid[i] + target_slot[i]];
+      if (stream == null || !stream.valid || !stream.has_page || stream.distance < DIST_RESUME) begin
+        fail($sformatf("bench: thread %0d slot %0d is not a stopped stream", target_tid[i], target_slot[i]));
+        continue;
+      end
+      lines.delete();
+      foreach (unused_line[key])
+        if (key[42:40] == 3'(target_tid[i]) && page_tag(key[39:0]) == stream.page
+            && lines.size() < stream.distance - DIST_RESUME)
+          lines.push_back(key[39:0]);
+      if (lines.size() != stream.distance - DIST_RESUME)
+        fail($sformatf("bench: thread %0d slot %0d has %0d unused lines in its page, %0d wanted", target_tid[i],
+                       target_slot[i], lines.size(), stream.distance - DIST_RESUME));
+      use_lines(target_tid[i], lines, i);
+      wait_quiet(40);
+      if (stream.distance != DIST_RESUME)
+        fail($sformatf("bench: thread %0d slot %0d stands at %0d lines, not %0d", target_tid[i], target_slot[i],
+                       stream.distance, DIST_RESUME));
+    end
+
+    for (int r = 0; r < 4; r++) begin
+      pair[r] = line_at(8'h4D, 1 + r, 0);
+      leader_record(0, pair[r], 8'hFF, 0);
+    end
+    flush_filter();
+    wait_quiet(80);
+    model.check_quiet("targets stopped at 8");
+
+    // 16 lines of thread 2, the last 16 sent
+    trailer_miss(2, pair[0]);
+    wait_quiet(40);
+    model.check_quiet("first start at the pair");
+    flush_filter(20);
+
+    // thread 1 starts at the pair again
+    reg_read(REG_DUPLICATES, dup_before);
+    model_before = model.st_duplicates;
+    from = sent_log.size();
+    model.predict_duplicates = 1;
+    trailer_miss(1, pair[0]);
+    wait_quiet(60);
+    model.predict_duplicates = 0;
+    model.check_quiet("start of duplicates");
+    if (model.st_duplicates - model_before != 2 * START_LINES)
+      fail($sformatf("bench: the model predicts %0d duplicates, the case needs %0d", model.st_duplicates - model_before,
+                     2 * START_LINES));
+    expect_reg(REG_DUPLICATES, dup_before + 2 * START_LINES, "duplicates of the second start at the pair");
+    sent_dup = 0;
+    sent_target = 0;
+    for (int i = from; i < sent_log.size(); i++)
+      if (sent_log[i].tid == 1)
+        sent_dup++;
+      else
+        sent_target++;
+    if (sent_dup != RESERVE_LINES || sent_target != 0)
+      fail($sformatf("after a start of duplicates thread 1 sent %0d lines and other threads %0d, expected %0d and 0",
+                     sent_dup, sent_target, RESERVE_LINES));
+  endtask
+
+  // START BURST
+  // Five trailer misses hit in five successive cycles: two record pairs, the newest record of each
+  // log part, and a third pair. The first four starts and their opens fill the 4-entry open queue,
+  // so the fifth is dropped although each lane still has a free entry.
+  task automatic start_burst();
+    logic [39:0] pair_line[3];
+    logic [39:0] newest[2];
+    logic [31:0] drops_before;
+    set_leader(0, 6, 1);
+    for (int k = 0; k < 3; k++) begin
+      pair_line[k] = line_at(8'h2A, 1 + k, 0);
+      for (int r = 0; r < 4; r++)
+        leader_record(0, pair_line[k] + 9 * r, 8'hFF, 0);
+    end
+    newest[0] = line_at(8'h2B, 1, 0);
+    newest[1] = line_at(8'h2C, 1, 0);
+    leader_record(0, newest[0], 8'hFF, 0);
+    leader_record(6, newest[1], 8'hFF, 0, 1);
+    wait_lanes();
+    flush_filter();
+    wait_quiet(80);
+
+    reg_read(REG_START_DROPS, drops_before);
+    model.room_drop = '{0, 0, 0, 0, 1};
+    push(0, pair_line[0], 1);
+    push(1, pair_line[1], 2);
+    push(0, newest[0], 3);
+    push(1, newest[1], 4);
+    push(0, pair_line[2], 5);
+    wait_lanes();
+    wait_quiet(60);
+    if (model.room_drop.size() != 0)
+      fail($sformatf("bench: %0d of the burst's misses did not hit", model.room_drop.size()));
+    model.check_quiet("start burst");
+    expect_reg(REG_START_DROPS, drops_before + 1, "start burst: the fifth start finds the open queue full");
   endtask
 
   // FIRST PREFETCH WITH TWO LEADERS (S5)
@@ -503,6 +662,8 @@
   // EVERY SLOT OF A THREAD
   // Streams open in slots 0 to 7 in turn. Each catches up with the leader, resumes when new records
   // are logged, and is left stopped. The probes then charge first uses to each slot by its page tag.
+  // Slot s uses pages from 16 * s with bit 6 inverted in odd slots, so that page-tag bit 6 is 1
+  // in slots 1, 3, 4 and 6.
   localparam int SEPARATION    = 72;  // over the 63-record resync window plus one recovered fetch
   localparam int RESUME_CYCLES = 20;  // the wake on log growth takes 14 to 15 cycles, a sweep visit up to 64
   localparam int WAITS         = 5;
@@ -519,6 +680,7 @@
     ipf_stream   stream;
     int          closed_at;
     int          worst_resume;
+    int          page_base;
 
     // The miss filter is flushed by a thread without streams, because a miss of a thread
     // whose stream is stopped would recover it.
@@ -529,9 +691,10 @@
         flush_tid = t;
     model.uncontended = 0;
     for (int slot = 0; slot < 8; slot++) begin
+      page_base = (16 * slot) ^ (64 * (slot % 2));
       fillers(leader, SEPARATION, 1);
       for (int r = 0; r < 3; r++) begin
-        group[r] = line_at(region, 16 * slot + r + 1, r == 2 ? 40 : 0);
+        group[r] = line_at(region, page_base + r + 1, r == 2 ? 40 : 0);
         sweep_records.push_back(group[r]);
       end
       leader_record(leader, group[0], footprint[slot]);
@@ -553,7 +716,7 @@
       // A stream waiting at the newest record resumes when the leader logs again, after a miss-driven
       // close and after an idle close.
       for (int r = 0; r < WAITS; r++) begin
-        wait_line[r] = line_at(region, 16 * slot + 4 + r, 8 * r);
+        wait_line[r] = line_at(region, page_base + 4 + r, 8 * r);
         check_set(wait_line[r]);
         sweep_records.push_back(wait_line[r]);
       end
@@ -577,7 +740,7 @@
       // two full records, of which the stream fetches one and stops
       for (int r = 0; r < 2; r++) begin
         lines.delete();
-        lines.push_back(line_at(region, 16 * slot + 10 + r, 0));
+        lines.push_back(line_at(region, page_base + 10 + r, 0));
         sweep_records.push_back(lines[0]);
         leader_record(leader, lines[0], 8'hFF, 0);
       end
@@ -744,6 +907,9 @@
     end
 
     two_leaders();
+    ninth_open(2, 8'h66, 5);
+    ninth_open(7, 8'h67, 6);
+    check_stats("contexts, ninth opens", 1);
 
     // every slot of threads 7 and 3
     set_leader(0, 0, 0);
@@ -819,6 +985,59 @@
     respond[3] = 0;
     wait_quiet(60);
     check_stats("contexts, runnable victim", 0);
+  endtask
+
+  // NINTH OPEN OF A THREAD
+  // Eight streams of the thread are stopped with usefulness counts of 6 to 8, and the one in slot
+  // VICTIM has the lowest, 2. After every slot has been visited, a ninth open must replace that
+  // slot. First uses of the replaced stream's page then go to the new stream, and every other
+  // stream still takes the uses of its own page.
+  task automatic ninth_open(int tid, logic [7:0] region, int victim);
+    logic [39:0] group[9];
+    logic [39:0] lines[$];
+    int          uses;
+    set_leader(0, 0, 0);
+    for (int g = 0; g < 9; g++) begin
+      group[g] = line_at(region, 1 + g, 0);
+      for (int r = 0; r < 4; r++)
+        leader_record(0, group[g] + 9 * r, 8'hFF, 0);
+      if (g < 8)
+        fillers(0, 12, 2);
+    end
+    flush_filter();
+    wait_quiet(80);
+
+    // Slots 0 to 7 take groups 8 down to 1. Each start is 18 records behind the last stream's position, so none re-synchronises.
+    for (int g = 8; g >= 1; g--) begin
+      trailer_miss(tid, group[g]);
+      wait_quiet(30);
+    end
+    model.check_quiet($sformatf("eight streams of thread %0d", tid));
+    for (int slot = 0; slot < 8; slot++) begin
+      uses = slot == victim ? 2 : 6 + slot % 3;
+      lines.delete();
+      for (int i = 0; i < uses; i++)
+        lines.push_back(group[8 - slot] + 1 + i);
+      use_lines(tid, lines, slot % 2);
+    end
+    wait_quiet(40);
+    cycles(600);
+
+    trailer_miss(tid, group[0]);
+    wait_quiet(40);
+    model.check_quiet($sformatf("ninth open of thread %0d", tid));
+    if (model.current[tid] == null || model.current[tid].slot != victim)
+      fail($sformatf("bench: the model opened the ninth stream of thread %0d outside slot %0d", tid, victim));
+
+    // probes: nine uses in each old group's page
+    for (int g = 8; g >= 1; g--) begin
+      lines.delete();
+      for (int i = 0; i < 9; i++)
+        lines.push_back(group[g] + 1 + i % 8);
+      use_lines(tid, lines, g % 2);
+      wait_quiet(40);
+      model.check_quiet($sformatf("thread %0d probe of group %0d", tid, g));
+    end
   endtask
 
   // TWO LEADERS
@@ -980,7 +1199,46 @@
 
     visit_under_starts();
     lapped_under_traffic();
+    lapped_with_uses();
     check_stats("contention, estimator load", 0);
+  endtask
+
+  // LAPPED STREAM WITH FIRST USES IN EVERY CYCLE
+  // With CTRL.enable at 0 a stream cannot replay, while lane 1 carries a first use of its thread in
+  // every cycle and lane 0 a record a cycle that overtakes it. It is the only context with events,
+  // so it is visited in successive cycles around the lap, and must be freed once. The estimator
+  // visits in frames of four cycles, so the case runs twice with the flood starting two cycles
+  // apart in the frame.
+  task automatic lapped_with_uses();
+    localparam int FLOOD = 1100;
+    int          lap_tid[2] = '{4, 5};
+    logic [39:0] base;
+    logic [31:0] freed_before;
+    foreach (lap_tid[n]) begin
+      set_leader(0, 6, 1);
+      base = line_at(8'h6E, 1 + n, 0);
+      leader_record(0, base, 8'hFF, 0);
+      leader_record(0, base + 9, 8'hFF, 0);
+      flush_filter();
+      wait_quiet(80);
+      trailer_miss(lap_tid[n], base);
+      wait_quiet(40);
+      reg_read(REG_FREED, freed_before);
+      reg_write(REG_CTRL, 32'h0);
+      model.enable = 0;
+      while (cycle % 4 != 2 * n)
+        @(negedge core_clk);
+      for (int i = 0; i < FLOOD; i++) begin
+        push(0, filler_line(), 0);
+        push(1, line_at(8'h6F, 1 + i / 64, i % 64), lap_tid[n], 1);
+      end
+      wait_lanes();
+      model.enable = 1;
+      reg_write(REG_CTRL, 32'h1);
+      wait_quiet(60);
+      expect_reg(REG_FREED, freed_before + 1, $sformatf("stream of thread %0d overtaken while first uses arrive in every cycle",
+                                                        lap_tid[n]));
+    end
   endtask
 
   // STOPPED STREAM UNDER STREAM STARTS (S3)
@@ -1231,6 +1489,8 @@
     wait_quiet(40);
     model.check_quiet("start after enable");
     check_stats("regport", 1);
+    replay_order();
+    check_stats("regport, replay order", 1);
 
     // credit error flags
     u_rx0.inject_extra = 1;
@@ -1240,6 +1500,123 @@
     cycles(20);
     expect_reg(REG_STATUS, 32'hD, "STATUS after an extra credit on channel 1", 32'hF);
     $display("FIGURE register_response_ns %.1f", u_reg.worst_response);
+  endtask
+
+  // REPLAY ORDER
+  // Receiver 1 keeps its entries. After the credits of channel 1 are used, three starts leave a
+  // two-line record p + 1 waiting in lane 1, which then has one free entry, so every replay record
+  // takes lane 0, and channel 0 shows the order in which records are read.
+  // While CTRL.enable is 0, first uses make chosen streams runnable. When it returns to 1 they must
+  // be read round-robin from the context after the last one read, which is context 8 (thread 1),
+  // read alone before each round. The second round has five streams, more than lane 0 takes at
+  // once, so a read also waits for room.
+  localparam int ORDER_STREAMS = 6;
+
+  logic [39:0] order_base[ORDER_STREAMS];
+
+  // first uses of lines sent in the stream's page, down to 7 lines ahead
+  task automatic make_runnable(int tid, int index);
+    ipf_stream   stream;
+    logic [39:0] lines[$];
+    stream = null;
+    foreach (model.slots[c])
+      if (model.slots[c] != null && model.slots[c].valid && model.slots[c].tid == tid && model.slots[c].has_page
+          && model.slots[c].page == page_tag(order_base[index]))
+        stream = model.slots[c];
+    if (stream == null) begin
+      fail($sformatf("bench: no stream of thread %0d in the page of %h", tid, order_base[index]));
+      return;
+    end
+    foreach (unused_line[key])
+      if (key[42:40] == 3'(tid) && page_tag(key[39:0]) == stream.page
+          && lines.size() < stream.distance - DIST_RESUME + 1)
+        lines.push_back(key[39:0]);
+    if (lines.size() != stream.distance - DIST_RESUME + 1)
+      fail($sformatf("bench: thread %0d has %0d unused lines in the page of %h, %0d wanted", tid, lines.size(),
+                     order_base[index], stream.distance - DIST_RESUME + 1));
+    use_lines(tid, lines, 0);
+  endtask
+
+  task automatic check_order(int from, int expected[$], string where);
+    int seen[$];
+    bit taken[int];
+    foreach (sent_log[i])
+      if (i >= from && sent_log[i].channel == 0)
+        for (int k = 0; k < ORDER_STREAMS; k++)
+          if (sent_log[i].line[39:6] == order_base[k][39:6] && !taken.exists(k)) begin
+            seen.push_back(k);
+            taken[k] = 1;
+          end
+    if (seen.size() != expected.size())
+      fail($sformatf("%s: streams %p read on channel 0, expected %p", where, seen, expected));
+    else
+      foreach (seen[i])
+        if (seen[i] != expected[i]) begin
+          fail($sformatf("%s: stream %0d read in place %0d, expected stream %0d", where, seen[i], i, expected[i]));
+          break;
+        end
+  endtask
+
+  task automatic enable_round(int expected[$], string where);
+    int from;
+    cycles(300);
+    from = sent_log.size();
+    model.enable = 1;
+    reg_write(REG_CTRL, 32'h1);
+    wait_quiet(40);
+    check_order(from, expected, where);
+  endtask
+
+  task automatic replay_order();
+    int stream_tid[ORDER_STREAMS] = '{1, 2, 2, 3, 5, 6};     // contexts 8, 16, 17, 24, 40, 48
+    int log_group[ORDER_STREAMS] = '{1, 5, 0, 2, 3, 4};
+    int records[ORDER_STREAMS] = '{6, 2, 6, 6, 6, 6};
+    bit short_second[ORDER_STREAMS] = '{0, 0, 1, 1, 1, 0};   // record p + 1 holds two lines
+    int open_order[ORDER_STREAMS] = '{5, 0, 1, 2, 3, 4};
+    set_leader(0, 0, 0);
+    model.uncontended = 0;
+    for (int g = 0; g < ORDER_STREAMS; g++)
+      for (int i = 0; i < ORDER_STREAMS; i++)
+        if (log_group[i] == g)
+          for (int r = 0; r < records[i]; r++)
+            leader_record(0, line_at(8'h32, 1 + g, 9 * r), (r == 1 && short_second[i]) ? 8'h01 : 8'hFF, 0);
+    foreach (order_base[i])
+      order_base[i] = line_at(8'h32, 1 + log_group[i], 0);
+    flush_filter();
+    wait_quiet(80);
+
+    // Thread 2 opens slot 0 at the last group and then slot 1 at the first. The second miss
+    // recovers slot 0, which has no record left to read and waits.
+    foreach (open_order[n]) begin
+      if (n == 2)
+        u_rx1.hold = 1;
+      trailer_miss(stream_tid[open_order[n]], order_base[open_order[n]]);
+      wait_quiet(30);
+    end
+
+    // round 1: contexts 24 and 40
+    make_runnable(1, 0);
+    wait_quiet(40);
+    reg_write(REG_CTRL, 32'h0);
+    model.enable = 0;
+    make_runnable(3, 3);
+    make_runnable(5, 4);
+    enable_round('{3, 4}, "replay order, two streams");
+
+    // round 2: contexts 17, 24, 40, 48 and 8
+    make_runnable(1, 0);
+    wait_quiet(40);
+    reg_write(REG_CTRL, 32'h0);
+    model.enable = 0;
+    foreach (stream_tid[i])
+      if (i != 1)
+        make_runnable(stream_tid[i], i);
+    enable_round('{2, 3, 4, 5, 0}, "replay order, five streams");
+
+    u_rx1.hold = 0;
+    cycles(20);
+    wait_quiet(60);
+    model.check_quiet("replay order");
   endtask
 
   // RESETS
@@ -1320,6 +1697,9 @@
     respond[1] = 0;
     credit_restart_idle();
     credit_restart_receiver_first();
+    lane_room();
+    one_channel_stalled();
+    check_stats("after the stalled channels", 1);
     core_reset_in_traffic();
 
     // register-port reset alone
@@ -1344,6 +1724,124 @@
     respond[1] = 0;
     model.check_quiet("traffic across the port reset");
     check_stats("after the port reset", 1);
+    scan_mode_pins_high();
+    check_stats("after test mode", 1);
+  endtask
+
+  // STARTS AGAINST FULL LANES
+  // Both receivers keep their entries. Thread 1's start uses the last credits of both channels, and
+  // the starts of threads 2 to 5 then stay in the lanes, one record in each lane apiece, which
+  // fills both lanes. A start of thread 6 at the newest record finds no free entry and is dropped.
+  task automatic lane_room();
+    logic [39:0] pair_line[5];
+    logic [39:0] newest;
+    logic [31:0] drops_before;
+    int          from;
+    set_leader(0, 0, 0);
+    for (int k = 0; k < 5; k++) begin
+      pair_line[k] = line_at(8'h7A, 1 + k, 0);
+      for (int r = 0; r < 3; r++)
+        leader_record(0, pair_line[k] + 9 * r, 8'hFF, 0);
+    end
+    newest = line_at(8'h7B, 1, 0);
+    leader_record(0, newest, 8'hFF, 0);
+    flush_filter();
+    wait_quiet(80);
+    if (u_rx0.held_credits != 8 || u_rx1.held_credits != 8)
+      fail($sformatf("bench: the block holds %0d and %0d credits before the lanes fill", u_rx0.held_credits,
+                     u_rx1.held_credits));
+
+    u_rx0.hold = 1;
+    u_rx1.hold = 1;
+    model.credit_starved = 1;
+    from = sent_log.size();
+    for (int k = 0; k < 5; k++) begin
+      trailer_miss(1 + k, pair_line[k]);
+      wait_quiet(20);
+    end
+    if (sent_log.size() - from != 2 * START_LINES)
+      fail($sformatf("bench: %0d requests went out into the held receivers, expected %0d", sent_log.size() - from,
+                     2 * START_LINES));
+    reg_read(REG_START_DROPS, drops_before);
+    model.room_drop = '{1};
+    trailer_miss(6, newest);
+    wait_quiet(20);
+    if (model.room_drop.size() != 0)
+      fail("bench: the miss at the newest record did not hit");
+    expect_reg(REG_START_DROPS, drops_before + 1, "start at the newest record with both lanes full");
+
+    u_rx0.hold = 0;
+    u_rx1.hold = 0;
+    cycles(20);
+    wait_quiet(60);
+    model.credit_starved = 0;
+    model.check_quiet("starts against full lanes");
+  endtask
+
+  // ONE CHANNEL STALLED
+  // Receiver 1 keeps its entries. Thread 1's start uses channel 1's last credits, and the starts
+  // of threads 2 to 4 then leave their record p + 1 waiting on channel 1 while their record p
+  // goes out on channel 0. Channel 0 sends 24 lines meanwhile, so the duplicate filter's write
+  // pointer passes every entry while a line waits. Every line must go out once receiver 1 frees.
+  task automatic one_channel_stalled();
+    logic [39:0] pair_line[4];
+    int          sent[2];
+    int          from;
+    set_leader(0, 0, 0);
+    for (int k = 0; k < 4; k++) begin
+      pair_line[k] = line_at(8'h7C, 1 + k, 0);
+      for (int r = 0; r < 3; r++)
+        leader_record(0, pair_line[k] + 9 * r, 8'hFF, 0);
+    end
+    flush_filter();
+    wait_quiet(80);
+
+    u_rx1.hold = 1;
+    from = sent_log.size();
+    for (int k = 0; k < 4; k++) begin
+      trailer_miss(1 + k, pair_line[k]);
+      wait_quiet(20);
+    end
+    sent = '{0, 0};
+    for (int i = from; i < sent_log.size(); i++)
+      sent[sent_log[i].channel]++;
+    if (sent[0] != 4 * START_LINES || sent[1] != START_LINES)
+      fail($sformatf("bench: channels sent %0d and %0d lines with receiver 1 held, expected %0d and %0d", sent[0],
+                     sent[1], 4 * START_LINES, START_LINES));
+    u_rx1.hold = 0;
+    cycles(20);
+    wait_quiet(60);
+    model.check_quiet("one channel stalled");
+  endtask
+
+  // TEST MODE WITH THE RESET PINS HIGH
+  // scan_mode hands both resets to their pins. With the pins high the block runs on: the ports stay
+  // open, a stream starts and the register port answers.
+  task automatic scan_mode_pins_high();
+    logic [39:0] chain[4];
+    logic [31:0] value;
+    set_leader(0, 0, 0);
+    for (int r = 0; r < 4; r++) begin
+      chain[r] = line_at(8'h7D, 1, 9 * r);
+      leader_record(0, chain[r], 8'hFF, 0);
+    end
+    flush_filter();
+    wait_quiet(80);
+    @(negedge core_clk);
+    scan_mode = 1'b1;
+    cycles(4);
+    if (core_outputs() !== 6'b110011)
+      fail($sformatf("core outputs ready %b%b valid %b%b credit_ready %b%b with scan_mode high and the reset pins high",
+                     miss0_ready, miss1_ready, pf0_valid, pf1_valid, pf0_credit_ready, pf1_credit_ready));
+    trailer_miss(1, chain[0]);
+    wait_quiet(40);
+    model.check_quiet("start with scan_mode high");
+    reg_read(REG_ID, value);
+    if (value !== ID_VALUE)
+      fail($sformatf("ID read with scan_mode high gave %h", value));
+    @(negedge core_clk);
+    scan_mode = 1'b0;
+    cycles(4);
   endtask
 
   // CORE RESET IN MID-TRAFFIC (S4)
@@ -2027,6 +2525,12 @@
             if (accepted_now < accepted_before || accepted_now > model.st_accepted)
               fail($sformatf("STAT_ACCEPTED read %0d mid-run, the count was %0d to %0d during the access",
                              accepted_now, accepted_before, model.st_accepted));
+
+            // The value is taken at the access, and the acknowledge crosses a two-flop synchroniser
+            // on reg_clk after it, so the access is at least two reg_clk periods before reg_ack rose.
+            if (accepted_now > accepted_by(u_reg.ack_time - 2.0 * reg_period))
+              fail($sformatf("STAT_ACCEPTED read %0d mid-run, over the %0d records accepted two reg_clk periods before reg_ack rose",
+                             accepted_now, accepted_by(u_reg.ack_time - 2.0 * reg_period)));
           end
         join_none
       @(negedge core_clk);
