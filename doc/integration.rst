@@ -2,19 +2,18 @@ Osimo-IPF integration notes
 ===========================
 
 Osimo-IPF is a flat hard block, ``osimo_ipf``, of 248.4 um x 124.2 um in ASAP7.
-It holds 66,303 standard cells and 12 SRAM macros after routing, and runs ``core_clk`` at 850 MHz.
+It holds 66,316 standard cells and 12 SRAM macros after routing and the ECO stage, and runs ``core_clk`` at 850 MHz.
 The chip places 16 copies, one for each core cluster, with the miss intake facing the L2 tag pipelines on the west and the prefetch channels facing the L2 fill arbiter on the east.
 What the block does at its ports and registers is in ``interface.rst``. This page covers what the chip integrator needs to place, connect and time it.
 
-The views and figures below come from flow run 5's routed database (``runs/run4.rst``), before the ECO stage.
-The database of record is the ECO's result, which adds 14 buffers on 8 nets and resizes 2 cells to close 10 slew misses at FF. ``make views`` now writes the views from it.
-A whole sign-off run passes every check on the ECO's result. A single ``make signoff`` from a clean checkout has not yet repeated it.
+The views and figures below come from run 6 (``runs/run6.rst``), the design of record: the ECO stage's result, built by make from a clean checkout and signed off (SIGNOFF PASS).
+The ECO stage added 13 buffers on 7 nets and resized 1 cell, which closed 12 slew misses at FF.
 
 Views
 -----
 
 ``make views`` writes the views into ``build/views`` from the results of the last flow run, and then checks them.
-It runs after ``make eco`` and never redoes a flow stage. ``FLOW_BUILD=build/flow/run5`` selects run 5.
+It runs after ``make eco`` and never redoes a flow stage. ``FLOW_BUILD`` selects the build of another run.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +26,7 @@ It runs after ``make eco`` and never redoes a flow stage. ``FLOW_BUILD=build/flo
      - Layout, 99.8 MB. The SRAM macros are instances without layout (``fakeram_256x64``, ``fakeregfile_64x64``).
      - ``6_final.gds`` of the flow, copied
    * - ``osimo_ipf.lef``
-     - Abstract, 48 KB. Signal pins, supply pins and obstructions.
+     - Abstract, 50 KB. Signal pins, supply pins and obstructions.
      - ``write_abstract_lef -bloat_occupied_layers`` on ``6_final.odb``
    * - ``osimo_ipf.v``
      - Netlist for simulation, 7.8 MB. No supply pins, and no fill, decap or tap cells.
@@ -39,13 +38,13 @@ It runs after ``make eco`` and never redoes a flow stage. ``FLOW_BUILD=build/flo
      - Parasitics of every net, 121 MB. One file for all corners.
      - OpenRCX with the platform's ``rcx_patterns.rules`` on ``6_final.odb``
    * - ``osimo_ipf_func_SS.lib``, ``_TT``, ``_FF``
-     - Timing models of the functional mode, 235 KB each.
+     - Timing models of the functional mode, 234 KB each.
      - ``write_timing_model``, one corner a session, with the SPEF
    * - ``osimo_ipf_shift_SS.lib``, ``_FF``
      - Timing models of scan shift, 242 KB each.
      - As above
    * - ``osimo_ipf_func.sdc``, ``osimo_ipf_shift.sdc``
-     - Block constraints of each mode, 4.6 MB each.
+     - Block constraints of each mode, 4.6 MB (func) and 5.6 MB (shift).
      - ``constraints/func.sdc`` and ``shift.sdc`` read at SS with the SPEF, and written flat by ``write_sdc``
 
 The simulation netlist needs the ASAP7 cell models and the project's SRAM models in ``models/``, because the kit's SRAM models OR their writes and the 64x64 model has the wrong ports.
@@ -103,9 +102,9 @@ Each bump's 16 um pad lies over three or four straps of its own rail.
 
 The limit of static IR drop is the block's own share. It is 3% at 1.25 times the power-virus power, so 2.4% at virus power, measured from the M9 strap points under each bump's 16 um pad.
 The drop in the bumps, the package and the top-level grid adds to it and must be budgeted by the top level.
-Run 5 meets it: 1.34% (9.37 mV) on ``VDD`` and 0.84% (5.87 mV) on ``VSS`` at virus power, worst over the context macro ``u_ctx_a`` at the north edge.
+Run 6 meets it: 1.34% (9.37 mV) on ``VDD`` and 0.84% (5.87 mV) on ``VSS`` at virus power, worst over the context macro ``u_ctx_a`` at the north edge.
 
-Power at TT with extracted parasitics, from run 5:
+Power at TT with extracted parasitics, from run 6:
 
 .. list-table::
    :header-rows: 1
@@ -138,42 +137,42 @@ Clocks
    * - ``core_clk``
      - 1.176 ns (850 MHz), 10 ns in shift
      - SS
-     - 198.3
-     - 339.8
-     - 271.7
+     - 197.6
+     - 340.0
+     - 271.2
    * -
      -
      - TT
-     - 153.9
-     - 265.3
-     - 200.3
+     - 153.5
+     - 265.4
+     - 199.9
    * -
      -
      - FF
-     - 126.3
-     - 224.2
-     - 161.5
+     - 125.6
+     - 224.3
+     - 161.1
    * - ``reg_clk``
      - 5.0 ns (200 MHz), 10 ns in shift
      - SS
-     - 40.4
-     - 52.5
-     - 83.1
+     - 40.5
+     - 52.6
+     - 83.0
    * -
      -
      - TT
      - 31.3
-     - 40.2
+     - 40.3
      - 58.5
    * -
      -
      - FF
      - 26.2
-     - 34.1
+     - 34.3
      - 45.2
 
 The earliest and latest tree delays are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the functional models, from the clock pin to the block's clock sinks, rise and fall.
-The mean is the sign-off's clock arrival at the block's registers (``clock_arrival`` figures of run 5), each midway between its early and late arrival with the 5% derates, counted from the port with its ``BUFx4`` driver.
+The mean is the sign-off's clock arrival at the block's registers (``clock_arrival`` figures of run 6), each midway between its early and late arrival with the 5% derates, counted from the port with its ``BUFx4`` driver.
 ``core_clk`` and ``reg_clk`` are asynchronous to each other. The block has no generated clock, and its clock gates are inside.
 
 The block's port budgets count from the mean arrival at its registers, not from its clock pin.
@@ -193,13 +192,15 @@ Timing modes
      - ``scan_en`` = 0, ``scan_mode`` = 0
      - West and east ports on ``core_clk``: 530 ps input delay, 590 ps output delay, minimum delays 0. Register port on ``reg_clk``: 2.0 ns in and out. Scan pins: 40% of their clock's period.
    * - ``shift``
-     - ``scan_en`` = 1, ``scan_mode`` = 1
-     - Both clocks at 10 ns. Scan pins: 4.0 ns in and out. Other ports keep their ``func`` budgets.
+     - ``scan_mode`` = 1
+     - Both clocks at 10 ns. Scan pins and ``scan_en``: 4.0 ns in and out, ``scan_en`` against each clock. Other ports keep their ``func`` budgets.
 
 Chains 0 to 14 run on ``core_clk`` and chain 15 on ``reg_clk``. The chains invert, because the scan flops have only an inverted output.
-``scan_en`` and ``scan_mode`` are held by case analysis in both modes, so no view times a change of ``scan_en`` between shift and capture.
+``scan_mode`` is held by case analysis in both modes, and ``scan_en`` in the functional mode only.
+In the shift mode ``scan_en`` is timed against the registers of both clocks, so the shift models carry its setup and hold at each clock pin (at SS: setup 466.6 ps and hold 151.9 ps at ``core_clk``, rise). The tester drives it, with the scan data, at most 40% into the 10 ns cycle.
+In the shift mode the setup bounds between the two clocks hold between their registers, and a port's path into either clock is timed as its input delay gives it (``constraints/shift.sdc``).
 ``core_rst_n`` and ``reg_rst_n`` are asynchronous. Every path from them is bounded by 1.176 ns with ``set_max_delay -ignore_clock_latency`` and has no hold check, and so is every crossing between the two clocks.
-The reason for every exception is written beside it in ``constraints/common.sdc``.
+The reason for every exception is written beside it in ``constraints/common.sdc`` and ``constraints/shift.sdc``.
 
 The flat SDC files hold the constraints exactly as the sign-off reads them at SS.
 Their port delays name the register nearest the mean clock arrival as ``-reference_pin``: ``u_miss_filter.entry_line[417]$_DFFE_PP_/CLK`` for ``core_clk`` and ``u_regport.u_ack_sync.q$_DFF_P_/CLK`` for ``reg_clk``.
@@ -224,7 +225,7 @@ The kit's clock-gate views condition the falling GCLK arc on ``ENA | SE``, and O
 Built from the kit's views, the shift model of run 3 had no arc on 9 ``scan_in`` and 11 ``scan_out`` pins.
 ``make views`` therefore reads run-time copies of the kit's sequential views without that condition. The functional models are the same with and without it.
 
-Figures of the models of run 5, read back in OpenSTA with propagated clocks and 10 fF on each output (``make views-check``):
+Figures of the models of run 6, read back in OpenSTA with propagated clocks and 10 fF on each output (``make views-check``):
 
 .. list-table::
    :header-rows: 1
@@ -234,37 +235,37 @@ Figures of the models of run 5, read back in OpenSTA with propagated clocks and 
      - TT
      - FF
    * - ``core_clk`` to ``pf0_valid``
-     - 576.9
-     - 423.2
-     - 334.8
+     - 575.6
+     - 422.2
+     - 334.1
    * - ``core_clk`` to ``miss0_ready``
-     - 596.1
-     - 429.6
-     - 336.6
+     - 597.4
+     - 430.5
+     - 337.3
    * - ``reg_clk`` to ``reg_ack``
-     - 355.7
-     - 248.2
-     - 187.3
+     - 357.0
+     - 249.2
+     - 188.2
    * - ``miss0_valid`` setup / hold
-     - -84.8 / 135.3
-     - -79.1 / 114.7
-     - -75.5 / 103.5
+     - -84.7 / 135.2
+     - -79.0 / 114.5
+     - -75.3 / 103.3
    * - ``pf0_credit`` setup / hold
-     - 63.6 / 104.8
-     - 30.6 / 87.6
-     - 19.1 / 79.9
+     - 63.7 / 104.6
+     - 30.6 / 87.5
+     - 19.3 / 79.8
    * - ``reg_req`` setup / hold
-     - 193.9 / -16.4
-     - 129.3 / -8.3
+     - 193.8 / -16.3
+     - 129.1 / -8.3
      - 91.9 / -3.5
    * - Shift, worst ``scan_out`` clock-to-output
-     - 677.5
+     - 675.5
      -
-     - 380.1
+     - 378.5
    * - Shift, largest ``scan_in`` hold
-     - 186.9
+     - 185.6
      -
-     - 112.6
+     - 111.4
 
 The input checks are negative for setup and large for hold because the clock tree inside is longer than the path from a pin to its register.
 So the top level must bring the clock to the block early by the tree delay, or delay the inputs to meet the hold checks.
@@ -282,7 +283,7 @@ After a core reset the block clears its 12 macros for 256 cycles before ``missK_
 Building and checking the views
 -------------------------------
 
-``make views`` on run 3 with 8 threads, one view at a time, took 6 min 14 s. On run 5 with 4 threads the views took 263 s in all, checks aside. The times on run 3:
+``make views`` on run 3 with 8 threads, one view at a time, took 6 min 14 s. On run 6 with 4 threads, beside a sign-off run, the views took 344 s in all, checks aside. The times on run 3:
 
 .. list-table::
    :header-rows: 1
@@ -314,10 +315,8 @@ It then reads each mode's models in one OpenSTA session, each model as a corner 
 Known limits
 ------------
 
-- The figures on this page are those of run 5 before the ECO stage, not of the database of record (see the top of this page).
 - The SS and FF models and SDC timing rest on the typical SRAM views, so their figures are estimates.
 - One SPEF serves all corners, because the kit has one set of extraction rules.
 - Setup and hold checks in the models are scalars, taken with an ideal input edge.
-- No view times ``scan_en`` at the change between shift and capture.
 - The 25 bits of ``reg_wdata`` that no register uses (3, 7 and 9 to 31) have no arc in any model.
 - The abstract leaves no routing over the block.

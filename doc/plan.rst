@@ -358,7 +358,7 @@ The flow replaces the flops with ``SDFH`` cells, whose only output is inverted, 
 ``scan_mode`` makes the resets controllable. ``scan_en`` selects shift and opens every clock gate.
 Clock gates sit on the filter entry groups, the logger's open records, the lane queues, the register file and the statistics, and the MBIST controller.
 
-We check the chains on the final database with ``make scan-flush``. It traces every chain from ``scan_out`` back to ``scan_in`` by query, and then shifts 650 pattern bits through all 16 chains in Icarus with ``scan_mode`` and ``scan_en`` at 1 and both clocks at 10 ns.
+The chains are checked on the final database with ``make scan-flush``. It traces every chain from ``scan_out`` back to ``scan_in`` by query, and then shifts 650 pattern bits through all 16 chains in Icarus with ``scan_mode`` and ``scan_en`` at 1 and both clocks at 10 ns.
 Each ``scan_out`` must show its pattern after exactly its chain's length, inverted where the count of ``SDFH`` stages says so.
 The only registers outside the chains are the four synchroniser first stages (``u_core_rst.stage[0]``, ``u_reg_rst.stage[0]``, ``u_regfile.u_req_sync.meta``, ``u_regport.u_ack_sync.meta``) and the 12 macros, which memory BIST covers. Any other register outside a chain fails the check.
 ``make reset-xcheck`` runs the synthesised netlist in Icarus, four-state, through both resets, the clear pass, two register reads and a short stream.
@@ -485,7 +485,7 @@ Survivors left
      - Equivalent at the ports. A core reset also resets ``ipf_mbist``, which enters its clear pass one edge later and holds ``bist_active`` high until 256 cycles after the reset ends. So the units enter reset one edge late and leave it at the same edge. In that one cycle the port flops are already held by the port reset and the register file is in reset. A macro write that a unit makes then is overwritten by the clear pass. Unit flops without a reset are qualified by valid bits.
    * - 2 #17
      - ``ipf_regport.sv:32``, ``hold_we`` loaded in every ``reg_clk`` cycle
-     - The core domain reads ``hold_we`` only in its access cycle, which lies after the request rose and before ``reg_ack`` rises. The interface requires ``reg_we`` to stay stable from the request until it falls, so only a master that breaks the protocol sees a difference. The interface defines no outcome for that, and we do not test it.
+     - The core domain reads ``hold_we`` only in its access cycle, which lies after the request rose and before ``reg_ack`` rises. The interface requires ``reg_we`` to stay stable from the request until it falls, so only a master that breaks the protocol sees a difference. The interface defines no outcome for that, and no test drives it.
    * - 2 #98
      - ``ipf_lag_est.sv:464``, the skip term of open-queue entry 3 stuck at 1 in its context compare
      - Equivalent. The term needs four queued opens. A start is admitted only with at most one queued open and none registered, and at most two earlier starts are then in cycles 5 and 6. So at most four opens are pending, and the queue pops in frame slots 2 and 3 while they arrive over at least three cycles. The queue therefore holds three entries at most. A probe on the queue count in all 12 runs, not kept in the bench, saw at most 3.
@@ -563,7 +563,7 @@ Timing is signed off at SS (0.63 V, 100 C) for setup and at SS and FF for hold, 
 The SRAM views are typical only, so their arcs carry 10% instead.
 
 - West and east ports on ``core_clk`` have 530 ps of input delay and 590 ps of output delay. That leaves 646 ps from an input pin to its first flop and 586 ps from the last flop to an output pin, so every port is registered next to its pin with no logic on the port side.
-- Register-port inputs and outputs have 2.0 ns (40% of 5.0 ns). Scan pins have 40% of the 10 ns shift period.
+- Register-port inputs and outputs have 2.0 ns (40% of 5.0 ns). Scan pins have 40% of the 10 ns shift period, and so has ``scan_en`` in the shift mode, against each clock.
 - Port budgets count from the mean clock arrival at the registers.
 - Reset pins and the register-port crossing are bounded by one core period (1.176 ns) with ``set_max_delay -ignore_clock_latency`` and have no hold check.
 - The longest single-cycle stages are the lag estimator's visit (word B read data through the update to the write port), the replay step (word A read data through the bank arbiter), and the duplicate-filter look-up through the credit check to the lane's take signal.

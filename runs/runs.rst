@@ -65,8 +65,18 @@ Figures that rest on the SRAMs' typical-only Liberty view are estimates.
      - 0
      - +10.7 (sign-off, func/FF)
      - 0
-     - 0 router markers after routing; 0 deck markers beyond a stock block's
+     - 0 router markers after routing, 264 after the ECO; 0 deck markers beyond a stock block's
      - 66,303 routed, 66,317 after the ECO
      - 16,310 with macros
+   * - 6
+     - 4d8d6c4, flow of 0de3f9a
+     - GDS, ECO stage and a whole sign-off run, from a clean checkout by make
+     - +6.8 routed (ECO stage's report), +11.1 after the ECO (sign-off, func/SS)
+     - 0
+     - +11.3 (sign-off, func/FF)
+     - 0
+     - 0 router markers after routing and after the ECO; 0 deck markers beyond a stock block's
+     - 66,316 after the ECO
+     - 16,312 with macros
 
-Records: ``run1.rst`` (size and the first long path), ``run2.rst`` (flow constraints and hold repair), ``run3.rst`` (the first full pass), ``run4.rst`` (runs 4 and 5: the power grid, the balanced tree and the design of record).
+Records: ``run1.rst`` (size and the first long path), ``run2.rst`` (flow constraints and hold repair), ``run3.rst`` (the first full pass), ``run4.rst`` (runs 4 and 5: the power grid and the balanced tree), ``run6.rst`` (run 6: the release run from a clean checkout, the design of record).
