@@ -12,15 +12,15 @@ The RTL is frozen at commit `4d8d6c4` (doc/plan.rst, section RTL freeze).
 
 ## Status
 
-The block is signed off. Run 6 was built by the Makefile alone in a fresh clone with an empty `build/`, at 8 threads (`make gds`, then `make signoff`): synthesis, floorplan, placement with scan, clock tree, route, final stage, GDS, the ECO stage, the project's own checks and every sign-off check on the ECO database with `--record`. It ends with **SIGNOFF PASS** (27 passed; lock, frozen, antenna, rebuilt, levels, faults and record not applicable) with an empty `signoff/pending`.
-Every flow stage of run 6 comes from the inputs of commit `0de3f9a`, and the sign-off record `runs/signoff.csv` from a `make signoff` at that commit. How the run was started and restarted, and why it differs from run 5, is in [runs/run6.rst](runs/run6.rst).
+The block is signed off. Run 6 was built by the Makefile alone in a fresh clone with an empty `build/`, at 8 threads (`make gds`, then `make signoff`): synthesis, floorplan, placement with scan, clock tree, route, final stage, GDS, the ECO stage, the project's own checks and every sign-off check on the ECO database with `--record`. It ends with **SIGNOFF PASS** (27 passed; lock, frozen, antenna, rebuilt, levels, faults and record not applicable; `lock` is compared in the main checkout, where it passes) with an empty `signoff/pending`.
+Every flow stage of run 6 comes from the inputs of commit `0de3f9a`, and every figure here and the sign-off record `runs/signoff.csv` come from a `make signoff` at that commit. How the run was started and restarted, and why it differs from run 5, is in [runs/run6.rst](runs/run6.rst).
 The ECO stage added 13 buffers on 7 nets and resized 1 cell, which closed 12 slew misses at FF and took setup at SS from +6.8 to +11.1 ps. Its detailed route ended with no router marker, as the main route did; the stage fails on any marker.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Records accepted per cycle (virus) | 2.0 | 2.0 | bench `test=virus` |
 | Prefetches sent per cycle (virus) | 2.0 | 2.0 | bench `test=virus` |
-| First prefetch after a miss, uncontended | at most 10 cycles | 8 | bench `test=latency` |
+| First prefetch after a miss, uncontended | at most 10 cycles | 8 for every isolated start (asserted exactly); 10 at most in the latency run, whose burst of five starts in five cycles it includes | bench `test=latency`, run 6 |
 | Context update in one cycle with bypass | one cycle | one cycle, asserted in the RTL | bench, all runs |
 | Setup at SS, 5% OCV, 35 ps | slack at least 0 | +11.1 ps (func), +349.7 ps (shift, `scan_en` free) | run 6, `signoff` slack |
 | Hold at SS, TT and FF, 8 ps | slack at least 0 | +11.3 ps (FF) | run 6, `signoff` slack |
@@ -38,12 +38,13 @@ The ECO stage added 13 buffers on 7 nets and resized 1 cell, which closed 12 sle
 | Gate-level simulation, equivalence, crossings | pass | pass | run 6, `signoff` |
 | Scan chains flushed | every chain | 16 chains, 7,880 flops, 4 synchroniser first stages outside | run 6, `make scan-flush` |
 | Control outputs known after reset (four-state) | all | pass | run 6, `make reset-xcheck` |
-| Coverage, lines and branches | at least 90% | see `runs/signoff.csv` | run 6, `signoff` coverage |
-| Mutants, all and control | 26 of 30, 14 of 20 | see `runs/signoff.csv`; seeds 0, 2 and 3 in doc/plan.rst | `signoff` mutants |
+| Coverage, lines and branches | at least 90% | 99.8% and 99.4% | run 6, `signoff` coverage |
+| Mutants, all and control | 26 of 30, 14 of 20 | 29 of 30 and 20 of 20 (default seed); 29 of 30 at seeds 2 and 3 (doc/plan.rst) | run 6, `signoff` mutants |
 
 Open items:
 
 - Skew at SS is 0.6 ps inside its 30 ps limit after routing (21.9 ps after the tree; routing spreads it by 7.5 ps). It is the thinnest margin of the block.
+- The latency run's first-prefetch figure is 10 cycles, the goal's limit, since its burst check (five starts in five cycles) joined it; isolated starts take 8. The figure has no margin left.
 - Each of the three mutant seeds leaves survivors that no legal input shows; they are listed with the reason in doc/plan.rst (Testbench and mutants). One of them (`hold_we` loaded in every `reg_clk` cycle) is not strictly equivalent: it shows only when a master breaks the register port's protocol, which no test drives.
 
 The drop maps at virus load are [runs/ir_vdd_run6.png](runs/ir_vdd_run6.png) and [runs/ir_vss_run6.png](runs/ir_vss_run6.png), against [runs/ir_vdd_run3.png](runs/ir_vdd_run3.png) and [runs/ir_vss_run3.png](runs/ir_vss_run3.png) before the grid was redrawn. The activity files of both runs are in [runs/activity](runs/activity).
