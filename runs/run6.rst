@@ -125,3 +125,15 @@ Skew is 0.6 ps inside the plan's 30 ps at SS, against 0.9 ps in run 5. Routing s
 That margin is the thinnest of the block. It is left as it is in run 6; a wider one needs the tree balanced again with global-routed clock wires, and a new route.
 
 Pictures: ``layout_run6.png`` (routed layout), ``ir_vdd_run6.png`` and ``ir_vss_run6.png`` (drop maps at virus load, ``scripts/ir_map.py`` on the sign-off's voltage files, blue at no drop and red at the worst pin).
+
+Mutants by seed
+---------------
+
+``signoff run signoff/osimo_ipf.toml --only mutants`` with the default seed (0) and seeds 2 and 3, before and after the bench gained the checks listed in ``doc/plan.rst`` (Testbench and mutants), on the frozen RTL::
+
+    seed  before (all, control)          after (all, control)   survivors left
+    0     28 of 30, 17 of 20             29 of 30, 20 of 20     #19 (equivalent)
+    2     26 of 30, 17 of 20             29 of 30, 19 of 20     #17 (protocol breach only), #98 (equivalent)
+    3     21 of 30, 15 of 20 (fails)     29 of 30, 19 of 20     #18, #102 (equivalent)
+
+The runs are ``build/mut_seed0_before`` to ``build/mut_seed3``; each survivor's reasoning is in ``doc/plan.rst``. The sign-off run of run 6 (default seed) caught 29 of 30 and 20 of 20.
