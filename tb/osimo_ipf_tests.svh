@@ -270,9 +270,12 @@
     check_stats("latency, every slot", 1);
 
     two_leader_latency();
+    // The figure covers the start-latency checks above. The burst that follows fills the open queue
+    // with five starts in five cycles, so its starts are contended; the model still holds each of them
+    // to the 10-cycle bound.
+    print_latency();
     start_burst();
     check_stats("latency, two leaders", 1);
-    print_latency();
   endtask
 
   // DUPLICATE RELEASES
