@@ -416,6 +416,7 @@ The check ran with the default seed (0) and with seeds 2 and 3, before and after
      - 18, 102
 
 Mutants that the tool proved equivalent, or set aside as changing only a RAM's idle pins, are redrawn and are not in the counts.
+After these runs the latency run was changed to print its first-prefetch figure before its burst check, whose starts are contended. The change moves one print and changes no check; seeds 2 and 3 were not run again after it, and the default seed ran in the sign-off of run 6 (29 of 30, 20 of 20).
 The bench and coverage checks pass with the new checks (run ``build/mut_bench``: 12 of 12 runs, 99.8% of lines and 99.4% of branches covered).
 
 Checks added for the survivors

@@ -69,7 +69,7 @@ Figures that rest on the SRAMs' typical-only Liberty view are estimates.
      - 66,303 routed, 66,317 after the ECO
      - 16,310 with macros
    * - 6
-     - 4d8d6c4, flow of 0de3f9a
+     - 4d8d6c4, flow of 4adf4fe
      - GDS, ECO stage and a whole sign-off run, from a clean checkout by make
      - +6.8 routed (ECO stage's report), +11.1 after the ECO (sign-off, func/SS)
      - 0

@@ -13,14 +13,14 @@ The RTL is frozen at commit `4d8d6c4` (doc/plan.rst, section RTL freeze).
 ## Status
 
 The block is signed off. Run 6 was built by the Makefile alone in a fresh clone with an empty `build/`, at 8 threads (`make gds`, then `make signoff`): synthesis, floorplan, placement with scan, clock tree, route, final stage, GDS, the ECO stage, the project's own checks and every sign-off check on the ECO database with `--record`. It ends with **SIGNOFF PASS** (27 passed; lock, frozen, antenna, rebuilt, levels, faults and record not applicable; `lock` is compared in the main checkout, where it passes) with an empty `signoff/pending`.
-Every flow stage of run 6 comes from the inputs of commit `0de3f9a`, and every figure here and the sign-off record `runs/signoff.csv` come from a `make signoff` at that commit. How the run was started and restarted, and why it differs from run 5, is in [runs/run6.rst](runs/run6.rst).
+Every flow stage of run 6 comes from the inputs of commit `4adf4fe`, and every figure here and the sign-off record `runs/signoff.csv` come from a `make signoff` at that commit. How the run was started and restarted, and why it differs from run 5, is in [runs/run6.rst](runs/run6.rst).
 The ECO stage added 13 buffers on 7 nets and resized 1 cell, which closed 12 slew misses at FF and took setup at SS from +6.8 to +11.1 ps. Its detailed route ended with no router marker, as the main route did; the stage fails on any marker.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Records accepted per cycle (virus) | 2.0 | 2.0 | bench `test=virus` |
 | Prefetches sent per cycle (virus) | 2.0 | 2.0 | bench `test=virus` |
-| First prefetch after a miss, uncontended | at most 10 cycles | 8 for every isolated start (asserted exactly); 10 at most in the latency run, whose burst of five starts in five cycles it includes | bench `test=latency`, run 6 |
+| First prefetch after a miss, uncontended | at most 10 cycles | 8 | bench `test=latency` and `test=smoke`, run 6 |
 | Context update in one cycle with bypass | one cycle | one cycle, asserted in the RTL | bench, all runs |
 | Setup at SS, 5% OCV, 35 ps | slack at least 0 | +11.1 ps (func), +349.7 ps (shift, `scan_en` free) | run 6, `signoff` slack |
 | Hold at SS, TT and FF, 8 ps | slack at least 0 | +11.3 ps (FF) | run 6, `signoff` slack |
@@ -44,7 +44,7 @@ The ECO stage added 13 buffers on 7 nets and resized 1 cell, which closed 12 sle
 Open items:
 
 - Skew at SS is 0.6 ps inside its 30 ps limit after routing (21.9 ps after the tree; routing spreads it by 7.5 ps). It is the thinnest margin of the block.
-- The latency run's first-prefetch figure is 10 cycles, the goal's limit, since its burst check (five starts in five cycles) joined it; isolated starts take 8. The figure has no margin left.
+- The burst check of the latency run (five starts in five cycles, contended) reaches 10 cycles, the limit, for one of its starts; the model holds each start to that limit.
 - Each of the three mutant seeds leaves survivors that no legal input shows; they are listed with the reason in doc/plan.rst (Testbench and mutants). One of them (`hold_we` loaded in every `reg_clk` cycle) is not strictly equivalent: it shows only when a master breaks the register port's protocol, which no test drives.
 
 The drop maps at virus load are [runs/ir_vdd_run6.png](runs/ir_vdd_run6.png) and [runs/ir_vss_run6.png](runs/ir_vss_run6.png), against [runs/ir_vdd_run3.png](runs/ir_vdd_run3.png) and [runs/ir_vss_run3.png](runs/ir_vss_run3.png) before the grid was redrawn. The activity files of both runs are in [runs/activity](runs/activity).
