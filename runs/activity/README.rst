@@ -5,7 +5,7 @@ This page and the two files beside it are written by ``scripts/power_activity.sh
 
 The files are SAIF, compressed with gzip, for the standard cells and macros of ``osimo_ipf``.
 The design's scope in them is ``power_trace_top/bench/dut``.
-They come from the testbench ``osimo_ipf_tb``, under ``scripts/power_trace_top.sv``, simulated by Verilator on the netlist that OpenROAD ``write_verilog`` wrote from ``build/flow/run5/results/asap7/osimo_ipf/eco/6_final.odb`` at commit ``9cf83f8 with local changes``.
+They come from the testbench ``osimo_ipf_tb``, under ``scripts/power_trace_top.sv``, simulated by Verilator on the netlist that OpenROAD ``write_verilog`` wrote from ``build/flow/results/asap7/osimo_ipf/eco/6_final.odb`` at commit ``4adf4fe``.
 The cells are zero-delay models made from the TT Liberty files, so glitches are not counted.
 
 .. list-table::
