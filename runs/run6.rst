@@ -1,7 +1,7 @@
 Run 6: the release run from a clean checkout
 ============================================
 
-Run 6 is the design of record. It was built by ``make signoff`` in a fresh clone of the repository, with ``build/`` linked to an empty cache folder, at 8 threads (``NUM_CORES=8``, the Makefile's default) on a 15-core machine with 47 GB.
+Run 6 is the design of record. It was built by the Makefile alone (``make gds``, then ``make signoff``) in a fresh clone of the repository, with ``build/`` linked to an empty cache folder, at 8 threads (``NUM_CORES=8``, the Makefile's default) on a 15-core machine with 47 GB.
 It runs every level: synthesis, floorplan, placement with scan, clock tree, global and detailed route, final stage, GDS, the ECO stage, the project's own checks, and every sign-off check on the ECO database with ``--record``.
 
 How the run was made
@@ -36,7 +36,7 @@ Two comparisons found the cause:
 - The ECO's routing steps on run 5's unchanged routed database (read, incremental global route, one pass of ``detailed_route`` at 6 threads): the first pass already reported 223 markers. The markers come from reading a routed database back into the router, not from the ECO's edits.
 
 The tree builder's rule doubles the spacing on every routing layer, M1 to M3 included (36 nm for 18 nm). The clock nets are routed on M4 to M7 (``MIN_CLK_ROUTING_LAYER``), so below M4 they only reach cell pins, between the M1 and M2 supply rails.
-A full detailed route narrows the rule to the default near pins. A route on the routed database reads those pieces back under the double rule, finds them too close to the rails and cannot repair them: the count stayed at 264 from the 5th to the 64th pass.
+The main route left these pin pieces with no marker under the same rule. Read back from the routed database, they are judged under the double rule, found too close to the rails, and not repaired: the count stayed at 264 up to the 64th pass.
 With the rule's M1, M2 and M3 layers set to the layers' own width and spacing, the same one-pass route on the same unchanged database reported 0 markers, with the wire length unchanged at 447,616 um.
 
 What changed:
