@@ -1,6 +1,7 @@
 name,figure,value
 osimo_ipf,bench_cycles,2874
 osimo_ipf,bench_first_prefetch_cycles,8
+osimo_ipf,bench_mbist_macros_passed,12
 osimo_ipf,bench_misses_per_cycle,2
 osimo_ipf,bench_prefetches_per_cycle,2
 osimo_ipf,bench_register_response_ns,17.5

@@ -93,3 +93,19 @@ reason = "loaded before the acknowledge level rises and held until the request f
 what = "unread_input"
 names = ["reg_wdata[3]", "reg_wdata[7]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no register has a field at these bits, so writes to them are ignored as interface.rst states"
+
+# Memory BIST must pass on all 12 macros: the mbist run prints one line per macro and this figure.
+[[goal]]
+figure = "bench_mbist_macros_passed"
+min = 12
+
+# A stuck bit planted in the model of each macro kind must fail the mbist run on the final netlist.
+[[fault]]
+name = "mbist_stuck_256x64"
+patch = "tests/cases/faults/mbist_stuck_256x64.patch"
+fails = "gatesim:final/test=mbist"
+
+[[fault]]
+name = "mbist_stuck_64x64"
+patch = "tests/cases/faults/mbist_stuck_64x64.patch"
+fails = "gatesim:final/test=mbist"

@@ -2118,6 +2118,32 @@
   endtask
 
   // MBIST
+  // Instance of the macro whose result is BIST_STATUS.fail bit m (interface.rst, Memory BIST).
+  function automatic string bist_macro_name(int m);
+    if (m < 8)
+      return $sformatf("u_hist_b%0d", m);
+    if (m < 10)
+      return $sformatf("u_idx_m%0d", m - 8);
+    if (m == 10)
+      return "u_ctx_a";
+    return "u_ctx_b";
+  endfunction
+
+  function automatic void report_bist_macros(logic [11:0] failing);
+    int passed;
+    passed = 0;
+    for (int m = 0; m < 12; m++) begin
+      if (failing[m] === 1'b0) begin
+        passed++;
+        $display("MBIST %s PASS", bist_macro_name(m));
+      end else begin
+        $display("MBIST %s FAIL", bist_macro_name(m));
+      end
+    end
+    $display("MBIST %0d of 12 macros pass", passed);
+    $display("FIGURE mbist_macros_passed %0d", passed);
+  endfunction
+
   task automatic test_mbist();
     logic [31:0] status;
     logic [31:0] snapshot[int];
@@ -2133,8 +2159,9 @@
     read_stats();
     snapshot = stat_value;
 
-    // clean run
+    // clean run: one result line per macro instance, in the order of BIST_STATUS.fail
     run_bist(status, 1);
+    report_bist_macros(status[13:2]);
     if (status[13:2] !== 12'h000)
       fail($sformatf("clean BIST reports failing macros %h", status[13:2]));
     cycles(20);
