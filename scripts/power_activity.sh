@@ -72,38 +72,3 @@ for test in virus workload; do
   gzip -9 -n -c "$out/$test.saif" > "$handoff/$test.saif.gz"
   echo "$handoff/$test.saif.gz: $(stat -c %s "$handoff/$test.saif.gz") bytes"
 done
-commit=$(git describe --always --dirty=' with local changes')
-read -r _ _ virus_from virus_to virus_cycles < <(grep "^virus " "$out/windows.txt")
-read -r _ _ workload_from workload_to workload_cycles < <(grep "^workload " "$out/windows.txt")
-cat > "$handoff/README.rst" <<END
-Activity files
-==============
-
-This page and the two files beside it are written by \`\`scripts/power_activity.sh\`\` (\`\`make power-ratio\`\`).
-
-The files are SAIF, compressed with gzip, for the standard cells and macros of \`\`osimo_ipf\`\`.
-The design's scope in them is \`\`$scope\`\`.
-They come from the testbench \`\`osimo_ipf_tb\`\`, under \`\`scripts/power_trace_top.sv\`\`, simulated by Verilator on the netlist that OpenROAD \`\`write_verilog\`\` wrote from \`\`$database\`\` at commit \`\`$commit\`\`.
-The cells are zero-delay models made from the TT Liberty files, so glitches are not counted.
-
-.. list-table::
-   :header-rows: 1
-
-   * - File
-     - Run
-     - Window
-     - Cycles
-   * - \`\`virus.saif.gz\`\`
-     - \`\`+test=virus +period_ns=1.176\`\`
-     - $virus_from ns to $virus_to ns, the longest stretch in which both prefetch channels send
-     - $virus_cycles
-   * - \`\`workload.saif.gz\`\`
-     - \`\`+test=workload +period_ns=1.176\`\`
-     - $workload_from ns to $workload_to ns, from the first record accepted to the last request sent
-     - $workload_cycles
-
-The virus window holds the 1,000 cycles that the testbench measures.
-The workload window holds the testbench's own window, from the first record presented until the lanes are empty, and the requests that follow it.
-Reset, the clear pass, the register accesses before and after the traffic, and the quiet end of each run are left out.
-END
-echo "wrote $handoff/README.rst"
