@@ -98,6 +98,15 @@ power-sources: $(RESULTS)/2_floorplan.odb
 	ODB=$(RESULTS)/2_floorplan.odb $(OPENROAD) scripts/power_sources.tcl | sed -n '/^# Generated/,$$p' > $(FLOW_BUILD)/power_sources.toml
 	@echo "wrote $(FLOW_BUILD)/power_sources.toml"
 
+# IR MAPS
+# The drop maps of runs/ir: the grid trials on run 3's database and run 3's sign-off against the sign-off of the
+# design of record. The trial and run 3 inputs exist only on the machine that made them (runs/ir/README.rst).
+IR_SIGNOFF ?= build/signoff/osimo_ipf
+IR_RUN ?= 6
+.PHONY: ir-maps
+ir-maps:
+	scripts/ir_maps.sh $(IR_SIGNOFF) $(IR_RUN)
+
 # LAYOUT PICTURES
 $(FLOW_BUILD)/pictures/%.png: $(RESULTS)/%.odb
 	@mkdir -p $(FLOW_BUILD)/pictures
@@ -123,6 +132,8 @@ flow-tests: $(RESULTS)/3_place.odb
 	$(call expect_failure,unmatched,ODB=$(RESULTS)/3_place.odb SDC=tests/cases/unmatched.sdc $(OPENROAD) scripts/check_placed.tcl,not found)
 	$(call expect_failure,unconstrained,ODB=$(RESULTS)/3_place.odb SDC=tests/cases/unconstrained.sdc $(OPENROAD) scripts/check_placed.tcl,FAIL check_setup)
 	$(call expect_failure,router_markers,tclsh scripts/router_markers.tcl tests/cases/router_markers.rpt,FAIL 2 router markers)
+	$(call expect_failure,ir_map,python3 scripts/ir_map.py --outlines runs/ir/macros_run6.txt --out $(TESTS)/ir_map_bad.png \
+	  --panel tests/cases/ir_map_bad.csv 0.7 damaged tests/cases,FAIL tests/cases/ir_map_bad.csv:4)
 	$(call expect_failure,slvt,DESIGN_FILE=tests/cases/slvt_heavy.v $(OPENROAD) scripts/slvt_share.tcl,FAIL SLVT share)
 	python3 tests/cases/power_pair_vcd.py $(TESTS)/power_workload.vcd 50
 	python3 tests/cases/power_pair_vcd.py $(TESTS)/power_virus.vcd 60
@@ -153,16 +164,25 @@ ci:
 bench:
 	$(SIGNOFF) --only design,bench --out build/signoff_bench
 
-# Every level from a clean checkout to GDS, then every check of the sign-off and the project's own scripts.
+# Every level from a clean checkout to GDS, the project's own scripts, the hand-off views, then every check of
+# the sign-off. make signoff writes the sign-off record; make release holds the run to the release bars instead
+# (nothing may be open) and compares its figures with the committed record.
 SIGNED := -D results=$(ECO_RESULTS) -D final=6_final
+SIGNOFF_FLAGS ?= --record
 
+.PHONY: release
 signoff: eco
 	$(MAKE) --no-print-directory clock-tests
 	$(MAKE) --no-print-directory clock-tree
 	$(MAKE) --no-print-directory reset-xcheck scan-flush checks-tests
 	DESIGN_FILE=$(ECO_RESULTS)/6_final.odb $(OPENROAD) scripts/slvt_share.tcl
 	$(MAKE) --no-print-directory power-ratio
-	$(SIGNOFF) $(SIGNED) --record
+	$(MAKE) --no-print-directory power-corners
+	$(MAKE) --no-print-directory views
+	$(SIGNOFF) $(SIGNED) $(SIGNOFF_FLAGS)
+
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 signoff-record: eco
 	$(SIGNOFF) $(SIGNED) --record
@@ -178,5 +198,18 @@ power-ratio: $(ECO_RESULTS)/6_final.gds
 	set -o pipefail; DESIGN_FILE=$(ECO_RESULTS)/6_final.odb SDC=constraints/func.sdc SPEF=$(POWER)/6_final.spef \
 	  SCOPE=power_trace_top/bench/dut WORKLOAD_ACTIVITY=$(POWER)/workload.saif VIRUS_ACTIVITY=$(POWER)/virus.saif \
 	  $(OPENROAD) scripts/power_ratio.tcl 2>&1 | tee $(POWER)/ratio.log
+	scripts/activity_readme.sh $(ECO_RESULTS)/6_final.odb $(POWER) runs/activity
+
+# Power of both runs at SS, TT and FF, from the activity and parasitics that make power-ratio wrote.
+.PHONY: power-corners
+power-corners:
+	@for file in $(POWER)/virus.saif $(POWER)/workload.saif $(POWER)/6_final.spef; do \
+	  test -f $$file || { echo "FAIL $$file is missing: run make power-ratio first"; exit 1; }; done
+	set -o pipefail; for corner in SS TT FF; do CORNER=$$corner DESIGN_FILE=$(ECO_RESULTS)/6_final.odb SDC=constraints/func.sdc \
+	  SPEF=$(POWER)/6_final.spef SCOPE=power_trace_top/bench/dut VIRUS_ACTIVITY=$(POWER)/virus.saif \
+	  WORKLOAD_ACTIVITY=$(POWER)/workload.saif $(OPENROAD) scripts/power_corners.tcl > $(POWER)/corner_$$corner.log 2>&1 \
+	  || { tail -5 $(POWER)/corner_$$corner.log; exit 1; }; done
+	grep -h '^POWER ' $(POWER)/corner_SS.log $(POWER)/corner_TT.log $(POWER)/corner_FF.log | tee $(POWER)/corners.txt
+	@test $$(grep -c '^POWER ' $(POWER)/corners.txt) -eq 6 || { echo "FAIL expected 6 power lines"; exit 1; }
 include flow/views.mk
 include flow/checks.mk

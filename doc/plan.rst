@@ -554,6 +554,34 @@ The requirement's 3% of drop at 1.25 times virus power is 2.4% at virus power, b
      - 0.2%
      - 1.4
 
+Measured static drop, from sign-off's ``ir`` check at virus power, and the same drop scaled to 1.25 times virus power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Rail
+     - At virus power (limit 2.4%)
+     - At 1.25 times virus power (limit 3%)
+   * - Run 6 (design of record)
+     - VDD
+     - 1.34%, 9.37 mV
+     - 1.67%, 11.72 mV
+   * - Run 6 (design of record)
+     - VSS
+     - 0.84%, 5.87 mV
+     - 1.05%, 7.34 mV
+   * - Run 3 (first grid)
+     - VDD
+     - 8.96%, 62.7 mV
+     - 11.20%, 78.4 mV
+   * - Run 3 (first grid)
+     - VSS
+     - 11.34%, 79.4 mV
+     - 14.18%, 99.2 mV
+
+The drop maps of each grid change are in ``runs/ir/``.
+
 Each 256x64 macro counts 1.5 mW and each 64x64 macro 1.0 mW on top of the standard cells.
 Sign-off adds these figures to the power that the macros' Liberty views give at the virus activity (2.4 mW and 4.7 mW in run 3), so the grid is judged with 3.9 mW in each 256x64 macro and 5.7 mW in each context macro.
 

@@ -80,7 +80,7 @@ Everything else passes: lock, design, bench, coverage, mutants, gatesim, size, e
 Hold slack is +5.6 ps at worst over the modes and corners. Clock skew at the port registers is 20.5 ps, and the clock-pin slew at TT 30.3 ps.
 Power at TT on the virus run is 67.4 mW, of which 50.6 mW is in the macros. Utilisation is 54.9% with 66,778 placed cells.
 
-The drop maps at virus load are ``ir_vdd_run3.png`` and ``ir_vss_run3.png`` (``scripts/ir_map.py``, blue no drop, red the worst pin).
+The drop maps at virus load are the upper panels of ``ir/signoff_run3_run6_vdd.png`` and ``ir/signoff_run3_run6_vss.png`` (``scripts/ir_maps.sh``; ``ir/README.rst``).
 The drop gathers along the north edge, worst over the context pair and in the pin channels of the north history row, where the macros block the M5 and M6 straps and the nearest VDD bump row is 49 um away.
 The grid is the next work, with the DRC markers that it also causes.
 

@@ -104,7 +104,7 @@ Sign-off of the routed database (run 5)
     placement   utilisation 54.8%, 66,303 cells
 
 Run 3's setup miss at the page-tag gates is gone: the balanced tree no longer clocks those gates 114 ps ahead of their launching flops, and repair aimed 15 ps past zero.
-The drop maps at virus load are ``ir_vdd_run5.png`` and ``ir_vss_run5.png``, against ``ir_vdd_run3.png`` and ``ir_vss_run3.png`` before the grid was changed. Each map is scaled from blue at no drop to red at its own worst pin.
+The drop maps of each grid change, as trials on run 3's database, are in ``ir/`` (``ir/README.rst``). Run 6 has run 5's grid and the same drop; its sign-off map is drawn against run 3's in ``ir/signoff_run3_run6_vdd.png`` and ``ir/signoff_run3_run6_vss.png``.
 The drop still peaks over the context macros, now 9.4 mV against 62.7 mV.
 
 Power ratio (scripts/power_activity.sh and scripts/power_ratio.tcl on run 5's 6_final.odb with its SPEF, TT)::

@@ -125,7 +125,7 @@ The project's own checks in the same ``make signoff``::
 Skew is 0.6 ps inside the plan's 30 ps at SS, against 0.9 ps in run 5. Routing spread the tree by 7.5 ps, as in run 5 (21.9 ps after the tree).
 That margin is the thinnest of the block. It is left as it is in run 6; a wider one needs the tree balanced again with global-routed clock wires, and a new route.
 
-Pictures: ``layout_run6.png`` (routed layout), ``ir_vdd_run6.png`` and ``ir_vss_run6.png`` (drop maps at virus load, ``scripts/ir_map.py`` on the sign-off's voltage files, blue at no drop and red at the worst pin).
+Pictures: ``layout_run6.png`` (routed layout), ``ir/signoff_run3_run6_vdd.png`` and ``ir/signoff_run3_run6_vss.png`` (drop maps at virus load, run 3's sign-off above run 6's on one scale in mV, drawn by ``scripts/ir_maps.sh`` from the sign-offs' voltage files; ``ir/README.rst`` lists every map).
 
 Mutants by seed
 ---------------
