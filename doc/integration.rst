@@ -12,8 +12,12 @@ The ECO stage added 13 buffers on 7 nets and resized 1 cell, which closed 12 sle
 Views
 -----
 
-``make views`` writes the views into ``build/views`` from the results of the last flow run, and then checks them.
-It runs after ``make eco`` and never redoes a flow stage. ``FLOW_BUILD`` selects the build of another run.
+``make views`` writes the views into ``build/views`` from the ECO stage's database, checks them and writes a manifest.
+It runs after ``make eco`` and never redoes a flow stage: the views depend on the SHA-256 of the database, not on its dates. ``ECO_RESULTS`` selects the results folder of another checkout's build.
+The abstract, the timing models and the constraints are committed in ``views/`` (``make views-commit`` copies them from ``build/views`` after a release run), each with a header that names its rule and script.
+Sign-off's ``rebuilt`` check compares the committed copies with the ones that the release run builds.
+The layout, the parasitics and the netlists are too large to commit: ``views/MANIFEST.csv`` gives the size and SHA-256 of each, and of the database, from the release run (``make views-manifest``).
+``views/README.rst`` lists the files.
 
 .. list-table::
    :header-rows: 1
@@ -34,9 +38,9 @@ It runs after ``make eco`` and never redoes a flow stage. ``FLOW_BUILD`` selects
    * - ``osimo_ipf_lvs.v``
      - Netlist for LVS, 16.0 MB. Supply pins, and every cell of the layout, fill, decap and tap cells included.
      - ``write_verilog -include_pwr_gnd`` on ``6_final.odb``
-   * - ``osimo_ipf.spef``
-     - Parasitics of every net, 121 MB. One file for all corners.
-     - OpenRCX with the platform's ``rcx_patterns.rules`` on ``6_final.odb``
+   * - ``osimo_ipf_SS.spef``, ``_TT``, ``_FF``
+     - Parasitics of every net, 121 MB each, one extraction a corner. The header names the corner.
+     - OpenRCX with the platform's ``rcx_patterns.rules`` and the cut resistances of its ``setRC.tcl`` on ``6_final.odb``
    * - ``osimo_ipf_func_SS.lib``, ``_TT``, ``_FF``
      - Timing models of the functional mode, 234 KB each.
      - ``write_timing_model``, one corner a session, with the SPEF
@@ -49,7 +53,8 @@ It runs after ``make eco`` and never redoes a flow stage. ``FLOW_BUILD`` selects
 
 The simulation netlist needs the ASAP7 cell models and the project's SRAM models in ``models/``, because the kit's SRAM models OR their writes and the 64x64 model has the wrong ports.
 
-The kit has one set of extraction rules, so the SPEF holds nominal parasitics and serves SS, TT and FF alike. There is no RC corner.
+The kit has one set of extraction rules, so the three SPEF files hold the same nominal parasitics and differ only in the corner named in their header. There is no RC corner.
+The GDS header holds the time at which it was written, so its SHA-256 in the manifest is that of one run; the database's is the one to compare.
 
 Floorplan and pins
 ------------------
@@ -103,21 +108,53 @@ Each bump's 16 um pad lies over three or four straps of its own rail.
 The limit of static IR drop is the block's own share. It is 3% at 1.25 times the power-virus power, so 2.4% at virus power, measured from the M9 strap points under each bump's 16 um pad.
 The drop in the bumps, the package and the top-level grid adds to it and must be budgeted by the top level.
 Run 6 meets it: 1.34% (9.37 mV) on ``VDD`` and 0.84% (5.87 mV) on ``VSS`` at virus power, worst over the context macro ``u_ctx_a`` at the north edge.
+At 1.25 times the virus power, the specification's own terms, that is 1.67% (11.72 mV) and 1.05% (7.34 mV) against 3% (21 mV).
+So the block takes at most 1.67% of the chip's supply budget on ``VDD`` and 1.05% on ``VSS`` at 1.25 times the virus power; the bumps, the package and the chip's grid above the M9 straps take the rest.
+The drop maps before and after each change of the grid are in ``runs/ir/`` (``runs/ir/README.rst``).
 
-Power at TT with extracted parasitics, from run 6:
+Power of run 6 at each corner, from ``make power-corners`` (``scripts/power_corners.tcl``): the activity files of ``runs/activity`` on the final netlist, with the extracted parasitics and each corner's Liberty.
+The macros' Liberty views are typical only, so their power is the same at every corner; it leaves out the specification's 1.5 mW and 1.0 mW per macro, which the sign-off adds on top.
 
 .. list-table::
    :header-rows: 1
 
    * - Load
+     - Corner
      - Standard cells (mW)
+     - Macros, Liberty (mW)
      - Total (mW)
-   * - Sustained workload
-     - 16.5
-     - not recorded
    * - Power virus
-     - 24.6
-     - 67.5, of which 50.6 in the macros
+     - SS (0.63 V, 100 C)
+     - 20.67
+     - 33.60
+     - 54.27
+   * - Power virus
+     - TT (0.70 V, 25 C)
+     - 24.57
+     - 33.60
+     - 58.17
+   * - Power virus
+     - FF (0.77 V, 0 C)
+     - 31.90
+     - 33.60
+     - 65.50
+   * - Sustained workload
+     - SS
+     - 14.21
+     - 33.59
+     - 47.80
+   * - Sustained workload
+     - TT
+     - 16.45
+     - 33.59
+     - 50.04
+   * - Sustained workload
+     - FF
+     - 21.24
+     - 33.59
+     - 54.83
+
+Sign-off's ``power`` check, at TT on the virus run with the specification's macro figures added, gives 67.46 mW, of which 50.60 mW in the macros (33.60 mW from their Liberty views and 17.0 mW from the specification's 10 x 1.5 mW and 2 x 1.0 mW). That is the power at which the drop above is judged.
 
 The virus sends two new records every cycle on both lanes and keeps every macro busy. The IR-drop analysis adds 1.5 mW to each 256x64 macro and 1.0 mW to each 64x64 macro on top of the power of their Liberty views. The activity of both runs is in ``runs/activity``.
 
@@ -175,6 +212,26 @@ The earliest and latest tree delays are the ``min_clock_tree_path`` and ``max_cl
 The mean is the sign-off's clock arrival at the block's registers (``clock_arrival`` figures of run 6), each midway between its early and late arrival with the 5% derates, counted from the port with its ``BUFx4`` driver.
 ``core_clk`` and ``reg_clk`` are asynchronous to each other. The block has no generated clock, and its clock gates are inside.
 
+Insertion delay and skew of ``core_clk`` at its 7,829 flops, routed and extracted, from ``scripts/clock_tree.tcl`` (``make clock-tree``) on run 6, counted from the clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion, earliest to latest flop (ps)
+     - Skew (ps, limit 30)
+   * - SS
+     - 257.0 to 286.5
+     - 29.4
+   * - TT
+     - 188.6 to 216.0
+     - 27.4
+   * - FF
+     - 149.2 to 177.6
+     - 28.4
+
+The tree delays in the first table also hold the macros' clock pins and the clock gates' own inputs, so their range is wider than the flops'.
+
 The block's port budgets count from the mean arrival at its registers, not from its clock pin.
 So ``core_clk`` must reach the block's pin earlier than the top-level registers that talk to it, by about the mean in the table, or the top level must time the ports with the models, which hold the tree.
 
@@ -194,6 +251,8 @@ Timing modes
    * - ``shift``
      - ``scan_mode`` = 1
      - Both clocks at 10 ns. Scan pins and ``scan_en``: 4.0 ns in and out, ``scan_en`` against each clock. Other ports keep their ``func`` budgets.
+
+Every port budget assumes a ``BUFx4_ASAP7_75t_R`` driving each input and 10 fF on each port, in both modes and at every corner (``constraints/common.sdc``). A stronger driver or a smaller load only helps; a longer wire at the top must fit in the budget.
 
 Chains 0 to 14 run on ``core_clk`` and chain 15 on ``reg_clk``. The chains invert, because the scan flops have only an inverted output.
 ``scan_mode`` is held by case analysis in both modes, and ``scan_en`` in the functional mode only.
@@ -276,9 +335,54 @@ With ideal clocks OpenSTA subtracts the model's clock tree path from each arc, a
 Resets
 ------
 
-Each reset pin is asynchronous and synchronised inside on its own clock, on assertion and on release. A reset pin must stay low for at least three rising edges of its clock with the clock running.
-What the ports do during and after each reset alone is specified in ``interface.rst``, section Resets.
-After a core reset the block clears its 12 macros for 256 cycles before ``missK_ready`` and ``pfK_credit_ready`` rise.
+Each reset pin is asynchronous and synchronised inside on its own clock, on assertion and on release, by two flops (``ipf_rst_sync``). A reset pin must stay low for at least three rising edges of its clock with the clock running.
+Each domain can be reset alone or with the other, in either order.
+What the ports do during and after each reset alone is specified in ``interface.rst``, section Resets. In short:
+
+- Core reset (``core_rst_n``): two ``core_clk`` edges after the pin falls, ``missK_ready``, ``pfK_valid`` and ``pfK_credit_ready`` are low, and they fall at a clock edge. One edge later the logic behind them is in reset, so no record is accepted and no request is sent while it is. After the pin rises the block clears its 12 macros for 256 cycles, and only then raise ``missK_ready`` and ``pfK_credit_ready``.
+- Credit restart: the credit counters restart from 0. The receiver of each channel must send no credit while ``pfK_credit_ready`` is low, and must return one credit for each of its free entries when it rises, then one for each entry as it frees.
+- Register-port reset (``reg_rst_n``): two ``reg_clk`` edges after the pin falls ``reg_ack`` is low; the core domain, its configuration and its statistics are kept. A register access that arrives during a core reset waits, with ``reg_ack`` low, until the core domain is out of reset.
+- In the shift mode (``scan_mode`` at 1) each reset is taken straight from its pin, so the tester controls it.
+
+Register port crossing
+----------------------
+
+The register port runs on ``reg_clk`` and the registers on ``core_clk``. The transfer crosses by a four-phase handshake:
+
+- ``u_regport`` captures ``reg_we``, ``reg_addr`` and ``reg_wdata`` when ``reg_req`` rises and holds them, and sends a request level to the core domain through a two-flop synchroniser (``u_regfile.u_req_sync``).
+- ``u_regfile`` performs the access, loads the read data, and returns an acknowledge level through a two-flop synchroniser (``u_regport.u_ack_sync``). The held address and data and the read data are stable for the whole time the other side reads them.
+- An access takes at most 8 ``reg_clk`` cycles plus 4 ``core_clk`` cycles; the bench measured 17.5 ns at most (``bench_register_response_ns``, run 6's record).
+- Every path between the clocks is bounded by one ``core_clk`` period (1.176 ns) and has no hold check. The crossings and their schemes are listed in ``signoff/osimo_ipf.toml`` (``[[crossing]]``) and checked by the sign-off's ``crossings`` check.
+
+Scan chains and memory BIST
+---------------------------
+
+The block has 16 scan chains of ``SDFH`` flops, stitched by placement, checked on the final database by ``make scan-flush`` (run 6: pass):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+   * - 0 to 14
+     - ``core_clk``
+     - 521 (chains 0, 5 and 10) or 522
+   * - 15
+     - ``reg_clk``
+     - 53
+
+That is 7,880 flops. The chains invert (the scan flops have only an inverted output), so each ``scan_out`` shows its ``scan_in`` inverted once per stage.
+Shift with ``scan_mode`` and ``scan_en`` at 1 and both clocks at 10 ns. Four flops stay outside the chains, each the first stage of a synchroniser: ``u_core_rst.stage[0]``, ``u_reg_rst.stage[0]``, ``u_regfile.u_req_sync.meta`` and ``u_regport.u_ack_sync.meta``. The 12 macros are outside the chains and are tested by memory BIST.
+
+Memory BIST runs March C- with a solid and a checkerboard background on all 12 macros, from the register port:
+
+1. Write 1 to ``BIST_CTRL`` (0x04). ``missK_ready`` and ``pfK_credit_ready`` fall, every stream is freed and the log is emptied.
+2. Poll ``BIST_STATUS`` (0x05) until ``done`` ([1]) is 1 and ``active`` ([0]) is 0. The bench allows a run and the clear pass after it 9,000 ``core_clk`` cycles.
+3. ``BIST_STATUS.fail`` ([13:2]) has one bit per macro: bits 0 to 7 are ``u_hist_b0`` to ``u_hist_b7``, bits 8 and 9 ``u_idx_m0`` and ``u_idx_m1``, bits 10 and 11 ``u_ctx_a`` and ``u_ctx_b``. All zero is a pass.
+4. The block then opens as after a core reset, with its configuration and statistics kept; the credit restart applies.
+
+The bench's ``mbist`` run prints one result per macro and fails unless all 12 pass; it passes on the RTL and on the final netlist (sign-off ``bench`` and ``gatesim``, run 6). A stuck bit planted in the model of each macro kind makes it fail (``[[fault]]`` entries ``mbist_stuck_256x64`` and ``mbist_stuck_64x64``).
 
 Building and checking the views
 -------------------------------
@@ -316,7 +420,8 @@ Known limits
 ------------
 
 - The SS and FF models and SDC timing rest on the typical SRAM views, so their figures are estimates.
-- One SPEF serves all corners, because the kit has one set of extraction rules.
+- The three SPEF files hold the same parasitics, because the kit has one set of extraction rules.
+- The platform's ``setRC.tcl`` gives no resistance for V0 and V9 cuts. No signal net of run 6 has a cut on either, so the SPEF lacks none, but a net on them would get a zero-ohm cut.
 - Setup and hold checks in the models are scalars, taken with an ideal input edge.
 - The 25 bits of ``reg_wdata`` that no register uses (3, 7 and 9 to 31) have no arc in any model.
 - The abstract leaves no routing over the block.

@@ -109,3 +109,127 @@ fails = "gatesim:final/test=mbist"
 name = "mbist_stuck_64x64"
 patch = "tests/cases/faults/mbist_stuck_64x64.patch"
 fails = "gatesim:final/test=mbist"
+
+# FAULTS OF THE DESIGN REVIEW CASES
+# Each patch undoes the fix of one high-severity case of doc/design_review.rst.
+
+# R1: first uses lost in a cycle with a release, so stopped streams do not resume
+[[fault]]
+name = "r1_use_lost_with_release"
+patch = "tests/cases/faults/r1_use_lost_with_release.patch"
+fails = "bench:run/test=contention"
+
+# R2: first uses always charged to the current stream, so the older stream stays stopped
+[[fault]]
+name = "r2_use_to_current"
+patch = "tests/cases/faults/r2_use_to_current.patch"
+fails = "bench:run/test=distance"
+
+# R3: an index insert clears the neighbour way of its macro word
+[[fault]]
+name = "r3_index_neighbour_lost"
+patch = "tests/cases/faults/r3_index_neighbour_lost.patch"
+fails = "bench:run/test=contention"
+
+# R4: start records queued at the lane tail, so a start behind busy lanes passes 10 cycles
+# Caught by the start burst of the latency run. The starts behind replay traffic pass with it.
+[[fault]]
+name = "r4_start_at_tail"
+patch = "tests/cases/faults/r4_start_at_tail.patch"
+fails = "bench:run/test=latency"
+
+# R6: the clear pass writes no macro, so BIST patterns are read as context words
+# Caught only by the dist_bound RTL assertion. The bench memories start at zero, so the bench's
+# own checks pass, and the resets run passes too.
+[[fault]]
+name = "r6_clear_pass_no_write"
+patch = "tests/cases/faults/r6_clear_pass_no_write.patch"
+fails = "bench:run/test=mbist"
+
+# R7: credit counter held at 8 in reset, so a receiver's returned credits overflow it
+[[fault]]
+name = "r7_credit_reset_full"
+patch = "tests/cases/faults/r7_credit_reset_full.patch"
+fails = "bench:run/test=resets"
+
+# R8, RTL part: missK_ready not gated by the port reset, so it is high after the second edge
+# The scan part (reset flops outside the chains) is a netlist fault for make scan-flush.
+[[fault]]
+name = "r8_ready_not_gated"
+patch = "tests/cases/faults/r8_ready_not_gated.patch"
+fails = "bench:run/test=resets"
+
+# R9: most of the M8 and M9 mesh removed from the routed ECO database
+# The script writes the database that make signoff names with -D results=.../eco. It runs only with
+# --release, because power and ir together took over 24 minutes in the run 6 sign-off.
+[[fault]]
+name = "r9_sparse_mesh"
+build = "openroad -no_splash -exit tests/cases/faults/r9_sparse_mesh.tcl"
+needs = ["build/flow/results/asap7/osimo_ipf/eco/6_final.odb"]
+fails = "ir"
+release = true
+
+# S1: pfK_credit_ready tied high, so after a core reset the receiver never returns its credits
+[[fault]]
+name = "s1_no_credit_ready"
+patch = "tests/cases/faults/s1_no_credit_ready.patch"
+fails = "bench:run/test=resets"
+
+# S2: reservations left out of the distance counter, so a stream runs past 16 lines ahead
+[[fault]]
+name = "s2_no_reservation"
+patch = "tests/cases/faults/s2_no_reservation.patch"
+fails = "bench:run/test=distance"
+
+# S3: visits without frames, opens and pending events first in every cycle
+[[fault]]
+name = "s3_no_visit_frames"
+patch = "tests/cases/faults/s3_no_visit_frames.patch"
+fails = "bench:run/test=contention"
+
+# S4: reset synchroniser cleared asynchronously, so core outputs fall between clock edges
+[[fault]]
+name = "s4_async_reset_sync"
+patch = "tests/cases/faults/s4_async_reset_sync.patch"
+fails = "bench:run/test=resets"
+
+# S5: both leaders log into one part, so record p + 1 can belong to the other leader
+[[fault]]
+name = "s5_one_log_part"
+patch = "tests/cases/faults/s5_one_log_part.patch"
+fails = "bench:run/test=latency"
+
+# FAULTS OF THE MISSION BEHAVIOURS
+
+# One-cycle context update: word B bypass removed for back-to-back visits of one context
+[[fault]]
+name = "update_no_bypass"
+patch = "tests/cases/faults/update_no_bypass.patch"
+fails = "bench:run/test=contention"
+
+# 10-cycle first-prefetch bound: index hits delayed by three cycles, first prefetch in cycle 11
+[[fault]]
+name = "latency_hit_delay"
+patch = "tests/cases/faults/latency_hit_delay.patch"
+fails = "bench:run/test=latency"
+
+# No transfer while the logic is in reset: missK_ready high during the clear pass and BIST
+[[fault]]
+name = "reset_port_open_in_clear"
+patch = "tests/cases/faults/reset_port_open_in_clear.patch"
+fails = "bench:run/test=resets"
+
+# HAND-OFF VIEWS
+# make views writes these from the database of record; the release run shows that it rebuilds the committed copies.
+# views/MANIFEST.csv is left out: the GDS carries its write time, so its SHA-256 differs from run to run.
+[[rebuilt]]
+committed = "views/osimo_ipf.lef"
+built = "build/views/osimo_ipf.lef"
+
+[[rebuilt]]
+committed = "views/osimo_ipf_*.lib"
+built = "build/views/osimo_ipf_*.lib"
+
+[[rebuilt]]
+committed = "views/osimo_ipf_*.sdc"
+built = "build/views/osimo_ipf_*.sdc"

@@ -31,24 +31,42 @@ The ECO stage added 13 buffers on 7 nets and resized 1 cell, which closed 12 sle
 | Outline | at most 30,900 um2 | 248.4 x 124.2 um, 30,851 um2 | run 6, `signoff` goals |
 | Utilisation | 54% planned | 54.8% routed | run 6, `signoff` placement |
 | Virus power over workload power (cells) | at least 1.3 | 1.49 (24.57 over 16.45 mW at TT with SPEF) | run 6, `make power-ratio` |
-| Static IR drop at virus power | at most 2.4% | VDD 1.34% (9.37 mV), VSS 0.84% (5.87 mV) | run 6, `signoff` ir |
+| Static IR drop at 1.25 times the virus power, 256x64 macros at 1.5 mW, 64x64 at 1.0 mW | at most 3% on VDD and on VSS | VDD 1.67% (11.72 mV), VSS 1.05% (7.34 mV), scaled from the drop at virus power | run 6, `signoff` ir |
+| Static IR drop at virus power (the same limit, since static drop is linear in current) | at most 2.4% | VDD 1.34% (9.37 mV), VSS 0.84% (5.87 mV) | run 6, `signoff` ir |
 | DRC | no marker beyond a stock block's | 0 | run 6, `signoff` drc |
 | Router markers, main route and ECO | none | 0 and 0 | run 6, `flow/eco.tcl` |
 | LVS, routing | clean | pass | run 6, `signoff` |
 | Gate-level simulation, equivalence, crossings | pass | pass | run 6, `signoff` |
 | Scan chains flushed | every chain | 16 chains, 7,880 flops, 4 synchroniser first stages outside | run 6, `make scan-flush` |
 | Control outputs known after reset (four-state) | all | pass | run 6, `make reset-xcheck` |
+| Memory BIST on all 12 macros | all 12 pass, on the RTL and the final netlist | 12 of 12, one line per instance | bench `test=mbist` at commit `3e59f4b`; `gatesim` `final/test=mbist` on run 6's netlist |
+| Planted faults of the high-severity review cases and of three mission behaviours | each fails the test that its case names | 14 of 15 bench faults caught; `s3_no_visit_frames` not caught; `r9_sparse_mesh` (grid) not run yet | `signoff` faults, `build/so_faults_review` at `93e0e65` ([doc/design_review.rst](doc/design_review.rst)) |
 | Coverage, lines and branches | at least 90% | 99.8% and 99.4% | run 6, `signoff` coverage |
 | Mutants, all and control | 26 of 30, 14 of 20 | 29 of 30 and 20 of 20 (default seed); 29 of 30 at seeds 2 and 3 (doc/plan.rst) | run 6, `signoff` mutants |
 
 Open items:
 
+- Release 1.0 is not made. It needs `make release` (below) to end with SIGNOFF PASS and nothing open.
+- The planted fault `s3_no_visit_frames` (design review S3 undone) is not caught: the `contention` and `contexts` runs pass with it, because their cases leave cycles without pending events, in which the round robin still visits every context. The sign-off `faults` check fails on it until a test catches it.
+- The planted fault `r9_sparse_mesh` (most of the M8 and M9 mesh removed) runs only with `--release` and has not been run.
+- The committed views in `views/` come from run 6's database. The release run's `rebuilt` check compares them with its own build; a flow run that does not repeat run 6 bit for bit needs `make views-commit` and a new commit before the release.
+
 - Skew at SS is 0.6 ps inside its 30 ps limit after routing (21.9 ps after the tree; routing spreads it by 7.5 ps). It is the thinnest margin of the block.
 - The burst check of the latency run (five starts in five cycles, contended) reaches 10 cycles, the limit, for one of its starts; the model holds each start to that limit.
 - Each of the three mutant seeds leaves survivors that no legal input shows; they are listed with the reason in doc/plan.rst (Testbench and mutants). One of them (`hold_we` loaded in every `reg_clk` cycle) is not strictly equivalent: it shows only when a master breaks the register port's protocol, which no test drives.
 
-The drop maps at virus load are [runs/ir_vdd_run6.png](runs/ir_vdd_run6.png) and [runs/ir_vss_run6.png](runs/ir_vss_run6.png), against [runs/ir_vdd_run3.png](runs/ir_vdd_run3.png) and [runs/ir_vss_run3.png](runs/ir_vss_run3.png) before the grid was redrawn. The activity files of both runs are in [runs/activity](runs/activity).
+The drop maps at virus load are in [runs/ir](runs/ir/README.rst): run 3's grid against run 6's sign-off ([VDD](runs/ir/signoff_run3_run6_vdd.png), [VSS](runs/ir/signoff_run3_run6_vss.png)), and each grid change that landed as a trial on run 3's database (M7 straps joining M6 to the mesh, the 5 um mesh pitch, M5 straps over the context macros), each pair on one scale in mV.
+The activity files of the virus and workload runs are in [runs/activity](runs/activity/README.rst); `make power-corners` gives their power at SS, TT and FF ([doc/integration.rst](doc/integration.rst), section Power).
+The hand-off views are in [views/](views/README.rst): the abstract, the timing models per mode and corner and the flat constraints per mode, with a manifest of the GDS, SPEF, netlists and database by size and SHA-256.
 `FILTER_DEPTH` is 16, the smallest allowed depth, because the block is over its planned size at every depth ([doc/plan.rst](doc/plan.rst), section Size).
+
+## Release 1.0
+
+Release 1.0 is not made yet. It is to be built in a fresh clone, with `build/` linked to an empty folder, by one command at 8 threads:
+
+    make release NUM_CORES=8
+
+That runs the whole flow to the ECO database, the project's own checks, the power at each corner, the hand-off views, and `signoff run --release`, which adds the rebuild check of the committed views and the release-only faults to every check of `make signoff`.
 
 ## Tools
 
@@ -61,10 +79,14 @@ The project needs the `signoff` command, which is its sign-off of record (only `
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with the project's floorplan, scan and SLVT checks, `signoff run --early` on the placed database, the scan flush and the four-state reset check on the placed database, and the tests of the project's own scripts |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `gds` | Flow stages. Each restarts from the saved database of the stage before it, and is redone when the content of its inputs changes |
 | `make eco` | The ECO stage on the routed database, written as the flow variant `eco`, the database of record; it fails on any router marker |
-| `make views` | Hand-off views from the database of record, the ECO stage's result: GDS, LEF, Liberty per mode and corner, SPEF, netlists and flat SDC, each read back ([doc/integration.rst](doc/integration.rst)) |
+| `make views` | Hand-off views from the database of record, the ECO stage's result: GDS, LEF, Liberty per mode and corner, SPEF per corner, netlists and flat SDC per mode, each read back, and the manifest ([doc/integration.rst](doc/integration.rst)) |
+| `make views-commit` | Copies the abstract, the timing models, the constraints and the manifest from `build/views` to `views/` after a release run |
+| `make power-corners` | Virus and workload power at SS, TT and FF, from the activity and parasitics of `make power-ratio` |
+| `make ir-maps` | Drop maps of a sign-off IR run and of trial grids, one scale per pair ([runs/ir](runs/ir/README.rst)) |
 | `make scan-flush`, `make reset-xcheck` | A shift through every scan chain of the final database, and a four-state run through reset |
 | `make clock-tree` | Skew and insertion delay at SS, TT and FF on the routed database with its extraction |
 | `make power-ratio` | Activity of the virus and workload runs on the final netlist, and their power ratio |
+| `make release` | `make signoff` held to the release bars: `signoff run --release`, with nothing open |
 | `make signoff` | The whole flow from a clean checkout to GDS and the ECO stage, the project's own checks (clock tree, scan flush, reset check, SLVT share, power ratio), then every sign-off check with `--record`, which writes `runs/signoff.csv` |
 
 Build outputs go to `build/`, which may be a link to a cache folder.
