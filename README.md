@@ -49,7 +49,7 @@ Open items:
 - Release 1.0 is not made. It needs `make release` (below) to end with SIGNOFF PASS and nothing open.
 - The planted fault `s3_no_visit_frames` (design review S3 undone) is not caught: the `contention` and `contexts` runs pass with it, because their cases leave cycles without pending events, in which the round robin still visits every context. The sign-off `faults` check fails on it until a test catches it.
 - The planted fault `r9_sparse_mesh` (most of the M8 and M9 mesh removed) runs only with `--release` and has not been run.
-- The committed views in `views/` come from run 6's database. The release run's `rebuilt` check compares them with its own build; a flow run that does not repeat run 6 bit for bit needs `make views-commit` and a new commit before the release.
+- Run 6 repeats: `make eco NUM_CORES=8` from an empty `build/` at commit `93e0e65` (flow inputs as at `4adf4fe`) wrote an ECO `6_final.odb` with the SHA-256 of run 6's (`91e4d720...`, in `views/MANIFEST.csv`), with 0 router markers after the main and the ECO route, in 7,433 s. `make views` on it (330 s at 8 threads) gave the committed LEF, Liberty and SDC byte for byte (`signoff --only rebuilt`: 8 of 8). Only the GDS's SHA-256 differs, because its header holds its write time. The rest of the release run (`signoff run --release`) has not been run on it.
 
 - Skew at SS is 0.6 ps inside its 30 ps limit after routing (21.9 ps after the tree; routing spreads it by 7.5 ps). It is the thinnest margin of the block.
 - The burst check of the latency run (five starts in five cycles, contended) reaches 10 cycles, the limit, for one of its starts; the model holds each start to that limit.
