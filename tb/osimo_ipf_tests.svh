@@ -1202,6 +1202,7 @@
 
     visit_under_starts();
     lapped_under_traffic();
+    lapped_under_events();
     lapped_with_uses();
     check_stats("contention, estimator load", 0);
   endtask
@@ -1402,6 +1403,130 @@
     wait_lanes();
     cycles(10);
     expect_reg(REG_USES_LOST, lost_before + 1, "first use of the freed stream's thread");
+  endtask
+
+  // IDLE STREAM LAPPED WITH EVENTS IN EVERY CYCLE (S3)
+  // As above, but lane 1 carries a recovering miss or a first use of a busy stream in every
+  // cycle until long after the bound, so some context has events to apply in every cycle and the
+  // estimator never has a cycle in which the sweep is its only choice. Stream I has no events, so
+  // only the sweep slot of each four-cycle frame can reach it.
+  //
+  // Bound, in core cycles from the cycle in which the bench logs the record that overtakes stream I
+  // to the request of a STAT_FREED read that must show the free:
+  //   5    the block's log count follows the bench's through the intake, filter and logger
+  //        registers. The logger writes a record in every cycle in which it holds one, and lane 0
+  //        closes one a cycle, so no record waits in its queue (no log drop, which the case checks).
+  //   256  slot 0 of every frame sweeps, so the sweep pointer steps at least once in 4 cycles and
+  //        comes back to stream I within 64 contexts x 4 cycles
+  //   3    visit update to free event, statistics event register, STAT_FREED counter
+  //   3    margin for where the bench's lap watch and the read request fall within their cycles
+  // The read samples the counter after its request, so a read asked later than the bound that
+  // still shows no free fails, whatever the register port's latency.
+  task automatic lapped_under_events();
+    localparam int IDLE_TID    = 4;
+    localparam int LAP_COUNT   = 2 + 1024;  // stream I's position plus the part size
+    localparam int FREE_BOUND  = 5 + 256 + 3 + 3;
+    localparam int TAIL        = FREE_BOUND + 150;  // records logged after the lap
+    localparam int FLOOD       = LAP_COUNT - 2 + TAIL;
+    localparam int BUSY_OFFSET = 52;        // records between the busy streams' starts
+    int          busy[4] = '{1, 2, 3, 5};
+    logic [39:0] idle_base[2];
+    logic [39:0] busy_base[$];
+    int          lapped_at;
+    int          freed_at;
+    int          asked_at;
+    int          late_ask;
+    int          flood_start;
+    int          both_start;
+    int          window_end;
+    int          window_both;
+    bit          events_ended;
+    logic [31:0] freed_before;
+    logic [31:0] drops_before;
+    logic [31:0] value;
+
+    set_leader(0, 6, 1);
+    idle_base[0] = line_at(8'h68, 1, 0);
+    idle_base[1] = line_at(8'h68, 1, 16);
+    leader_record(0, idle_base[0], 8'hFF, 0);
+    leader_record(0, idle_base[1], 8'hFF, 0);
+    wait_lanes();
+    straight_line(6, 8'h64, 3, 30, busy_base);
+    wait_lanes();
+    flush_filter();
+    wait_quiet(80);
+
+    // Stream I reads records 0 and 1 of part 0 and stops at 16 lines ahead.
+    trailer_miss(IDLE_TID, idle_base[0]);
+    wait_quiet(40);
+    foreach (busy[b]) begin
+      trailer_miss(busy[b], busy_base[BUSY_OFFSET * b]);
+      cycles(4);
+    end
+    reg_read(REG_FREED, freed_before);
+    reg_read(REG_LOG_DROPS, drops_before);
+
+    // A leader record a cycle on lane 0, and an event of a busy stream a cycle on lane 1
+    for (int i = 0; i < FLOOD; i++) begin
+      push(0, filler_line(), 0);
+      if (i % 2 == 0) begin
+        flush_count++;
+        push(1, {8'hF7, 24'(flush_count), 8'h00}, busy[(i / 2) % 4]);
+      end else
+        push(1, busy_base[(7 * i) % busy_base.size()] + 1, busy[(i / 2) % 4], 1);
+    end
+    flood_start = cycle;
+    both_start = both_sent_cycles;
+
+    // lap cycle, watched in every cycle
+    lapped_at = -1;
+    fork
+      while (lapped_at < 0 && lane_q0.size() > 0) begin
+        @(negedge core_clk);
+        if (model.log_count[0] >= LAP_COUNT)
+          lapped_at = cycle;
+      end
+    join_none
+
+    // The window closes at the free or at the bound. Polling goes on after the bound, so that a
+    // late free is still measured.
+    freed_at = -1;
+    late_ask = -1;
+    window_end = -1;
+    window_both = 0;
+    events_ended = 0;
+    while (freed_at < 0 && (lapped_at < 0 || cycle - lapped_at <= TAIL + 300)) begin
+      asked_at = cycle;
+      reg_read(REG_FREED, value);
+      if (value != freed_before)
+        freed_at = cycle;
+      else if (late_ask < 0 && lapped_at >= 0 && asked_at - lapped_at > FREE_BOUND)
+        late_ask = asked_at - lapped_at;
+      if (window_end < 0 && lane_q1.size() == 0)
+        events_ended = 1;
+      if (window_end < 0 && (freed_at >= 0 || late_ask >= 0)) begin
+        window_end = cycle;
+        window_both = both_sent_cycles - both_start;
+      end
+      if (lane_q0.size() == 0 && lapped_at < 0) begin
+        fail("bench: the flood ended before part 0 overtook stream I");
+        break;
+      end
+    end
+    note($sformatf("idle stream under events in every cycle: part 0 overtook it at cycle %0d, STAT_FREED stepped by cycle %0d (%0d cycles), both channels sent in %0d of %0d cycles",
+                   lapped_at, freed_at, freed_at - lapped_at, window_both, window_end - flood_start));
+    if (freed_at < 0 || late_ask >= 0)
+      fail($sformatf("idle stream of thread %0d not yet freed at a read asked %0d cycles after the log overtook it, with events in every cycle (bound %0d)",
+                     IDLE_TID, late_ask, FREE_BOUND));
+    if (events_ended)
+      fail("bench: lane 1 ran out of events before stream I was freed or the bound ran out");
+    if (10 * window_both < 9 * (window_end - flood_start))
+      fail($sformatf("bench: both channels sent in only %0d of %0d cycles while the log overtook stream I",
+                     window_both, window_end - flood_start));
+    wait_lanes();
+    wait_quiet(60);
+    expect_reg(REG_LOG_DROPS, drops_before, "bench: log drops while part 0 overtook stream I, which move the lap");
+    expect_reg(REG_FREED, freed_before + 1, "streams freed while part 0 overtook stream I under events in every cycle");
   endtask
 
   // REGPORT

@@ -40,14 +40,14 @@ The ECO stage added 13 buffers on 7 nets and resized 1 cell, which closed 12 sle
 | Scan chains flushed | every chain | 16 chains, 7,880 flops, 4 synchroniser first stages outside | run 6, `make scan-flush` |
 | Control outputs known after reset (four-state) | all | pass | run 6, `make reset-xcheck` |
 | Memory BIST on all 12 macros | all 12 pass, on the RTL and the final netlist | 12 of 12, one line per instance | bench `test=mbist` at commit `3e59f4b`; `gatesim` `final/test=mbist` on run 6's netlist |
-| Planted faults of the high-severity review cases and of three mission behaviours | each fails the test that its case names | 14 of 15 bench faults caught; `s3_no_visit_frames` not caught; `r9_sparse_mesh` (grid) not run yet | `signoff` faults, `build/so_faults_review` at `93e0e65` ([doc/design_review.rst](doc/design_review.rst)) |
+| Planted faults of the high-severity review cases and of three mission behaviours | each fails the test that its case names | 15 of 15 bench faults caught; `r9_sparse_mesh` (grid) not run yet | `signoff` faults, `build/so_s3_faults` at `f071535` with the `lapped_under_events` case ([doc/design_review.rst](doc/design_review.rst)) |
 | Coverage, lines and branches | at least 90% | 99.8% and 99.4% | run 6, `signoff` coverage |
 | Mutants, all and control | 26 of 30, 14 of 20 | 29 of 30 and 20 of 20 (default seed); 29 of 30 at seeds 2 and 3 (doc/plan.rst) | run 6, `signoff` mutants |
 
 Open items:
 
 - Release 1.0 is not made. It needs `make release` (below) to end with SIGNOFF PASS and nothing open.
-- The planted fault `s3_no_visit_frames` (design review S3 undone) is not caught: the `contention` and `contexts` runs pass with it, because their cases leave cycles without pending events, in which the round robin still visits every context. The sign-off `faults` check fails on it until a test catches it.
+- The planted fault `s3_no_visit_frames` is caught by the `contention` run's `lapped_under_events` case (idle stream freed within 267 cycles with events pending in every cycle). The stopped-stream half of review case S3 is not separated by it ([doc/design_review.rst](doc/design_review.rst)).
 - The planted fault `r9_sparse_mesh` (most of the M8 and M9 mesh removed) runs only with `--release` and has not been run.
 - Run 6 repeats: `make eco NUM_CORES=8` from an empty `build/` at commit `93e0e65` (flow inputs as at `4adf4fe`) wrote an ECO `6_final.odb` with the SHA-256 of run 6's (`91e4d720...`, in `views/MANIFEST.csv`), with 0 router markers after the main and the ECO route, in 7,433 s. `make views` on it (330 s at 8 threads) gave the committed LEF, Liberty and SDC byte for byte (`signoff --only rebuilt`: 8 of 8). Only the GDS's SHA-256 differs, because its header holds its write time. The rest of the release run (`signoff run --release`) has not been run on it.
 
