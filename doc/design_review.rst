@@ -61,7 +61,7 @@ First review
      - One M8 strap per rail every 50 um drops 5.1 mV along the north bank row, over the 3.15 mV share of M8 and M9.
      - high
      - M8 and M9 form a mesh of straps every 10 um per rail, with M7 stubs at the crossings.
-     - Sign-off ``ir`` at virus load, with IR maps before and after each grid change. No RTL edit can show it, because it is the power grid. Planted fault: ``r9_sparse_mesh``, a script that removes most of the M8 and M9 mesh from the routed ECO database, with its cuts. On run 6's database it kept 2 of 24 M8 straps per rail and 15 of 49 M9 straps of VDD and 16 of 48 of VSS, and OpenROAD's ``check_power_grid`` still found both nets connected. It runs only with ``--release`` and has not been run yet, because ``power`` and ``ir`` took over 24 minutes together in the run 6 sign-off.
+     - Sign-off ``ir`` at virus load, with IR maps before and after each grid change. No RTL edit can show it, because it is the power grid. Planted fault: ``r9_sparse_mesh``, a script that removes most of the M8 and M9 mesh from the routed ECO database, with its cuts. On run 6's database it kept 2 of 24 M8 straps per rail and 15 of 49 M9 straps of VDD and 16 of 48 of VSS, and OpenROAD's ``check_power_grid`` still found both nets connected. It runs only with ``--release``, because ``power`` and ``ir`` took over 24 minutes together in the run 6 sign-off. In the release 1.0 run (``runs/release1.rst``) the ``ir`` check caught it: 6.71% (47.0 mV) on ``VDD`` against the 2.4% limit at virus power, where the same database without the fault reads 1.34% (9.37 mV).
    * - R10
      - The history row with halos needs about 99 um against 90 um given, and the south row's read pins face the die edge.
      - medium
@@ -131,7 +131,7 @@ Mission behaviours under planted faults
 
 Three behaviours that the tests assert have a planted fault of their own, like the cases above.
 Each fault is a patch in ``tests/cases/faults/`` with an entry for the sign-off ``faults`` check, and each run below fails with its patch and passes without it.
-In the faults check ``build/so_s3_faults`` at commit ``f071535`` with the ``lapped_under_events`` case added to the bench, all 15 bench faults were caught in 934 s at 4 jobs. The R9 fault runs with ``--release`` on the routed database. The two macro faults of the ``mbist`` run failed there without running, because their gate-level simulation needs the synthesized and final netlists, which that build folder did not hold.
+In the faults check ``build/so_s3_faults`` at commit ``f071535`` with the ``lapped_under_events`` case added to the bench, all 15 bench faults were caught in 934 s at 4 jobs. The R9 fault runs with ``--release`` on the routed database. In the release 1.0 run at commit ``d50f24e`` the faults check caught all 18 faults (15 bench faults, the 2 macro faults and the R9 fault) in 1,832 s at 8 jobs. The two macro faults of the ``mbist`` run failed there without running, because their gate-level simulation needs the synthesized and final netlists, which that build folder did not hold.
 
 .. list-table::
    :header-rows: 1

@@ -7,6 +7,7 @@ The chip places 16 copies, one for each core cluster, with the miss intake facin
 What the block does at its ports and registers is in ``interface.rst``. This page covers what the chip integrator needs to place, connect and time it.
 
 The views and figures below come from run 6 (``runs/run6.rst``), the design of record: the ECO stage's result, built by make from a clean checkout and signed off (SIGNOFF PASS).
+The release 1.0 run (``runs/release1.rst``, ``make release`` at commit ``d50f24e``) rebuilt the same database bit for bit and the committed views byte for byte, and gave the same figures; ``views/MANIFEST.csv`` is from that run.
 The ECO stage added 13 buffers on 7 nets and resized 1 cell, which closed 12 slew misses at FF.
 
 Views

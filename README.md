@@ -12,7 +12,9 @@ The RTL is frozen at commit `4d8d6c4` (doc/plan.rst, section RTL freeze).
 
 ## Status
 
-The block is signed off. Run 6 was built by the Makefile alone in a fresh clone with an empty `build/`, at 8 threads (`make gds`, then `make signoff`): synthesis, floorplan, placement with scan, clock tree, route, final stage, GDS, the ECO stage, the project's own checks and every sign-off check on the ECO database with `--record`. It ends with **SIGNOFF PASS** (27 passed; lock, frozen, antenna, rebuilt, levels, faults and record not applicable; `lock` is compared in the main checkout, where it passes) with an empty `signoff/pending`.
+The block is signed off, and release 1.0 is made ([runs/release1.rst](runs/release1.rst)): `make release NUM_CORES=8` in a fresh clone of commit `d50f24e` with an empty `build/` rebuilt run 6's ECO database bit for bit and ended with **SIGNOFF PASS** under `signoff run --release` (31 passed; frozen, antenna and levels not applicable; nothing open), in 11,584 s at 8 threads. Its figures equal run 6's, which the table gives.
+
+Run 6 was built by the Makefile alone in a fresh clone with an empty `build/`, at 8 threads (`make gds`, then `make signoff`): synthesis, floorplan, placement with scan, clock tree, route, final stage, GDS, the ECO stage, the project's own checks and every sign-off check on the ECO database with `--record`. It ends with **SIGNOFF PASS** (27 passed; lock, frozen, antenna, rebuilt, levels, faults and record not applicable; `lock` is compared in the main checkout, where it passes) with an empty `signoff/pending`.
 Every flow stage of run 6 comes from the inputs of commit `4adf4fe`, and every figure here and the sign-off record `runs/signoff.csv` come from a `make signoff` at that commit. How the run was started and restarted, and why it differs from run 5, is in [runs/run6.rst](runs/run6.rst).
 The ECO stage added 13 buffers on 7 nets and resized 1 cell, which closed 12 slew misses at FF and took setup at SS from +6.8 to +11.1 ps. Its detailed route ended with no router marker, as the main route did; the stage fails on any marker.
 
@@ -40,16 +42,13 @@ The ECO stage added 13 buffers on 7 nets and resized 1 cell, which closed 12 sle
 | Scan chains flushed | every chain | 16 chains, 7,880 flops, 4 synchroniser first stages outside | run 6, `make scan-flush` |
 | Control outputs known after reset (four-state) | all | pass | run 6, `make reset-xcheck` |
 | Memory BIST on all 12 macros | all 12 pass, on the RTL and the final netlist | 12 of 12, one line per instance | bench `test=mbist` at commit `3e59f4b`; `gatesim` `final/test=mbist` on run 6's netlist |
-| Planted faults of the high-severity review cases and of three mission behaviours | each fails the test that its case names | 15 of 15 bench faults caught; `r9_sparse_mesh` (grid) not run yet | `signoff` faults, `build/so_s3_faults` at `f071535` with the `lapped_under_events` case ([doc/design_review.rst](doc/design_review.rst)) |
+| Planted faults of the high-severity review cases and of three mission behaviours, and a stuck bit in each macro kind | each fails the test that its case names | 18 of 18 caught: 15 by bench runs, 2 by `gatesim` `final/test=mbist`, and `r9_sparse_mesh` by `ir` (VDD 6.71%, 47.0 mV, against 1.34% without it) | release 1.0 at `d50f24e`, `signoff` faults, 1,832 s ([doc/design_review.rst](doc/design_review.rst)) |
 | Coverage, lines and branches | at least 90% | 99.8% and 99.4% | run 6, `signoff` coverage |
 | Mutants, all and control | 26 of 30, 14 of 20 | 29 of 30 and 20 of 20 (default seed); 29 of 30 at seeds 2 and 3 (doc/plan.rst) | run 6, `signoff` mutants |
 
-Open items:
+Open items (none of them is a sign-off check; release 1.0 passed every check):
 
-- Release 1.0 is not made. It needs `make release` (below) to end with SIGNOFF PASS and nothing open.
 - The planted fault `s3_no_visit_frames` is caught by the `contention` run's `lapped_under_events` case (idle stream freed within 267 cycles with events pending in every cycle). The stopped-stream half of review case S3 is not separated by it ([doc/design_review.rst](doc/design_review.rst)).
-- The planted fault `r9_sparse_mesh` (most of the M8 and M9 mesh removed) runs only with `--release` and has not been run.
-- Run 6 repeats: `make eco NUM_CORES=8` from an empty `build/` at commit `93e0e65` (flow inputs as at `4adf4fe`) wrote an ECO `6_final.odb` with the SHA-256 of run 6's (`91e4d720...`, in `views/MANIFEST.csv`), with 0 router markers after the main and the ECO route, in 7,433 s. `make views` on it (330 s at 8 threads) gave the committed LEF, Liberty and SDC byte for byte (`signoff --only rebuilt`: 8 of 8). Only the GDS's SHA-256 differs, because its header holds its write time. The rest of the release run (`signoff run --release`) has not been run on it.
 
 - Skew at SS is 0.6 ps inside its 30 ps limit after routing (21.9 ps after the tree; routing spreads it by 7.5 ps). It is the thinnest margin of the block.
 - The burst check of the latency run (five starts in five cycles, contended) reaches 10 cycles, the limit, for one of its starts; the model holds each start to that limit.
@@ -62,11 +61,17 @@ The hand-off views are in [views/](views/README.rst): the abstract, the timing m
 
 ## Release 1.0
 
-Release 1.0 is not made yet. It is to be built in a fresh clone, with `build/` linked to an empty folder, by one command at 8 threads:
+| Item | Value |
+|---|---|
+| Version | 1.0, tag `v1.0` on commit `d50f24e` |
+| Commit built | `d50f24e`; the release record and the manifest of its views were committed after it, and change no input of the flow or the checks |
+| Command | `make release NUM_CORES=8` in a fresh clone, with `build/` linked to an empty folder |
+| Threads | 8 (`NUM_CORES=8`), on a 15-core machine with 47 GB |
+| Run time | 11,584 s (3 h 13 min): 7,720 s to the ECO database and its GDS, then the project's checks, the views and `signoff run --release` |
+| Result | SIGNOFF PASS, 31 passed; frozen, antenna and levels not applicable; `rebuilt` 8 of 8, `faults` 18 of 18, `record` 35 of 35 |
+| Database | ECO `6_final.odb`, SHA-256 `91e4d720...` as run 6's ([views/MANIFEST.csv](views/MANIFEST.csv)) |
 
-    make release NUM_CORES=8
-
-That runs the whole flow to the ECO database, the project's own checks, the power at each corner, the hand-off views, and `signoff run --release`, which adds the rebuild check of the committed views and the release-only faults to every check of `make signoff`.
+`make release` runs the whole flow to the ECO database, the project's own checks, the power at each corner, the hand-off views, and `signoff run --release`, which adds the rebuild check of the committed views and the release-only fault to every check of `make signoff`. [runs/release1.rst](runs/release1.rst) records the run.
 
 ## Tools
 
