@@ -18,33 +18,35 @@ Run 6 was built by the Makefile alone in a fresh clone with an empty `build/`, a
 Every flow stage of run 6 comes from the inputs of commit `4adf4fe`, and every figure here and the sign-off record `runs/signoff.csv` come from a `make signoff` at that commit. How the run was started and restarted, and why it differs from run 5, is in [runs/run6.rst](runs/run6.rst).
 The ECO stage added 13 buffers on 7 nets and resized 1 cell, which closed 12 slew misses at FF and took setup at SS from +6.8 to +11.1 ps. Its detailed route ended with no router marker, as the main route did; the stage fails on any marker.
 
+Each figure names its run and commit. Release 1.0 at `d50f24e` measured run 6's figures again with the same values: sign-off's record (35 of 35 figures, within its 2%, all equal) and the project's clock-tree, SLVT, power-ratio, scan-flush and reset checks. The mutant runs at seeds 2 and 3 were not run again.
+
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Records accepted per cycle (virus) | 2.0 | 2.0 | bench `test=virus` |
-| Prefetches sent per cycle (virus) | 2.0 | 2.0 | bench `test=virus` |
-| First prefetch after a miss, uncontended | at most 10 cycles | 8 | bench `test=latency` and `test=smoke`, run 6 |
-| Context update in one cycle with bypass | one cycle | one cycle, asserted in the RTL | bench, all runs |
-| Setup at SS, 5% OCV, 35 ps | slack at least 0 | +11.1 ps (func), +349.7 ps (shift, `scan_en` free) | run 6, `signoff` slack |
-| Hold at SS, TT and FF, 8 ps | slack at least 0 | +11.3 ps (FF) | run 6, `signoff` slack |
-| Slew, capacitance, port buffers | Liberty and SDC limits | pass (worst slew 0.2873 ns at SS) | run 6, `signoff` electrical |
-| Clock skew among core registers | at most 30 ps | 29.4 ps at SS, 27.4 at TT, 28.4 at FF (routed, extracted) | run 6, `scripts/clock_tree.tcl` |
-| Clock insertion delay | at most 300 ps | 286.5 ps at SS | run 6, `scripts/clock_tree.tcl` |
-| SLVT share of cells | at most 28% | 12.6% | run 6, `scripts/slvt_share.tcl` |
-| Outline | at most 30,900 um2 | 248.4 x 124.2 um, 30,851 um2 | run 6, `signoff` goals |
-| Utilisation | 54% planned | 54.8% routed | run 6, `signoff` placement |
-| Virus power over workload power (cells) | at least 1.3 | 1.49 (24.57 over 16.45 mW at TT with SPEF) | run 6, `make power-ratio` |
-| Static IR drop at 1.25 times the virus power, 256x64 macros at 1.5 mW, 64x64 at 1.0 mW | at most 3% on VDD and on VSS | VDD 1.67% (11.72 mV), VSS 1.05% (7.34 mV), scaled from the drop at virus power | run 6, `signoff` ir |
-| Static IR drop at virus power (the same limit, since static drop is linear in current) | at most 2.4% | VDD 1.34% (9.37 mV), VSS 0.84% (5.87 mV) | run 6, `signoff` ir |
-| DRC | no marker beyond a stock block's | 0 | run 6, `signoff` drc |
-| Router markers, main route and ECO | none | 0 and 0 | run 6, `flow/eco.tcl` |
-| LVS, routing | clean | pass | run 6, `signoff` |
-| Gate-level simulation, equivalence, crossings | pass | pass | run 6, `signoff` |
-| Scan chains flushed | every chain | 16 chains, 7,880 flops, 4 synchroniser first stages outside | run 6, `make scan-flush` |
-| Control outputs known after reset (four-state) | all | pass | run 6, `make reset-xcheck` |
-| Memory BIST on all 12 macros | all 12 pass, on the RTL and the final netlist | 12 of 12, one line per instance | bench `test=mbist` at commit `3e59f4b`; `gatesim` `final/test=mbist` on run 6's netlist |
+| Records accepted per cycle (virus) | 2.0 | 2.0 | bench `test=virus`, run 6 (`4adf4fe`) and release 1.0 (`d50f24e`) |
+| Prefetches sent per cycle (virus) | 2.0 | 2.0 | bench `test=virus`, run 6 (`4adf4fe`) and release 1.0 (`d50f24e`) |
+| First prefetch after a miss, uncontended | at most 10 cycles | 8 | bench `test=latency` and `test=smoke`, run 6 (`4adf4fe`) |
+| Context update in one cycle with bypass | one cycle | one cycle, asserted in the RTL | bench, all runs, run 6 (`4adf4fe`) and release 1.0 (`d50f24e`) |
+| Setup at SS, 5% OCV, 35 ps | slack at least 0 | +11.1 ps (func), +349.7 ps (shift, `scan_en` free) | run 6 (`4adf4fe`), `signoff` slack |
+| Hold at SS, TT and FF, 8 ps | slack at least 0 | +11.3 ps (FF) | run 6 (`4adf4fe`), `signoff` slack |
+| Slew, capacitance, port buffers | Liberty and SDC limits | pass (worst slew 0.2873 ns at SS) | run 6 (`4adf4fe`), `signoff` electrical |
+| Clock skew among core registers | at most 30 ps | 29.4 ps at SS, 27.4 at TT, 28.4 at FF (routed, extracted) | run 6 (`4adf4fe`), `scripts/clock_tree.tcl` |
+| Clock insertion delay | at most 300 ps | 286.5 ps at SS | run 6 (`4adf4fe`), `scripts/clock_tree.tcl` |
+| SLVT share of cells | at most 28% | 12.6% | run 6 (`4adf4fe`), `scripts/slvt_share.tcl` |
+| Outline | at most 30,900 um2 | 248.4 x 124.2 um, 30,851 um2 | run 6 (`4adf4fe`), `signoff` goals |
+| Utilisation | 54% planned | 54.8% routed | run 6 (`4adf4fe`), `signoff` placement |
+| Virus power over workload power (cells) | at least 1.3 | 1.49 (24.57 over 16.45 mW at TT with SPEF) | run 6 (`4adf4fe`), `make power-ratio` |
+| Static IR drop at 1.25 times the virus power, 256x64 macros at 1.5 mW, 64x64 at 1.0 mW | at most 3% on VDD and on VSS | VDD 1.67% (11.72 mV), VSS 1.05% (7.34 mV), scaled from the drop at virus power | run 6 (`4adf4fe`), `signoff` ir |
+| Static IR drop at virus power (the same limit, since static drop is linear in current) | at most 2.4% | VDD 1.34% (9.37 mV), VSS 0.84% (5.87 mV) | run 6 (`4adf4fe`), `signoff` ir |
+| DRC | no marker beyond a stock block's | 0 | run 6 (`4adf4fe`), `signoff` drc |
+| Router markers, main route and ECO | none | 0 and 0 | run 6 (`4adf4fe`), `flow/eco.tcl` |
+| LVS, routing | clean | pass | run 6 (`4adf4fe`), `signoff` |
+| Gate-level simulation, equivalence, crossings | pass | pass | run 6 (`4adf4fe`), `signoff` |
+| Scan chains flushed | every chain | 16 chains, 7,880 flops, 4 synchroniser first stages outside | run 6 (`4adf4fe`), `make scan-flush` |
+| Control outputs known after reset (four-state) | all | pass | run 6 (`4adf4fe`), `make reset-xcheck` |
+| Memory BIST on all 12 macros | all 12 pass, on the RTL and the final netlist | 12 of 12, one line per instance | bench `test=mbist` at commit `3e59f4b`; `gatesim` `final/test=mbist` on run 6's netlist (`4adf4fe`) and in release 1.0 (`d50f24e`) |
 | Planted faults of the high-severity review cases and of three mission behaviours, and a stuck bit in each macro kind | each fails the test that its case names | 18 of 18 caught: 15 by bench runs, 2 by `gatesim` `final/test=mbist`, and `r9_sparse_mesh` by `ir` (VDD 6.71%, 47.0 mV, against 1.34% without it) | release 1.0 at `d50f24e`, `signoff` faults, 1,832 s ([doc/design_review.rst](doc/design_review.rst)) |
-| Coverage, lines and branches | at least 90% | 99.8% and 99.4% | run 6, `signoff` coverage |
-| Mutants, all and control | 26 of 30, 14 of 20 | 29 of 30 and 20 of 20 (default seed); 29 of 30 at seeds 2 and 3 (doc/plan.rst) | run 6, `signoff` mutants |
+| Coverage, lines and branches | at least 90% | 99.8% and 99.4% | run 6 (`4adf4fe`), `signoff` coverage |
+| Mutants, all and control | 26 of 30, 14 of 20 | 29 of 30 and 20 of 20 (default seed); 29 of 30 at seeds 2 and 3 (doc/plan.rst) | run 6 (`4adf4fe`), `signoff` mutants |
 
 Open items (none of them is a sign-off check; release 1.0 passed every check):
 
