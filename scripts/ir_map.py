@@ -2,6 +2,7 @@
 import argparse
 import csv
 import math
+import re
 import struct
 import sys
 import zlib
@@ -334,6 +335,12 @@ def main():
                         help="one map: voltage file, the net's nominal voltage (0 for ground), title, database it came from")
     args = parser.parse_args()
     load_font()
+
+    # HEADINGS
+    # The maps are committed, so their headings name files relative to the repository, never by a path of the machine.
+    for text in [args.title or ""] + [field for panel in args.panel for field in (panel[0], panel[2], panel[3])]:
+        if re.search(r"(^|[\s(])/", text):
+            fail(f"heading {text!r} holds an absolute path; name the file relative to the repository")
 
     if len(args.outlines) not in (1, len(args.panel)):
         fail(f"{len(args.outlines)} outline files for {len(args.panel)} panels")

@@ -3,21 +3,39 @@ set -euo pipefail
 if [ $# -lt 2 ] || [ ! -f scripts/ir_map.py ]; then
   echo "usage, from the repository root: [IR_TRIALS=DIR] [IR_RUN3_SIGNOFF=DIR] scripts/ir_maps.sh SIGNOFF_DIR RUN [OUTPUT_DIRECTORY]"
   echo "Redraws the drop maps of runs/ir: the grid trials on run 3's database, and run 3's sign-off against"
-  echo "SIGNOFF_DIR, the sign-off folder of the design of record (run RUN)."
+  echo "SIGNOFF_DIR, the sign-off folder of the design of record (run RUN), into OUTPUT_DIRECTORY (default runs/ir)."
   exit 2
 fi
-signoff_dir=${1%/}
-run=$2
-out_dir=${3:-runs/ir}
-
 fail() {
   echo "FAIL $*"
   exit 1
 }
 
+# INPUT FOLDERS
+# The maps and outline files name their inputs, and they are committed, so every input is named by a
+# path relative to the repository. A folder outside it, such as the sign-off of another clone's build,
+# is named relative to the build/ link, whose target lies beside the other builds of the machine.
+repository=$(pwd -P)
+build_target=$(realpath -m build)
+builds=$(dirname "$build_target")
+repository_path() {
+  local path
+  path=$(realpath -m "$1")
+  case $path in
+    "$repository"/*) echo "${path#"$repository"/}" ;;
+    "$builds"/*) echo "build/$(realpath -m --relative-to="$build_target" "$path")" ;;
+    *) return 1 ;;
+  esac
+}
+outside="lies neither in the repository nor beside the target of its build/ link ($build_target)"
+
+signoff_dir=$(repository_path "$1") || fail "$1 $outside"
+run=$2
+out_dir=${3:-runs/ir}
+
 eco_odb=build/flow/results/asap7/osimo_ipf/eco/6_final.odb
-trials=${IR_TRIALS:-build/pdn_try}
-run3_signoff=${IR_RUN3_SIGNOFF:-build/signoff_full}
+trials=$(repository_path "${IR_TRIALS:-build/pdn_try}") || fail "${IR_TRIALS:-build/pdn_try} $outside"
+run3_signoff=$(repository_path "${IR_RUN3_SIGNOFF:-build/signoff_full}") || fail "${IR_RUN3_SIGNOFF:-build/signoff_full} $outside"
 run3_odb=build/flow/run3/results/asap7/osimo_ipf/base/6_final.odb
 mkdir -p "$out_dir"
 
