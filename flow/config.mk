@@ -67,7 +67,12 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 # 9 to 23 leaf buffers, and their outputs spread over 20 ps.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -clustering_unbalance_ratio 0.5
 export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 20
+# Hold repair aims 10 ps past the 8 ps hold uncertainty. On release 1.0's 6,640 hold-repaired endpoints at FF,
+# extracted slack less placement-estimated slack was +0.2 ps at the median, -8.0 ps at the 2nd percentile and
+# -10.7 ps at the 1st (runs/release1_1.rst, hold buffer split). 10 ps keeps 99% of them at 0 or above after
+# extraction; the ECO repairs the rest on extracted parasitics. Release 1.0 aimed 20 ps past it and spent
+# 7,072 hold buffers.
+export HOLD_SLACK_MARGIN = 10
 export OSIMO_FLOW_SDC = $(SDC_FILE)
 
 # ROUTING

@@ -284,6 +284,9 @@ foreach rule [$block getNonDefaultRules] {
 }
 utl::info FLW 44 "Clock rules: $narrowed layer rules below [$clock_bottom getName] take the layer's default width and spacing."
 
+# SCAN CHAINS
+source $::env(FLOW_DIR)/scan_restitch.tcl
+
 # TIMING REPAIR
 # Port budgets count from the built tree, so the SDC is read again with propagated clocks.
 set ::clock_tree_built 1

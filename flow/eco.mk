@@ -12,8 +12,14 @@ eco: $(ECO_RESULTS)/6_final.gds
 # The stage is redone when the content of its scripts changes (see CONTENT STAMPS in the Makefile).
 $(STAMPS)/eco.hash: STAGE_INPUTS = flow/eco.tcl scripts/router_markers.tcl
 $(STAMPS)/eco.hash: STAGE_SETTINGS = ECO
+$(STAMPS)/trim.hash: STAGE_INPUTS = flow/eco_clock_trim.tcl
+$(STAMPS)/trim.hash: STAGE_SETTINGS = CLOCK_TRIM
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_SOURCE)/6_final.odb $(STAMPS)/eco.hash
+# The clock trim chooses its buffers in a run of its own, on the routed database and its extraction.
+$(ECO_RESULTS)/6_0_clock_trim.txt: $(ECO_SOURCE)/6_final.odb $(STAMPS)/trim.hash
+	$(ECO_ORFS) ECO_SOURCE=$(abspath $(ECO_SOURCE)) RUN_SCRIPT=$(CURDIR)/flow/eco_clock_trim.tcl RUN_LOG_NAME_STEM=6_0_clock_trim run
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_SOURCE)/6_final.odb $(ECO_RESULTS)/6_0_clock_trim.txt $(STAMPS)/eco.hash
 	$(ECO_ORFS) ECO_SOURCE=$(abspath $(ECO_SOURCE)) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 
 # The final report, the GDS and the hand-off files of the variant follow the stock final stage.

@@ -10,16 +10,6 @@ source $::env(FASTROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-# PARASITICS
-# Nets that the ECO adds or changes are timed from their global routes. Every other net keeps the
-# routed stage's extraction, read for each corner. The platform has one set of extraction rules.
-remove_fillers
-global_route -start_incremental
-estimate_parasitics -global_routing
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
-}
-
 proc report_corners {when} {
   utl::report "Timing $when the ECO"
   utl::report [format "%-8s %10s %12s %10s %12s" corner "setup WNS" "setup TNS" "hold WNS" "slew misses"]
@@ -49,7 +39,7 @@ proc routed_signal {net} {
   return [expr {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK RESET SCAN}}]
 }
 
-report_corners before
+remove_fillers
 
 # ROUTED STATE
 set routed_insts {}
@@ -61,6 +51,47 @@ foreach net [$block getNets] {
   dict set routed_nets [$net getName] [net_pins $net]
 }
 
+# CLOCK TREE TRIM
+# flow/eco_clock_trim.tcl chose the clock buffers to resize on this database's extraction, in a run of its own
+# (a resize in this run would leave the parasitics estimator in a state that the repairs refuse, EST-0104).
+# They are resized here before any parasitics are read, so the repairs below see the trimmed tree, and the
+# legalisation and routing below treat them as resized cells.
+set trim_file $::env(RESULTS_DIR)/6_0_clock_trim.txt
+if {![file readable $trim_file]} {
+  utl::error FLW 73 "The clock trim list $trim_file is missing."
+}
+set trim_handle [open $trim_file]
+set trimmed 0
+while {[gets $trim_handle line] >= 0} {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
+  if {[llength $line] != 2} {
+    utl::error FLW 74 "Cannot read the clock trim line '$line'."
+  }
+  lassign $line name master_name
+  set inst [$block findInst $name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    utl::error FLW 75 "The clock trim line '$line' names no cell or no master of this database."
+  }
+  $inst swapMaster $master
+  incr trimmed
+}
+close $trim_handle
+utl::info FLW 76 "Resized $trimmed clock buffers from $trim_file."
+
+# PARASITICS
+# Nets that the ECO adds or changes are timed from their global routes. Every other net keeps the
+# routed stage's extraction, read for each corner. The platform has one set of extraction rules.
+global_route -start_incremental
+estimate_parasitics -global_routing
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
+}
+
+report_corners before
+
 # ELECTRICAL REPAIR
 # Margins of 10% leave room for the difference between global routes and the extracted wires.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
@@ -68,7 +99,9 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 # TIMING REPAIR
 # Removing buffers would reroute whole trees of a routed block, so repair only adds and resizes.
 repair_timing -setup -setup_margin 10 -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 10 -verbose
+# Hold: the unchanged nets are timed from the same extraction as sign-off, so 3 ps covers the new and changed
+# nets, which are timed from their global routes.
+repair_timing -hold -hold_margin 3 -verbose
 
 # PORT BUFFERS
 # The scan chains are stitched after the flow buffers its ports, so a chain's end can meet its port

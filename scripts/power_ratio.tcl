@@ -42,13 +42,21 @@ proc cell_power {activity scope} {
   report_power -digits 6
   set text [sta::redirect_string_end]
   set total 0.0
+  set internal 0.0
+  set switching 0.0
+  set leakage 0.0
   foreach group {Sequential Combinational Clock} {
-    if {![regexp -line "^$group\\s+\\S+\\s+\\S+\\s+\\S+\\s+(\\S+)" $text -> power]} {
+    if {![regexp -line "^$group\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)" $text -> group_internal group_switching group_leakage power]} {
       puts "FAIL no $group power in the report of $activity"
       exit 1
     }
     set total [expr {$total + $power}]
+    set internal [expr {$internal + $group_internal}]
+    set switching [expr {$switching + $group_switching}]
+    set leakage [expr {$leakage + $group_leakage}]
   }
+  puts [format "standard-cell power of %s: internal %.3f mW, switching %.3f mW, leakage %.3f mW, total %.3f mW" \
+    [file tail $activity] [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$leakage * 1e3}] [expr {$total * 1e3}]]
   return $total
 }
 
