@@ -23,7 +23,7 @@ include flow/eco.mk
 SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) constraints/common.sdc constraints/ports.sdc constraints/scan_ports.sdc constraints/flow.sdc
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/netlist.tcl flow/scan_replace.tcl flow/scan_stitch.tcl flow/detail_place_post.tcl
-CTS_INPUTS := flow/netlist.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/scan_restitch.tcl
+CTS_INPUTS := flow/netlist.tcl flow/netlist_guard.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/scan_restitch.tcl
 ROUTE_INPUTS :=
 FINAL_INPUTS := flow/final_pre.tcl
 
@@ -151,6 +151,7 @@ flow-tests: $(RESULTS)/3_place.odb
 	$(call expect_failure,router_markers,tclsh scripts/router_markers.tcl tests/cases/router_markers.rpt,FAIL 2 router markers)
 	$(call expect_failure,ir_map,python3 scripts/ir_map.py --outlines runs/ir/macros_run6.txt --out $(TESTS)/ir_map_bad.png \
 	  --panel tests/cases/ir_map_bad.csv 0.7 damaged tests/cases,FAIL tests/cases/ir_map_bad.csv:4)
+	$(call expect_failure,scan_restitch,ODB=$(RESULTS)/3_place.odb $(OPENROAD) tests/cases/scan_restitch_fault.tcl,FLW-0066)
 	$(call expect_failure,hold_split,python3 scripts/hold_split_table.py tests/cases/hold_split_bad tests/cases/hold_split_bad bad,FAIL tests/cases/hold_split_bad/endpoints.csv: unbuffered_slack_ps)
 	$(call expect_failure,slvt,DESIGN_FILE=tests/cases/slvt_heavy.v $(OPENROAD) scripts/slvt_share.tcl,FAIL SLVT share)
 	python3 tests/cases/power_pair_vcd.py $(TESTS)/power_workload.vcd 50

@@ -9,6 +9,7 @@
 #   - Within a group the next flop is the nearest one to the last.
 # The chains keep their length, scan inputs and scan outputs; only the order of the flops changes.
 
+source $::env(FLOW_DIR)/netlist_guard.tcl
 set block [ord::get_db_block]
 
 proc flop_centre {inst} {
@@ -40,8 +41,10 @@ proc chain_flops {block port} {
   return $flops
 }
 
-# The pin or port on the last flop's net that leads to the scan output, directly or through the buffers that
-# placement's repair put on the long wire to the port (release 1.0 had them on every chain).
+# The scan output's own sink behind the last flop: the scan port buffer's input or the scan_out port, reached
+# directly or through the buffers that placement's repair put on the long wire to the port. Only this pin is
+# moved to the new last flop. The buffers between stay on the old last flop's net when they drive functional
+# loads as well (release 1.0's chain 5 had four macro write-data pins behind its second buffer).
 proc chain_end {net {depth 0}} {
   foreach bterm [$net getBTerms] {
     if {[string match scan_out* [$bterm getName]]} {
@@ -59,12 +62,46 @@ proc chain_end {net {depth 0}} {
     if {$depth < 8 && [llength [netlist::signal_iterms $inst input]] == 1
         && [llength [netlist::signal_iterms $inst output]] == 1} {
       set output [[lindex [netlist::signal_iterms $inst output] 0] getNet]
-      if {$output ne "NULL" && [chain_end $output [expr {$depth + 1}]] ne ""} {
-        return $iterm
+      if {$output ne "NULL"} {
+        set found [chain_end $output [expr {$depth + 1}]]
+        if {$found ne ""} {
+          return $found
+        }
       }
     }
   }
   return ""
+}
+
+# Buffers left driving nothing once the scan output's sink moved are removed, from the sink's old net back
+# towards the old last flop.
+proc remove_dead_buffers {block net} {
+  set removed 0
+  while {$net ne "NULL"} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 0 || [llength [$net getBTerms]] > 0} {
+      break
+    }
+    set driver [netlist::driver $net]
+    if {$driver eq "" || [string match "*dbBTerm*" $driver]} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[llength [netlist::signal_iterms $inst input]] != 1 || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+      break
+    }
+    set input [[lindex [netlist::signal_iterms $inst input] 0] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set net $input
+  }
+  return $removed
 }
 
 proc leaf_of {flop} {
@@ -163,7 +200,9 @@ proc order_chain {flops start} {
   return $order
 }
 
+set sources_before [netlist::pin_sources $block]
 set chain_count 0
+set dead 0
 set before_changes 0
 set after_changes 0
 set before_length 0
@@ -196,10 +235,14 @@ foreach bterm [$block getBTerms] {
     [$flop findITerm SI] connect $previous
     set previous [[$flop findITerm QN] getNet]
   }
+  set old_net [expr {[string match "*dbBTerm*" $end] ? [$end getNet] : [$end getNet]}]
   $end connect $previous
+  incr dead [remove_dead_buffers $block $old_net]
   utl::info FLW 63 [format "%s: %d flops, %d leaf changes before and %d after." $port [llength $order] \
     [leaf_changes $flops] [leaf_changes $order]]
 }
+netlist::check_sources $sources_before [netlist::pin_sources $block] "The scan restitch"
+utl::info FLW 67 "Every functional pin keeps its source; $dead buffers left without a load were removed."
 set dbu [$block getDbUnitsPerMicron]
 utl::info FLW 64 [format "Restitched %d chains: leaf changes %d before and %d after; flop-to-flop length %.0f um before and %.0f um after." \
   $chain_count $before_changes $after_changes [expr {double($before_length) / $dbu}] [expr {double($after_length) / $dbu}]]
