@@ -358,7 +358,7 @@ The register port runs on ``reg_clk`` and the registers on ``core_clk``. The tra
 Scan chains and memory BIST
 ---------------------------
 
-The block has 16 scan chains of ``SDFH`` flops, stitched by placement, checked on the final database by ``make scan-flush`` (run 6: pass):
+The block has 16 scan chains of ``SDFH`` flops, stitched by placement, checked on the final database by ``make scan-flush`` (release 1.0: pass). From release 1.1 the flow stitches each chain again by leaf clock net after the clock tree; the chains keep their flops and lengths, and only the order within a chain changes:
 
 .. list-table::
    :header-rows: 1

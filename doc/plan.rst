@@ -355,6 +355,7 @@ Scan and clock gating
 
 Every flop is a scan flop except the first stages of the reset synchronisers and of ``ipf_sync2``.
 The flow replaces the flops with ``SDFH`` cells, whose only output is inverted, and stitches 16 chains by placement. Chain 15 holds the ``reg_clk`` domain alone, so no chain mixes clocks and no lock-up latch is needed.
+From release 1.1, once the clock tree is built, each chain keeps its flops and is stitched again leaf clock net by leaf clock net (``flow/scan_restitch.tcl``), so that most shift paths launch and capture under one leaf buffer and need no hold buffer. The restitch moves only SI pins and the scan output buffer's input, and stops when any functional pin changes its source (``flow/netlist_guard.tcl``).
 ``scan_mode`` makes the resets controllable. ``scan_en`` selects shift and opens every clock gate.
 Clock gates sit on the filter entry groups, the logger's open records, the lane queues, the register file and the statistics, and the MBIST controller.
 
@@ -517,7 +518,8 @@ Clocking
 ``core_clk`` (1.176 ns) feeds every unit but the register-port front end. ``reg_clk`` (5.0 ns) feeds the 55 flops of the register-port front end: the 53 of chain 15 and two synchroniser first stages.
 There is no generated clock. The SRAM clock pins are taken off the tree before clock tree synthesis and joined to the register tree after it, so the macros are clocked with the flops that talk to them.
 Clock wires are estimated with M5's resistance, and the tree is built from ``BUFx12f`` cells.
-The plan allows 30 ps of skew among core registers and 300 ps of insertion delay.
+The tree stage balances the flops on those estimated wires (``flow/cts_post.tcl``). From release 1.1 the ECO stage trims the tree again on the routed wires' extraction at SS: a clock buffer whose flops all lie on one side of a 20 ps window is resized (``flow/eco_clock_trim.tcl``).
+The plan allows 30 ps of skew among core registers and 300 ps of insertion delay. Release 1.1 aims at 25 ps at SS.
 In scan shift both clocks run at 10 ns and keep their names.
 
 Power grid and bumps

@@ -79,4 +79,15 @@ Figures that rest on the SRAMs' typical-only Liberty view are estimates.
      - 66,316 after the ECO
      - 16,312 with macros
 
-Records: ``run1.rst`` (size and the first long path), ``run2.rst`` (flow constraints and hold repair), ``run3.rst`` (the first full pass), ``run4.rst`` (runs 4 and 5: the power grid and the balanced tree), ``run6.rst`` (run 6: the release run from a clean checkout, the design of record), ``release1.rst`` (release 1.0: run 6 rebuilt by ``make release`` at ``d50f24e`` and held to the release bars).
+   * - 7
+     - 4d8d6c4, flow of 3543c6c (placement of release 1.0)
+     - GDS, ECO stage and a whole sign-off run (``make signoff`` without ``--record``)
+     - +5.6 routed, +7.9 after the ECO (sign-off, func/SS)
+     - 0
+     - +3.2 (sign-off, func/FF); sign-off failed equiv, rtl and gatesim (runs/run7.rst)
+     - 0
+     - 0 router markers after routing and after the ECO
+     - 60,876 after the ECO
+     - 15,916 with macros (8,426 without)
+
+Records: ``run1.rst`` (size and the first long path), ``run2.rst`` (flow constraints and hold repair), ``run3.rst`` (the first full pass), ``run4.rst`` (runs 4 and 5: the power grid and the balanced tree), ``run6.rst`` (run 6: the release run from a clean checkout, the design of record), ``release1.rst`` (release 1.0: run 6 rebuilt by ``make release`` at ``d50f24e`` and held to the release bars), ``run7.rst`` (run 7: hold buffers by path, scan chains by leaf, the clock trim, and the figures of release 1.1's targets).

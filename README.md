@@ -42,7 +42,7 @@ Each figure names its run and commit. Release 1.0 at `d50f24e` measured run 6's 
 | LVS, routing | clean | pass | run 6 (`4adf4fe`), `signoff` |
 | Gate-level simulation, equivalence, crossings | pass | pass | run 6 (`4adf4fe`), `signoff` |
 | Scan chains flushed | every chain | 16 chains, 7,880 flops, 4 synchroniser first stages outside | run 6 (`4adf4fe`), `make scan-flush` |
-| Control outputs known after reset (four-state) | all | pass | run 6 (`4adf4fe`), `make reset-xcheck` |
+| Control outputs known after reset (four-state) | all | pass, on the synthesis netlist `1_2_yosys.v` | run 6 (`4adf4fe`), `make reset-xcheck`; since `1941b8f` a full build also runs it on the ECO netlist `6_final.v` (run 7: pass) |
 | Memory BIST on all 12 macros | all 12 pass, on the RTL and the final netlist | 12 of 12, one line per instance | bench `test=mbist` at commit `3e59f4b`; `gatesim` `final/test=mbist` on run 6's netlist (`4adf4fe`) and in release 1.0 (`d50f24e`) |
 | Planted faults of the high-severity review cases and of three mission behaviours, and a stuck bit in each macro kind | each fails the test that its case names | 18 of 18 caught: 15 by bench runs, 2 by `gatesim` `final/test=mbist`, and `r9_sparse_mesh` by `ir` (VDD 6.71%, 47.0 mV, against 1.34% without it) | release 1.0 at `d50f24e`, `signoff` faults, 1,832 s ([doc/design_review.rst](doc/design_review.rst)) |
 | Coverage, lines and branches | at least 90% | 99.8% and 99.4% | run 6 (`4adf4fe`), `signoff` coverage |
@@ -61,19 +61,52 @@ The activity files of the virus and workload runs are in [runs/activity](runs/ac
 The hand-off views are in [views/](views/README.rst): the abstract, the timing models per mode and corner and the flat constraints per mode, with a manifest of the GDS, SPEF, netlists and database by size and SHA-256.
 `FILTER_DEPTH` is 16, the smallest allowed depth, because the block is over its planned size at every depth ([doc/plan.rst](doc/plan.rst), section Size).
 
-## Release 1.0
+### Release 1.1, in progress
 
-| Item | Value |
-|---|---|
-| Version | 1.0, tag `v1.0` on commit `d50f24e` |
-| Commit built | `d50f24e`; the release record and the manifest of its views were committed after it, and change no input of the flow or the checks |
-| Command | `make release NUM_CORES=8` in a fresh clone, with `build/` linked to an empty folder |
-| Threads | 8 (`NUM_CORES=8`), on a 15-core machine with 47 GB |
-| Run time | 11,584 s (3 h 13 min): 7,720 s to the ECO database and its GDS, then the project's checks, the views and `signoff run --release` |
-| Result | SIGNOFF PASS, 31 passed; frozen, antenna and levels not applicable; `rebuilt` 8 of 8, `faults` 18 of 18, `record` 35 of 35 |
-| Database | ECO `6_final.odb`, SHA-256 `91e4d720...` as run 6's ([views/MANIFEST.csv](views/MANIFEST.csv)) |
+Release 1.1 gives back the area and power that release 1.0 spends on hold repair and narrows the clock skew, with the function of release 1.0 and the RTL frozen. It is not made yet, and the design of record stays release 1.0. Run 7 ([runs/run7.rst](runs/run7.rst)) built the changed flow of commit `3543c6c` from release 1.0's placement, at 8 threads, and ran `make signoff` without `--record`.
 
-`make release` runs the whole flow to the ECO database, the project's own checks, the power at each corner, the hand-off views, and `signoff run --release`, which adds the rebuild check of the committed views and the release-only fault to every check of `make signoff`. [runs/release1.rst](runs/release1.rst) records the run.
+**Run 7 is not signed off.** Sign-off's `equiv` and `rtl` checks found 4 macro inputs (`wd_in[13]` of four history banks) driven by the wrong flop, and `gatesim` failed 8 of its final-netlist runs for the same reason: the first scan restitch moved a repair buffer that the scan output shared with functional pins. Commit `8b849b2` fixes the restitch and adds a guard that stops the tree stage when any functional pin changes its source; the guard names those 4 pins on the first version's edit. The run that confirms the fix on a routed database (run 8) is not done yet. Run 7's physical figures below are measured; its power comes from activity of the faulty netlist.
+
+- The hold buffers were counted by the path they sit on ([runs/hold_split](runs/hold_split/release1.rst), `make hold-split`): 5,269 of release 1.0's 7,072 sat on scan shift paths that crossed leaf clock nets and were spent on the 20 ps repair margin, not on a hold miss.
+- The flow now stitches the scan chains again by leaf clock net after the tree, repairs hold to 10 ps past the 8 ps uncertainty (the 1st percentile of extracted less estimated hold slack was -10.8 ps), and trims the clock tree on the routed extraction before the ECO.
+
+| Target of release 1.1 | Limit | Release 1.0 (`d50f24e`) | Run 7 (`3543c6c`) | |
+|---|---|---|---|---|
+| Hold buffers | at most 3,500 | 7,072 | 1,620 | met |
+| Standard cells after the ECO | at most 63,000 | 66,316 | 60,876 | met |
+| Clock skew at SS, routed and extracted | at most 25 ps | 29.4 ps | 23.9 ps | met |
+| Clock skew at TT and FF | at most 30 ps | 27.4 and 28.4 ps | 26.9 and 29.0 ps | met |
+| Insertion delay at SS | at most 300 ps | 286.5 ps | 288.6 ps | met |
+| Standard-cell power at TT with SPEF, virus | at most 23.3 mW | 24.567 mW | 24.287 mW | missed |
+| Standard-cell power at TT with SPEF, workload | at most 15.6 mW | 16.447 mW | 16.323 mW | missed |
+| Virus-to-workload ratio | at least 1.3 | 1.494 | 1.488 | met |
+| SLVT share | unchanged or better | 12.6% (8,369 cells) | 13.7% (8,355 cells) | fewer cells, higher share |
+| Setup at SS, func mode | at least +10 ps | +11.1 ps | +7.9 ps (`signoff` slack) | missed |
+| Hold at SS, TT and FF | at least 0 | +11.3 ps (FF) | +3.2 ps (FF) | met |
+| Static IR drop at virus power | at most 2.4% | VDD 1.34% | VDD 1.34% | met |
+| Function (equivalence, gate-level bench) | as release 1.0 | pass | fail: 4 macro inputs, fixed in `8b849b2`, not yet rerun | open |
+
+Open for release 1.1: the full run of the fixed restitch; setup at SS (+7.9 ps, on the enable of clock gate `u_lag_est.g_page[8]`); standard-cell power, where all of release 1.0's hold buffers drew 1.09 mW of the virus's 24.57 mW, less than the 5% asked, so the rest must come from the clock tree or the flops; skew at FF, 1.0 ps inside 30 ps. The four-state reset check now runs on the synthesis netlist and, in a full build, on the ECO netlist; sign-off's 13 exceptions and 23,358 excepted endpoints are accounted for in [doc/exceptions.rst](doc/exceptions.rst).
+
+Each figure of the run 7 column comes from run 7's build of `3543c6c`: counts, skew, power and SLVT share from the project's scripts (`scripts/cell_classes.tcl`, `make clock-tree`, `make power-ratio`, `scripts/slvt_share.tcl`), slack, IR drop and function from `signoff`. The release 1.0 column comes from the same scripts on release 1.0's build and from its release run.
+
+## Releases
+
+| Release | Commit built | Command | Result | Record |
+|---|---|---|---|---|
+| 1.0 | `d50f24e` | `make release NUM_CORES=8` in a fresh clone, `build/` linked to an empty folder | SIGNOFF PASS under `--release`, 31 passed; frozen, antenna and levels not applicable; `rebuilt` 8 of 8, `faults` 18 of 18, `record` 35 of 35; 11,584 s (3 h 13 min) at 8 threads on a 15-core machine with 47 GB; ECO `6_final.odb` SHA-256 `91e4d720...` as run 6's ([views/MANIFEST.csv](views/MANIFEST.csv)) | [runs/release1.rst](runs/release1.rst) |
+
+A release is named by the commit that was built; git tags are not part of the repository.
+The release record, the manifest of its views and the activity page were committed after the commit built, and change no input of the flow or the checks.
+To rebuild an earlier release, clone the repository, check out its commit, link `build/` to an empty folder and run its command:
+
+```
+git clone <repository> osimo_ipf && cd osimo_ipf && git checkout d50f24e
+mkdir -p /var/cache/osimo_ipf_1_0 && ln -s /var/cache/osimo_ipf_1_0 build
+make release NUM_CORES=8
+```
+
+`make release` runs the whole flow to the ECO database, the project's own checks, the power at each corner, the hand-off views, and `signoff run --release`, which adds the rebuild check of the committed views and the release-only fault to every check of `make signoff`. The thread count is part of the command: a run repeats bit for bit at the same count.
 
 ## Tools
 
@@ -92,6 +125,7 @@ The project needs the `signoff` command, which is its sign-off of record (only `
 | `make ir-maps` | Drop maps of a sign-off IR run and of trial grids, one scale per pair ([runs/ir](runs/ir/README.rst)) |
 | `make scan-flush`, `make reset-xcheck` | A shift through every scan chain of the final database, and a four-state run through reset |
 | `make clock-tree` | Skew and insertion delay at SS, TT and FF on the routed database with its extraction |
+| `make hold-split` | Every hold buffer by the path that it sits on, the hold slack at FF that it was inserted for, and extracted less estimated hold slack, into `runs/hold_split/$(SPLIT_LABEL).rst` |
 | `make power-ratio` | Activity of the virus and workload runs on the final netlist, and their power ratio |
 | `make release` | `make signoff` held to the release bars: `signoff run --release`, with nothing open |
 | `make signoff` | The whole flow from a clean checkout to GDS and the ECO stage, the project's own checks (clock tree, scan flush, reset check, SLVT share, power ratio), then every sign-off check with `--record`, which writes `runs/signoff.csv` |
