@@ -117,7 +117,7 @@ The step from ``v1`` to ``v12`` changes the mesh pitch and width together. The p
      - 5.87 mV, 0.84%
 
 Every worst point is the pin of ``u_ctx_a.u_ram`` at (175.58, 109.01) um.
-Run 6's sign-off folder is ``build/signoff/osimo_ipf`` of the clone that built run 6, whose ``build/`` is ``/var/cache/osimo_ipf/run6`` on the build machine.
+Run 6's sign-off folder is ``build/signoff/osimo_ipf`` of the clone that built run 6, whose ``build/`` was a link to a cache folder of the build machine.
 The report of ``build/signoff_full`` lists run 3's ``6_final.odb`` with the same sha256 as the file (``03d1b838``), and run 6's report lists ``eco/6_final.odb`` with the sha256 of its ``layout/final.odb`` (``91e4d720``). ``scripts/ir_maps.sh`` checks both before it draws.
 
 The trials and run 4's grid table
@@ -162,9 +162,9 @@ The trials were made by scripts kept beside them in ``build/pdn_try`` (``try.sh`
 Drawing the maps
 ----------------
 
-``scripts/ir_maps.sh SIGNOFF_DIR RUN`` writes the outline files and all eight maps, from the repository root::
+``scripts/ir_maps.sh SIGNOFF_DIR RUN [OUT]`` writes the outline files and all eight maps, from the repository root, into ``OUT`` (``runs/ir`` by default); ``SIGNOFF_DIR`` must lie in the repository or behind its ``build/`` link::
 
-    scripts/ir_maps.sh /var/cache/osimo_ipf/run6/signoff/osimo_ipf 6
+    scripts/ir_maps.sh build/signoff/osimo_ipf 6
 
 It fails on a missing file, on a sign-off report that does not name the expected database with that file's sha256, or on a supply that differs between the sign-off scripts.
 ``IR_TRIALS`` and ``IR_RUN3_SIGNOFF`` move the trial folder and run 3's sign-off folder from ``build/pdn_try`` and ``build/signoff_full``.

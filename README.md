@@ -102,7 +102,7 @@ To rebuild an earlier release, clone the repository, check out its commit, link 
 
 ```
 git clone <repository> osimo_ipf && cd osimo_ipf && git checkout d50f24e
-mkdir -p /var/cache/osimo_ipf_1_0 && ln -s /var/cache/osimo_ipf_1_0 build
+mkdir -p <empty folder> && ln -s <empty folder> build
 make release NUM_CORES=8
 ```
 
