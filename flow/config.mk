@@ -69,7 +69,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF
 export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 # Hold repair aims 10 ps past the 8 ps hold uncertainty. On release 1.0's 6,640 hold-repaired endpoints at FF,
 # extracted slack less placement-estimated slack was +0.2 ps at the median, -8.0 ps at the 2nd percentile and
-# -10.7 ps at the 1st (runs/release1_1.rst, hold buffer split). 10 ps keeps 99% of them at 0 or above after
+# -10.7 ps at the 1st (runs/hold_split/release1.rst). 10 ps keeps 99% of them at 0 or above after
 # extraction; the ECO repairs the rest on extracted parasitics. Release 1.0 aimed 20 ps past it and spent
 # 7,072 hold buffers.
 export HOLD_SLACK_MARGIN = 10

@@ -19,8 +19,12 @@ foreach inst [netlist::registers $block] {
 }
 
 # SRAM CLOCK PINS
-# Each macro clock pin hangs on the leaf net with a flop nearest to it, through a buffer of its own placed
-# at that flop, so that the long wire to the pin loads the buffer and not the leaf.
+# Each macro clock pin hangs on the net that feeds the leaf buffer of the flop nearest to it, one buffer stage
+# above the flops, through a buffer of its own placed at that flop, so that the long wire to the pin loads the
+# buffer and not the tree. On the leaf net itself (release 1.0, run 7) the macro clock arrived about 76 ps after
+# the flops' and the view's flat 50 ps hold time then needed 1,379 hold buffers on macro inputs
+# (runs/hold_split/release1.rst). One stage up, the tree stage of build exp_sram inserted 928 hold buffers
+# against 1,335 at unchanged setup slack after global route (+15.2 ps against +15.0 ps).
 set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
 foreach entry $::sram_clock_pins {
   lassign $entry name pin clock
@@ -37,6 +41,8 @@ foreach entry $::sram_clock_pins {
     }
   }
   lassign $best leaf x y
+  set leaf [[[netlist::driver $leaf] getInst] findITerm A]
+  set leaf [$leaf getNet]
   set buffer [odb::dbInst_create $block $buffer_master "sram_clkbuf_[string map {. _ / _} $name]_$pin"]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
@@ -195,6 +201,21 @@ foreach node [dict keys $::tree_flops] {
     replace_cell [sta::find_instance [$node getName]] ICGx3_ASAP7_75t_L
   }
 }
+
+# Gate flavour
+# The wrapper instantiates ICGx1_ASAP7_75t_R. Its enable setup time at SS is 57 to 67 ps where the LVT gate's is
+# 41 to 54 ps (asap7sc7p5t_SEQ_*VT_SS, ENA setup_rising, lowest clock slew). Run 7's two worst functional paths
+# at SS ended on such an enable (u_lag_est.g_page[8] and [16], +7.9 and +11.4 ps, 67.7 ps of setup time), so
+# the remaining RVT gates take the LVT flavour of the tree, as the clock buffers do. The balance below then
+# times the tree with them.
+set relaxed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    replace_cell [sta::find_instance [$inst getName]] ICGx1_ASAP7_75t_L
+    incr relaxed
+  }
+}
+utl::info FLW 45 "$relaxed clock gates ICGx1_ASAP7_75t_R take the flavour ICGx1_ASAP7_75t_L."
 measure_tree
 
 # Gates still late
