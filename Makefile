@@ -230,5 +230,19 @@ power-corners:
 	  || { tail -5 $(POWER)/corner_$$corner.log; exit 1; }; done
 	grep -h '^POWER ' $(POWER)/corner_SS.log $(POWER)/corner_TT.log $(POWER)/corner_FF.log | tee $(POWER)/corners.txt
 	@test $$(grep -c '^POWER ' $(POWER)/corners.txt) -eq 6 || { echo "FAIL expected 6 power lines"; exit 1; }
+# Power of the virus and the workload by register class, and with the flops and the tree's buffers in RVT,
+# from the activity and parasitics that make power-ratio wrote (scripts/power_classes.tcl).
+.PHONY: power-classes
+power-classes:
+	@for file in $(POWER)/virus.saif $(POWER)/workload.saif $(POWER)/6_final.spef; do \
+	  test -f $$file || { echo "FAIL $$file is missing: run make power-ratio first"; exit 1; }; done
+	set -o pipefail; for activity in virus workload; do DESIGN_FILE=$(ECO_RESULTS)/6_final.odb SDC=constraints/func.sdc \
+	  SPEF=$(POWER)/6_final.spef SCOPE=power_trace_top/bench/dut ACTIVITY=$(POWER)/$$activity.saif ASYNC_PORTS='core_rst_n reg_rst_n' \
+	  $(OPENROAD) scripts/power_classes.tcl > $(POWER)/classes_$$activity.log 2>&1 \
+	  || { tail -5 $(POWER)/classes_$$activity.log; exit 1; }; done
+	grep -h '^POWER_' $(POWER)/classes_virus.log $(POWER)/classes_workload.log | tee $(POWER)/classes.txt
+	@test $$(grep -c '^POWER_CLASS ' $(POWER)/classes.txt) -eq 6 || { echo "FAIL expected 6 POWER_CLASS lines"; exit 1; }
+	@test $$(grep -c '^POWER_GROUP ' $(POWER)/classes.txt) -eq 24 || { echo "FAIL expected 24 POWER_GROUP lines"; exit 1; }
+
 include flow/views.mk
 include flow/checks.mk
