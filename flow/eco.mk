@@ -19,8 +19,15 @@ $(STAMPS)/trim.hash: STAGE_SETTINGS = CLOCK_TRIM
 $(ECO_RESULTS)/6_0_clock_trim.txt: $(ECO_SOURCE)/6_final.odb $(STAMPS)/trim.hash
 	$(ECO_ORFS) ECO_SOURCE=$(abspath $(ECO_SOURCE)) RUN_SCRIPT=$(CURDIR)/flow/eco_clock_trim.tcl RUN_LOG_NAME_STEM=6_0_clock_trim run
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_SOURCE)/6_final.odb $(ECO_RESULTS)/6_0_clock_trim.txt $(STAMPS)/eco.hash
-	$(ECO_ORFS) ECO_SOURCE=$(abspath $(ECO_SOURCE)) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+# Round 1 repairs the routed database after the clock trim. Round 2 repairs round 1's result on its extraction,
+# since round 1 times the nets that it changes from their global routes (flow/eco.tcl, section ROUNDS).
+$(ECO_RESULTS)/6_0_eco1.odb: $(ECO_SOURCE)/6_final.odb $(ECO_RESULTS)/6_0_clock_trim.txt $(STAMPS)/eco.hash
+	$(ECO_ORFS) ECO_SOURCE=$(abspath $(ECO_SOURCE)) ECO_ROUND=1 ECO_INPUT=$(abspath $(ECO_SOURCE))/6_final \
+	  ECO_OUTPUT=$(abspath $(ECO_RESULTS))/6_0_eco1 RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco1 run
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_eco1.odb
+	$(ECO_ORFS) ECO_SOURCE=$(abspath $(ECO_SOURCE)) ECO_ROUND=2 ECO_INPUT=$(abspath $(ECO_RESULTS))/6_0_eco1 \
+	  ECO_OUTPUT=$(abspath $(ECO_RESULTS))/6_1_fill RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco2 run
 
 # The final report, the GDS and the hand-off files of the variant follow the stock final stage.
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb

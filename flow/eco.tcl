@@ -1,8 +1,26 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
+# ROUNDS
+# The ECO runs in two rounds (flow/eco.mk), each in a session of its own. Round 1 starts from the routed stage
+# (ECO_SOURCE/6_final) and applies the clock trim; round 2 starts from round 1's database and its extraction and
+# repairs what round 1 left. Round 1 times the nets that it changes from their global routes. In run 9
+# (runs/run9.rst) it read +17.13 ps of setup at SS after its repairs, and its extraction after routing read
+# -10.75 ps (u_intake0.rec_line[34] to u_miss_filter.entry_line[60]); hold at FF went from +3.26 ps to -3.41 ps
+# on a scan shift path. Round 2 sees the nets of round 1 extracted.
+#   ECO_ROUND   1 or 2
+#   ECO_INPUT   the stem of the starting database and its SPEF
+#   ECO_OUTPUT  the stem of the database, SDC and SPEF that the round writes
+set round $::env(ECO_ROUND)
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+if {$round ni {1 2}} {
+  utl::error FLW 77 "ECO_ROUND is $round; it must be 1 or 2."
+}
+utl::info FLW 78 "ECO round $round from $input.odb to $output.odb."
+
 # ROUTED DATABASE
-read_db $::env(ECO_SOURCE)/6_final.odb
+read_db $input.odb
 set ::clock_tree_built 1
 read_sdc $::env(OSIMO_FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -11,7 +29,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 proc report_corners {when} {
-  utl::report "Timing $when the ECO"
+  utl::report "Timing $when ECO round $::env(ECO_ROUND)"
   utl::report [format "%-8s %10s %12s %10s %12s" corner "setup WNS" "setup TNS" "hold WNS" "slew misses"]
   foreach corner $::env(CORNERS) {
     set scene [sta::find_scene $corner]
@@ -56,8 +74,11 @@ foreach net [$block getNets] {
 # (a resize in this run would leave the parasitics estimator in a state that the repairs refuse, EST-0104).
 # They are resized here before any parasitics are read, so the repairs below see the trimmed tree, and the
 # legalisation and routing below treat them as resized cells.
+# Round 2 starts from the trimmed tree and trims nothing.
 set trim_file $::env(RESULTS_DIR)/6_0_clock_trim.txt
-if {![file readable $trim_file]} {
+if {$round == 2} {
+  set trim_file /dev/null
+} elseif {![file readable $trim_file]} {
   utl::error FLW 73 "The clock trim list $trim_file is missing."
 }
 set trim_handle [open $trim_file]
@@ -83,11 +104,11 @@ utl::info FLW 76 "Resized $trimmed clock buffers from $trim_file."
 
 # PARASITICS
 # Nets that the ECO adds or changes are timed from their global routes. Every other net keeps the
-# routed stage's extraction, read for each corner. The platform has one set of extraction rules.
+# starting database's extraction, read for each corner. The platform has one set of extraction rules.
 global_route -start_incremental
 estimate_parasitics -global_routing
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
+  read_spef -corner $corner $input.spef
 }
 
 report_corners before
@@ -208,17 +229,23 @@ dict for {name net} $changed {
 utl::info FLW 52 "[dict size $changed] nets changed; $destroyed of them still had routed wires, which are removed."
 
 # ROUTER MARKERS
-# The ECO starts from a database that the main route left with no router marker, and must end with none.
+# The ECO starts from a database that the main route (round 1) or round 1 (round 2) left with no router
+# marker, and must end with none.
 source $::env(PROJECT_DIR)/scripts/router_markers.tcl
-set source_reports [string map {/results/ /reports/} $::env(ECO_SOURCE)]
-set markers_before [router_markers $source_reports/5_route_drc.rpt]
-utl::info FLW 60 "The main route left $markers_before router markers."
+# Round 1 writes no router report when it changed no net; its database then has the main route's wires.
+set main_route_report [string map {/results/ /reports/} $::env(ECO_SOURCE)]/5_route_drc.rpt
+if {$round == 2 && [file exists $::env(REPORTS_DIR)/6_0_eco1_drc.rpt]} {
+  set markers_before [router_markers $::env(REPORTS_DIR)/6_0_eco1_drc.rpt]
+} else {
+  set markers_before [router_markers $main_route_report]
+}
+utl::info FLW 60 "The route before round $round left $markers_before router markers."
 
 # ROUTING
 # Only the changed nets are routed, on their new global routes. The rest keep their wires, which the
 # detailed router reads as they are. It runs with the main route's settings (ORFS detail_route.tcl:
 # 64 iterations at most, at the flow's thread count).
-set drc_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+set drc_report $::env(REPORTS_DIR)/6_0_eco${round}_drc.rpt
 if {[dict size $changed] == 0} {
   global_route -end_incremental
   utl::info FLW 61 "No net changed, so the routed wires stand as they are."
@@ -257,28 +284,28 @@ if {[dict size $changed] == 0} {
 }
 utl::info FLW 53 "Router markers: $markers_before after the main route, $markers_after after the ECO route ($attempt attempts)."
 if {$markers_after > 0} {
-  write_db $::env(RESULTS_DIR)/6_0_eco_failed.odb
-  utl::error FLW 58 "The ECO route left $markers_after router markers (report $drc_report, database 6_0_eco_failed.odb)."
+  write_db $::env(RESULTS_DIR)/6_0_eco${round}_failed.odb
+  utl::error FLW 58 "The ECO route left $markers_after router markers (report $drc_report, database 6_0_eco${round}_failed.odb)."
 }
 if {![design_is_routed]} {
   utl::error FLW 56 "Nets are left unrouted."
 }
-check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco${round}_antennas.log
 
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_db $output.odb
+write_sdc -no_timestamp $output.sdc
 
 # EXTRACTED TIMING
 # Extraction drops the router's patches from the database in memory, so it follows the writes.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_1_fill.spef
+write_spef $output.spef
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_1_fill.spef
+  read_spef -corner $corner $output.spef
 }
 report_corners after

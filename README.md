@@ -63,32 +63,32 @@ The hand-off views are in [views/](views/README.rst): the abstract, the timing m
 
 ### Release 1.1, in progress
 
-Release 1.1 gives back the area and power that release 1.0 spends on hold repair and narrows the clock skew, with the function of release 1.0 and the RTL frozen. It is not made yet, and the design of record stays release 1.0. Run 7 ([runs/run7.rst](runs/run7.rst)) built the changed flow of commit `3543c6c` from release 1.0's placement, at 8 threads, and ran `make signoff` without `--record`.
+Release 1.1 gives back the area and power that release 1.0 spends on hold repair and narrows the clock skew, with the function of release 1.0 and the RTL frozen. It is not made yet, and the design of record stays release 1.0.
 
-**Run 7 is not signed off.** Sign-off's `equiv` and `rtl` checks found 4 macro inputs (`wd_in[13]` of four history banks) driven by the wrong flop, and `gatesim` failed 8 of its final-netlist runs for the same reason: the first scan restitch moved a repair buffer that the scan output shared with functional pins. Commit `8b849b2` fixes the restitch and adds a guard that stops the tree stage when any functional pin changes its source; the guard names those 4 pins on the first version's edit. The run that confirms the fix on a routed database (run 8) is not done yet. Run 7's physical figures below are measured; its power comes from activity of the faulty netlist.
+**Run 9 ([runs/run9.rst](runs/run9.rst)), the first build of release 1.1 from a fresh clone of `3b5a606`, is not signed off.** Its sign-off (every check but `rebuilt` and `faults`) failed only `slack`: setup -10.7 ps at func/SS (9 endpoints, `u_intake0.rec_line[34]` to `u_miss_filter.entry_line[60]`) and hold -3.4 ps at FF (1 scan shift endpoint). The ECO stage timed the nets that it changed from their global routes and read +17.1 ps in setup; its own extraction after routing read -10.75 ps, as sign-off did. The ECO now runs a second round on the first round's extraction (`flow/eco.tcl`, `flow/eco.mk`). On run 9's database, that second round took setup at func/SS to +19.9 ps and hold at FF to +2.6 ps in sign-off's `slack` check, with one slew buffer and one hold buffer; the function, layout and power checks were not rerun on that database, and a full build with both rounds has not been made. Every other check passed on run 9, among them `equiv`, `rtl` and `gatesim`, which failed on run 7.
 
 - The hold buffers were counted by the path they sit on ([runs/hold_split](runs/hold_split/release1.rst), `make hold-split`): 5,269 of release 1.0's 7,072 sat on scan shift paths that crossed leaf clock nets and were spent on the 20 ps repair margin, not on a hold miss.
-- The flow now stitches the scan chains again by leaf clock net after the tree, repairs hold to 10 ps past the 8 ps uncertainty (the 1st percentile of extracted less estimated hold slack was -10.8 ps), and trims the clock tree on the routed extraction before the ECO.
+- The flow stitches the scan chains again by leaf clock net after the tree (with a guard on every functional pin's source), repairs hold to 10 ps past the 8 ps uncertainty, hangs the SRAM clock pins one buffer stage above the leaves, gives the clock gates the LVT flavour, and trims the clock tree on the routed extraction before the ECO.
 
-| Target of release 1.1 | Limit | Release 1.0 (`d50f24e`) | Run 7 (`3543c6c`) | |
+| Target of release 1.1 | Limit | Release 1.0 (`d50f24e`) | Run 9 (`3b5a606`) | |
 |---|---|---|---|---|
-| Hold buffers | at most 3,500 | 7,072 | 1,620 | met |
-| Standard cells after the ECO | at most 63,000 | 66,316 | 60,876 | met |
-| Clock skew at SS, routed and extracted | at most 25 ps | 29.4 ps | 23.9 ps | met |
-| Clock skew at TT and FF | at most 30 ps | 27.4 and 28.4 ps | 26.9 and 29.0 ps | met |
-| Insertion delay at SS | at most 300 ps | 286.5 ps | 288.6 ps | met |
-| Standard-cell power at TT with SPEF, virus | at most 23.3 mW | 24.567 mW | 24.287 mW | missed |
-| Standard-cell power at TT with SPEF, workload | at most 15.6 mW | 16.447 mW | 16.323 mW | missed |
-| Virus-to-workload ratio | at least 1.3 | 1.494 | 1.488 | met |
-| SLVT share | unchanged or better | 12.6% (8,369 cells) | 13.7% (8,355 cells) | fewer cells, higher share |
-| Setup at SS, func mode | at least +10 ps | +11.1 ps | +7.9 ps (`signoff` slack) | missed |
-| Hold at SS, TT and FF | at least 0 | +11.3 ps (FF) | +3.2 ps (FF) | met |
+| Hold buffers | at most 3,500 | 7,072 | 981 | met |
+| Standard cells after the ECO | at most 63,000 | 66,316 | 60,249 | met |
+| Clock skew at SS, routed and extracted | at most 25 ps | 29.4 ps | 24.1 ps | met |
+| Clock skew at TT and FF | at most 30 ps | 27.4 and 28.4 ps | 24.4 and 26.1 ps | met |
+| Insertion delay at SS | at most 300 ps | 286.5 ps | 287.7 ps | met |
+| Standard-cell power at TT with SPEF, virus | at most 23.3 mW | 24.567 mW | 24.080 mW (-2.0%) | missed |
+| Standard-cell power at TT with SPEF, workload | at most 15.6 mW | 16.447 mW | 16.452 mW | missed |
+| Virus-to-workload ratio | at least 1.3 | 1.494 | 1.464 | met |
+| SLVT share | unchanged or better | 12.6% (8,369 cells) | 13.8% (8,316 cells) | fewer cells, higher share |
+| Setup at SS, func mode | at least +10 ps | +11.1 ps | -10.7 ps (`signoff` slack) | missed, sign-off fails |
+| Hold at SS, TT and FF | at least 0 | +11.3 ps (FF) | +11.9, +6.5, -3.4 ps | missed at FF, sign-off fails |
 | Static IR drop at virus power | at most 2.4% | VDD 1.34% | VDD 1.34% | met |
-| Function (equivalence, gate-level bench) | as release 1.0 | pass | fail: 4 macro inputs, fixed in `8b849b2`, not yet rerun | open |
+| Function (equivalence, gate-level bench, MBIST on the final netlist) | as release 1.0 | pass | pass | met |
 
-Open for release 1.1: the full run of the fixed restitch; setup at SS (+7.9 ps, on the enable of clock gate `u_lag_est.g_page[8]`); standard-cell power, where all of release 1.0's hold buffers drew 1.09 mW of the virus's 24.57 mW, less than the 5% asked, so the rest must come from the clock tree or the flops; skew at FF, 1.0 ps inside 30 ps. The four-state reset check now runs on the synthesis netlist and, in a full build, on the ECO netlist; sign-off's 13 exceptions and 23,358 excepted endpoints are accounted for in [doc/exceptions.rst](doc/exceptions.rst).
+Power: four attempts are measured in [runs/run9.rst](runs/run9.rst). Fewer hold buffers (run 7), the SRAM clock one stage up with LVT gates (run 9), and RVT flops and tree buffers (on run 9's database: virus 23.765 mW, workload 16.190 mW) each miss both targets. Clock gates from synthesis (trial `exp_cg`, to global route only, scripts in `flow/trials/clock_gates`, not part of the flow) took the virus 4.4% and the workload 8.4% below run 9's flow at the same stage, which would meet both targets, but its tree ended at 341.8 ps, past the 300 ps insertion limit; it is not in the flow.
 
-Each figure of the run 7 column comes from run 7's build of `3543c6c`: counts, skew, power and SLVT share from the project's scripts (`scripts/cell_classes.tcl`, `make clock-tree`, `make power-ratio`, `scripts/slvt_share.tcl`), slack, IR drop and function from `signoff`. The release 1.0 column comes from the same scripts on release 1.0's build and from its release run.
+Each figure of the run 9 column comes from run 9's build of `3b5a606`: counts, skew, power and SLVT share from the project's scripts (`scripts/cell_classes.tcl`, `make clock-tree`, `make power-ratio`, `scripts/power_classes.tcl` with the settings of `make power-classes`, `scripts/slvt_share.tcl`), slack, IR drop and function from `signoff`. The release 1.0 column comes from the same scripts on release 1.0's build and from its release run.
 
 ## Releases
 
@@ -127,6 +127,7 @@ The project needs the `signoff` command, which is its sign-off of record (only `
 | `make clock-tree` | Skew and insertion delay at SS, TT and FF on the routed database with its extraction |
 | `make hold-split` | Every hold buffer by the path that it sits on, the hold slack at FF that it was inserted for, and extracted less estimated hold slack, into `runs/hold_split/$(SPLIT_LABEL).rst` |
 | `make power-ratio` | Activity of the virus and workload runs on the final netlist, and their power ratio |
+| `make power-classes` | Virus and workload power by register class (behind a clock gate, with a load enable, plain) and with the flops and tree buffers in RVT, from the files of `make power-ratio` |
 | `make release` | `make signoff` held to the release bars: `signoff run --release`, with nothing open |
 | `make signoff` | The whole flow from a clean checkout to GDS and the ECO stage, the project's own checks (clock tree, scan flush, reset check, SLVT share, power ratio), then every sign-off check with `--record`, which writes `runs/signoff.csv` |
 
