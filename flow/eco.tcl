@@ -73,7 +73,8 @@ foreach net [$block getNets] {
 # flow/eco_clock_trim.tcl chose the clock buffers to resize on this database's extraction, in a run of its own
 # (a resize in this run would leave the parasitics estimator in a state that the repairs refuse, EST-0104).
 # They are resized here before any parasitics are read, so the repairs below see the trimmed tree, and the
-# legalisation and routing below treat them as resized cells.
+# legalisation and routing below treat them as resized cells. The same list carries the SLVT cells that take
+# their LVT twin (VT RECOVERY in flow/eco_clock_trim.tcl).
 # Round 2 starts from the trimmed tree and trims nothing.
 set trim_file $::env(RESULTS_DIR)/6_0_clock_trim.txt
 if {$round == 2} {
@@ -83,6 +84,7 @@ if {$round == 2} {
 }
 set trim_handle [open $trim_file]
 set trimmed 0
+set recovered 0
 while {[gets $trim_handle line] >= 0} {
   if {[regexp {^\s*(#|$)} $line]} {
     continue
@@ -96,11 +98,19 @@ while {[gets $trim_handle line] >= 0} {
   if {$inst eq "NULL" || $master eq "NULL"} {
     utl::error FLW 75 "The clock trim line '$line' names no cell or no master of this database."
   }
+  set before [[$inst getMaster] getName]
   $inst swapMaster $master
-  incr trimmed
+  # An LVT twin of an SLVT cell (the list's Vt recovery) has the same footprint and pins, so the cell keeps its
+  # place and its nets keep their wires: it counts as unchanged below.
+  if {$before ne $master_name && [regsub {_SL$} $before _L] eq $master_name} {
+    dict set routed_insts $name [lreplace [dict get $routed_insts $name] 0 0 $master_name]
+    incr recovered
+  } else {
+    incr trimmed
+  }
 }
 close $trim_handle
-utl::info FLW 76 "Resized $trimmed clock buffers from $trim_file."
+utl::info FLW 76 "Resized $trimmed clock buffers and gave $recovered SLVT cells their LVT twin, from $trim_file."
 
 # PARASITICS
 # Nets that the ECO adds or changes are timed from their global routes. Every other net keeps the
