@@ -6,8 +6,8 @@ It holds 66,316 standard cells and 12 SRAM macros after routing and the ECO stag
 The chip places 16 copies, one for each core cluster, with the miss intake facing the L2 tag pipelines on the west and the prefetch channels facing the L2 fill arbiter on the east.
 What the block does at its ports and registers is in ``interface.rst``. This page covers what the chip integrator needs to place, connect and time it.
 
-The views and figures below come from run 6 (``runs/run6.rst``), the design of record: the ECO stage's result, built by make from a clean checkout and signed off (SIGNOFF PASS).
-The release 1.0 run (``runs/release1.rst``, ``make release`` at commit ``d50f24e``) rebuilt the same database bit for bit and the committed views byte for byte, and gave the same figures; ``views/MANIFEST.csv`` is from that run.
+The views and figures below come from release 1.1 (``runs/release1_1.rst``), the design of record: the ECO stage's result of ``make release NUM_CORES=8`` from a fresh clone, release commit ``cc81c40``; ``views/MANIFEST.csv`` is from that build.
+Release 1.0 (``runs/release1.rst``, commit ``d50f24e``) has the same ports, function, constraints, outline and grid; its figures are in its record.
 The ECO stage added 13 buffers on 7 nets and resized 1 cell, which closed 12 slew misses at FF.
 
 Views
@@ -108,12 +108,12 @@ Each bump's 16 um pad lies over three or four straps of its own rail.
 
 The limit of static IR drop is the block's own share. It is 3% at 1.25 times the power-virus power, so 2.4% at virus power, measured from the M9 strap points under each bump's 16 um pad.
 The drop in the bumps, the package and the top-level grid adds to it and must be budgeted by the top level.
-Run 6 meets it: 1.34% (9.37 mV) on ``VDD`` and 0.84% (5.87 mV) on ``VSS`` at virus power, worst over the context macro ``u_ctx_a`` at the north edge.
+Release 1.1 meets it: 1.34% (9.37 mV) on ``VDD`` and 0.84% (5.87 mV) on ``VSS`` at virus power, worst over the context macro ``u_ctx_a`` at the north edge.
 At 1.25 times the virus power, the specification's own terms, that is 1.67% (11.72 mV) and 1.05% (7.34 mV) against 3% (21 mV).
 So the block takes at most 1.67% of the chip's supply budget on ``VDD`` and 1.05% on ``VSS`` at 1.25 times the virus power; the bumps, the package and the chip's grid above the M9 straps take the rest.
 The drop maps before and after each change of the grid are in ``runs/ir/`` (``runs/ir/README.rst``).
 
-Power of run 6 at each corner, from ``make power-corners`` (``scripts/power_corners.tcl``): the activity files of ``runs/activity`` on the final netlist, with the extracted parasitics and each corner's Liberty.
+Power of release 1.1 at each corner, from ``make power-corners`` (``scripts/power_corners.tcl``): the activity files of ``runs/activity`` on the final netlist, with the extracted parasitics and each corner's Liberty.
 The macros' Liberty views are typical only, so their power is the same at every corner; it leaves out the specification's 1.5 mW and 1.0 mW per macro, which the sign-off adds on top.
 
 .. list-table::
@@ -126,36 +126,36 @@ The macros' Liberty views are typical only, so their power is the same at every 
      - Total (mW)
    * - Power virus
      - SS (0.63 V, 100 C)
-     - 20.67
+     - 20.20
      - 33.60
-     - 54.27
+     - 53.80
    * - Power virus
      - TT (0.70 V, 25 C)
-     - 24.57
+     - 24.05
      - 33.60
-     - 58.17
+     - 57.65
    * - Power virus
      - FF (0.77 V, 0 C)
-     - 31.90
+     - 31.24
      - 33.60
-     - 65.50
+     - 64.84
    * - Sustained workload
      - SS
-     - 14.21
+     - 14.13
      - 33.59
-     - 47.80
+     - 47.72
    * - Sustained workload
      - TT
-     - 16.45
+     - 16.43
      - 33.59
-     - 50.04
+     - 50.02
    * - Sustained workload
      - FF
-     - 21.24
+     - 21.22
      - 33.59
-     - 54.83
+     - 54.81
 
-Sign-off's ``power`` check, at TT on the virus run with the specification's macro figures added, gives 67.46 mW, of which 50.60 mW in the macros (33.60 mW from their Liberty views and 17.0 mW from the specification's 10 x 1.5 mW and 2 x 1.0 mW). That is the power at which the drop above is judged.
+Sign-off's ``power`` check, at TT on the virus run with the specification's macro figures added, gives 67.29 mW in release 1.1, of which 50.60 mW in the macros (33.60 mW from their Liberty views and 17.0 mW from the specification's 10 x 1.5 mW and 2 x 1.0 mW). That is the power at which the drop above is judged.
 
 The virus sends two new records every cycle on both lanes and keeps every macro busy. The IR-drop analysis adds 1.5 mW to each 256x64 macro and 1.0 mW to each 64x64 macro on top of the power of their Liberty views. The activity of both runs is in ``runs/activity``.
 
@@ -175,45 +175,45 @@ Clocks
    * - ``core_clk``
      - 1.176 ns (850 MHz), 10 ns in shift
      - SS
-     - 197.6
-     - 340.0
-     - 271.2
+     - 203.4
+     - 299.1
+     - 275.5
    * -
      -
      - TT
-     - 153.5
-     - 265.4
-     - 199.9
+     - 155.5
+     - 235.4
+     - 203.4
    * -
      -
      - FF
-     - 125.6
-     - 224.3
-     - 161.1
+     - 127.9
+     - 201.0
+     - 164.1
    * - ``reg_clk``
      - 5.0 ns (200 MHz), 10 ns in shift
      - SS
-     - 40.5
-     - 52.6
-     - 83.0
+     - 40.6
+     - 53.3
+     - 83.2
    * -
      -
      - TT
-     - 31.3
-     - 40.3
-     - 58.5
+     - 31.2
+     - 41.0
+     - 58.7
    * -
      -
      - FF
-     - 26.2
-     - 34.3
-     - 45.2
+     - 26.0
+     - 35.0
+     - 45.4
 
 The earliest and latest tree delays are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the functional models, from the clock pin to the block's clock sinks, rise and fall.
-The mean is the sign-off's clock arrival at the block's registers (``clock_arrival`` figures of run 6), each midway between its early and late arrival with the 5% derates, counted from the port with its ``BUFx4`` driver.
+The mean is the sign-off's clock arrival at the block's registers (``clock_arrival`` figures of release 1.1's record), each midway between its early and late arrival with the 5% derates, counted from the port with its ``BUFx4`` driver.
 ``core_clk`` and ``reg_clk`` are asynchronous to each other. The block has no generated clock, and its clock gates are inside.
 
-Insertion delay and skew of ``core_clk`` at its 7,829 flops, routed and extracted, from ``scripts/clock_tree.tcl`` (``make clock-tree``) on run 6, counted from the clock pin:
+Insertion delay and skew of ``core_clk`` at its 7,829 flops, routed and extracted, from ``scripts/clock_tree.tcl`` (``make clock-tree``) on release 1.1, counted from the clock pin:
 
 .. list-table::
    :header-rows: 1
@@ -222,14 +222,14 @@ Insertion delay and skew of ``core_clk`` at its 7,829 flops, routed and extracte
      - Insertion, earliest to latest flop (ps)
      - Skew (ps, limit 30)
    * - SS
-     - 257.0 to 286.5
-     - 29.4
+     - 263.6 to 287.7
+     - 24.1
    * - TT
-     - 188.6 to 216.0
-     - 27.4
+     - 191.6 to 216.0
+     - 24.4
    * - FF
-     - 149.2 to 177.6
-     - 28.4
+     - 151.7 to 177.8
+     - 26.1
 
 The tree delays in the first table also hold the macros' clock pins and the clock gates' own inputs, so their range is wider than the flops'.
 
@@ -285,7 +285,7 @@ The kit's clock-gate views condition the falling GCLK arc on ``ENA | SE``, and O
 Built from the kit's views, the shift model of run 3 had no arc on 9 ``scan_in`` and 11 ``scan_out`` pins.
 ``make views`` therefore reads run-time copies of the kit's sequential views without that condition. The functional models are the same with and without it.
 
-Figures of the models of run 6, read back in OpenSTA with propagated clocks and 10 fF on each output (``make views-check``):
+Figures of the models of release 1.1, read back in OpenSTA with propagated clocks and 10 fF on each output (``make views-check``):
 
 .. list-table::
    :header-rows: 1
@@ -295,37 +295,37 @@ Figures of the models of run 6, read back in OpenSTA with propagated clocks and 
      - TT
      - FF
    * - ``core_clk`` to ``pf0_valid``
-     - 575.6
-     - 422.2
-     - 334.1
+     - 575.3
+     - 421.7
+     - 333.0
    * - ``core_clk`` to ``miss0_ready``
-     - 597.4
-     - 430.5
-     - 337.3
+     - 593.2
+     - 426.0
+     - 332.4
    * - ``reg_clk`` to ``reg_ack``
-     - 357.0
-     - 249.2
-     - 188.2
+     - 354.6
+     - 246.9
+     - 185.8
    * - ``miss0_valid`` setup / hold
-     - -84.7 / 135.2
-     - -79.0 / 114.5
-     - -75.3 / 103.3
+     - -94.1 / 148.8
+     - -83.9 / 120.9
+     - -78.1 / 106.3
    * - ``pf0_credit`` setup / hold
-     - 63.7 / 104.6
-     - 30.6 / 87.5
-     - 19.3 / 79.8
+     - 83.9 / 101.6
+     - 41.8 / 83.4
+     - 19.2 / 76.2
    * - ``reg_req`` setup / hold
-     - 193.8 / -16.3
-     - 129.1 / -8.3
-     - 91.9 / -3.5
+     - 205.4 / -16.7
+     - 133.8 / -8.6
+     - 94.3 / -3.6
    * - Shift, worst ``scan_out`` clock-to-output
-     - 675.5
+     - 556.5
      -
-     - 378.5
+     - 352.9
    * - Shift, largest ``scan_in`` hold
-     - 185.6
+     - 187.8
      -
-     - 111.4
+     - 119.6
 
 The input checks are negative for setup and large for hold because the clock tree inside is longer than the path from a pin to its register.
 So the top level must bring the clock to the block early by the tree delay, or delay the inputs to meet the hold checks.
@@ -352,7 +352,7 @@ The register port runs on ``reg_clk`` and the registers on ``core_clk``. The tra
 
 - ``u_regport`` captures ``reg_we``, ``reg_addr`` and ``reg_wdata`` when ``reg_req`` rises and holds them, and sends a request level to the core domain through a two-flop synchroniser (``u_regfile.u_req_sync``).
 - ``u_regfile`` performs the access, loads the read data, and returns an acknowledge level through a two-flop synchroniser (``u_regport.u_ack_sync``). The held address and data and the read data are stable for the whole time the other side reads them.
-- An access takes at most 8 ``reg_clk`` cycles plus 4 ``core_clk`` cycles; the bench measured 17.5 ns at most (``bench_register_response_ns``, run 6's record).
+- An access takes at most 8 ``reg_clk`` cycles plus 4 ``core_clk`` cycles; the bench measured 17.5 ns at most (``bench_register_response_ns``, release 1.1's record).
 - Every path between the clocks is bounded by one ``core_clk`` period (1.176 ns) and has no hold check. The crossings and their schemes are listed in ``signoff/osimo_ipf.toml`` (``[[crossing]]``) and checked by the sign-off's ``crossings`` check.
 
 Scan chains and memory BIST
@@ -383,7 +383,7 @@ Memory BIST runs March C- with a solid and a checkerboard background on all 12 m
 3. ``BIST_STATUS.fail`` ([13:2]) has one bit per macro: bits 0 to 7 are ``u_hist_b0`` to ``u_hist_b7``, bits 8 and 9 ``u_idx_m0`` and ``u_idx_m1``, bits 10 and 11 ``u_ctx_a`` and ``u_ctx_b``. All zero is a pass.
 4. The block then opens as after a core reset, with its configuration and statistics kept; the credit restart applies.
 
-The bench's ``mbist`` run prints one result per macro and fails unless all 12 pass; it passes on the RTL and on the final netlist (sign-off ``bench`` and ``gatesim``, run 6). A stuck bit planted in the model of each macro kind makes it fail (``[[fault]]`` entries ``mbist_stuck_256x64`` and ``mbist_stuck_64x64``).
+The bench's ``mbist`` run prints one result per macro and fails unless all 12 pass; it passes on the RTL and on the final netlist (sign-off ``bench`` and ``gatesim``, release 1.1). A stuck bit planted in the model of each macro kind makes it fail (``[[fault]]`` entries ``mbist_stuck_256x64`` and ``mbist_stuck_64x64``).
 
 Building and checking the views
 -------------------------------

@@ -99,5 +99,15 @@ Figures that rest on the SRAMs' typical-only Liberty view are estimates.
      - 0 router markers after routing and after the ECO
      - 60,249 after the ECO
      - 15,875 with macros (8,384 without)
+   * - 1.1
+     - 4d8d6c4, flow of aa4a17e, release commit cc81c40, from a fresh clone (release 1.1)
+     - GDS, two ECO rounds, sign-off with ``--record``, then ``--release``
+     - +3.09 before the ECO (ECO view), +19.9 after it (sign-off, func/SS)
+     - 0
+     - +2.6 (sign-off, func/FF)
+     - 0
+     - 0 router markers after routing and after both ECO rounds
+     - 60,251 after the ECO
+     - 15,875 with macros (8,385 without)
 
-Records: ``run1.rst`` (size and the first long path), ``run2.rst`` (flow constraints and hold repair), ``run3.rst`` (the first full pass), ``run4.rst`` (runs 4 and 5: the power grid and the balanced tree), ``run6.rst`` (run 6: the release run from a clean checkout, the design of record), ``release1.rst`` (release 1.0: run 6 rebuilt by ``make release`` at ``d50f24e`` and held to the release bars), ``run7.rst`` (run 7: hold buffers by path, scan chains by leaf, the clock trim, and the figures of release 1.1's targets), ``run9.rst`` (run 9: the first build of release 1.1 from a fresh clone, its sign-off failure on slack after the ECO, the second ECO round, and the attempts at the power targets, among them the clock-gate trial).
+Records: ``run1.rst`` (size and the first long path), ``run2.rst`` (flow constraints and hold repair), ``run3.rst`` (the first full pass), ``run4.rst`` (runs 4 and 5: the power grid and the balanced tree), ``run6.rst`` (run 6: the release run from a clean checkout, the design of record), ``release1.rst`` (release 1.0: run 6 rebuilt by ``make release`` at ``d50f24e`` and held to the release bars), ``run7.rst`` (run 7: hold buffers by path, scan chains by leaf, the clock trim, and the figures of release 1.1's targets), ``run9.rst`` (run 9: the first build of release 1.1 from a fresh clone, its sign-off failure on slack after the ECO, the second ECO round, and the attempts at the power targets, among them the clock-gate trial), ``release1_1.rst`` (release 1.1: the Vt recovery, the release build and its sign-off, and the before-and-after table against release 1.0).

@@ -36,12 +36,22 @@ At 0.7 V that is 16.8 mV at virus power, or 21 mV at 1.25 times it.
      - 79.40 mV, 11.34%
      - 99.25 mV, 14.18%
      - missed
-   * - Run 6 (design of record)
+   * - Run 6 (release 1.0)
      - VDD
      - 9.37 mV, 1.34%
      - 11.72 mV, 1.67%
      - met
-   * - Run 6 (design of record)
+   * - Run 6 (release 1.0)
+     - VSS
+     - 5.87 mV, 0.84%
+     - 7.34 mV, 1.05%
+     - met
+   * - Release 1.1 (design of record)
+     - VDD
+     - 9.37 mV, 1.34%
+     - 11.71 mV, 1.67%
+     - met
+   * - Release 1.1 (design of record)
      - VSS
      - 5.87 mV, 0.84%
      - 7.34 mV, 1.05%
@@ -73,6 +83,10 @@ Maps
      - run 3 sign-off
      - run 6 sign-off
      - all three, on the rebuilt design
+   * - ``signoff_release1.0_release1.1_vdd.png``, ``signoff_release1.0_release1.1_vss.png``
+     - release 1.0 sign-off
+     - release 1.1 sign-off
+     - release 1.1's tree, hold repair, Vt recovery and ECO; the grid is unchanged
 
 The trials are maps of run 3's routed database with its grid redrawn and no signal wire changed, not sign-off figures, and each of their titles says "Trial".
 The step from ``v1`` to ``v12`` changes the mesh pitch and width together. The pitch alone (``v5``, 1.6 um every 5 um) gave 1.66% and 1.09%, and is not drawn.
@@ -190,3 +204,9 @@ On ``tests/cases/ir_map_bad.csv``, whose last row is cut short::
         --panel tests/cases/ir_map_bad.csv 0.7 "damaged voltage file" tests/cases
     FAIL tests/cases/ir_map_bad.csv:4: 4 fields, the header has 6
     exit status 1, no PNG written
+
+The release maps are made by ``scripts/ir_maps_release.sh`` from the two releases' sign-off folders: release
+1.0's release run and release 1.1's record run (``signoff run ... --record``). Their headings name each folder
+relative to the ``build/`` link of the checkout that drew them. The macro outlines are in
+``macros_release1.0.txt`` and ``macros_release1.1.txt``. Release 1.0's worst pins are 9.37 mV (1.339%) on VDD and
+5.87 mV (0.839%) on VSS; release 1.1's are 9.37 mV (1.338%) and 5.87 mV (0.839%), at the same pin.
