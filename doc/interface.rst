@@ -8,7 +8,7 @@ The reasons behind the rules are in ``plan.rst``.
 Conventions
 -----------
 
-- ``core_clk`` is 850 MHz (1.176 ns). ``reg_clk`` is 200 MHz (5.0 ns) and asynchronous to ``core_clk``.
+- ``core_clk`` is 850 MHz (1.176 ns). ``reg_clk`` is 200 MHz (5.0 ns) and asynchronous to ``core_clk``. ``reg_clk`` may stop while no register access is in progress.
 - All ports are sampled and driven on the rising edge of their clock.
 - A cycle number counts ``core_clk`` rising edges. Cycle 0 of a record is the cycle in which ``missK_valid`` and ``missK_ready`` are both high.
 - A line address is a 40-bit cache-line number. A 4 KB page holds 64 lines, so a line's page is ``line[39:6]``.
@@ -155,9 +155,11 @@ The receiver returns a credit with ``pfK_credit`` high for one cycle when it fre
 - A credit pulse that would take the counter above 8 is an error. The counter stays at 8 and the sticky flag ``STATUS.credit_error`` of the channel is set.
 - A request is sent only when the counter is above 0 at the start of the cycle. A credit pulse in the same cycle is counted from the next cycle on.
 
-Requests go out in order per channel. There is no order between the channels.
+Within a channel the records of one stream go out in the order they were fetched, each record's lines as below, except that start records can go ahead of a partly sent record.
+There is no order between the channels.
 The duplicate filter holds the last ``FILTER_DEPTH`` lines sent on the two channels together. Neither channel sends a line that the filter holds.
-If both channels would send the same line in one cycle, only channel 0 sends it.
+Both channels are compared with the filter as it stood at the start of the cycle.
+When both channels hold the same line in one cycle, channel 1's line is dropped and counted in ``STAT_DUPLICATES``, even if channel 0 has no credit then. Channel 0 sends it when it has one.
 ``pfK_tid`` is the trailer thread of the stream.
 
 Register port (south)
@@ -200,7 +202,7 @@ Registers
    * - 0x03
      - ``STATUS``
      - RO
-     - [0] ``clear_done``. [1] ``bist_active``, 1 during BIST and during every clear pass. [2] ``credit_error`` of channel 0. [3] ``credit_error`` of channel 1. Both error flags are cleared by a core reset and by BIST.
+     - [0] ``clear_done``, 0 while BIST or a clear pass runs. [1] ``bist_active``, 1 during BIST and during every clear pass. [2] ``credit_error`` of channel 0. [3] ``credit_error`` of channel 1. Both error flags are cleared by a core reset and by BIST.
    * - 0x04
      - ``BIST_CTRL``
      - WO
@@ -244,11 +246,11 @@ Registers
    * - 0x10
      - ``STAT_START_DROPS``
      - RO
-     - Index hits that started no stream for lack of room (lanes, open queue, or a start of the same thread in flight).
+     - Index hits that started no stream for lack of room (lanes, open queue, or a start of the same thread in flight) or ``CTRL.enable`` at 0.
    * - 0x11
      - ``STAT_START_FAILS``
      - RO
-     - Index hits whose record failed confirmation.
+     - Index hits whose record failed confirmation. A hit whose start is cut by a ``LEADER`` write or by BIST may be counted as none of starts, drops and fails.
    * - 0x12
      - ``STAT_SENT0``
      - RO
@@ -288,7 +290,8 @@ Log
 - Each leader has one *open record*: a base line and an 8-bit footprint.
 - A leader miss to line ``L`` folds into the open record when ``L`` is 1 to 8 lines above the base in the same 4 KB page. It sets footprint bit ``L - base - 1``.
 - Any other leader miss closes the open record and opens a new one with base ``L`` and an empty footprint.
-- An open record that has not changed for more than 64 cycles is closed. A miss exactly 64 cycles after the last change still folds.
+- An open record that has not changed for more than 64 cycles is closed in the first later cycle in which misses close fewer than two records. Until then a miss still folds into it. A miss exactly 64 cycles after the last change still folds.
+- Every leader miss of the record's part restarts the 64-cycle count, including a fold onto a footprint bit already set.
 - A closed record is written to the log with its leader thread and a 13-bit sequence tag, and the index learns its base line.
 - With ``leader1_en`` at 0, leader 0's records fill all 2,048 log positions in order. With ``leader1_en`` at 1, each leader has its own 1,024 positions, so consecutive records of one part always belong to the same leader.
 - Lane 0's record is handled before lane 1's in the same cycle.
@@ -304,7 +307,7 @@ If record ``p`` fails, nothing is sent and no stream changes.
 
 On success the trailer's stream is opened or re-synchronised:
 
-- If the thread's current stream is valid and ``p`` lies from 16 records behind to 63 records ahead of its replay position, that stream is re-synchronised.
+- If the thread's current stream is valid and ``p`` lies from 16 records behind to 63 records ahead of its replay position in cycle 4, after any fetch that the stream made since the miss, that stream is re-synchronised.
 - Else a stream of the thread is opened in a free slot, or in the slot the replacement rule picks.
 - The replay position becomes the record after the last one read.
 
@@ -322,9 +325,11 @@ Each stream has a distance counter ``D`` that counts lines sent and not yet used
 - A stream fetches its next record only while ``D`` is below 8, so ``D`` never passes 16. The stream is *stopped* while ``D`` is 8 or more.
 - A replayed record sends its own line and then its footprint lines that lie in its 4 KB page, in ascending order.
 - A stream that reaches the newest record waits. It resumes within 20 cycles after its part logs the next record. A stream that the log overtakes by its part's size is freed.
+- Lines of records already fetched are still sent after their stream is replaced, re-synchronised or freed.
 
 A first use of thread ``t`` to line ``L`` is charged to the valid stream of thread ``t`` whose last sent line lies in the same page as ``L`` (by the low 12 bits of the page number), else to thread ``t``'s current stream.
-A trailer miss of a thread whose current stream is stopped sets that stream's ``D`` to 0 at the stream's next update. Reservations and releases that arrive after the miss still count.
+A first use that arrives between a trailer miss of its thread and the open of the new stream (up to about 8 cycles), or in the cycle in which a page tag changes, may be charged as before or as after that change. The choice is free.
+A trailer miss that passes the filter, of a thread whose current stream is stopped, sets that stream's ``D`` to 0 at the stream's next update. Reservations and releases that arrive after the miss still count.
 
 Latency
 ~~~~~~~
@@ -348,6 +353,7 @@ Core reset alone (``core_rst_n`` low, ``reg_rst_n`` high):
 Register-port reset alone (``reg_rst_n`` low, ``core_rst_n`` high):
 
 - Two ``reg_clk`` edges after the pin falls, ``reg_ack`` is low.
+- The master must lower ``reg_req`` while ``reg_rst_n`` is low.
 - Core state, statistics and configuration are kept.
 - A handshake cut by the reset is finished on the core side and never repeated. An access the core domain had not seen is lost.
 
@@ -357,6 +363,7 @@ Memory BIST
 Writing ``BIST_CTRL`` starts March C- with a solid and a checkerboard background on all 12 macros.
 While it runs, ``missK_ready`` and ``pfK_credit_ready`` are low, every stream is freed and the log is emptied.
 After BIST the clear pass runs, and then the block opens as after a core reset.
+BIST with its clear pass takes 5,376 cycles with the ports closed (two backgrounds of 2,560 and the clear pass of 256).
 ``BIST_STATUS.done`` and ``fail`` keep their values until the next BIST run or core reset.
 
 Where requests meet
@@ -386,8 +393,8 @@ Where requests meet
      - The start goes first. The replay read retries.
    * - A stream open and a replay step on one stream
      - The open goes first and the replay step is cancelled. The stream replays from its new position.
-   * - Both channels send the same line in one cycle
-     - Channel 0 sends it. Channel 1's line is dropped and counted in ``STAT_DUPLICATES``.
+   * - Both channels hold the same line in one cycle
+     - Channel 1's line is dropped and counted in ``STAT_DUPLICATES``, even if channel 0 has no credit then. Channel 0 sends it when it has one.
    * - A register access during a core reset
      - Waits without ``reg_ack`` and is performed after the reset.
    * - A credit pulse while ``pfK_credit_ready`` is low

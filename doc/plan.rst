@@ -232,7 +232,7 @@ The update, in one cycle:
 - ``lag = count - shadow`` of the context's part, one 12-bit add.
 - ``dist = max(0, base + 9 * res - rel - use)``, where ``base`` is the stored ``dist``, 0 after a recover of a stopped context, or 8 or 16 at an open.
 - ``stop = dist >= 8``.
-- ``useful`` is first halved once for each step of the thread's epoch since the context's own epoch, then increased by ``use``, saturating at 255. Reaching 255 steps the thread's epoch and halves the count, so all the thread's counts halve as they are visited.
+- ``useful`` is first halved once for each step of the thread's epoch since the context's own epoch, then increased by ``use``, saturating at 255. Reaching 255 steps the thread's epoch and halves the count, so all the thread's counts halve as they are visited. An open or a re-synchronisation starts the usefulness count from 0.
 - The context is freed when ``lag`` reaches the part size. It is runnable when it is valid, not freed, ``lag > 0`` and ``dist < 8``, and it was not picked since its accumulators were taken.
 - The thread's victim register holds a slot and its key ``{~stop, useful}``. A visit of the victim slot updates the key. A visit with a lower key takes the register. An open of the victim slot sets the key to its maximum.
 
@@ -263,7 +263,7 @@ Issue lanes (``ipf_issue_lane``, two)
 - In cycle 6 the record is confirmed: replay records by sequence tag and leader, start-first records also by the full line against the demand miss, start-second records by their own check and the start-first record's result from the other lane.
 - The line mask has bit 0 for the own line (not for start-first) and bit ``i + 1`` for each footprint bit whose line lies in the page. Start records keep at most 8 lines. A failed record has an empty mask.
 - The release event carries the reservation (9, or 8 for start records) minus the lines in the mask.
-- A 4-entry queue holds records with their remaining mask, context and generation. Start records go in at the head, ahead of a partly sent record. Others go in at the tail.
+- A 4-entry queue holds records with their remaining mask, context and generation. Start records go in at the head, ahead of a partly sent record. Others go in at the tail. There is no bound on how long start records can hold back a partly sent record.
 - Each cycle the line register, when free or taken, loads the lowest remaining line of the head record. A record arriving in cycle 6 can be the head at once, so a start's first line reaches the line register in cycle 6.
 - ``free`` is 4 minus the queued records minus the input register.
 
@@ -280,7 +280,7 @@ Credits (``ipf_credit``, one per channel)
 - ``pfK_credit_ready`` is a flop loaded with ``open`` and gated by ``port_rst_n``. While it is low the counter is 0.
 - A line is sent when the line register is valid, not a duplicate and the counter is above 0. The output register then holds it for one cycle with ``pfK_valid`` high, and a fill event goes to the lag estimator.
 - A duplicate is taken from the line register and reported as a one-line release.
-- The counter adds credit pulses and subtracts sends. A pulse at 8 sets the sticky error flag and the counter stays at 8.
+- The counter adds credit pulses and subtracts sends. A pulse at 8 in a cycle without a send sets the sticky error flag and the counter stays at 8.
 
 Register port (``ipf_regport``, ``ipf_regfile``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -295,7 +295,7 @@ Memory BIST and clear pass (``ipf_mbist``)
 
 - One 8-bit address counter drives all 12 macros through the wrapper multiplexers. The 64x64 macros take part while the address is below 64.
 - The clear pass writes 0 to every row (256 cycles) after every core reset and after every BIST run. Nothing is read from a row before the block has written it.
-- March C- runs with a solid background and then a checkerboard (0x5555... on even rows, 0xAAAA... on odd rows): up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up (r0). A read and a write take one cycle each. One background takes 2,560 cycles, and the run with its clear pass about 5,400 cycles.
+- March C- runs with a solid background and then a checkerboard (0x5555... on even rows, 0xAAAA... on odd rows): up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up (r0). A read and a write take one cycle each. The run with its clear pass takes 5,376 cycles with the ports closed (two backgrounds of 2,560 and the clear pass of 256).
 - A read's data is compared in the next cycle. Each macro has a sticky fail flag.
 
 Wrappers
@@ -334,7 +334,7 @@ The block accepts two records every cycle and nothing back-pressures the intake.
      - 1 access a cycle
      - Nothing. Reads retry.
    * - Stream start
-     - 1 a cycle, one in flight per thread
+     - At most 1 a cycle, while the lanes and the open queue have room, one in flight per thread
      - Starts without room
    * - Context words
      - 1 read-modify-write of each word a cycle
