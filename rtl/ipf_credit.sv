@@ -36,16 +36,21 @@ module ipf_credit
   logic       overflow;
 
   // SEND DECISION
+  // pfK_credit_ready and pfK_valid are loaded at the same edge, so a line is sent and taken only
+  // while the port stays open at that edge: no request leaves in the first cycle with the port closed.
+  logic stay_open;
+
+  assign stay_open  = rst_n & open;
   assign has_credit = (count != 4'd0);
-  assign sent       = line_valid & ~dup & has_credit;
-  assign line_take  = line_valid & (dup | has_credit);
+  assign sent       = stay_open & line_valid & ~dup & has_credit;
+  assign line_take  = stay_open & line_valid & (dup | has_credit);
 
   // CREDIT COUNTER
   // The port flops are gated by the port reset, so the port closes two edges after the reset pin.
   logic ready_q;
 
   always_ff @(posedge clk) begin
-    ready_q <= rst_n & open;
+    ready_q <= stay_open;
   end
 
   assign pf_credit_ready = ready_q & port_rst_n;
@@ -95,12 +100,12 @@ module ipf_credit
     if (!rst_n) begin
       drop_valid <= 1'b0;
     end else begin
-      drop_valid <= line_valid & dup;
+      drop_valid <= stay_open & line_valid & dup;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (line_valid & dup) begin
+    if (stay_open & line_valid & dup) begin
       drop_ctx <= line_ctx;
       drop_gen <= line_gen;
     end

@@ -13,6 +13,8 @@ module ipf_issue_lane
   input  logic [SEQ_W-1:0]  tag_seq,
   input  logic [TID_W-1:0]  tag_leader,
   input  logic [LINE_W-1:0] tag_line,
+  input  logic [3:0]        tag_skip,
+  input  logic [3:0]        tag_room,
   output logic              first_valid,
   output logic              first_ok,
   input  logic              other_first_valid,
@@ -22,6 +24,8 @@ module ipf_issue_lane
   output logic [CTX_W-1:0]  rel_ctx,
   output logic [GEN_W-1:0]  rel_gen,
   output logic [3:0]        rel_amount,
+  output logic              rel_cut,
+  output logic [3:0]        rel_skip,
   output logic              line_valid,
   output logic [LINE_W-1:0] line_addr,
   output logic [CTX_W-1:0]  line_ctx,
@@ -46,6 +50,8 @@ module ipf_issue_lane
   logic [SEQ_W-1:0]  in_seq;
   logic [TID_W-1:0]  in_leader;
   logic [LINE_W-1:0] in_demand;
+  logic [3:0]        in_skip;
+  logic [3:0]        in_room;
 
   entry_t            queue [QUEUE_DEPTH];
   logic [2:0]        count;
@@ -81,6 +87,8 @@ module ipf_issue_lane
       in_seq    <= tag_seq;
       in_leader <= tag_leader;
       in_demand <= tag_line;
+      in_skip   <= tag_skip;
+      in_room   <= tag_room;
     end
   end
 
@@ -129,7 +137,33 @@ module ipf_issue_lane
     end
   end
 
-  assign in_mask = in_ok ? mask_raw : '0;
+  // PART OF A REPLAY RECORD
+  // A replay record keeps the lines ranked from in_skip to in_skip + in_room - 1 in its mask,
+  // where a line's rank is the number of mask lines below it. in_skip lines were sent by an
+  // earlier read of the record, and in_room is the room left under the distance limit.
+  // Lines ranked above are cut: the stream reads the record again for them.
+  // Start records come with in_skip 0 and in_room 9, so they keep every line.
+  logic [LINES-1:0] mask_part;
+  logic [LINES-1:0] mask_over;
+  logic [3:0]       rank;
+  logic [4:0]       part_end;
+  logic [LINES-1:0] mask_sel;
+  logic             in_cut;
+
+  assign part_end = {1'b0, in_skip} + {1'b0, in_room};
+
+  always_comb begin
+    rank = '0;
+    for (int j = 0; j < LINES; j++) begin
+      mask_part[j] = mask_raw[j] & (rank >= in_skip) & ({1'b0, rank} < part_end);
+      mask_over[j] = mask_raw[j] & ({1'b0, rank} >= part_end);
+      rank = rank + {3'd0, mask_raw[j]};
+    end
+  end
+
+  assign mask_sel = in_start ? mask_raw : mask_part;
+  assign in_cut   = ~in_start & in_ok & (mask_over != '0);
+  assign in_mask  = in_ok ? mask_sel : '0;
 
   // RELEASE EVENT
   // Lines reserved for the record and not in its mask are released one cycle after the confirm.
@@ -158,6 +192,15 @@ module ipf_issue_lane
       rel_ctx    <= in_ctx;
       rel_gen    <= in_gen;
       rel_amount <= reserved - in_lines;
+      rel_skip   <= part_end[3:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rel_cut <= 1'b0;
+    end else begin
+      rel_cut <= in_valid & in_cut;
     end
   end
 
@@ -179,7 +222,7 @@ module ipf_issue_lane
   assign head_valid = push | (count != 3'd0);
 
   assign in_entry.line = in_record.line;
-  assign in_entry.mask = mask_raw;
+  assign in_entry.mask = mask_sel;
   assign in_entry.ctx  = in_ctx;
   assign in_entry.gen  = in_gen;
 
@@ -276,6 +319,10 @@ module ipf_issue_lane
   assign free = 3'(QUEUE_DEPTH) - count - {2'd0, in_valid} - {2'd0, tag_valid};
 
   // CHECKS
+  // A cut leaves lines of the record, so the next read starts below the record's ninth line.
+  cut_skip: assert property (@(posedge clk) disable iff (!rst_n)
+                             !(in_valid && in_cut) || (part_end < 5'(LINES)));
+
   queue_bound: assert property (@(posedge clk) disable iff (!rst_n)
                                 (32'(count) + 32'(in_valid) + 32'(tag_valid)) <= QUEUE_DEPTH);
 

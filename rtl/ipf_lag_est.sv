@@ -33,6 +33,8 @@ module ipf_lag_est
   input  logic [1:0][CTX_W-1:0]     rel_ctx,
   input  logic [1:0][GEN_W-1:0]     rel_gen,
   input  logic [1:0][3:0]           rel_amount,
+  input  logic [1:0]                rel_cut,
+  input  logic [1:0][3:0]           rel_skip,
   input  logic [1:0]                drop_valid,
   input  logic [1:0][CTX_W-1:0]     drop_ctx,
   input  logic [1:0][GEN_W-1:0]     drop_gen,
@@ -44,6 +46,9 @@ module ipf_lag_est
   input  logic [1:0][TID_W-1:0]     use_tid,
   input  logic [1:0][LINE_W-1:0]    use_line,
   output logic [CTX-1:0]            runnable,
+  output logic                      step_again,
+  output logic [3:0]                step_skip,
+  output logic [3:0]                step_room,
   input  logic                      pick_valid,
   input  logic [CTX_W-1:0]          pick_ctx,
   output logic [THREADS-1:0][2:0]   victim_slot,
@@ -65,12 +70,17 @@ module ipf_lag_est
 
   // ACCUMULATOR STATE
   logic [CTX-1:0]      acc_res;
+  logic [CTX-1:0]      acc_again;
+  logic [CTX-1:0][1:0] acc_end;
   logic [CTX-1:0]      acc_rec;
   logic [CTX-1:0][4:0] acc_rel;
   logic [CTX-1:0][4:0] acc_use;
   logic [CTX-1:0]      wake;
 
   // CONTEXT STATE IN FLOPS
+  logic [CTX-1:0]                again;
+  logic [CTX-1:0][3:0]           again_skip;
+  logic [CTX-1:0][3:0]           room;
   logic [CTX-1:0][PAGE_W-1:0]    page;
   logic [CTX-1:0]                page_valid;
   logic [CTX-1:0]                ctx_part;
@@ -149,9 +159,14 @@ module ipf_lag_est
     end
   end
 
+  logic [1:0]            rel_event_cut;
+  logic [1:0][3:0]       rel_event_skip;
+
   always_ff @(posedge clk) begin
     rel_event_ctx   <= {drop_ctx, rel_ctx};
     rel_event_lines <= rel_amount;
+    rel_event_cut   <= rel_cut;
+    rel_event_skip  <= rel_skip;
   end
 
   assign rel_event_amount = {5'd1, 5'd1, {1'b0, rel_event_lines[1]}, {1'b0, rel_event_lines[0]}};
@@ -289,6 +304,9 @@ module ipf_lag_est
   logic [CTX-1:0][5:0] use_sum;
   logic [CTX-1:0]      res_set;
   logic [CTX-1:0]      rec_set;
+  logic [CTX-1:0][1:0] end_base;
+  logic [CTX-1:0][1:0] end_inc;
+  logic [1:0][CTX-1:0] end_hit;
 
   always_comb begin
     for (int c = 0; c < CTX; c++) begin
@@ -306,25 +324,72 @@ module ipf_lag_est
       use_inc[c]  = open_q_hit[c] ? 2'd0
                   : {use_q_hit[0][c] & use_same, (use_q_hit[0][c] & ~use_same) | use_q_hit[1][c]};
       use_sum[c]  = {1'b0, use_base[c]} + {4'd0, use_inc[c]};
+
+      end_base[c] = acc_clear[c] ? 2'd0 : acc_end[c];
+      end_inc[c]  = open_q_hit[c] ? 2'd0 : ({1'b0, end_hit[0][c]} + {1'b0, end_hit[1][c]});
+    end
+  end
+
+  // Record ends: the lanes' release events, one for each record read, cut or not.
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      end_hit[k] = rel_event[k] ? (CTX'(1) << rel_event_ctx[k]) : '0;
     end
   end
 
   // The use count saturates at 31. Any count of 25 or more already takes the distance to 0.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      acc_res <= '0;
-      acc_rec <= '0;
-      acc_rel <= '0;
-      acc_use <= '0;
+      acc_res   <= '0;
+      acc_again <= '0;
+      acc_end   <= '0;
+      acc_rec   <= '0;
+      acc_rel   <= '0;
+      acc_use   <= '0;
     end else begin
       for (int c = 0; c < CTX; c++) begin
-        acc_res[c] <= (acc_res[c] & ~acc_clear[c]) | res_set[c];
+        acc_res[c]   <= (acc_res[c] & ~acc_clear[c]) | res_set[c];
+        acc_again[c] <= (acc_again[c] & ~acc_clear[c]) | (res_set[c] & again[c]);
+        acc_end[c]   <= end_base[c] + end_inc[c];
         acc_rec[c] <= (acc_rec[c] & ~acc_clear[c]) | rec_set[c];
         acc_rel[c] <= rel_base[c] + rel_inc[c];
         acc_use[c] <= use_sum[c][5] ? 5'd31 : use_sum[c][4:0];
       end
     end
   end
+
+  // READ AGAIN
+  // A record cut at the distance limit is read again by the stream's next fetch, from the
+  // first line not yet sent. Each record end sets or clears the flag of its context, and an
+  // open clears it. Only one record of a stream is in flight when a cut is possible.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      again <= '0;
+    end else begin
+      for (int c = 0; c < CTX; c++) begin
+        if (open_q_hit[c]) begin
+          again[c] <= 1'b0;
+        end else if (end_hit[0][c] || end_hit[1][c]) begin
+          again[c] <= (end_hit[0][c] & rel_event_cut[0]) | (end_hit[1][c] & rel_event_cut[1]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CTX; c++) begin
+      if (end_hit[0][c] && rel_event_cut[0]) begin
+        again_skip[c] <= rel_event_skip[0];
+      end else if (end_hit[1][c] && rel_event_cut[1]) begin
+        again_skip[c] <= rel_event_skip[1];
+      end
+    end
+  end
+
+  // The replay step's context reads its flags here. Skip counts only when the record is read again.
+  assign step_again = again[res_ctx];
+  assign step_skip  = again[res_ctx] ? again_skip[res_ctx] : 4'd0;
+  assign step_room  = room[res_ctx];
 
   // OPEN QUEUE
   // The open register delays a confirmed open by one cycle, in step with the generation vector.
@@ -397,7 +462,8 @@ module ipf_lag_est
 
   always_comb begin
     for (int c = 0; c < CTX; c++) begin
-      pending[c] = acc_res[c] | acc_rec[c] | wake[c] | (acc_rel[c] != 5'd0) | (acc_use[c] != 5'd0);
+      pending[c] = acc_res[c] | acc_rec[c] | wake[c] | (acc_end[c] != 2'd0) | (acc_rel[c] != 5'd0)
+                 | (acc_use[c] != 5'd0);
     end
   end
 
@@ -475,11 +541,17 @@ module ipf_lag_est
 
   // Events taken by this visit
   logic       take_res;
+  logic       take_again;
+  logic       take_advance;
+  logic [1:0] take_end;
   logic       take_rec;
   logic [4:0] take_rel;
   logic [4:0] take_use;
 
-  assign take_res = acc_res[v1_ctx];
+  assign take_res     = acc_res[v1_ctx];
+  assign take_again   = acc_again[v1_ctx];
+  assign take_advance = take_res & ~take_again;
+  assign take_end     = acc_end[v1_ctx];
   assign take_rec = acc_rec[v1_ctx];
   assign take_rel = acc_rel[v1_ctx];
   assign take_use = acc_use[v1_ctx];
@@ -493,7 +565,7 @@ module ipf_lag_est
 
   assign v1_count    = ctx_part[v1_ctx] ? count1 : count0;
   assign shadow_base = v1_open ? v1_ptr : stored.shadow;
-  assign lag         = v1_count + ~shadow_base + {12'd0, ~take_res};
+  assign lag         = v1_count + ~shadow_base + {12'd0, ~take_advance};
   assign lapped      = leader1_en ? (lag[12:10] != 3'd0) : (lag[12:11] != 2'd0);
 
   // Distance counter base + 9 * res - rel - use, clamped at 0
@@ -502,6 +574,7 @@ module ipf_lag_est
   logic [6:0] net;
   logic [4:0] dist_new;
   logic       stop_new;
+  logic [3:0] room_new;
 
   always_comb begin
     if (v1_open) begin
@@ -516,7 +589,40 @@ module ipf_lag_est
   assign adjust   = (take_res ? 7'(RESERVE_LINES) : 7'd0) - {2'd0, take_rel} - {2'd0, take_use};
   assign net      = {2'd0, dist_base} + adjust;
   assign dist_new = net[6] ? 5'd0 : net[4:0];
-  assign stop_new = dist_new >= 5'(DIST_RESUME);
+
+  // Records in flight: an open has one or two start records, and a fetch adds one.
+  // Each record end from a lane takes one off.
+  logic [1:0] flight_base;
+  logic [2:0] flight_sum;
+  logic [1:0] flight_new;
+  logic       landed;
+
+  assign flight_base = v1_open ? (v1_two ? 2'd2 : 2'd1) : stored.flight;
+  assign flight_sum  = {1'b0, flight_base} + {2'd0, take_res} - {1'b0, take_end};
+  assign flight_new  = flight_sum[1:0];
+  assign landed      = (flight_new == 2'd0);
+
+  // Stop with hysteresis, decided only with no record in flight, when dist counts lines
+  // sent or queued and not yet used: a stream stops at 16 lines ahead and resumes below 8.
+  logic stop_base;
+  logic [4:0] room_lines;
+
+  assign stop_base = v1_open ? 1'b0 : stored.stop;
+
+  always_comb begin
+    if (!landed) begin
+      stop_new = stop_base;
+    end else if (stop_base) begin
+      stop_new = dist_new >= 5'(DIST_RESUME);
+    end else begin
+      stop_new = dist_new >= 5'(DIST_LIMIT);
+    end
+  end
+
+  // Room for the next fetch: lines it may keep without passing 16 lines ahead.
+  assign room_lines = 5'(DIST_LIMIT) - dist_new;
+  assign room_new   = (dist_new <= 5'(DIST_LIMIT - RESERVE_LINES)) ? 4'(RESERVE_LINES)
+                    : (dist_new >= 5'(DIST_LIMIT)) ? 4'd0 : room_lines[3:0];
 
   // Usefulness halved once per epoch step of the thread, then first uses added
   logic [TID_W-1:0] v1_thread;
@@ -543,7 +649,7 @@ module ipf_lag_est
   logic free_new;
 
   assign v1_live  = ctx_valid[v1_ctx] & ~(free_valid & (free_ctx == v1_ctx));
-  assign run_new  = v1_live & ~lapped & (lag != 13'd0) & ~stop_new;
+  assign run_new  = v1_live & ~lapped & ((lag != 13'd0) | again[v1_ctx]) & ~stop_new & landed;
   assign free_new = take & v1_live & lapped & ~(open_valid & (open_ctx == v1_ctx));
 
   always_comb begin
@@ -553,7 +659,8 @@ module ipf_lag_est
     word_new.stop     = stop_new;
     word_new.useful   = useful_new;
     word_new.epoch    = epoch_new;
-    word_new.shadow   = shadow_base + {12'd0, take_res};
+    word_new.shadow   = shadow_base + {12'd0, take_advance};
+    word_new.flight   = flight_new;
   end
 
   assign ctxb_wen   = take;
@@ -585,6 +692,13 @@ module ipf_lag_est
           runnable[c] <= run_new;
         end
       end
+    end
+  end
+
+  // ROOM
+  always_ff @(posedge clk) begin
+    if (take) begin
+      room[v1_ctx] <= room_new;
     end
   end
 
@@ -626,7 +740,7 @@ module ipf_lag_est
     end else begin
       for (int c = 0; c < CTX; c++) begin
         if (take_hit[c]) begin
-          waiting[c] <= v1_live & (lag == 13'd0) & ~stop_new;
+          waiting[c] <= v1_live & (lag == 13'd0) & ~again[v1_ctx] & ~stop_new & landed;
         end
         wake[c] <= (wake[c] & ~acc_clear[c]) | (waiting[c] & grew[ctx_part[c]]);
       end
@@ -699,8 +813,13 @@ module ipf_lag_est
                                 (6'(rel_base[c]) + 6'(rel_inc[c])) <= 6'd25);
   end
 
+  // With no record in flight dist counts lines ahead, at most 16. A fetch in flight adds its 9.
   dist_bound: assert property (@(posedge clk) disable iff (!rst_n)
-                               !take || net[6] || (net[5:0] <= 6'(DIST_LIMIT)));
+                               !take || net[6] || (net[5:0] <= 6'(DIST_LIMIT))
+                               || (!landed && (net[5:0] <= 6'(DIST_LIMIT + RESERVE_LINES))));
+
+  flight_bound: assert property (@(posedge clk) disable iff (!rst_n)
+                                 !take || (flight_sum <= 3'd2));
 
   word_b_bypass: assert property (@(posedge clk) disable iff (!rst_n)
                                   !(take && $past(ctxb_wen) && ($past(ctxb_waddr) == v1_ctx))

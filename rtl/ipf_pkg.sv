@@ -46,7 +46,8 @@ package ipf_pkg;
 
   // CONTEXT WORD A, written only by ipf_replay
   typedef struct packed {
-    logic [39:0]      zero;
+    logic [26:0]      zero;
+    logic [SEQ_W-1:0] last;     // sequence number of the record read last
     logic             valid;
     logic [GEN_W-1:0] gen;
     logic [TID_W-1:0] tid;
@@ -57,7 +58,8 @@ package ipf_pkg;
 
   // CONTEXT WORD B, written only by ipf_lag_est
   typedef struct packed {
-    logic [21:0]       zero;
+    logic [19:0]       zero;
+    logic [1:0]        flight;  // records fetched and not yet expanded
     logic [11:0]       lag;
     logic [DIST_W-1:0] distance;
     logic              stop;

@@ -58,6 +58,9 @@ module ipf_regfile
   // REQUEST SYNCHRONISER
   // The access is made on the edge at which the synchronised request is first high,
   // and the acknowledge level follows the request level from then on.
+  // The register port is not reset by a core reset, so the synchroniser has no reset.
+  // A core reset keeps a high acknowledge level while the request is still high: the access
+  // it acknowledges was made before the reset and is not made again after it.
   logic req_sync;
   logic access;
   logic write;
@@ -70,7 +73,7 @@ module ipf_regfile
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ack_level <= 1'b0;
+      ack_level <= ack_level & req_sync;
     end else begin
       ack_level <= req_sync;
     end

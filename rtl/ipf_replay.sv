@@ -18,6 +18,9 @@ module ipf_replay
   input  logic [1:0]                trail_valid,
   input  logic [1:0][TID_W-1:0]     trail_tid,
   input  logic [CTX-1:0]            runnable,
+  input  logic                      step_again,
+  input  logic [3:0]                step_skip,
+  input  logic [3:0]                step_room,
   output logic                      pick_valid,
   output logic [CTX_W-1:0]          pick_ctx,
   input  logic [THREADS-1:0][2:0]   victim_slot,
@@ -48,6 +51,8 @@ module ipf_replay
   output logic [1:0][SEQ_W-1:0]     tag_seq,
   output logic [1:0][TID_W-1:0]     tag_leader,
   output logic [1:0][LINE_W-1:0]    tag_line,
+  output logic [1:0][3:0]           tag_skip,
+  output logic [1:0][3:0]           tag_room,
   output logic [1:0][BANKS-1:0]     tag_bank,
   input  logic [1:0][2:0]           lane_free,
   input  logic [1:0]                first_valid,
@@ -68,7 +73,7 @@ module ipf_replay
   output logic                      stat_start_fail
 );
 
-  localparam int WORD_A_W = 24;  // used low bits of context word A
+  localparam int WORD_A_W = 37;  // used low bits of context word A
 
   typedef struct packed {
     logic [CTX_W-1:0]  ctx;
@@ -334,6 +339,7 @@ module ipf_replay
   // REPLAY STEP R1
   ctx_word_a_t      word_a;
   ctx_word_a_t      step_word;
+  logic [SEQ_W-1:0] read_ptr;
   logic             r1_lane;
   logic             r1_room;
   logic             r1_freed;
@@ -352,8 +358,12 @@ module ipf_replay
   // A context is made runnable only when its record is written, and counts only grow, so
   // R1 needs no check of the count against the macro's word. A record the log has since
   // overwritten fails its sequence check in the lane, and the next visit frees the context.
+  // A stream whose last record was cut by the distance limit reads that record again
+  // (step_again from the lag estimator), and its pointer stays.
+  assign read_ptr = step_again ? word_a.last : word_a.ptr;
+
   assign rp_valid = r1_valid & r1_room & enable & ~st_valid & ~s2_start & ~r1_freed;
-  assign rp_pos   = leader1_en ? {word_a.part, word_a.ptr[9:0]} : word_a.ptr[10:0];
+  assign rp_pos   = leader1_en ? {word_a.part, read_ptr[9:0]} : read_ptr[10:0];
 
   assign r1_done   = r1_valid & (rp_grant | r1_freed);
   assign r1_opened = open_fire & (s2_open.ctx == r1_ctx);
@@ -403,8 +413,9 @@ module ipf_replay
   end
 
   always_comb begin
-    step_word     = word_a;
-    step_word.ptr = word_a.ptr + 13'd1;
+    step_word      = word_a;
+    step_word.ptr  = step_again ? word_a.ptr : word_a.ptr + 13'd1;
+    step_word.last = read_ptr;
   end
 
   assign ctxa_wen   = open_fire | rp_grant;
@@ -428,6 +439,8 @@ module ipf_replay
   logic [GEN_W-1:0]  tag_gen_q;
   logic [TID_W-1:0]  tag_leader_q;
   logic [LINE_W-1:0] tag_line_q;
+  logic [3:0]        tag_skip_q;
+  logic [3:0]        tag_room_q;
 
   always_ff @(posedge clk) begin
     if (st_grant) begin
@@ -435,10 +448,14 @@ module ipf_replay
       tag_gen_q    <= start.gen;
       tag_leader_q <= start.leader;
       tag_line_q   <= start.line;
+      tag_skip_q   <= 4'd0;
+      tag_room_q   <= 4'(RESERVE_LINES);
     end else begin
       tag_ctx_q    <= r1_ctx;
       tag_gen_q    <= word_a.gen;
       tag_leader_q <= word_a.leader;
+      tag_skip_q   <= step_skip;
+      tag_room_q   <= step_room;
     end
   end
 
@@ -456,8 +473,8 @@ module ipf_replay
         end
       end else begin
         tag_kind[k] <= KIND_REPLAY;
-        tag_seq[k]  <= word_a.ptr;
-        tag_bank[k] <= BANKS'(1) << word_a.ptr[2:0];
+        tag_seq[k]  <= read_ptr;
+        tag_bank[k] <= BANKS'(1) << read_ptr[2:0];
       end
     end
   end
@@ -466,6 +483,8 @@ module ipf_replay
   assign tag_gen    = {2{tag_gen_q}};
   assign tag_leader = {2{tag_leader_q}};
   assign tag_line   = {2{tag_line_q}};
+  assign tag_skip   = {2{tag_skip_q}};
+  assign tag_room   = {2{tag_room_q}};
 
   // CONTEXT VALID AND GENERATION
   // An open wins over a free of the same context in one cycle.
@@ -544,7 +563,7 @@ module ipf_replay
                                  || !($past(ctxa_wen) && ($past(ctxa_waddr) == r1_ctx)));
 
   record_written: assert property (@(posedge clk) disable iff (!rst_n)
-                                   !r1_valid || ((word_a.part ? count1 : count0) != word_a.ptr));
+                                   !r1_valid || step_again || ((word_a.part ? count1 : count0) != word_a.ptr));
 
   word_a_clean: assert property (@(posedge clk) disable iff (!rst_n)
                                  !(r1_valid && r1_first)

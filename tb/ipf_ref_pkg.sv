@@ -26,7 +26,8 @@ package ipf_ref_pkg;
     int          gen;
     int          part;
     int          ptr;
-    int          distance;
+    int          distance;    // lines planned and not yet used
+    bit          stopped;     // reached 16 lines sent and not used; cleared below 8
     int          useful;
     bit          has_page;
     logic [11:0] page;
@@ -41,6 +42,7 @@ package ipf_ref_pkg;
     logic [39:0] lines[$];
     int          channel;
     int          next_index;
+    int          next_on[2];  // a replay record read in parts: next index on each channel
     bit          optional;
     int          start_id;
     int          sent;
@@ -375,8 +377,9 @@ package ipf_ref_pkg;
       trailer_seen[tid] = 1;
       thread_outstanding[tid] = 0;
       stream = current[tid];
-      if (stream != null && stream.valid && stream.distance >= DIST_RESUME) begin
-        stream.distance = 0;
+      if (stream != null && stream.valid && stream.stopped) begin
+        stream.distance = unsent_lines(stream);
+        stream.stopped = 0;
         stream.outstanding = 0;
       end
       if (!exact)
@@ -454,6 +457,7 @@ package ipf_ref_pkg;
       end
       stream.part = part;
       stream.distance = 0;
+      stream.stopped = 0;
       stream.outstanding = 0;
       stream.ptr = first.count + (second != null ? 2 : 1);
       current[tid] = stream;
@@ -480,7 +484,7 @@ package ipf_ref_pkg;
       best = 0;
       best_key = 1 << 20;
       for (int s = 0; s < 8; s++) begin
-        key = ((slots[tid * 8 + s].distance >= DIST_RESUME) ? 0 : 256) + slots[tid * 8 + s].useful;
+        key = (slots[tid * 8 + s].stopped ? 0 : 256) + slots[tid * 8 + s].useful;
         if (key < best_key) begin
           best_key = key;
           best = s;
@@ -500,6 +504,7 @@ package ipf_ref_pkg;
       plan.record_count = record.count;
       plan.channel = -1;
       plan.next_index = 0;
+      plan.next_on = '{0, 0};
       plan.optional = 0;
       plan.start_id = start_id;
       if (!start_first)
@@ -545,12 +550,25 @@ package ipf_ref_pkg;
           free_stream(stream);
           continue;
         end
-        while (enable && stream.distance < DIST_RESUME && stream.ptr < log_count[stream.part]) begin
+        // The block reads whole records while the stream is below 16 lines ahead and keeps only
+        // the lines that fit under 16; the rest of a record comes from a later read of it. The
+        // model plans whole records until 16 lines are planned ahead, so its last record can run
+        // past the stop point, and check_quiet accepts it partly sent while the stream is stopped.
+        while (enable && !stream.stopped && stream.distance < DIST_LIMIT && stream.ptr < log_count[stream.part]) begin
           record = record_at(stream.part, stream.ptr);
           stream.ptr++;
           add_plan(stream, record, 0, 0, -1);
         end
       end
+    endfunction
+
+    function automatic int unsent_lines(ipf_stream stream);
+      int count;
+      count = 0;
+      foreach (plans[i])
+        if (plans[i].stream == stream && plans[i].gen == stream.gen)
+          count += plans[i].lines.size() - plans[i].sent;
+      return count;
     endfunction
 
     function automatic void free_stream(ipf_stream stream);
@@ -585,8 +603,12 @@ package ipf_ref_pkg;
       st_uses++;
       if (stream.distance > 0)
         stream.distance--;
-      if (stream.outstanding > 0)
+      // A first use of a line fetched and not yet sent counts too, as the block counts lines
+      // from their fetch, so the count can fall below 0 by the lines planned and not yet sent.
+      if (stream.outstanding > -unsent_lines(stream))
         stream.outstanding--;
+      if (stream.stopped && stream.outstanding < DIST_RESUME)
+        stream.stopped = 0;
       stream.useful++;
       if (stream.useful >= 255)
         for (int s = 0; s < 8; s++)
@@ -622,7 +644,15 @@ package ipf_ref_pkg;
       settle();
       key = {3'(tid), line};
       entry = null;
+      // A plan of the stream's current generation goes first: a retired plan can hold lines of a
+      // record that its stream never finished, which the new generation sends itself.
       if (expect_map.exists(key))
+        foreach (expect_map[key][i])
+          if (!expect_map[key][i].sent && !expect_map[key][i].plan.optional) begin
+            entry = expect_map[key][i];
+            break;
+          end
+      if (entry == null && expect_map.exists(key))
         foreach (expect_map[key][i])
           if (!expect_map[key][i].sent) begin
             entry = expect_map[key][i];
@@ -637,15 +667,22 @@ package ipf_ref_pkg;
       plan = entry.plan;
       last_send_slot = plan.stream.slot;
       plan.sent++;
-      if (plan.channel < 0)
-        plan.channel = channel;
-      else if (plan.channel != channel)
-        fail($sformatf("line %h of record %0d went to channel %0d, the record's earlier lines to channel %0d",
-                       line, plan.record_count, channel, plan.channel));
-      if (entry.index != plan.next_index)
-        fail($sformatf("line %h is line %0d of record %0d, expected line %0d first", line, entry.index, plan.record_count,
-                       plan.next_index));
+      // A start record goes out whole on one channel, in order. A replay record can be read in
+      // parts, each on one channel: its lines go out in order on each channel.
+      if (plan.start_id >= 0) begin
+        if (plan.channel < 0)
+          plan.channel = channel;
+        else if (plan.channel != channel)
+          fail($sformatf("line %h of record %0d went to channel %0d, the record's earlier lines to channel %0d",
+                         line, plan.record_count, channel, plan.channel));
+        if (entry.index != plan.next_index)
+          fail($sformatf("line %h is line %0d of record %0d, expected line %0d first", line, entry.index,
+                         plan.record_count, plan.next_index));
+      end else if (entry.index < plan.next_on[channel])
+        fail($sformatf("line %h is line %0d of record %0d, after line %0d on channel %0d", line, entry.index,
+                       plan.record_count, plan.next_on[channel] - 1, channel));
       plan.next_index = entry.index + 1;
+      plan.next_on[channel] = entry.index + 1;
 
       if (plan.start_id >= 0 && !start_seen[plan.start_id]) begin
         start_seen[plan.start_id] = 1;
@@ -664,6 +701,8 @@ package ipf_ref_pkg;
         plan.stream.has_page = 1;
         plan.stream.page = page_tag(line);
         plan.stream.outstanding++;
+        if (plan.stream.outstanding >= DIST_LIMIT)
+          plan.stream.stopped = 1;
         if (plan.stream.outstanding > DIST_LIMIT)
           fail($sformatf("stream of thread %0d slot %0d has %0d lines sent and not used, over %0d",
                          tid, plan.stream.slot, plan.stream.outstanding, DIST_LIMIT));
@@ -678,7 +717,8 @@ package ipf_ref_pkg;
       settle();
       missing = 0;
       foreach (plans[i])
-        if (!plans[i].optional && plans[i].sent < plans[i].lines.size()) begin
+        if (!plans[i].optional && plans[i].sent < plans[i].lines.size()
+            && !(plans[i].start_id < 0 && plans[i].stream.outstanding >= DIST_RESUME)) begin
           missing++;
           if (missing <= 8)
             fail($sformatf("%s: record %0d of thread %0d sent %0d of its %0d lines (first missing %h)", where,
@@ -686,9 +726,9 @@ package ipf_ref_pkg;
                            plans[i].lines[plans[i].next_index < plans[i].lines.size() ? plans[i].next_index : 0]));
         end
       foreach (slots[c])
-        if (slots[c] != null && slots[c].valid && slots[c].distance > DIST_LIMIT)
-          fail($sformatf("%s: model distance %0d of thread %0d slot %0d over the limit", where, slots[c].distance,
-                         slots[c].tid, slots[c].slot));
+        if (slots[c] != null && slots[c].valid && slots[c].outstanding > DIST_LIMIT)
+          fail($sformatf("%s: %0d lines of thread %0d slot %0d sent and not used, over the limit", where,
+                         slots[c].outstanding, slots[c].tid, slots[c].slot));
       for (int i = plans.size() - 1; i >= 0; i--)
         if (plans[i].sent == plans[i].lines.size())
           plans.delete(i);

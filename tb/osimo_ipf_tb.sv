@@ -271,9 +271,16 @@ module osimo_ipf_tb;
       fail("a core-domain port output changed between core_clk edges");
   end
 
+  // reg_ack can rise during a core reset only for an access performed before the reset, whose
+  // request was raised before core_rst_n fell. An access requested during the reset waits for it.
+  realtime core_reset_fell;
+
+  always @(negedge core_rst_n)
+    core_reset_fell = $realtime;
+
   always @(posedge reg_ack)
-    if (monitor_on && core_rst_n === 1'b0)
-      fail("reg_ack rose while the core domain was in reset");
+    if (monitor_on && core_rst_n === 1'b0 && u_reg.request_time >= core_reset_fell)
+      fail("reg_ack rose during a core reset for a request raised during it");
 
   // Credit pulses sampled at the edge, where the block counts them
   int credit_early[2];

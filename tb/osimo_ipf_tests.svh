@@ -285,7 +285,7 @@
   // alone: it resumes from 0 with the next record, and the two stopped streams send nothing.
   task automatic duplicate_releases();
     int          target_tid[2] = '{4, 6};
-    int          target_slot[2] = '{5, 7};
+    int          target_slot[2] = '{5, 6};
     logic [39:0] pair[4];
     logic [39:0] lines[$];
     ipf_stream   stream;
@@ -298,23 +298,23 @@
     // stop the targets at exactly 8 with first uses in their pages
     foreach (target_tid[i]) begin
       stream = model.slots[8 * target_tid[i] + target_slot[i]];
-      if (stream == null || !stream.valid || !stream.has_page || stream.distance < DIST_RESUME) begin
+      if (stream == null || !stream.valid || !stream.has_page || !stream.stopped) begin
         fail($sformatf("bench: thread %0d slot %0d is not a stopped stream", target_tid[i], target_slot[i]));
         continue;
       end
       lines.delete();
       foreach (unused_line[key])
         if (key[42:40] == 3'(target_tid[i]) && page_tag(key[39:0]) == stream.page
-            && lines.size() < stream.distance - DIST_RESUME)
+            && lines.size() < stream.outstanding - DIST_RESUME)
           lines.push_back(key[39:0]);
-      if (lines.size() != stream.distance - DIST_RESUME)
+      if (lines.size() != stream.outstanding - DIST_RESUME)
         fail($sformatf("bench: thread %0d slot %0d has %0d unused lines in its page, %0d wanted", target_tid[i],
-                       target_slot[i], lines.size(), stream.distance - DIST_RESUME));
+                       target_slot[i], lines.size(), stream.outstanding - DIST_RESUME));
       use_lines(target_tid[i], lines, i);
       wait_quiet(40);
-      if (stream.distance != DIST_RESUME)
+      if (stream.outstanding != DIST_RESUME)
         fail($sformatf("bench: thread %0d slot %0d stands at %0d lines, not %0d", target_tid[i], target_slot[i],
-                       stream.distance, DIST_RESUME));
+                       stream.outstanding, DIST_RESUME));
     end
 
     for (int r = 0; r < 4; r++) begin
@@ -351,9 +351,11 @@
         sent_dup++;
       else
         sent_target++;
-    if (sent_dup != RESERVE_LINES || sent_target != 0)
+    // The duplicates leave thread 1's stream at 0 lines ahead, so it sends the third record and
+    // 7 lines of the fourth, up to 16 lines ahead.
+    if (sent_dup != DIST_LIMIT || sent_target != 0)
       fail($sformatf("after a start of duplicates thread 1 sent %0d lines and other threads %0d, expected %0d and 0",
-                     sent_dup, sent_target, RESERVE_LINES));
+                     sent_dup, sent_target, DIST_LIMIT));
   endtask
 
   // START BURST
@@ -396,15 +398,17 @@
   // FIRST PREFETCH WITH TWO LEADERS (S5)
   // Leaders 0 and 6 log records in turn on one lane, so each record of one leader is followed
   // in time by a record of the other. A lone trailer miss hits a record with an empty footprint,
-  // so its first request is the own line of the next record of the same log part.
+  // so its first request is the own line of the next record of the same log part. A stream runs to
+  // 16 lines ahead, so the first trial of a part reaches record 5 at most, and the second trial of
+  // the part starts at record 6.
   task automatic two_leader_latency();
-    localparam int RECORDS = 6;
-    logic [7:0]  footprint[2][RECORDS] = '{'{8'h00, 8'hFF, 8'h00, 8'h00, 8'h00, 8'h3C},
-                                           '{8'h00, 8'h81, 8'hFF, 8'h00, 8'h00, 8'hFF}};
+    localparam int RECORDS = 9;
+    logic [7:0]  footprint[2][RECORDS] = '{'{8'h00, 8'hFF, 8'h00, 8'h00, 8'h00, 8'h3C, 8'h00, 8'h00, 8'h00},
+                                           '{8'h00, 8'h81, 8'hFF, 8'h00, 8'h00, 8'hFF, 8'h00, 8'h00, 8'h00}};
     int          leader[2] = '{0, 6};
     logic [39:0] base[2][RECORDS];
     int          trial_part[4] = '{0, 0, 1, 1};
-    int          trial_record[4] = '{0, 2, 0, 3};
+    int          trial_record[4] = '{0, 6, 0, 6};
     int          start_id;
     int          from;
     int          first;
@@ -598,6 +602,112 @@
 
     straight_line_stream();
     check_stats("distance, straight-line stream", 1);
+
+    // Records of 1 to 9 lines. The model fetches a record only while fewer than 8 lines are planned,
+    // so it stops a stream of short records below 16 ahead. It runs loose here.
+    model.exact = 0;
+    record_size_stream("one-line records", '{8'h00}, 200, 8'h4A);
+    record_size_stream("nine-line records", '{8'hFF}, 12, 8'h4B);
+    record_size_stream("mixed records", '{8'h00, 8'h05, 8'h3E, 8'hFF, 8'h81, 8'h7F, 8'h18}, 21, 8'h4C);
+    check_stats("distance, records of every size", 0);
+  endtask
+
+  // STREAM OF RECORDS OF ANY SIZE
+  // Leader 0 logs records of one footprint pattern, each in a page of its own, one miss every two
+  // cycles. After the last record closes, 18 type-0 misses of thread 7 empty the miss filter, and
+  // thread 1 misses once on the base line of the first record. Credits are always available.
+  // The bench counts lines sent minus first uses of thread 1 in every cycle, which must never pass
+  // 16. With no first use the stream must stop at exactly 16 ahead, so it sends part of a record
+  // when the whole record does not fit. First uses, one at a time, must not restart it while 8 or
+  // more lines are ahead. The use that leaves 7 ahead restarts it, and it must stop again at exactly
+  // 16 ahead.
+  task automatic record_size_stream(string name, logic [7:0] footprints[$], int records, logic [7:0] region);
+    localparam int TID = 1;
+    logic [39:0] bases[$];
+    logic [39:0] lines[$];
+    int          page;
+    int          first_sent;
+    int          first_ahead;
+    int          held_sends;
+    int          held_uses;
+    int          waited;
+    int          second_ahead;
+
+    set_leader(0, 0, 0);
+    page = 1;
+    for (int r = 0; r < records; r++) begin
+      while (hash_set(line_at(region, page, 0)) == FILLER_SET)
+        page++;
+      bases.push_back(line_at(region, page, 0));
+      leader_record(0, bases[r], footprints[r % footprints.size()], 1);
+      page++;
+    end
+    wait_lanes();
+    wait_quiet(80);
+    flush_filter(18);
+    wait_quiet(40);
+    start_watch(TID);
+
+    // no first use: stop at 16 ahead
+    trailer_miss(TID, bases[0]);
+    wait_stopped(TID, 2000, name);
+    first_sent = sends_of[TID];
+    first_ahead = sends_of[TID] - uses_of[TID];
+    note($sformatf("%s: %0d lines sent before the first stop, %0d lines ahead at the first stop", name, first_sent,
+                   first_ahead));
+    if (first_ahead != DIST_LIMIT)
+      fail($sformatf("%s: the stream stopped with %0d lines ahead and no first use, expected %0d", name, first_ahead,
+                     DIST_LIMIT));
+
+    // first uses down to 8 ahead: still stopped
+    held_sends = sends_of[TID];
+    held_uses = 0;
+    while (sends_of[TID] - uses_of[TID] > DIST_RESUME) begin
+      lines.delete();
+      unused_sent(TID, 1, lines);
+      use_lines(TID, lines);
+      held_uses++;
+      cycles(8);
+    end
+    expect_stopped(TID, STOP_SPAN, $sformatf("%s, %0d ahead", name, sends_of[TID] - uses_of[TID]));
+    if (sends_of[TID] != held_sends)
+      fail($sformatf("%s: the stream sent %0d lines during %0d first uses that left 8 or more lines ahead", name,
+                     sends_of[TID] - held_sends, held_uses));
+
+    // the use that leaves 7 ahead restarts it, up to 16 ahead
+    lines.delete();
+    unused_sent(TID, 1, lines);
+    use_lines(TID, lines);
+    wait_sends(TID, held_sends + 1, RESUME_SPAN, $sformatf("%s, restart at 7 ahead", name), waited);
+    wait_stopped(TID, 2000, name);
+    second_ahead = sends_of[TID] - uses_of[TID];
+    note($sformatf("%s: %0d first uses to 8 ahead without a send, restart %0d cycles after the use that left 7 ahead, %0d lines ahead at the second stop, at most %0d ahead",
+                   name, held_uses, waited, second_ahead, watch_max));
+    if (second_ahead != DIST_LIMIT)
+      fail($sformatf("%s: the stream stopped again with %0d lines ahead, expected %0d", name, second_ahead,
+                     DIST_LIMIT));
+    watch_tid = -1;
+  endtask
+
+  // Waits until a thread has sent nothing for longer than the 256-cycle visit bound.
+  task automatic wait_stopped(int tid, int limit, string where);
+    int last;
+    int quiet;
+    int waited;
+    last = sends_of[tid];
+    quiet = 0;
+    waited = 0;
+    while (quiet < STOP_SPAN && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+      if (sends_of[tid] != last) begin
+        last = sends_of[tid];
+        quiet = 0;
+      end else
+        quiet++;
+    end
+    if (quiet < STOP_SPAN)
+      fail($sformatf("%s: thread %0d was still sending after %0d cycles", where, tid, limit));
   endtask
 
   // STRAIGHT-LINE STREAM (S2)
@@ -609,7 +719,7 @@
 
   task automatic straight_line_stream();
     localparam int TID = 2;
-    int          use_count[4] = '{1, 12, 13, 2};
+    int          use_count[4] = '{1, 12, 9, 16};
     logic [39:0] bases[$];
     logic [39:0] lines[$];
     int          ahead;
@@ -638,17 +748,18 @@
     expect_stopped(TID, STOP_SPAN, "straight line, 8 ahead");
     ahead = 8;
 
-    // Each round uses lines until fewer than 8 are ahead, so one record of 9 lines is fetched.
+    // Each round uses lines until fewer than 8 are ahead. The stream then runs to exactly 16 ahead,
+    // keeping part of a 9-line record where the whole would pass 16 and reading the rest later.
     foreach (use_count[round]) begin
       lines.delete();
       unused_sent(TID, use_count[round], lines);
       use_lines(TID, lines, round % 2);
       ahead -= use_count[round];
-      wait_sends(TID, uses_of[TID] + ahead + RESERVE_LINES, RESUME_SPAN,
+      wait_sends(TID, uses_of[TID] + DIST_LIMIT, RESUME_SPAN,
                  $sformatf("straight line, round %0d from %0d ahead", round, ahead), waited);
       if (waited > worst_resume)
         worst_resume = waited;
-      ahead += RESERVE_LINES;
+      ahead = DIST_LIMIT;
       wait_quiet(20);
       expect_ahead(TID, ahead, $sformatf("straight line, round %0d", round));
       expect_stopped(TID, STOP_SPAN, $sformatf("straight line, round %0d, %0d ahead", round, ahead));
@@ -667,10 +778,10 @@
   // are logged, and is left stopped. The probes then charge first uses to each slot by its page tag.
   // Slot s uses pages from 16 * s with bit 6 inverted in odd slots, so that page-tag bit 6 is 1
   // in slots 1, 3, 4 and 6.
-  localparam int SEPARATION    = 72;  // over the 63-record resync window plus one recovered fetch
+  localparam int SEPARATION    = 70;  // over the 63-record resync window; 70 + 13 records a slot reach every bank
   localparam int RESUME_CYCLES = 20;  // the wake on log growth takes 14 to 15 cycles, a sweep visit up to 64
   localparam int WAITS         = 5;
-  localparam int RECORDS_PER_SLOT = 3 + WAITS + 2;
+  localparam int RECORDS_PER_SLOT = 3 + WAITS + 5;
 
   logic [39:0] sweep_records[$];
   int          flush_tid;
@@ -740,12 +851,15 @@
       respond[tid] = 0;
       respond_slot[tid] = -1;
 
-      // two full records, of which the stream fetches one and stops
-      for (int r = 0; r < 2; r++) begin
+      // Records of 7, 9, 7, 9 and 9 lines. The stream fetches the first two and stops at 16 lines
+      // ahead. The next start of the thread recovers it, and it fetches the next two and stops at
+      // 16 again. Either way its last page holds 9 lines. After its probe, a recovered stream
+      // fetches the fifth and stops at 16 with 9 lines in its last page.
+      for (int r = 0; r < 5; r++) begin
         lines.delete();
         lines.push_back(line_at(region, page_base + 10 + r, 0));
         sweep_records.push_back(lines[0]);
-        leader_record(leader, lines[0], 8'hFF, 0);
+        leader_record(leader, lines[0], (r == 0 || r == 2) ? 8'h3F : 8'hFF, 0);
       end
       wait_quiet(80);
       model.check_quiet($sformatf("thread %0d slot %0d stopped", tid, slot));
@@ -755,17 +869,20 @@
                    worst_resume));
 
     // page-tag probes
-    // Two first uses in the page of the stream's last line take it from 9 to 7, so it fetches once more.
+    // Nine first uses in the page of the stream's last line take it from 16 to 7, so it fetches once more.
     for (int slot = 0; slot < 8; slot++) begin
       stream = model.slots[8 * tid + slot];
-      if (stream == null || !stream.valid || !stream.has_page || stream.distance != 9) begin
-        fail($sformatf("bench: thread %0d slot %0d is not stopped at 9 lines for its probe", tid, slot));
+      if (stream == null || !stream.valid || !stream.has_page || !stream.stopped || stream.outstanding != 16) begin
+        fail($sformatf("bench: thread %0d slot %0d is not stopped at 16 lines for its probe", tid, slot));
         continue;
       end
       lines.delete();
       foreach (unused_line[key])
-        if (key[42:40] == 3'(tid) && page_tag(key[39:0]) == stream.page && lines.size() < 2)
+        if (key[42:40] == 3'(tid) && page_tag(key[39:0]) == stream.page && lines.size() < 9)
           lines.push_back(key[39:0]);
+      if (lines.size() != 9)
+        fail($sformatf("bench: thread %0d slot %0d has %0d unused lines in its page, expected 9", tid, slot,
+                       lines.size()));
       use_lines(tid, lines, slot % 2);
       wait_quiet(40);
       model.check_quiet($sformatf("thread %0d slot %0d probe", tid, slot));
@@ -833,6 +950,9 @@
     wait_lanes();
     wait_quiet(300);
     model.check_quiet("trailer at lag 1");
+    // The LEADER write ends thread 1's stream, which would otherwise replay the chain below up to
+    // 16 lines ahead and turn the chain's first lines into duplicates.
+    set_leader(0, 0, 0);
 
     // resync while replaying (R5)
     for (int r = 0; r < 80; r++) begin
@@ -1075,7 +1195,9 @@
     trailer_miss(0, a[3], 1);
     wait_quiet(40);
     model.check_quiet("thread 0 resync in part 0");
-    use_all_sent(0);
+    // Nine uses take thread 0 from 16 to 7 lines ahead, so it fetches a[5] and stops at 16 before
+    // a[6], where thread 4 opens below.
+    use_some_sent(0, 9);
     model.check_quiet("thread 0 after its resync");
 
     // thread 3 in part 1 resyncs after thread 4 opens in part 0
@@ -1097,6 +1219,18 @@
     foreach (unused_line[key])
       if (key[42:40] == 3'(tid))
         lines.push_back(key[39:0]);
+    use_lines(tid, lines);
+    wait_quiet(40);
+  endtask
+
+  // first uses of a number of lines sent to a thread and not yet used
+  task automatic use_some_sent(int tid, int count);
+    logic [39:0] lines[$];
+    foreach (unused_line[key])
+      if (key[42:40] == 3'(tid) && lines.size() < count)
+        lines.push_back(key[39:0]);
+    if (lines.size() < count)
+      fail($sformatf("bench: thread %0d has %0d unused lines, %0d wanted", tid, lines.size(), count));
     use_lines(tid, lines);
     wait_quiet(40);
   endtask
@@ -1248,8 +1382,9 @@
   // STOPPED STREAM UNDER STREAM STARTS (S3)
   // Stream C of thread 5 is stopped with 16 lines ahead. Lane 0 then carries a trailer miss of
   // another thread every cycle, each a hit that opens or re-synchronises a stream, while lane 1
-  // carries C's 16 first uses in 16 cycles. C must still be visited, resume and send its next
-  // record. Two more uses then take it from 9 to 7, which shows that no use was lost.
+  // carries C's 16 first uses in 16 cycles. C must still be visited, resume and run to 16 lines
+  // ahead again, cutting its second record after 7 lines. Nine more uses then take it from 16 to 7,
+  // which shows that no use was lost: it sends the rest of the cut record and runs to 16 again.
   task automatic visit_under_starts();
     localparam int C_TID = 5;
     localparam int HITS = 48;
@@ -1292,8 +1427,8 @@
     if (lane_q0.size() == 0)
       fail("bench: lane 0 ran out of trailer misses before C's last first use");
 
-    // C resumes from 0 and stops at 9
-    wait_sends(C_TID, uses_of[C_TID] + RESERVE_LINES, RESUME_SPAN, "stream C after 16 uses under stream starts", waited);
+    // C resumes from 0 and stops at 16
+    wait_sends(C_TID, uses_of[C_TID] + DIST_LIMIT, RESUME_SPAN, "stream C after 16 uses under stream starts", waited);
     note($sformatf("stream C resumed %0d cycles after its last first use", waited));
     wait_lanes();
     wait_quiet(40);
@@ -1306,14 +1441,14 @@
     if (stat_value[REG_STARTS] - starts_before < 6)
       fail($sformatf("bench: only %0d streams opened or re-synchronised during C's uses",
                      stat_value[REG_STARTS] - starts_before));
-    expect_ahead(C_TID, RESERVE_LINES, "stream C after its resume");
-    expect_stopped(C_TID, STOP_SPAN, "stream C at 9 ahead");
+    expect_ahead(C_TID, DIST_LIMIT, "stream C after its resume");
+    expect_stopped(C_TID, STOP_SPAN, "stream C at 16 ahead");
 
-    // two more uses, 7 ahead
+    // nine more uses, 7 ahead
     lines.delete();
-    unused_sent(C_TID, 2, lines);
+    unused_sent(C_TID, 9, lines);
     use_lines(C_TID, lines, 1);
-    wait_sends(C_TID, uses_of[C_TID] + 7 + RESERVE_LINES, RESUME_SPAN, "stream C from 7 ahead", waited);
+    wait_sends(C_TID, uses_of[C_TID] + DIST_LIMIT, RESUME_SPAN, "stream C from 7 ahead", waited);
     wait_quiet(40);
     expect_ahead(C_TID, DIST_LIMIT, "stream C after its second resume");
     if (watch_max > DIST_LIMIT)
@@ -1327,7 +1462,7 @@
   // stream I, which must then be freed within the 256-cycle visit bound.
   task automatic lapped_under_traffic();
     localparam int IDLE_TID = 4;
-    localparam int FLOOD = 1100;
+    localparam int FLOOD = 1400;  // lasts past the free, which takes up to 300 cycles
     localparam int LAP_COUNT = 2 + 1024;  // stream I's position plus the part size
     int          busy[4] = '{1, 2, 3, 5};
     logic [39:0] idle_base[2];
@@ -1346,7 +1481,7 @@
     leader_record(0, idle_base[0], 8'hFF, 0);
     leader_record(0, idle_base[1], 8'hFF, 0);
     wait_lanes();
-    straight_line(6, 8'h6D, 3, 20, busy_base);
+    straight_line(6, 8'h6D, 3, 35, busy_base);
     wait_lanes();
     flush_filter();
     wait_quiet(80);
@@ -1355,21 +1490,23 @@
     trailer_miss(IDLE_TID, idle_base[0]);
     wait_quiet(40);
     foreach (busy[b]) begin
-      trailer_miss(busy[b], busy_base[35 * b]);
+      trailer_miss(busy[b], busy_base[60 * b]);
       cycles(4);
     end
     reg_read(REG_FREED, freed_before);
     reg_read(REG_USES_LOST, lost_before);
 
     // Record flood on lane 0. Lane 1 carries misses that recover the busy streams and first uses,
-    // which leave some busy stream with events to apply in every cycle.
+    // which leave some busy stream with events to apply in every cycle. One event in eight is a
+    // first use, so a busy stream reaches 16 lines ahead and stops, and its next miss restarts it
+    // from 0.
     for (int i = 0; i < FLOOD; i++) begin
       push(0, filler_line(), 0);
-      if (i % 2 == 0) begin
+      if (i % 32 != 1) begin
         flush_count++;
-        push(1, {8'hF7, 24'(flush_count), 8'h00}, busy[(i / 2) % 4]);
+        push(1, {8'hF7, 24'(flush_count), 8'h00}, busy[i % 4]);
       end else
-        push(1, busy_base[i % busy_base.size()] + 1, busy[(i / 2) % 4], 1);
+        push(1, busy_base[i % busy_base.size()] + 1, busy[(i / 32) % 4], 1);
     end
     flood_start = cycle;
     both_start = both_sent_cycles;
@@ -1391,7 +1528,10 @@
     if (freed_at < 0)
       fail($sformatf("idle stream of thread %0d not freed within %0d cycles after the log overtook it", IDLE_TID,
                      RESUME_SPAN));
-    if (10 * (both_sent_cycles - both_start) < 9 * (cycle - flood_start))
+    // A stream that stops at 16 lines ahead cuts a record and reads its rest after a recovery, so each
+    // stop takes three reads and three visits: this load keeps both channels sending in about 90%
+    // of the cycles, and the case asks for 85%.
+    if (20 * (both_sent_cycles - both_start) < 17 * (cycle - flood_start))
       fail($sformatf("bench: both channels sent in only %0d of %0d cycles while the log overtook stream I",
                      both_sent_cycles - both_start, cycle - flood_start));
     wait_lanes();
@@ -1428,7 +1568,7 @@
     localparam int FREE_BOUND  = 5 + 256 + 3 + 3;
     localparam int TAIL        = FREE_BOUND + 150;  // records logged after the lap
     localparam int FLOOD       = LAP_COUNT - 2 + TAIL;
-    localparam int BUSY_OFFSET = 52;        // records between the busy streams' starts
+    localparam int BUSY_OFFSET = 60;        // records between the busy streams' starts
     int          busy[4] = '{1, 2, 3, 5};
     logic [39:0] idle_base[2];
     logic [39:0] busy_base[$];
@@ -1451,7 +1591,7 @@
     leader_record(0, idle_base[0], 8'hFF, 0);
     leader_record(0, idle_base[1], 8'hFF, 0);
     wait_lanes();
-    straight_line(6, 8'h64, 3, 30, busy_base);
+    straight_line(6, 8'h64, 3, 35, busy_base);
     wait_lanes();
     flush_filter();
     wait_quiet(80);
@@ -1466,14 +1606,15 @@
     reg_read(REG_FREED, freed_before);
     reg_read(REG_LOG_DROPS, drops_before);
 
-    // A leader record a cycle on lane 0, and an event of a busy stream a cycle on lane 1
+    // A leader record a cycle on lane 0, and an event of a busy stream a cycle on lane 1: seven
+    // misses that recover a stopped stream for each first use, as above.
     for (int i = 0; i < FLOOD; i++) begin
       push(0, filler_line(), 0);
-      if (i % 2 == 0) begin
+      if (i % 32 != 1) begin
         flush_count++;
-        push(1, {8'hF7, 24'(flush_count), 8'h00}, busy[(i / 2) % 4]);
+        push(1, {8'hF7, 24'(flush_count), 8'h00}, busy[i % 4]);
       end else
-        push(1, busy_base[(7 * i) % busy_base.size()] + 1, busy[(i / 2) % 4], 1);
+        push(1, busy_base[(7 * i) % busy_base.size()] + 1, busy[(i / 32) % 4], 1);
     end
     flood_start = cycle;
     both_start = both_sent_cycles;
@@ -1520,7 +1661,7 @@
                      IDLE_TID, late_ask, FREE_BOUND));
     if (events_ended)
       fail("bench: lane 1 ran out of events before stream I was freed or the bound ran out");
-    if (10 * window_both < 9 * (window_end - flood_start))
+    if (20 * window_both < 17 * (window_end - flood_start))
       fail($sformatf("bench: both channels sent in only %0d of %0d cycles while the log overtook stream I",
                      window_both, window_end - flood_start));
     wait_lanes();
@@ -1829,6 +1970,7 @@
     one_channel_stalled();
     check_stats("after the stalled channels", 1);
     core_reset_in_traffic();
+    reset_across_handshake();
 
     // register-port reset alone
     set_leader(0, 3, 1);
@@ -2066,6 +2208,82 @@
     if (value !== previous)
       fail($sformatf("core outputs changed from %b to %b between core_clk edges, %s", previous, value, where));
   endfunction
+
+  // CORE RESET ACROSS A REGISTER HANDSHAKE
+  // A write of 0 to CTRL is made while core_rst_n falls 1 to 41 core_clk edges after reg_req rises
+  // and stays low for 3 to 12 edges. In the first pass the master holds reg_req for 4 reg_clk edges
+  // after it sees reg_ack, in the second it lowers reg_req at once. An ID read is raised one reg_clk
+  // cycle after reg_ack is seen low. A write acknowledged before the pin fell was performed before
+  // the reset, and only then, so CTRL reads its reset value 1 after the clear pass. A write not yet
+  // acknowledged may have been performed before or after the reset, so CTRL reads 1 or 0.
+  // The response bound holds only with the core domain out of reset, so it is off for both accesses.
+  localparam int CUT_STARTS = 41;
+  localparam int CUT_HOLD   = 4;  // reg_clk edges
+
+  task automatic reset_across_handshake();
+    int      acked_first;
+    int      written_after;
+    for (int pass = 0; pass < 2; pass++) begin
+      acked_first = 0;
+      written_after = 0;
+      for (int start = 0; start < CUT_STARTS; start++)
+        cut_handshake(pass == 0 ? CUT_HOLD : 0, start, pass == 0 ? 3 + start % 10 : 3 + (start + 6) % 10,
+                      acked_first, written_after);
+      note($sformatf("core reset across a CTRL write, request held %0d edges: %0d cases, %0d acknowledged before the pin fell, %0d written after the reset",
+                     pass == 0 ? CUT_HOLD : 0, CUT_STARTS, acked_first, written_after));
+    end
+    check_stats("after the resets across register handshakes", 1);
+  endtask
+
+  task automatic cut_handshake(int hold, int start, int low_edges, inout int acked_first, inout int written_after);
+    logic [31:0] id_value;
+    logic [31:0] ctrl_value;
+    realtime     request_at;
+    bit          acked;
+    string       where;
+    where = $sformatf("core reset %0d core_clk edges after a CTRL write request, %0d edges low, request held %0d reg_clk edges",
+                      start + 1, low_edges, hold);
+    u_reg.bound_check = 0;
+    acked = 0;
+    fork
+      begin
+        reg_write(REG_CTRL, 32'h0, hold);
+        reg_read(REG_ID, id_value);
+      end
+      begin
+        @(posedge reg_req);
+        request_at = $realtime;
+        repeat (start)
+          @(posedge core_clk);
+        fork
+          core_reset(low_edges);
+          begin
+            @(negedge core_rst_n);
+            acked = u_reg.ack_time > request_at;
+          end
+        join
+      end
+    join
+    wait_open();
+    u_reg.bound_check = 1;
+    reg_read(REG_CTRL, ctrl_value);
+    if (id_value !== ID_VALUE)
+      fail($sformatf("%s: the ID read after the handshake gave %h", where, id_value));
+    if (acked) begin
+      acked_first++;
+      if (ctrl_value !== 32'h1)
+        fail($sformatf("%s: CTRL reads %h after a write acknowledged before the pin fell, expected its reset value 1",
+                       where, ctrl_value));
+    end else if (ctrl_value === 32'h0) begin
+      written_after++;
+    end else if (ctrl_value !== 32'h1)
+      fail($sformatf("%s: CTRL reads %h, expected 1 or 0", where, ctrl_value));
+    if (ctrl_value !== 32'h1) begin
+      model.enable = 0;
+      reg_write(REG_CTRL, 32'h1);
+      model.enable = 1;
+    end
+  endtask
 
   // PORT RESET WITH THE ACKNOWLEDGE HIGH (S4)
   // A read is acknowledged and its request still high when reg_rst_n falls between reg_clk edges.
@@ -2320,6 +2538,110 @@
     model.check_quiet("traffic after BIST");
     expect_reg(REG_BIST_STATUS, 32'h22, "BIST_STATUS kept after traffic");
     check_stats("mbist", 1);
+    bist_under_load();
+  endtask
+
+  // BIST STARTED UNDER LOAD
+  // Leader 0 logs two chains of 24 records of 9 lines, and streams of threads 1 and 2 replay one
+  // chain each. First uses return on both lanes 2 cycles after each request and the receivers free
+  // each entry 1 cycle after it is queued, so both channels send in most cycles. BIST_CTRL is then
+  // written, 10 times with the write at a different delay into the load. BIST clears the log and
+  // the index, so each run logs its own chains. The receivers fail a request made while
+  // pfK_credit_ready is low ("sent without a credit"), which covers the first cycle of BIST.
+  // Records and first uses still in the pipeline when BIST starts are not counted in the statistics,
+  // and the interface gives no rule for them, so the model runs loose here and only the counts
+  // taken at the ports are compared.
+  localparam int LOADED_BISTS = 10;
+  localparam int LOAD_RECORDS = 24;
+
+  task automatic bist_under_load();
+    logic [31:0] status;
+    logic [39:0] chain[2][LOAD_RECORDS];
+    logic [7:0]  region;
+    int          waited;
+    int          close_cycle;
+    int          load_cycle;
+    int          last_open[2];
+    int          both_cycles;
+    int          busy_starts;
+    model.exact = 0;
+    u_rx0.latency_min = 1;
+    u_rx1.latency_min = 1;
+    use_delay = 2;
+    busy_starts = 0;
+    for (int run = 0; run < LOADED_BISTS; run++) begin
+      set_leader(0, 0, 0);
+      region = 8'hC0 + 8'(run);
+      for (int c = 0; c < 2; c++)
+        for (int r = 0; r < LOAD_RECORDS; r++) begin
+          chain[c][r] = line_at(region, 1 + 8 * c + r / 4, (r % 4) * 16);
+          leader_record(0, chain[c][r], 8'hFF, 0);
+        end
+      flush_filter();
+      wait_quiet(80);
+      respond[1] = 1;
+      respond[2] = 1;
+      push(0, chain[0][0], 1);
+      push(1, chain[1][0], 2);
+      waited = 0;
+      while (!(pf0_valid === 1'b1 && pf1_valid === 1'b1) && waited < 200) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (waited >= 200)
+        fail($sformatf("bench: both channels never sent in one cycle before BIST start %0d", run));
+      load_cycle = cycle;
+      cycles(3 * run);
+
+      // the cycle in which pfK_credit_ready is first low
+      close_cycle = -1;
+      fork
+        begin
+          int closing;
+          closing = 0;
+          while (pf0_credit_ready === 1'b1 && pf1_credit_ready === 1'b1 && closing < 400) begin
+            @(negedge core_clk);
+            closing++;
+          end
+          close_cycle = cycle;
+        end
+      join_none
+      run_bist(status, 0);
+      respond[1] = 0;
+      respond[2] = 0;
+      if (status[13:2] !== 12'h000)
+        fail($sformatf("BIST start %0d under load reports failing macros %h", run, status[13:2]));
+
+      // load from the first cycle with both channels sending to the last open cycle
+      last_open = '{0, 0};
+      both_cycles = 0;
+      for (int i = sent_log.size() - 1; i >= 0 && sent_log[i].cycle >= load_cycle; i--)
+        if (sent_log[i].cycle < close_cycle) begin
+          if (sent_log[i].cycle == close_cycle - 1)
+            last_open[sent_log[i].channel]++;
+          if (sent_log[i].channel == 1 && i > 0 && sent_log[i - 1].cycle == sent_log[i].cycle)
+            both_cycles++;
+        end
+      if (last_open[0] + last_open[1] > 0)
+        busy_starts++;
+      note($sformatf("BIST start %0d under load: pfK_credit_ready low from cycle %0d, requests in the last open cycle %0d and %0d, both channels sent in %0d of the %0d cycles before",
+                     run, close_cycle, last_open[0], last_open[1], both_cycles, close_cycle - load_cycle));
+    end
+    note($sformatf("BIST under load: a request was sent in the last open cycle before %0d of %0d BIST starts", busy_starts,
+                   LOADED_BISTS));
+    if (busy_starts < LOADED_BISTS / 2)
+      fail($sformatf("bench: a request was sent in the last open cycle before only %0d of %0d BIST starts", busy_starts,
+                     LOADED_BISTS));
+    u_rx0.latency_min = 2;
+    u_rx1.latency_min = 2;
+
+    // port counts
+    wait_quiet(40);
+    read_stats();
+    compare_stat("BIST under load", "STAT_ACCEPTED", stat_value[REG_ACCEPTED], model.st_accepted);
+    compare_stat("BIST under load", "STAT_FILTERED", stat_value[REG_FILTERED], model.st_filtered);
+    compare_stat("BIST under load", "STAT_SENT0", stat_value[REG_SENT0], model.st_sent[0]);
+    compare_stat("BIST under load", "STAT_SENT1", stat_value[REG_SENT1], model.st_sent[1]);
   endtask
 
   // WORKLOAD
