@@ -154,6 +154,7 @@ The receiver returns a credit with ``pfK_credit`` high for one cycle when it fre
 - When ``pfK_credit_ready`` rises, the receiver returns one credit for each entry that is free at that time, and later one for each entry as it frees.
 - A credit pulse that would take the counter above 8 is an error. The counter stays at 8 and the sticky flag ``STATUS.credit_error`` of the channel is set.
 - A request is sent only when the counter is above 0 at the start of the cycle. A credit pulse in the same cycle is counted from the next cycle on.
+- ``pfK_valid`` is low in every cycle in which ``pfK_credit_ready`` is low, including the first cycle of BIST, of a clear pass and of a core reset.
 
 Within a channel the records of one stream go out in the order they were fetched, each record's lines as below, except that start records can go ahead of a partly sent record.
 There is no order between the channels.
@@ -322,7 +323,9 @@ Each stream has a distance counter ``D`` that counts lines sent and not yet used
 - A replayed record reserves 9 lines (its own line and 8 footprint lines) when it is fetched.
 - When a record is expanded, the lines it will not send are released. A line dropped by the duplicate filter is released.
 - A first use charged to the stream lowers ``D`` by 1. ``D`` never goes below 0.
-- A stream fetches its next record only while ``D`` is below 8, so ``D`` never passes 16. The stream is *stopped* while ``D`` is 8 or more.
+- A stream has at most one replayed record fetched and not yet expanded. With no record of the stream in flight, ``D`` counts the lines sent or queued and not yet used, the lines *ahead*.
+- A stream *stops* when its lines ahead reach 16, and resumes when they fall below 8. Until it stops, it fetches its next record while fewer than 16 lines are ahead.
+- A fetched record keeps only the lines that fit under 16 lines ahead, ``16 - D``. The stream fetches a record cut there again when it resumes, and sends the rest from the first line not yet sent. So a stream never has more than 16 lines ahead, and stops at exactly 16 for every record size.
 - A replayed record sends its own line and then its footprint lines that lie in its 4 KB page, in ascending order.
 - A stream that reaches the newest record waits. It resumes within 20 cycles after its part logs the next record. A stream that the log overtakes by its part's size is freed.
 - Lines of records already fetched are still sent after their stream is replaced, re-synchronised or freed.
@@ -349,6 +352,7 @@ Core reset alone (``core_rst_n`` low, ``reg_rst_n`` high):
 - After the pin rises, the 12 macros are cleared (256 cycles). Then ``STATUS.clear_done`` is 1 and ``missK_ready`` and ``pfK_credit_ready`` rise.
 - Credit counters restart from 0. The receiver returns its free entries when ``pfK_credit_ready`` rises.
 - A register access that arrives during the core reset waits, with ``reg_ack`` low, until the core domain leaves reset, and is then performed. Registers hold their reset values at that time.
+- A handshake that the core reset cuts is neither repeated nor lost: an access performed before the reset keeps ``reg_ack`` high until ``reg_req`` falls, even while the reset lasts, and is not performed again.
 
 Register-port reset alone (``reg_rst_n`` low, ``core_rst_n`` high):
 

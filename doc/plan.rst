@@ -39,8 +39,8 @@ Index entry, 32 bits, two per macro word (low half even way, high half odd way):
 The set is ``line[7:0] ^ line[15:8] ^ line[23:16] ^ line[31:24] ^ line[39:32]`` and the tag is ``line[39:20] ^ line[19:0]``.
 Different lines can share set and tag, so every hit is confirmed against the full line in the record.
 
-Context word A (``u_ctx_a``, written only by ``ipf_replay``): ``valid``, ``gen[2:0]``, ``tid[2:0]``, ``part``, ``leader[2:0]``, ``ptr[12:0]`` in the low 24 bits.
-Context word B (``u_ctx_b``, written only by ``ipf_lag_est``): ``lag[11:0]``, ``dist[4:0]``, ``stop``, ``useful[7:0]``, ``epoch[2:0]``, ``shadow[12:0]`` and ``part``.
+Context word A (``u_ctx_a``, written only by ``ipf_replay``): ``valid``, ``gen[2:0]``, ``tid[2:0]``, ``part``, ``leader[2:0]``, ``ptr[12:0]`` in the low 24 bits, and ``last[12:0]``, the record read last, above them.
+Context word B (``u_ctx_b``, written only by ``ipf_lag_est``): ``flight[1:0]``, ``lag[11:0]``, ``dist[4:0]``, ``stop``, ``useful[7:0]``, ``epoch[2:0]``, ``shadow[12:0]`` and ``part``.
 The layouts are the packed structs ``ctx_word_a_t`` and ``ctx_word_b_t`` in ``ipf_pkg``. Unused bits are written 0.
 
 A context (stream) id is ``{thread, slot}``: 64 contexts, 8 per thread.
@@ -177,7 +177,7 @@ Confirm and open, cycle 6:
 Replay step:
 
 - R0: pick the next runnable context round-robin among those that are valid and not being opened, when a lane has at least two free entries (one entry stays free for a start). Read word A. The lag estimator clears the context's runnable bit.
-- R1: take word A, or the word written in the previous cycle when it was the same context (bypass). When the position's record is written and the context is not lapped, request the history read. When granted, write word A with the next position, send a reservation event, and register the lane tags (kind replay). A refused request, or one that finds no lane with two free entries, is held and retried, and R0 waits.
+- R1: take word A, or the word written in the previous cycle when it was the same context (bypass). When the position's record is written and the context is not lapped, request the history read. When granted, write word A with the next position and the position read as ``last``, send a reservation event, and register the lane tags (kind replay) with the context's room and skip count. A context whose ``again`` flag is set reads ``last`` again and keeps its position. A refused request, or one that finds no lane with two free entries, is held and retried, and R0 waits.
 - A trailer miss of a thread with a valid current context sends a recover event for that context.
 - A free event from the lag estimator clears the context's valid bit, and the thread's current context if it is that one. An open in the same cycle wins.
 
@@ -209,6 +209,9 @@ Events are collected in flops from all sources in the cycle they occur:
    * - Recover
      - ``ipf_replay``, trailer miss
      - when the context is stopped, its counter is set to 0 at the visit
+   * - Record end
+     - each lane's release event
+     - ``end`` count, subtracted from ``flight`` at the visit; sets or clears the context's ``again`` flag and skip count at once
    * - Open
      - ``ipf_replay`` at confirm
      - accumulators cleared, entry into the 4-entry open queue
@@ -231,9 +234,10 @@ The update, in one cycle:
 - ``shadow`` (the replay position as the estimator knows it) steps by the reservation. At an open it is loaded from the open queue.
 - ``lag = count - shadow`` of the context's part, one 12-bit add.
 - ``dist = max(0, base + 9 * res - rel - use)``, where ``base`` is the stored ``dist``, 0 after a recover of a stopped context, or 8 or 16 at an open.
-- ``stop = dist >= 8``.
+- ``flight`` steps by the reservation and back by the record ends. At an open it is 1 or 2.
+- With ``flight`` at 0: ``stop`` is set when ``dist >= 16`` and cleared when ``dist < 8``; otherwise it is kept. At an open it starts clear. The room ``16 - dist``, at most 9, goes to the context's room flop.
 - ``useful`` is first halved once for each step of the thread's epoch since the context's own epoch, then increased by ``use``, saturating at 255. Reaching 255 steps the thread's epoch and halves the count, so all the thread's counts halve as they are visited. An open or a re-synchronisation starts the usefulness count from 0.
-- The context is freed when ``lag`` reaches the part size. It is runnable when it is valid, not freed, ``lag > 0`` and ``dist < 8``, and it was not picked since its accumulators were taken.
+- The context is freed when ``lag`` reaches the part size. It is runnable when it is valid, not freed, ``lag > 0`` or its ``again`` flag is set, ``flight`` is 0 and ``stop`` is clear, and it was not picked since its accumulators were taken.
 - The thread's victim register holds a slot and its key ``{~stop, useful}``. A visit of the victim slot updates the key. A visit with a lower key takes the register. An open of the victim slot sets the key to its maximum.
 
 Distance counter
@@ -242,17 +246,23 @@ Distance counter
 The counter follows "WearCore: A Core for Wearable Workloads", Section 4 and Figure 3: it counts up on fill and down on first use, stops a stream at 16 lines ahead and resumes it below 8.
 Records here carry up to 9 lines, and a record's line count is known only after it is read.
 So the counter includes reservations: a fetch reserves 9 lines, expansion releases the ones not sent, and a line counts from its reservation until its first use.
-A stream fetches only while ``dist < 8``, so ``dist`` and the lines truly ahead never exceed 8 + 9 - 1 = 16.
+Word B's ``flight`` counts the stream's records fetched and not yet expanded: an open sets it to 1 or 2, a fetch adds 1, and each record's release event from a lane takes 1 off.
+With ``flight`` at 0, ``dist`` counts the lines ahead, and only then does a visit decide the stop: ``stop`` is set when ``dist`` reaches 16 and cleared when it falls below 8.
+A stream is runnable only with ``flight`` at 0 and ``stop`` clear, so it has at most one record in flight and fetches while fewer than 16 lines are ahead.
+Each visit stores the room ``16 - dist`` (at most 9) in a flop of the context. The fetch carries it and the skip count to the lane, which keeps the mask lines ranked from ``skip`` to ``skip + room - 1`` and cuts the lines above them.
+A cut sets the context's ``again`` flag and its skip count to ``skip + room``. The next fetch of the stream reads the record again from word A's ``last`` field, keeps its pointer and the shadow, and sends the lines from the skip count on.
+So a stream never has more than 16 lines ahead, and stops at exactly 16 for every record size.
 A stream start counts 8 lines for record ``p`` (its own line is the demand miss) and 8 for record ``p + 1``, which drops its ninth line, so a start also stays within 16.
-The stream is stopped while ``dist`` is 8 or more and resumes below 8. A demand miss of the thread while its current stream is stopped resets the counter, as the reference recovers from a stale count.
+A trailer miss that passes the filter, of a thread whose current stream is stopped, resets the counter, as the reference recovers from a stale count.
 
 Bounds of the accumulators:
 
-- ``res`` is 1 bit. A pick clears the runnable bit and only a visit sets it again, so a context has at most one reservation between visits.
+- ``res`` is 1 bit. A pick clears the runnable bit and only a visit sets it again, so a context has at most one reservation between visits. ``again`` is 1 bit beside it: the reservation reads the record again, so the shadow does not step.
+- ``end`` is 2 bits: the record ends between visits are at most the records in flight, 2.
 - ``rel`` is 5 bits. Releases never exceed the lines reserved and not yet released, which is at most 16 after an open and 9 + 7 after a fetch, so at most 25 between visits.
 - ``use`` is 5 bits and saturates at 31. Since ``base + 9 * res - rel`` is at most 25, any count of 25 or more gives ``dist = 0``, so saturation changes no counter. It can only undercount usefulness, which needs more than 31 first uses of one stream between two visits.
 
-RTL assertions check the ``res`` and ``rel`` bounds and that ``dist`` never exceeds 16.
+RTL assertions check the ``res``, ``rel`` and ``flight`` bounds, that ``dist`` never exceeds 16 with no record in flight and 25 with one, and that a cut leaves lines of its record.
 
 First-use attribution errors. The interface carries no stream tag. A first use is charged wrongly when two streams of one thread last sent lines in pages with equal low 12 page bits, or when the stream that sent the line has since sent a line in another page and no other stream matches, so the current stream is charged. The counter clamps at 0, and a demand miss recovers a stream left stopped.
 
@@ -262,7 +272,8 @@ Issue lanes (``ipf_issue_lane``, two)
 - The input register takes the crossbar's record and the tag in cycle 5.
 - In cycle 6 the record is confirmed: replay records by sequence tag and leader, start-first records also by the full line against the demand miss, start-second records by their own check and the start-first record's result from the other lane.
 - The line mask has bit 0 for the own line (not for start-first) and bit ``i + 1`` for each footprint bit whose line lies in the page. Start records keep at most 8 lines. A failed record has an empty mask.
-- The release event carries the reservation (9, or 8 for start records) minus the lines in the mask.
+- A replay record keeps the mask lines ranked from the fetch's skip count to skip + room - 1, where a line's rank is the number of mask lines below it. Lines ranked above are cut. Start records keep every line.
+- The release event carries the reservation (9, or 8 for start records) minus the lines kept, whether lines were cut, and the skip count for the next read.
 - A 4-entry queue holds records with their remaining mask, context and generation. Start records go in at the head, ahead of a partly sent record. Others go in at the tail. There is no bound on how long start records can hold back a partly sent record.
 - Each cycle the line register, when free or taken, loads the lowest remaining line of the head record. A record arriving in cycle 6 can be the head at once, so a start's first line reaches the line register in cycle 6.
 - ``free`` is 4 minus the queued records minus the input register.
@@ -278,7 +289,7 @@ Credits (``ipf_credit``, one per channel)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - ``pfK_credit_ready`` is a flop loaded with ``open`` and gated by ``port_rst_n``. While it is low the counter is 0.
-- A line is sent when the line register is valid, not a duplicate and the counter is above 0. The output register then holds it for one cycle with ``pfK_valid`` high, and a fill event goes to the lag estimator.
+- A line is sent when the line register is valid, not a duplicate, the counter is above 0 and ``open`` is high, so that ``pfK_valid`` and ``pfK_credit_ready`` change at the same edge and no request leaves in the first cycle with the port closed. A line is taken, and a duplicate released, only while ``open`` is high. The output register then holds it for one cycle with ``pfK_valid`` high, and a fill event goes to the lag estimator.
 - A duplicate is taken from the line register and reported as a one-line release.
 - The counter adds credit pulses and subtracts sends. A pulse at 8 in a cycle without a send sets the sticky error flag and the counter stays at 8.
 
@@ -286,7 +297,7 @@ Register port (``ipf_regport``, ``ipf_regfile``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - ``ipf_regport`` (``reg_clk``) registers ``reg_req`` and captures ``reg_we``, ``reg_addr`` and ``reg_wdata`` when it rises. The registered request is the level that crosses to the core domain. The captured fields are held while it is high.
-- ``ipf_regfile`` (``core_clk``) synchronises the level with ``ipf_sync2``. On the rising level it performs the access and sets its acknowledge level. When the request level falls it clears it.
+- ``ipf_regfile`` (``core_clk``) synchronises the level with ``ipf_sync2``. On the rising level it performs the access and sets its acknowledge level. When the request level falls it clears it. The synchroniser has no reset, and a core reset clears the acknowledge level only once the request level is low, so an access acknowledged before the reset is not made again after it.
 - ``ipf_regport`` synchronises the acknowledge level. ``reg_ack`` follows it. ``reg_rdata`` loads the core's read data when the acknowledge rises.
 - The captured fields and the read data are held stable by the handshake while the other domain reads them, so they cross without synchronisers.
 
@@ -443,7 +454,7 @@ The numbers are those of ``mutants/mutants.csv`` in the run of that seed.
      - Both receivers keep their entries and four starts fill both lanes. A start at the newest record must be dropped and counted in ``STAT_START_DROPS``.
      - Seed 2 #9 (``ipf_issue_lane.sv:276``, lane 1 reports one free entry too many).
    * - ``duplicate_releases`` (``latency``)
-     - Two stopped streams at exactly 8 lines ahead. A second start at a record pair sends only duplicates, 8 on each channel. Its stream must resume with the next record, and the stopped streams must send nothing. ``STAT_DUPLICATES`` is now compared with the model in every exact check.
+     - Two stopped streams at exactly 8 lines ahead. A second start at a record pair sends only duplicates, 8 on each channel. Its stream must resume with the next record and run to 16 lines ahead, and the stopped streams must send nothing. ``STAT_DUPLICATES`` is now compared with the model in every exact check.
      - Seed 2 #21 (``ipf_lag_est.sv:302``, channel 1 duplicates also released to context 55). Seed 3 #4 (``ipf_lag_est.sv:302``, channel 0 duplicates also released to context 37). Seed 3 #29 (``ipf_lag_est.sv:152``, bit 4 of channel 0's release context stuck at 1).
    * - ``lapped_with_uses`` (``contention``)
      - With ``CTRL.enable`` at 0, a stream receives a first use in every cycle while the log overtakes it, so it is visited in successive cycles. ``STAT_FREED`` must step by exactly 1. The case runs twice, two cycles apart in the estimator's 4-cycle frame.
@@ -497,6 +508,34 @@ Survivors left
    * - 3 #102
      - ``ipf_credit.sv:103``, ``drop_ctx`` and ``drop_gen`` loaded in every cycle
      - Equivalent. Both are read only with ``drop_valid``, which is set exactly when the original loads them, so their value is the same whenever it is used.
+
+Tests of the RTL repairs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each repair of the frozen RTL (section RTL freeze) has a test section in an existing run. Each section was run on the RTL of commit ``4d8d6c4`` with only the repaired files put back, and failed there; it passes on the repaired RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Section (run)
+     - What it checks
+     - First failures on the RTL of ``4d8d6c4``
+   * - ``reset_across_handshake`` (``resets``)
+     - A CTRL write of 0 while ``core_rst_n`` falls 1 to 41 ``core_clk`` edges after ``reg_req`` rises and stays low 3 to 12 edges, with the request held 4 ``reg_clk`` edges after ``reg_ack`` and lowered at once: 82 cases. An ID read follows each handshake. A write acknowledged before the pin fell must leave CTRL at its reset value 1, the ID read must return ``0x4F495046``, and ``reg_ack`` must not fall while ``reg_req`` is high. The harness also fails a rise of ``reg_ack`` during a core reset for a request raised during it.
+     - ``reg_ack fell while the request was high``; ``the ID read after the handshake gave 00000001``; ``CTRL reads 00000000 after a write acknowledged before the pin fell``.
+   * - ``bist_under_load`` (``mbist``)
+     - Ten BIST starts, 0 to 27 cycles after both channels first send together, with two replaying streams, first uses and credits returned quickly. The receivers fail a request while ``pfK_credit_ready`` is low.
+     - ``request for line c000000053 sent without a credit``, in all 10 starts.
+   * - ``record_size_stream`` (``distance``)
+     - Leader 0 logs 200 records of 1 line, of 9 lines, and of mixed sizes, each in a new page. Thread 1's stream must send exactly 16 lines and stop with no first use, resume only after first uses take it below 8, run to exactly 16 again, and never have more than 16 lines ahead.
+     - ``one-line records: the stream stopped with 8 lines ahead and no first use, expected 16``; the same for mixed records (9).
+
+The reference model follows the 16-line rule: it plans whole records until 16 lines are planned ahead, accepts the last record partly sent while its stream has 8 or more lines sent and not used, checks the order of a record read in parts on each channel, and counts a first use of a line fetched and not yet sent.
+Cases whose stimulus was built on the earlier rule of fetching only below 8 were changed to reach the same states: the slot sweeps log records of 7, 9, 7, 9 and 9 lines so that a stream stops at exactly 16 with 9 lines in its last page; the straight-line stream runs to 16 in every round; ``duplicate_releases`` takes its targets from the recovered slots 5 and 6; ``two_leader_latency`` starts its second trial of each part at record 6, past the first stream's 16 lines; the contexts run writes LEADER after its lag-1 case so that stream does not replay the chain that follows; ``two_leaders`` takes thread 0 from 16 to 7 lines with nine first uses.
+In the two lap cases of the ``contention`` run, one event in 32 on lane 1 is a first use and the rest are misses that recover stopped streams. A stream that stops at 16 cuts a record and reads its rest after a recovery, so each stop takes three reads and three visits. Both channels sent in 1,076 of 1,262 and 1,038 of 1,186 cycles (85% and 88%), and the cases ask for 85%, down from 90%.
+
+Run ``build/signoff_cm`` (coverage and mutants on the repaired RTL, default seed): 99.8% of lines and 99.4% of branches covered; 29 of 30 mutants caught over all modules and 20 of 20 in control logic. The survivor is seed 0 #19 in the table above.
 
 Floorplan
 ---------
@@ -660,6 +699,5 @@ The block is over the planned size at every allowed depth, so ``FILTER_DEPTH`` i
 RTL freeze
 ----------
 
-The RTL is frozen at the commit that adds this section, whose RTL is that of run 3 (commit ``86254a2``) with one comment line changed.
-Run 3 found no fault that needs an RTL change. Its setup miss at a page-tag clock gate, its slew misses, its drop and its DRC markers are closed in the flow: the power grid, repair margins and the ECO stage.
+The RTL is frozen at commit ``a3f2fc0``, the RTL of release 1.2. Against the RTL of releases 1.0 and 1.1 (commit ``4d8d6c4``) it repairs three faults, each with a test of its own: a register access repeated by a core reset, a request in the first cycle of BIST, and a distance counter that stopped streams of short records at 8 lines ahead.
 A later RTL change needs a reason from a report, a review or a failing test, named in its commit message.

@@ -3,8 +3,10 @@ Release 1.1
 
 Release 1.1 gives back most of the cells that release 1.0 spent on hold repair and narrows the clock skew, with
 the RTL, the function and the limits of release 1.0. It was built by ``make release NUM_CORES=8`` from a fresh
-clone with an empty ``build/``, and its ``signoff run --release`` is recorded below. Two targets of the release
-are missed and stay open: the standard-cell power of the virus and of the workload at TT.
+clone with an empty ``build/``. It is not signed off under ``signoff run --release``: the record run below passed
+28 checks with ``rebuilt`` and ``faults`` left out, and no result of a ``--release`` run of it is recorded (section
+Release run). Two targets of the release are missed and stay open: the standard-cell power of the virus and of
+the workload at TT.
 
 .. image:: layout_release1_1.png
    :alt: Routed layout of release 1.1's ECO database: cell and macro outlines, pins and the M8 and M9 supply straps
@@ -30,8 +32,9 @@ How it was made
   -D final=6_final --record --only`` with every check but ``rebuilt`` and ``faults`` then ran on the build in
   1,041 s: 28 passed, nothing failed. ``make views-commit`` copied the views; the views, ``runs/signoff.csv`` and
   the activity files of ``runs/activity`` were committed as ``cc81c40``, the release commit.
-- ``make release NUM_CORES=8`` ran again in the same clone at ``cc81c40``: no flow stage was redone; it ran the
-  project's checks, the power at each corner, the views and ``signoff run --release``.
+- ``make release NUM_CORES=8`` was started again in the same clone at ``cc81c40``. It redid no flow stage and ran
+  the project's checks, the power at each corner and the views. Its ``signoff run --release`` started; its
+  verdict was not recorded (section Release run).
 - Synthesis, floorplan and placement gave release 1.0's databases byte for byte (``1_synth.odb``, ``2_floorplan.odb``,
   ``3_place.odb``), and the routed database ``5_route.odb`` is run 9's byte for byte. The ECO database ``6_final.odb`` has the SHA-256 ``d98557cb4997a973...``
   (``views/MANIFEST.csv``).
@@ -233,6 +236,21 @@ Release 1.1 itself (attempts 1 and 2 with the Vt recovery) draws 24.048 mW and 1
 them, and needs a clock tree that balances the new gates within the insertion and skew limits. Both targets
 stay open in ``signoff/pending`` and in the README.
 
+Release run
+-----------
+
+Release 1.1 has no recorded result under ``signoff run --release``, so it is not signed off.
+
+- The record run (``--record``, every check but ``rebuilt`` and ``faults``) passed 28 checks with none failed. It
+  shows neither that the committed views rebuild from the ECO database (``rebuilt``) nor that the planted faults
+  are still caught (``faults``), among them the release-only IR fault and the stuck macro bits on the final netlist.
+- The second ``make release`` in the build clone reached ``signoff run --release``. The working session ended
+  before that run did, and its build folder and log were gone in the next session, so its verdict and its
+  ``rebuilt``, ``faults`` and ``record`` figures are not known.
+- The release run was not repeated for release 1.1: the RTL of releases 1.0 and 1.1 (``4d8d6c4``) has three faults,
+  repaired at ``a3f2fc0`` (``doc/plan.rst``, section RTL freeze), and the release run is made on the build of the
+  repaired RTL instead.
+
 Open after release 1.1
 ----------------------
 
@@ -240,5 +258,6 @@ Open after release 1.1
   15.6 mW); rows in ``signoff/pending`` and in the README.
 - Hold at FF is +2.6 ps, on the input port path ``miss1_tid[2]`` to ``u_intake1.rec_tid[2]``.
 - The release was built in two ``make release`` runs in one clone, as described above, not in one run from an
-  empty folder at the release commit. A ``make release`` of ``cc81c40`` from a fresh clone has not been run.
+  empty folder at the release commit, and its ``signoff run --release`` result is not recorded (section Release
+  run).
 - The open items of release 1.0 that this release does not touch stand as before (README, Open items).

@@ -8,12 +8,13 @@ The block is one flat level, `osimo_ipf`, in ASAP7 at 850 MHz, with 12 SRAM macr
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the review of the plan is in [doc/design_review.rst](doc/design_review.rst), and the notes for chip integration are in [doc/integration.rst](doc/integration.rst).
 Runs of the flow are recorded in [runs/runs.rst](runs/runs.rst); the design of record is release 1.1 ([runs/release1_1.rst](runs/release1_1.rst)).
-The RTL is frozen at commit `4d8d6c4` (doc/plan.rst, section RTL freeze).
+The RTL is frozen at commit `a3f2fc0` (doc/plan.rst, section RTL freeze). It repairs three faults of the RTL of releases 1.0 and 1.1 (`4d8d6c4`), each with a test of its own.
 
 ## Status
 
-The design of record is release 1.1, release commit `cc81c40` ([runs/release1_1.rst](runs/release1_1.rst)). It was built by `make release NUM_CORES=8` from a fresh clone with an empty `build/`. Its sign-off under `signoff run --release` is given in the releases table below. It has release 1.0's RTL, function, constraints, outline and grid, with 6,090 fewer hold buffers, 4.9% less standard-cell area and 24.1 ps of clock skew at SS.
+The design of record is release 1.1, release commit `cc81c40` ([runs/release1_1.rst](runs/release1_1.rst)). It was built by `make release NUM_CORES=8` from a fresh clone with an empty `build/`, in two runs in that clone: the first built the design and wrote the views and the sign-off record, which were committed as `cc81c40`; the second, at `cc81c40`, redid no flow stage and held the build to the release bars. It is not signed off under `signoff run --release`: no verdict of a release run of it is recorded (releases table). It has release 1.0's RTL, function, constraints, outline and grid, with 6,090 fewer hold buffers, 4.9% less standard-cell area and 24.1 ps of clock skew at SS.
 Two targets of release 1.1 are missed: the standard-cell power of the virus and of the workload at TT (open items below, and rows in `signoff/pending`, which `signoff` does not judge).
+Its RTL has three faults that the frozen RTL repairs: a core reset during a register handshake makes the access a second time, a request leaves in the first cycle of BIST with `pfK_credit_ready` already low, and a stream of records of fewer than 9 lines stops at 8 lines ahead instead of 16. The layout of the repaired RTL, release 1.2, is open.
 
 Every figure in the table comes from release 1.1's build of `cc81c40` (ECO database `6_final.odb`, SHA-256 `d98557cb4997a973...`): the sign-off figures from its record run (`runs/signoff.csv`), the others from the project's scripts in its `make release`.
 
@@ -49,6 +50,7 @@ Every figure in the table comes from release 1.1's build of `cc81c40` (ECO datab
 
 Open items:
 
+- Release 1.2, the layout and `signoff run --release` of the repaired RTL (`a3f2fc0`), is not yet built. Until it is, no layout of the frozen RTL is signed off.
 - Standard-cell power at TT with SPEF misses release 1.1's targets: virus 24.048 mW against at most 23.3 mW (-2.1% from release 1.0's 24.567 mW), workload 16.425 mW against at most 15.6 mW (-0.1%). Four attempts are measured in [runs/run9.rst](runs/run9.rst) and summarised in [runs/release1_1.rst](runs/release1_1.rst). The flops and the clock tree are most of the workload's power. Clock gates from synthesis (trial `exp_cg`, `flow/trials/clock_gates`) met both targets in estimate at global route, but the tree then ran to 341.8 ps at SS, past the 300 ps insertion limit. A tree that balances the new gates is the next step.
 - Hold at FF is +2.6 ps after the ECO, the thinnest margin of the block (`miss1_tid[2]` to `u_intake1.rec_tid[2]`, an input port path).
 - The planted fault `s3_no_visit_frames` is caught by the `contention` run's `lapped_under_events` case (idle stream freed within 267 cycles with events pending in every cycle). The stopped-stream half of review case S3 is not separated by it ([doc/design_review.rst](doc/design_review.rst)).
@@ -90,7 +92,7 @@ The release 1.0 column comes from the same scripts on release 1.0's build and fr
 | Release | Commit built | Command | Result | Record |
 |---|---|---|---|---|
 | 1.0 | `d50f24e` | `make release NUM_CORES=8` in a fresh clone, `build/` linked to an empty folder | SIGNOFF PASS under `--release`, 31 passed; frozen, antenna and levels not applicable; `rebuilt` 8 of 8, `faults` 18 of 18, `record` 35 of 35; 11,584 s (3 h 13 min) at 8 threads on a 15-core machine with 47 GB; ECO `6_final.odb` SHA-256 `91e4d720...` as run 6's | [runs/release1.rst](runs/release1.rst) |
-| 1.1 | `cc81c40` | `make release NUM_CORES=8` in a fresh clone, `build/` linked to an empty folder, then `make release NUM_CORES=8` again after the views and the record of that build were committed as `cc81c40` (how and why in the record) | RELEASE11_RESULT; ECO `6_final.odb` SHA-256 `d98557cb...` | [runs/release1_1.rst](runs/release1_1.rst) |
+| 1.1 | `cc81c40` | `make release NUM_CORES=8` in a fresh clone, `build/` linked to an empty folder, then `make release NUM_CORES=8` again after the views and the record of that build were committed as `cc81c40` (how and why in the record) | Not signed off under `--release`: the record run (`--record`, every check but `rebuilt` and `faults`) passed 28 checks with none failed; the verdict of the second run's `signoff run --release` was not kept; ECO `6_final.odb` SHA-256 `d98557cb...` | [runs/release1_1.rst](runs/release1_1.rst) |
 
 A release is named by the commit that was built; git tags are not part of the repository.
 The release record, the manifest of its views and the activity page were committed with or after the commit built, and change no input of the flow or the checks.
