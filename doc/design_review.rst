@@ -46,7 +46,7 @@ First review
      - After reset the index reads a row never written and an X reaches ``pf0_valid``. Old contents survive a core reset, and BIST patterns read as valid entries. The kit's models OR writes and the 64x64 model has wrong ports.
      - high
      - A clear pass over all 12 macros after every core reset and BIST run, with the intake closed until it ends. Own macro models with the Liberty pins and a true write.
-     - ``resets`` and ``mbist`` runs. Gate-level simulation from random and all-ones starts. A planted macro fault makes ``mbist`` fail. Planted fault: ``r6_clear_pass_no_write``, a clear pass that writes nothing. Only the ``dist_bound`` assertion in the ``mbist`` run catches it. The bench's memories start at zero and no test reads a line logged before a core reset, so the bench's own checks and the ``resets`` run pass with it.
+     - ``resets`` and ``mbist`` runs. Gate-level simulation from random and all-ones starts. A planted macro fault makes ``mbist`` fail. Planted fault: ``r6_clear_pass_no_write``, a clear pass that writes nothing. The ``mbist`` run catches it with a look-up after BIST in an odd index set with tag 0x55555, where the checkerboard background leaves a valid entry: ``STAT_INDEX_HITS`` is then one above the model's count. The bench's memories start at zero and no test reads a line logged before a core reset, so the ``resets`` run passes with it.
    * - R7
      - A core reset alone sets the credit counter to 8 while the receiver still holds 8 requests, and 3 requests are lost.
      - high

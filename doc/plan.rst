@@ -535,6 +535,8 @@ The reference model follows the 16-line rule: it plans whole records until 16 li
 Cases whose stimulus was built on the earlier rule of fetching only below 8 were changed to reach the same states: the slot sweeps log records of 7, 9, 7, 9 and 9 lines so that a stream stops at exactly 16 with 9 lines in its last page; the straight-line stream runs to 16 in every round; ``duplicate_releases`` takes its targets from the recovered slots 5 and 6; ``two_leader_latency`` starts its second trial of each part at record 6, past the first stream's 16 lines; the contexts run writes LEADER after its lag-1 case so that stream does not replay the chain that follows; ``two_leaders`` takes thread 0 from 16 to 7 lines with nine first uses.
 In the two lap cases of the ``contention`` run, one event in 32 on lane 1 is a first use and the rest are misses that recover stopped streams. A stream that stops at 16 cuts a record and reads its rest after a recovery, so each stop takes three reads and three visits. Both channels sent in 1,076 of 1,262 and 1,038 of 1,186 cycles (85% and 88%), and the cases ask for 85%, down from 90%.
 
+The planted fault ``r6_clear_pass_no_write`` (a clear pass that writes nothing) was caught only by the ``dist_bound`` assertion, which now allows 25 lines while a record is in flight; the checkerboard left in word B reads as two records in flight on contexts that are not valid, so every bench run passed with it. The ``mbist`` run now looks up, after BIST, a line of thread 2 in index set 0x05 with tag 0x55555, where the checkerboard background leaves a valid entry in every odd set. With the fault ``STAT_INDEX_HITS`` read 3 against the model's 2.
+
 Run ``build/signoff_cm`` (coverage and mutants on the repaired RTL, default seed): 99.8% of lines and 99.4% of branches covered; 29 of 30 mutants caught over all modules and 20 of 20 in control logic. The survivor is seed 0 #19 in the table above.
 
 Floorplan

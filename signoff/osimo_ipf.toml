@@ -138,9 +138,10 @@ name = "r4_start_at_tail"
 patch = "tests/cases/faults/r4_start_at_tail.patch"
 fails = "bench:run/test=latency"
 
-# R6: the clear pass writes no macro, so BIST patterns are read as context words
-# Caught only by the dist_bound RTL assertion. The bench memories start at zero, so the bench's
-# own checks pass, and the resets run passes too.
+# R6: the clear pass writes no macro, so BIST patterns are read as index entries and context words
+# Caught by the mbist run's look-up after BIST of a line whose index set and tag match the valid
+# entries that the checkerboard background leaves. The bench memories start at zero, so the resets
+# run passes with it.
 [[fault]]
 name = "r6_clear_pass_no_write"
 patch = "tests/cases/faults/r6_clear_pass_no_write.patch"

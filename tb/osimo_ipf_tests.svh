@@ -2487,6 +2487,8 @@
     $display("FIGURE mbist_macros_passed %0d", passed);
   endfunction
 
+  localparam logic [39:0] STALE_TAG_LINE = 40'h55_5140_0041;
+
   task automatic test_mbist();
     logic [31:0] status;
     logic [31:0] snapshot[int];
@@ -2536,6 +2538,14 @@
     wait_quiet(60);
     respond[1] = 0;
     model.check_quiet("traffic after BIST");
+
+    // A look-up after BIST in index set 0x05, which is odd, with tag 0x55555. The checkerboard
+    // background leaves a valid entry with that tag in every odd set, so only the clear pass keeps
+    // this miss from hitting. Thread 2 has no stream, so the miss starts nothing.
+    if (hash_set(STALE_TAG_LINE) != 8'h05 || hash_tag(STALE_TAG_LINE) != 20'h55555)
+      fail("bench: the stale-entry line does not have set 0x05 and tag 0x55555");
+    trailer_miss(2, STALE_TAG_LINE);
+    wait_quiet(40);
     expect_reg(REG_BIST_STATUS, 32'h22, "BIST_STATUS kept after traffic");
     check_stats("mbist", 1);
     bist_under_load();
