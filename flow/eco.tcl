@@ -291,6 +291,36 @@ if {[dict size $changed] == 0} {
     }
   }
   set markers_after [router_markers $drc_report]
+
+  # The router can leave markers where a changed net meets wires it did not remove. The wires of every
+  # signal net that a marker names are removed, and the route runs again, three times at most.
+  for {set retry 1} {$markers_after > 0 && $retry <= 3} {incr retry} {
+    set report_file [open $drc_report r]
+    set report_text [read $report_file]
+    close $report_file
+    set rerouted 0
+    foreach name [lsort -unique [regexp -all -inline {net:\S+} $report_text]] {
+      set name [string range $name 4 end]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        utl::error FLW 82 "Router marker names net $name, which the database does not hold."
+      }
+      if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+    utl::info FLW 83 "Route retry $retry: $markers_after router markers, the wires of $rerouted nets named in them are removed."
+    if {$rerouted == 0} {
+      break
+    }
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+    set markers_after [router_markers $drc_report]
+  }
 }
 utl::info FLW 53 "Router markers: $markers_before after the main route, $markers_after after the ECO route ($attempt attempts)."
 if {$markers_after > 0} {
