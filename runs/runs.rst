@@ -101,7 +101,7 @@ Figures that rest on the SRAMs' typical-only Liberty view are estimates.
      - 15,875 with macros (8,384 without)
    * - 1.1
      - 4d8d6c4, flow of aa4a17e, release commit cc81c40, from a fresh clone (release 1.1)
-     - GDS, two ECO rounds, sign-off with ``--record``, then ``--release``
+     - GDS, two ECO rounds, sign-off with ``--record`` (28 passed; ``rebuilt`` and ``faults`` left out), then ``--release``, whose verdict was not kept
      - +3.09 before the ECO (ECO view), +19.9 after it (sign-off, func/SS)
      - 0
      - +2.6 (sign-off, func/FF)
@@ -109,5 +109,15 @@ Figures that rest on the SRAMs' typical-only Liberty view are estimates.
      - 0 router markers after routing and after both ECO rounds
      - 60,251 after the ECO
      - 15,875 with macros (8,385 without)
+   * - 10
+     - a3f2fc0 (repaired RTL), flow of release 1.1, from a fresh clone (first build of release 1.2)
+     - Detailed route, clock trim and Vt recovery; ECO round 1 stopped on 175 router markers (runs/run10.rst)
+     - +11.69 at global route, -4.62 routed (flow view), -7.45 before the ECO (ECO view)
+     - -22.71 routed (flow view)
+     - +3.54 before the ECO (ECO view, FF)
+     - 0 at global route
+     - 0 router markers after the main route; 175 after ECO round 1
+     - 67,617 before the ECO
+     - 16,917 with macros (9,278 without)
 
-Records: ``run1.rst`` (size and the first long path), ``run2.rst`` (flow constraints and hold repair), ``run3.rst`` (the first full pass), ``run4.rst`` (runs 4 and 5: the power grid and the balanced tree), ``run6.rst`` (run 6: the release run from a clean checkout, the design of record), ``release1.rst`` (release 1.0: run 6 rebuilt by ``make release`` at ``d50f24e`` and held to the release bars), ``run7.rst`` (run 7: hold buffers by path, scan chains by leaf, the clock trim, and the figures of release 1.1's targets), ``run9.rst`` (run 9: the first build of release 1.1 from a fresh clone, its sign-off failure on slack after the ECO, the second ECO round, and the attempts at the power targets, among them the clock-gate trial), ``release1_1.rst`` (release 1.1: the Vt recovery, the release build and its sign-off, and the before-and-after table against release 1.0).
+Records: ``run1.rst`` (size and the first long path), ``run2.rst`` (flow constraints and hold repair), ``run3.rst`` (the first full pass), ``run4.rst`` (runs 4 and 5: the power grid and the balanced tree), ``run6.rst`` (run 6: the release run from a clean checkout, the design of record), ``release1.rst`` (release 1.0: run 6 rebuilt by ``make release`` at ``d50f24e`` and held to the release bars), ``run7.rst`` (run 7: hold buffers by path, scan chains by leaf, the clock trim, and the figures of release 1.1's targets), ``run9.rst`` (run 9: the first build of release 1.1 from a fresh clone, its sign-off failure on slack after the ECO, the second ECO round, and the attempts at the power targets, among them the clock-gate trial), ``release1_1.rst`` (release 1.1: the Vt recovery, the release build, its record run, and the before-and-after table against release 1.0; not signed off under ``--release``). ``run10.rst`` (run 10: the first build of the repaired RTL, stopped in ECO round 1 by router markers).
