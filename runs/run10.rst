@@ -44,7 +44,13 @@ Change made
 -----------
 
 ``flow/eco.tcl`` now removes the wires of every signal net that a marker names and routes again, three times at
-most, before it judges the markers (``FLW-0083``). The build restarts at ECO round 1 from the trim's database.
+most, before it judges the markers (``FLW-0083``, commit ``b2335ab``). ECO round 1 was run again with it in the
+same clone from the trim's database. It made the same changes and ended its route with the same 175 markers.
+Retry 1 removed the wires of the 102 signal nets that the markers name; the router's first pass left 1,112
+markers and its later passes came back to the same 175. The run was stopped during retry 2, since the markers
+do not depend on the wires being removed. The cause is not yet found: the repeated shorts on M6 along the core's
+lower edge, between the round's buffer net ``net11392`` and ``_008632_``, point at the new buffers' places or pins
+rather than at the wires.
 
 Open
 ----
@@ -54,4 +60,6 @@ Open
   count and the read-again bit of each reservation: 768 flops in the lag estimator, and about 45 more in the
   replay step and the lanes) and its selection and update logic account for the growth (827 flops, 5,514 logic
   cells); the limit of the specification, 100,000 cells, is met. Power grows with them.
-- Run 10 has no ECO database, so no sign-off figure.
+- Run 10 has no ECO database, so no sign-off figure. The next step is to read the markers in the failed
+  database (``6_0_eco1_failed.odb``) against the places of ECO round 1's 8 buffers, and to keep the round from
+  placing or routing into what it cannot route.

@@ -116,7 +116,7 @@ Figures that rest on the SRAMs' typical-only Liberty view are estimates.
      - -22.71 routed (flow view)
      - +3.54 before the ECO (ECO view, FF)
      - 0 at global route
-     - 0 router markers after the main route; 175 after ECO round 1
+     - 0 router markers after the main route; 175 after ECO round 1, and 175 again after removing the wires of the nets they name
      - 67,617 before the ECO
      - 16,917 with macros (9,278 without)
 

@@ -50,7 +50,7 @@ Every figure in the table comes from release 1.1's build of `cc81c40` (ECO datab
 
 Open items:
 
-- Release 1.2, the layout and `signoff run --release` of the repaired RTL (`a3f2fc0`), is not built. Its first build, run 10 ([runs/run10.rst](runs/run10.rst)), routed with no marker and then stopped in ECO round 1 on 175 router markers; `flow/eco.tcl` now removes the wires of the nets that markers name and routes again (`b2335ab`), and the build must be run again from a fresh clone. Until it passes `signoff run --release`, no layout of the frozen RTL is signed off.
+- Release 1.2, the layout and `signoff run --release` of the repaired RTL (`a3f2fc0`), is not built. Its first build, run 10 ([runs/run10.rst](runs/run10.rst)), routed with no marker and then stopped in ECO round 1 on 175 router markers; `flow/eco.tcl` now removes the wires of the nets that markers name and routes again (`b2335ab`), but on run 10's database that came back to the same 175 markers, so their cause is still open. Until it passes `signoff run --release`, no layout of the frozen RTL is signed off.
 - The repaired RTL is larger: run 10 had 67,617 standard cells and 9,278 um2 of them before the ECO, against release 1.1's 60,251 cells and 8,385 um2 after its ECO. Release 1.1's target of at most 63,000 cells will be missed by release 1.2 unless the repairs' state (827 flops and 5,514 logic cells) is made smaller; the specification's limit of 100,000 cells is met. The standard-cell power, already over release 1.1's targets, grows with it.
 - Standard-cell power at TT with SPEF misses release 1.1's targets: virus 24.048 mW against at most 23.3 mW (-2.1% from release 1.0's 24.567 mW), workload 16.425 mW against at most 15.6 mW (-0.1%). Four attempts are measured in [runs/run9.rst](runs/run9.rst) and summarised in [runs/release1_1.rst](runs/release1_1.rst). The flops and the clock tree are most of the workload's power. Clock gates from synthesis (trial `exp_cg`, `flow/trials/clock_gates`, outside the build and CI, run at commit `2076636`) met both targets in estimate at global route, but the tree then ran to 341.8 ps at SS, past the 300 ps insertion limit. A tree that balances the new gates is the next step.
 - Hold at FF is +2.6 ps after the ECO, the thinnest margin of the block (`miss1_tid[2]` to `u_intake1.rec_tid[2]`, an input port path).
