@@ -124,8 +124,13 @@ foreach corner $::env(CORNERS) {
 report_corners before
 
 # ELECTRICAL REPAIR
-# Margins of 10% leave room for the difference between global routes and the extracted wires.
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+# Only real slew and capacitance misses are repaired, with no margin. The unchanged nets are timed from the
+# extraction that sign-off reads, so they need none. In run 10 (runs/run10.rst) margins of 10% made round 1
+# buffer 6 nets that met their limits (4 slew and 2 capacitance cases within 10% of the limit, 0 misses): its
+# 8 new wire buffers went to the core's bottom row, and the 3 new long nets between them all took M6 in the
+# bottom routing row, below the first M6 supply strap at y = 1.59 um, where the router left 175 markers.
+# A net that this round changes is extracted at its end, and round 2 repairs it if it misses a limit there.
+repair_design -verbose
 
 # TIMING REPAIR
 # Removing buffers would reroute whole trees of a routed block, so repair only adds and resizes.
@@ -294,7 +299,11 @@ if {[dict size $changed] == 0} {
 
   # The router can leave markers where a changed net meets wires it did not remove. The wires of every
   # signal net that a marker names are removed, and the route runs again, three times at most.
-  for {set retry 1} {$markers_after > 0 && $retry <= 3} {incr retry} {
+  # The retry reroutes on the same global routes, so it stops at the first retry that does not reduce the
+  # markers (run 10: 175, then 1112, then 175 again).
+  set markers_last [expr {$markers_after + 1}]
+  for {set retry 1} {$markers_after > 0 && $markers_after < $markers_last && $retry <= 3} {incr retry} {
+    set markers_last $markers_after
     set report_file [open $drc_report r]
     set report_text [read $report_file]
     close $report_file
