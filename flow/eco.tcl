@@ -257,15 +257,45 @@ if {$round == 2 && [file exists $::env(REPORTS_DIR)/6_0_eco1_drc.rpt]} {
 utl::info FLW 60 "The route before round $round left $markers_before router markers."
 
 # ROUTING
-# Only the changed nets are routed, on their new global routes. The rest keep their wires, which the
-# detailed router reads as they are. It runs with the main route's settings (ORFS detail_route.tcl:
-# 64 iterations at most, at the flow's thread count).
+# Round 2 routes only the changed nets, on their new global routes. The rest keep their wires, which the
+# detailed router reads as they are. Round 1 routes the whole block again (WHOLE-BLOCK ROUTE below): its clock
+# trim resizes clock buffers that drive nets across the core, and in run 10 (runs/run10.rst) the incremental
+# route of its 56 changed nets, 24 of them clock nets, ended with 85 router markers that stayed at the same
+# places through every later pass and through a reroute of the 68 nets that they name, while the main route of
+# the same placement had ended with none. Both routes run with the main route's settings (ORFS
+# detail_route.tcl: 64 iterations at most, at the flow's thread count).
 set drc_report $::env(REPORTS_DIR)/6_0_eco${round}_drc.rpt
+
+# WHOLE-BLOCK ROUTE
+# Every signal and clock wire is removed, the block is routed globally with the main global route's settings
+# (pin access first, then ORFS GLOBAL_ROUTE_ARGS and the platform's layer adjustment of 0.25), with no overflow
+# allowed, and then routed in detail from the new global routes. The cells stay where the ECO left them.
+proc route_whole_block {drc_report} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach net [$block getNets] {
+    if {[routed_signal $net] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+  }
+  utl::info FLW 84 "Whole-block route: the wires of $removed signal and clock nets are removed."
+  pin_access
+  global_route -congestion_report_file $::env(REPORTS_DIR)/6_0_eco$::env(ECO_ROUND)_congestion.rpt \
+    -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+}
+
 if {[dict size $changed] == 0} {
   global_route -end_incremental
   utl::info FLW 61 "No net changed, so the routed wires stand as they are."
   set markers_after 0
   set attempt 0
+} elseif {$round == 1} {
+  global_route -end_incremental -allow_congestion
+  route_whole_block $drc_report
+  set attempt 1
+  set markers_after [router_markers $drc_report]
 } else {
   # On the routed database the incremental global route ends with congestion (GRT-0116), so
   # congestion is allowed here, and the detailed router settles the changed nets.
@@ -328,6 +358,13 @@ if {[dict size $changed] == 0} {
       break
     }
     detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+    set markers_after [router_markers $drc_report]
+  }
+
+  # Markers that the retries leave send round 2 to the whole-block route as well.
+  if {$markers_after > 0} {
+    utl::info FLW 85 "The incremental route left $markers_after router markers, so the whole block is routed again."
+    route_whole_block $drc_report
     set markers_after [router_markers $drc_report]
   }
 }
