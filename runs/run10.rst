@@ -3,7 +3,9 @@ Run 10: first build of the repaired RTL
 
 Run 10 is the first layout of the RTL frozen at ``a3f2fc0`` (``doc/plan.rst``, section RTL freeze), with the
 flow of release 1.1. It stopped in ECO round 1 with 175 router markers, so it has no ECO database and no
-sign-off. The ECO route was changed at ``b2335ab`` and the build goes on from the clock trim's database.
+sign-off here. The ECO route was changed at ``b2335ab``, ``71651a5`` and ``2c30f8f`` (sections Change made and Cause
+and second change), and the build went on from the clock trim's database to the release 1.2 build
+(``runs/release1_2.rst``).
 
 How it was made
 ---------------
@@ -52,6 +54,32 @@ do not depend on the wires being removed. The cause is not yet found: the repeat
 lower edge, between the round's buffer net ``net11392`` and ``_008632_``, point at the new buffers' places or pins
 rather than at the wires.
 
+Cause and second change
+-----------------------
+
+The failed database and the marker report were read net by net (``6_0_eco1_failed.odb`` written out as DEF).
+
+- The 8 buffers of round 1 were wire buffers of ``repair_design``: 4 slew and 2 capacitance cases that met their
+  limits but not the 10% margin, on the register request synchroniser's output and on a scan enable tree.
+  Three of them (``wire11061``, ``wire11062``, ``wire11395``) went to the core's bottom row, and the new nets
+  between them (``_008632_``, ``net11060``, ``net11392``) each took M6 from x = 45 to 146 um in the bottom routing
+  row, below the first M6 supply strap at y = 1.59 um; ``net11392`` left the core on M6 and M7 at y = 1.04 um.
+  Those nets account for the 39 markers below y = 2 um; other markers lay on the new nets of the scan enable
+  tree's buffers (``net11386`` to ``net11391``).
+- Commit ``71651a5``: the ECO's ``repair_design`` runs without margins, since the unchanged nets are timed from
+  the extraction that sign-off reads, and the marker retry stops at the first retry that does not reduce the
+  markers. ECO round 1 run again from the trim's database inserted no buffer (0 slew and 0 capacitance misses),
+  changed 56 nets and ended its route with 85 markers, most of them at the places of run 10's markers that were
+  not on the new buffer nets. They lie on the clock nets that the trim's 24 resized buffers drive (``clknet_1_0_0_core_clk``,
+  ``clknet_3_2_0_core_clk_regs``, ``clknet_5_15_0_core_clk_regs`` and others) and on nets beside them, mostly
+  in short overlaps of 20 to 100 nm spaced about 4 um apart along one track (7 global routing cells of 0.57 um).
+  The count stayed at 85 through the router's later passes. The retry that reroutes the 68 nets they name was
+  stopped before it ended, for the change below.
+- Commit ``2c30f8f``: ECO round 1 routes the whole block again. After its repairs it removes every signal and
+  clock wire, runs pin access and a global route with the main route's settings and no overflow allowed, and
+  routes in detail from that. The main route of the same placement had ended with 0 markers. Round 2 stays
+  incremental and falls back to the whole-block route if its retries leave markers.
+
 Open
 ----
 
@@ -60,6 +88,6 @@ Open
   count and the read-again bit of each reservation: 768 flops in the lag estimator, and about 45 more in the
   replay step and the lanes) and its selection and update logic account for the growth (827 flops, 5,514 logic
   cells); the limit of the specification, 100,000 cells, is met. Power grows with them.
-- Run 10 has no ECO database, so no sign-off figure. The next step is to read the markers in the failed
-  database (``6_0_eco1_failed.odb``) against the places of ECO round 1's 8 buffers, and to keep the round from
-  placing or routing into what it cannot route.
+- With ``2c30f8f`` the build went on in the same clone from the trim's database: ECO round 1's whole-block route
+  and round 2's incremental route both ended with 0 markers. The result, its record run and its failure on the
+  virus run's prefetches per cycle are in ``runs/release1_2.rst``.
