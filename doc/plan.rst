@@ -539,6 +539,8 @@ The planted fault ``r6_clear_pass_no_write`` (a clear pass that writes nothing) 
 
 Run ``build/signoff_cm`` (coverage and mutants on the repaired RTL, default seed): 99.8% of lines and 99.4% of branches covered; 29 of 30 mutants caught over all modules and 20 of 20 in control logic. The survivor is seed 0 #19 in the table above.
 
+Miss: the ``virus`` run sends 1.469 prefetches per cycle on the repaired RTL (1,469 requests in its 1,000-cycle window, both channels sending in 580 cycles) against 2.0 on the RTL of ``4d8d6c4``, with the same stimulus. The requirement asks for two prefetches every cycle, and sign-off's ``goals`` check fails on it (record run of the release 1.2 build, ``runs/release1_2.rst``). The figure was already 1.469 in run ``build/signoff_cm``, whose checks do not include ``goals``, and was not read there. The likely cause is the cost of each stop at 16 lines: a cut record, a read-again visit and the wait for 8, in cycles in which a lane sends fewer lines; no trace of the run was read to confirm it.
+
 Floorplan
 ---------
 
@@ -703,3 +705,4 @@ RTL freeze
 
 The RTL is frozen at commit ``a3f2fc0``, the RTL of release 1.2. Against the RTL of releases 1.0 and 1.1 (commit ``4d8d6c4``) it repairs three faults, each with a test of its own: a register access repeated by a core reset, a request in the first cycle of BIST, and a distance counter that stopped streams of short records at 8 lines ahead.
 A later RTL change needs a reason from a report, a review or a failing test, named in its commit message.
+The frozen RTL misses the requirement of two prefetches every cycle under the virus load (1.469, section Tests of the RTL repairs); that miss is the reason for the next RTL change, which needs a new layout.

@@ -119,5 +119,15 @@ Figures that rest on the SRAMs' typical-only Liberty view are estimates.
      - 0 router markers after the main route; 175 after ECO round 1, and 175 again after removing the wires of the nets they name
      - 67,617 before the ECO
      - 16,917 with macros (9,278 without)
+   * - 1.2
+     - a3f2fc0, flow of 2c30f8f, run 10's clone continued from the clock trim (release 1.2 build)
+     - GDS, two ECO rounds (round 1 with a whole-block route), sign-off with ``--record`` (SIGNOFF FAIL: 26 passed, ``goals`` failed on prefetches per cycle under the virus, 1.469 against 2; runs/release1_2.rst)
+     - -3.03 after ECO round 1 (ECO view), +10.1 after round 2 (sign-off, func/SS)
+     - 0
+     - +5.8 (sign-off, FF)
+     - 0
+     - 0 router markers after the main route and after both ECO rounds
+     - 67,622 after the ECO
+     - 16,769 with macros (9,278 without)
 
-Records: ``run1.rst`` (size and the first long path), ``run2.rst`` (flow constraints and hold repair), ``run3.rst`` (the first full pass), ``run4.rst`` (runs 4 and 5: the power grid and the balanced tree), ``run6.rst`` (run 6: the release run from a clean checkout, the design of record), ``release1.rst`` (release 1.0: run 6 rebuilt by ``make release`` at ``d50f24e`` and held to the release bars), ``run7.rst`` (run 7: hold buffers by path, scan chains by leaf, the clock trim, and the figures of release 1.1's targets), ``run9.rst`` (run 9: the first build of release 1.1 from a fresh clone, its sign-off failure on slack after the ECO, the second ECO round, and the attempts at the power targets, among them the clock-gate trial), ``release1_1.rst`` (release 1.1: the Vt recovery, the release build, its record run, and the before-and-after table against release 1.0; not signed off under ``--release``). ``run10.rst`` (run 10: the first build of the repaired RTL, stopped in ECO round 1 by router markers).
+Records: ``run1.rst`` (size and the first long path), ``run2.rst`` (flow constraints and hold repair), ``run3.rst`` (the first full pass), ``run4.rst`` (runs 4 and 5: the power grid and the balanced tree), ``run6.rst`` (run 6: the release run from a clean checkout, the design of record), ``release1.rst`` (release 1.0: run 6 rebuilt by ``make release`` at ``d50f24e`` and held to the release bars), ``run7.rst`` (run 7: hold buffers by path, scan chains by leaf, the clock trim, and the figures of release 1.1's targets), ``run9.rst`` (run 9: the first build of release 1.1 from a fresh clone, its sign-off failure on slack after the ECO, the second ECO round, and the attempts at the power targets, among them the clock-gate trial), ``release1_1.rst`` (release 1.1: the Vt recovery, the release build, its record run, and the before-and-after table against release 1.0; not signed off under ``--release``). ``run10.rst`` (run 10: the first build of the repaired RTL, stopped in ECO round 1 by router markers, and the cause), ``release1_2.rst`` (the release 1.2 build: run 10 continued with the whole-block route in ECO round 1, its record run and the throughput miss under the virus load; not signed off).

@@ -1,0 +1,171 @@
+Release 1.2 build
+=================
+
+Release 1.2 is the layout of the repaired RTL (``a3f2fc0``, ``doc/plan.rst``, section RTL freeze). Its build
+routed with no router marker, met timing at every mode and corner, and passed IR drop, DRC, LVS, equivalence
+and the gate-level runs. It is **not signed off**: its record run ended ``SIGNOFF FAIL`` on one goal, the virus
+run's prefetches per cycle, 1.469 against at least 2. The repair of the distance counter lowered that figure
+from release 1.1's 2.0 (section Throughput under the virus load). No ``signoff run --release`` was made of it,
+and its views were not committed: ``views/`` and ``runs/signoff.csv`` are still release 1.1's.
+
+.. image:: layout_release1_2.png
+   :alt: Routed layout of the release 1.2 build's ECO database: cell and macro outlines, pins and the M8 and M9 supply straps
+
+How it was made
+---------------
+
+- The build is run 10 (``runs/run10.rst``) continued in the same clone. The clone was started at ``a3f2fc0`` as
+  ``make release NUM_CORES=8 SIGNOFF=true`` on a 15-core machine with 47 GB; synthesis to the clock trim ran
+  from 16:04 to 18:18 on the build machine's clock.
+- ECO round 1 stopped twice on router markers (``runs/run10.rst``, sections Change made and Cause and second
+  change). The clone was brought to ``71651a5`` and then to ``2c30f8f``. Those commits change only
+  ``flow/eco.tcl``, which no stage before the ECO reads; ``make release NUM_CORES=8 SIGNOFF=true`` at
+  ``2c30f8f`` redid the ECO stage and everything after it, from the saved trim list and the routed database.
+- From 21:59 to 23:18 ECO round 1 (78 min, of which the whole-block route took about 60 min), to 23:55 round 2
+  (37 min), then the final report, GDS, the project's checks, the power at each corner and the views.
+- The record run, ``signoff run signoff/osimo_ipf.toml -j 8 -D results=build/flow/results/asap7/osimo_ipf/eco
+  -D final=6_final --record --only`` with every check but ``rebuilt`` and ``faults``, started when the GDS was
+  written and ran beside make's checks, in 1,308 s.
+- The ECO database ``6_final.odb`` has the SHA-256 ``491f40f6c30fd144...``.
+
+Stages
+------
+
+- Synthesis: 68,150 cells (sign-off's count ``synth_cells``).
+- Main detailed route: 0 router markers, 493,035 um, 805,218 vias (run 10).
+- Clock trim: 24 clock buffers resized; core flops at 264.3 to 286.1 ps at SS (21.9 ps), from 34.9 ps before the
+  trim. Vt recovery: 650 SLVT cells took their LVT twin.
+- ECO round 1 (``flow/eco.tcl`` at ``2c30f8f``): no slew or capacitance miss, so no buffer; 3 Vt swaps and 2 pin
+  swaps for setup. 56 nets changed. The whole-block route removed the wires of 68,061 nets; its global route had
+  no overflow (615,590 um), and the detailed route went from 26,418 violations after its first pass to 0 after
+  its eighth (4,458, 3,485, 99, 9, 8, 8 between), with 493,138 um and 806,685 vias. In the ECO's own view after extraction: setup -3.03 ps
+  at SS, hold -2.29 ps at FF.
+- ECO round 2: 4 buffers, 9 cells resized (2 up, 7 Vt) and 1 pin swap for setup, 1 hold buffer; 30 nets routed
+  again incrementally, 0 router markers (119 violations after the first pass, 0 after the fourth). In its view
+  after extraction: setup +10.14 ps at SS, hold +6.05 ps at FF.
+
+Results
+-------
+
+Sign-off figures come from the record run (``build/signoff_record`` of the build clone); counts, skew and power
+from the project's scripts in the same ``make``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (``cc81c40``)
+     - Release 1.2 build
+     - Limit or target
+   * - Record run
+     - 28 passed
+     - ``SIGNOFF FAIL``: 26 passed, ``goals`` failed (4 of 5); lock, frozen, antenna, levels and record not
+       applicable; rebuilt and faults not run
+     - ``SIGNOFF PASS``: **missed**
+   * - Prefetches per cycle, virus run (``bench_prefetches_per_cycle``)
+     - 2.0
+     - 1.469 (1,469 requests in 1,000 cycles, both channels in 580 cycles)
+     - at least 2: **missed**
+   * - Records per cycle, virus run
+     - 2.0
+     - 2.0
+     - at least 2: met
+   * - First prefetch after a miss, uncontended
+     - 8 cycles
+     - 8 cycles
+     - at most 10: met
+   * - Standard cells after the ECO (``scripts/cell_classes.tcl``): logic, flops, clock tree, hold, repair
+     - 60,251: 47,256, 7,884, 829, 982, 3,300
+     - 67,622: 52,770, 8,711, 885, 1,201, 4,055
+     - at most 63,000 (release 1.1's target): missed; at most 100,000 (specification): met
+   * - Standard-cell area
+     - 8,384.7 um2
+     - 9,278.5 um2
+     -
+   * - Setup slack, func at SS, TT, FF
+     - +19.9, +305.9, +401.6 ps
+     - +10.1, +242.9, +315.9 ps (TT and FF on the output path ``u_credit0.fill_line[12]`` to ``pf0_line[12]``);
+       worst path at SS ``u_lag_est.ctxb_waddr[1]`` to ``u_lag_est.room[106]``
+     - at least 0 (release 1.1: +10 ps at SS): met
+   * - Setup slack, shift at SS, TT, FF
+     - +341.3, +563.2, +675.0 ps
+     - +59.0, +366.1, +539.3 ps (``core_rst_n`` to ``u_lag_est.acc_use[93]``)
+     - at least 0: met
+   * - Hold slack at SS, TT, FF
+     - +11.9, +6.8, +2.6 ps
+     - +21.2, +14.4, +5.8 ps (FF: input port ``miss0_line[6]`` to ``u_intake0.rec_line[6]``)
+     - at least 0: met
+   * - Worst slew and capacitance
+     - pass
+     - 0 pins over; slew 0.313 ns (at most 0.32), capacitance 20.44 fF at SS (at most 23.04)
+     - met
+   * - Clock skew, core registers, routed and extracted (``make clock-tree``)
+     - SS 24.1, TT 24.4, FF 26.1 ps
+     - SS 24.9, TT 24.8, FF 27.0 ps (8,656 flops)
+     - at most 30 ps (release 1.1: 25 ps at SS): met
+   * - Insertion delay
+     - SS 263.6 to 287.7 ps
+     - SS 260.3 to 285.1, TT 191.2 to 216.0, FF 150.8 to 177.8 ps
+     - at most 300 ps: met
+   * - SLVT cells (``scripts/slvt_share.tcl``)
+     - 7,227 of 60,251 (12.0%)
+     - 8,408 of 67,622 (12.4%)
+     - at most 28%: met; not above release 1.0's 12.6%: met
+   * - Standard-cell power at TT with SPEF, virus (internal, switching, leakage)
+     - 24.048 mW
+     - 26.698 mW (15.938, 10.635, 0.124)
+     - at most 23.3 mW (release 1.1): missed
+   * - Standard-cell power at TT with SPEF, workload
+     - 16.425 mW
+     - 18.598 mW (12.210, 6.259, 0.129)
+     - at most 15.6 mW (release 1.1): missed
+   * - Virus-to-workload ratio
+     - 1.464
+     - 1.436
+     - at least 1.3: met
+   * - Power with macros, virus, at SS, TT, FF
+     - 53.80, 57.65, 64.84 mW
+     - 56.04, 60.31, 68.25 mW
+     -
+   * - Static IR drop at virus power
+     - VDD 1.338% (9.37 mV), VSS 0.839%
+     - VDD 1.353% (9.47 mV at ``u_ctx_a.u_ram``), VSS 0.857% (6.00 mV)
+     - at most 2.4% (3% at 1.25 times virus power): met
+   * - Routed wire and vias after the ECO
+     - 436,490 um, 720,197
+     - 493,138 um, 806,685 (round 1's whole-block route)
+     -
+   * - Scan flush; reset four-state check
+     - pass
+     - pass: 16 chains, 8,707 flops, lengths 53 to 577; pass on ``1_2_yosys.v`` and ``6_final.v``
+     - pass: met
+   * - Function: ``equiv``, ``rtl``, ``gatesim``, ``bench``, ``coverage``, ``mutants``, ``lvs``, ``drc``, ``ir``
+     - pass
+     - pass (6 of 6, 6 of 6, 24 of 24, 16 of 16, 3 of 3, 2 of 2, 7 of 7, 3 of 3, 2 of 2)
+     - pass: met
+
+Throughput under the virus load
+-------------------------------
+
+The virus run (``tb/osimo_ipf_tests.svh``, ``test_virus``) keeps both miss channels busy: two leaders log new
+records on lane 0, and four trailers miss on lane 1 with a demand miss every fourth cycle, a resynchronising
+miss every 64 cycles and uses of lines that were sent in the other cycles. The run is the same as in release
+1.1. It measures 2,000 records and 1,469 prefetch requests in its 1,000-cycle window, with both prefetch
+channels sending in 580 cycles. Release 1.1's RTL sent 2 per cycle in the same run.
+
+The repaired distance counter stops a stream at exactly 16 lines ahead, cuts the record that would pass 16 and
+reads the rest of it again at the next visit (``doc/plan.rst``, lag estimator). Under this load the streams
+reach the limit, and each stop then costs further reads and visits in which a lane sends fewer lines; this is
+the likely cause, from the design and the one figure, and no trace of the virus run was read to confirm it. The
+bench check passed; the 2-per-cycle figure is judged by ``goals``. The figure was 1.469 already in run ``build/signoff_cm`` of the repaired RTL, where ``goals`` was
+not part of the run, and it was not read there. The requirement "issues two prefetches every cycle" is
+therefore not met by the frozen RTL. A repair needs a change of the RTL (the replay of a cut record, or the
+number of streams runnable at the limit) and a new layout; neither was made.
+
+Open
+----
+
+- ``goals``: ``bench_prefetches_per_cycle`` 1.469 against at least 2; the build is not signed off.
+- Standard cells 67,622 against release 1.1's target of 63,000, and standard-cell power 26.698 mW (virus) and
+  18.598 mW (workload) at TT against release 1.1's 23.3 and 15.6 mW.
+- ``rebuilt`` and ``faults`` were not run on this build, and its views were not committed.

@@ -4,19 +4,21 @@ Osimo-IPF is the temporal instruction-stream prefetcher on the shared L2 of one 
 It logs the instruction misses of one or two leader threads, and when a trailing thread misses on a logged line it replays the leader's records ahead of the trailer as prefetch requests to the L2 fill arbiter.
 The block is one flat level, `osimo_ipf`, in ASAP7 at 850 MHz, with 12 SRAM macros and about 68,000 cells after synthesis of the frozen RTL (68,162 in run 10).
 
-![Routed layout of release 1.1](runs/layout_release1_1.png)
+![Routed layout of the release 1.2 build](runs/layout_release1_2.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the review of the plan is in [doc/design_review.rst](doc/design_review.rst), and the notes for chip integration are in [doc/integration.rst](doc/integration.rst).
-Runs of the flow are recorded in [runs/runs.rst](runs/runs.rst); the latest layout with an ECO database is release 1.1 ([runs/release1_1.rst](runs/release1_1.rst)), of the RTL before its repairs.
+Runs of the flow are recorded in [runs/runs.rst](runs/runs.rst); the latest layout with an ECO database is the release 1.2 build ([runs/release1_2.rst](runs/release1_2.rst)), of the repaired RTL, which is not signed off.
 The RTL is frozen at commit `a3f2fc0` (doc/plan.rst, section RTL freeze). It repairs three faults of the RTL of releases 1.0 and 1.1 (`4d8d6c4`), each with a test of its own.
 
 ## Status
 
 The design of record is release 1.1, release commit `cc81c40` ([runs/release1_1.rst](runs/release1_1.rst)). It was built by `make release NUM_CORES=8` from a fresh clone with an empty `build/`, in two runs in that clone: the first built the design and wrote the views and the sign-off record, which were committed as `cc81c40`; the second, at `cc81c40`, redid no flow stage and held the build to the release bars. It is not signed off under `signoff run --release`: no verdict of a release run of it is recorded (releases table). It has release 1.0's RTL, function, constraints, outline and grid, with 6,090 fewer hold buffers, 4.9% less standard-cell area and 24.1 ps of clock skew at SS.
 Two targets of release 1.1 are missed: the standard-cell power of the virus and of the workload at TT (open items below, and rows in `signoff/pending`, which `signoff` does not judge).
-Its RTL has three faults that the frozen RTL repairs: a core reset during a register handshake makes the access a second time, a request leaves in the first cycle of BIST with `pfK_credit_ready` already low, and a stream of records of fewer than 9 lines stops at 8 lines ahead instead of 16. The layout of the repaired RTL, release 1.2, is open.
+Its RTL has three faults that the frozen RTL repairs: a core reset during a register handshake makes the access a second time, a request leaves in the first cycle of BIST with `pfK_credit_ready` already low, and a stream of records of fewer than 9 lines stops at 8 lines ahead instead of 16.
 
-Every figure in the table comes from release 1.1's build of `cc81c40` (ECO database `6_final.odb`, SHA-256 `d98557cb4997a973...`): the sign-off figures from its record run (`runs/signoff.csv`), the others from the project's scripts in its `make release`.
+The layout of the repaired RTL, the release 1.2 build ([runs/release1_2.rst](runs/release1_2.rst), ECO database SHA-256 `491f40f6...`, flow of commit `2c30f8f`), routed with no router marker and met timing (setup +10.1 ps at SS, hold +5.8 ps at FF), IR drop (VDD 1.353% at virus power), DRC, LVS, equivalence and the gate-level runs. Its record run ended **SIGNOFF FAIL** on `goals`: the virus run sends 1.469 prefetches per cycle against at least 2. The repair of the distance counter lowered that figure from release 1.1's 2.0, so the frozen RTL misses the requirement of two prefetches every cycle. It also has 67,622 standard cells (release 1.1's target: 63,000) and draws 26.698 mW (virus) and 18.598 mW (workload) at TT. No `signoff run --release` was made of it, and `views/` and `runs/signoff.csv` are still release 1.1's.
+
+Every figure in the table comes from release 1.1's build of `cc81c40` (ECO database `6_final.odb`, SHA-256 `d98557cb4997a973...`): the sign-off figures from its record run (`runs/signoff.csv`), the others from the project's scripts in its `make release`. The release 1.2 build's figures, from its record run and the same scripts, are in [runs/release1_2.rst](runs/release1_2.rst).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -50,8 +52,9 @@ Every figure in the table comes from release 1.1's build of `cc81c40` (ECO datab
 
 Open items:
 
-- Release 1.2, the layout and `signoff run --release` of the repaired RTL (`a3f2fc0`), is not built. Its first build, run 10 ([runs/run10.rst](runs/run10.rst)), routed with no marker and then stopped in ECO round 1 on 175 router markers; `flow/eco.tcl` now removes the wires of the nets that markers name and routes again (`b2335ab`), but on run 10's database that came back to the same 175 markers, so their cause is still open. Until it passes `signoff run --release`, no layout of the frozen RTL is signed off.
-- The repaired RTL is larger: run 10 had 67,617 standard cells and 9,278 um2 of them before the ECO, against release 1.1's 60,251 cells and 8,385 um2 after its ECO. Release 1.1's target of at most 63,000 cells will be missed by release 1.2 unless the repairs' state (827 flops and 5,514 logic cells) is made smaller; the specification's limit of 100,000 cells is met. The standard-cell power, already over release 1.1's targets, grows with it.
+- The repaired RTL (`a3f2fc0`) sends 1.469 prefetches per cycle in the virus run, against the requirement of two every cycle (sign-off `goals`, release 1.2 build; release 1.1's RTL: 2.0). The stop at exactly 16 lines ahead cuts records and reads their rest again, and under the virus load that costs lane cycles. A repair needs an RTL change and a new layout. Until then no layout of the repaired RTL can be signed off.
+- The repaired RTL is larger: 67,622 standard cells and 9,278.5 um2 after the ECO of the release 1.2 build, against release 1.1's 60,251 cells and 8,385 um2. Release 1.1's target of at most 63,000 cells is missed; the repairs' per-context state (827 flops and 5,514 logic cells) accounts for the growth, and the specification's limit of 100,000 cells is met. Standard-cell power at TT grew to 26.698 mW (virus) and 18.598 mW (workload).
+- The ECO's round 1 now routes the whole block again after its changes (`2c30f8f`): an incremental route of the clock nets that the trim changes left router markers that did not clear ([runs/run10.rst](runs/run10.rst)). Round 1 takes about 78 min instead of about 30.
 - Standard-cell power at TT with SPEF misses release 1.1's targets: virus 24.048 mW against at most 23.3 mW (-2.1% from release 1.0's 24.567 mW), workload 16.425 mW against at most 15.6 mW (-0.1%). Four attempts are measured in [runs/run9.rst](runs/run9.rst) and summarised in [runs/release1_1.rst](runs/release1_1.rst). The flops and the clock tree are most of the workload's power. Clock gates from synthesis (trial `exp_cg`, `flow/trials/clock_gates`, outside the build and CI, run at commit `2076636`) met both targets in estimate at global route, but the tree then ran to 341.8 ps at SS, past the 300 ps insertion limit. A tree that balances the new gates is the next step.
 - Hold at FF is +2.6 ps after the ECO, the thinnest margin of the block (`miss1_tid[2]` to `u_intake1.rec_tid[2]`, an input port path).
 - The planted fault `s3_no_visit_frames` is caught by the `contention` run's `lapped_under_events` case (idle stream freed within 267 cycles with events pending in every cycle). The stopped-stream half of review case S3 is not separated by it ([doc/design_review.rst](doc/design_review.rst)).
@@ -94,6 +97,7 @@ The release 1.0 column comes from the same scripts on release 1.0's build and fr
 |---|---|---|---|---|
 | 1.0 | `d50f24e` | `make release NUM_CORES=8` in a fresh clone, `build/` linked to an empty folder | SIGNOFF PASS under `--release`, 31 passed; frozen, antenna and levels not applicable; `rebuilt` 8 of 8, `faults` 18 of 18, `record` 35 of 35; 11,584 s (3 h 13 min) at 8 threads on a 15-core machine with 47 GB; ECO `6_final.odb` SHA-256 `91e4d720...` as run 6's | [runs/release1.rst](runs/release1.rst) |
 | 1.1 | `cc81c40` | `make release NUM_CORES=8` in a fresh clone, `build/` linked to an empty folder, then `make release NUM_CORES=8` again after the views and the record of that build were committed as `cc81c40` (how and why in the record) | Not signed off under `--release`: the record run (`--record`, every check but `rebuilt` and `faults`) passed 28 checks with none failed; the verdict of the second run's `signoff run --release` was not kept; ECO `6_final.odb` SHA-256 `d98557cb...` | [runs/release1_1.rst](runs/release1_1.rst) |
+| 1.2 build | flow of `2c30f8f` (RTL `a3f2fc0`) | `make release NUM_CORES=8 SIGNOFF=true` in run 10's clone, continued from the clock trim after the ECO changes of `71651a5` and `2c30f8f`; then `signoff run ... --record` with every check but `rebuilt` and `faults` | Not signed off: the record run ended SIGNOFF FAIL, 26 passed, `goals` failed (`bench_prefetches_per_cycle` 1.469, at least 2); no `--release` run; views not committed; ECO `6_final.odb` SHA-256 `491f40f6...` | [runs/release1_2.rst](runs/release1_2.rst) |
 
 A release is named by the commit that was built; git tags are not part of the repository.
 The release record, the manifest of its views and the activity page were committed with or after the commit built, and change no input of the flow or the checks.
