@@ -260,9 +260,8 @@ utl::info FLW 60 "The route before round $round left $markers_before router mark
 # Round 2 routes only the changed nets, on their new global routes. The rest keep their wires, which the
 # detailed router reads as they are. Round 1 routes the whole block again (WHOLE-BLOCK ROUTE below): its clock
 # trim resizes clock buffers that drive nets across the core, and in run 10 (runs/run10.rst) the incremental
-# route of its 56 changed nets, 24 of them clock nets, ended with 85 router markers that stayed at the same
-# places through every later pass and through a reroute of the 68 nets that they name, while the main route of
-# the same placement had ended with none. Both routes run with the main route's settings (ORFS
+# route of its 56 changed nets, 24 of them clock nets, ended with 85 router markers, a count that stayed the
+# same through the router's later passes, while the main route of the same placement had ended with none. Both routes run with the main route's settings (ORFS
 # detail_route.tcl: 64 iterations at most, at the flow's thread count).
 set drc_report $::env(REPORTS_DIR)/6_0_eco${round}_drc.rpt
 
