@@ -539,7 +539,7 @@ The planted fault ``r6_clear_pass_no_write`` (a clear pass that writes nothing) 
 
 Run ``build/signoff_cm`` (coverage and mutants on the repaired RTL, default seed): 99.8% of lines and 99.4% of branches covered; 29 of 30 mutants caught over all modules and 20 of 20 in control logic. The survivor is seed 0 #19 in the table above.
 
-Miss: the ``virus`` run sends 1.469 prefetches per cycle on the repaired RTL (1,469 requests in its 1,000-cycle window, both channels sending in 580 cycles) against 2.0 on the RTL of ``4d8d6c4``, with the same stimulus. The requirement asks for two prefetches every cycle, and sign-off's ``goals`` check fails on it (record run of the release 1.2 build, ``runs/release1_2.rst``). The figure was already 1.469 in run ``build/signoff_cm``, whose checks do not include ``goals``, and was not read there. The likely cause is the cost of each stop at 16 lines: a cut record, a read-again visit and the wait for 8, in cycles in which a lane sends fewer lines; no trace of the run was read to confirm it.
+Miss: the ``virus`` run sends 1.469 prefetches per cycle on the repaired RTL (1,469 requests in its 1,000-cycle window, both channels sending in 580 cycles) against 2.0 on the RTL of ``4d8d6c4``, with the same stimulus. The requirement asks for two prefetches every cycle, and sign-off's ``goals`` check fails on it (record run of the release 1.2 build, ``runs/release1_2.rst``). The figure was already 1.469 in run ``build/signoff_cm``, whose checks do not include ``goals``, and was not read there. A probe added to a copy of the bench (not kept) recorded each pick in the virus run: 369 picks for 1,626 requests (4.4 lines per pick at 0.35 picks per cycle, where 2 lines per cycle needs about 6); 237 picks had a room of at most 4 lines and 204 read again a cut record. The trailers' uses lower the distance while a fetch is in flight, so when the flight count returns to 0 the stream is below 16, the stop is not set, and the stream goes on with fetches of 1 to 3 lines instead of waiting for fewer than 8 lines ahead. ``runs/release1_2.rst`` (section Throughput under the virus load) gives the figures and the repair that this points to.
 
 Floorplan
 ---------

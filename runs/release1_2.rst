@@ -153,14 +153,26 @@ miss every 64 cycles and uses of lines that were sent in the other cycles. The r
 1.1. It measures 2,000 records and 1,469 prefetch requests in its 1,000-cycle window, with both prefetch
 channels sending in 580 cycles. Release 1.1's RTL sent 2 per cycle in the same run.
 
-The repaired distance counter stops a stream at exactly 16 lines ahead, cuts the record that would pass 16 and
-reads the rest of it again at the next visit (``doc/plan.rst``, lag estimator). Under this load the streams
-reach the limit, and each stop then costs further reads and visits in which a lane sends fewer lines; this is
-the likely cause, from the design and the one figure, and no trace of the virus run was read to confirm it. The
-bench check passed; the 2-per-cycle figure is judged by ``goals``. The figure was 1.469 already in run ``build/signoff_cm`` of the repaired RTL, where ``goals`` was
-not part of the run, and it was not read there. The requirement "issues two prefetches every cycle" is
-therefore not met by the frozen RTL. A repair needs a change of the RTL (the replay of a cut record, or the
-number of streams runnable at the limit) and a new layout; neither was made.
+The repaired distance counter fills a stream to exactly 16 lines ahead: a fetch keeps the lines that fit under
+16 (its room) and marks the rest of the record to be read again (``doc/plan.rst``, lag estimator). The stop, and
+with it the wait until fewer than 8 lines are ahead, is decided only when no record of the stream is in flight.
+
+A probe added to a copy of the bench (not kept) recorded every pick of the lag estimator in the virus run
+(``test=virus``, seed 1, 1,066 cycles from the first to the last pick):
+
+- 369 picks for 1,626 requests: 4.4 lines per pick. At this rate of picks, 0.35 per cycle, 2 lines per cycle
+  would need about 6 lines per pick; whole records of 7 or 8 lines give that.
+- The room of the picks: 237 of 369 (64%) had at most 4 lines of room, and 75 (20%) had the full 9.
+- 204 of the 369 picks (55%) read again a record that an earlier pick had cut.
+- Runnable streams, averaged per 100 cycles: 0.64 to 1.0 of the 4.
+
+The trailers' uses lower a stream's distance while its last fetch is in flight. When the flight count returns
+to 0 the stream is often at 13 to 15 lines (201 picks had a room of 1 to 3), below 16, so the stop is not set and the 8-line wait never starts. The
+stream is then picked again with a room of 1 to 3 lines, cuts the record again, and stays near 16 with small
+fetches. Release 1.1's RTL fetched whole records of 7 or 8 lines in that state. The requirement "issues two
+prefetches every cycle" is therefore not met by the frozen RTL. A repair is a change of the RTL (for example, a
+fetch that is cut at 16 sets the stop itself, so the stream waits for fewer than 8 lines ahead and its next fetch
+has a room of 9), with tests and a new layout; none was made here.
 
 Open
 ----

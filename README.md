@@ -52,7 +52,7 @@ Every figure in the table comes from release 1.1's build of `cc81c40` (ECO datab
 
 Open items:
 
-- The repaired RTL (`a3f2fc0`) sends 1.469 prefetches per cycle in the virus run, against the requirement of two every cycle (sign-off `goals`, release 1.2 build; release 1.1's RTL: 2.0). The stop at exactly 16 lines ahead cuts records and reads their rest again, and under the virus load that costs lane cycles. A repair needs an RTL change and a new layout. Until then no layout of the repaired RTL can be signed off.
+- The repaired RTL (`a3f2fc0`) sends 1.469 prefetches per cycle in the virus run, against the requirement of two every cycle (sign-off `goals`, release 1.2 build; release 1.1's RTL: 2.0). A probe of the virus run found 4.4 lines per pick: the trailers' uses keep each stream just below 16 lines when its fetch lands, so the stop and the wait for fewer than 8 lines never start, and the stream goes on with cut fetches of 1 to 3 lines ([runs/release1_2.rst](runs/release1_2.rst), section Throughput under the virus load). A repair needs an RTL change and a new layout. Until then no layout of the repaired RTL can be signed off.
 - The repaired RTL is larger: 67,622 standard cells and 9,278.5 um2 after the ECO of the release 1.2 build, against release 1.1's 60,251 cells and 8,385 um2. Release 1.1's target of at most 63,000 cells is missed; the repairs' per-context state (827 flops and 5,514 logic cells) accounts for the growth, and the specification's limit of 100,000 cells is met. Standard-cell power at TT grew to 26.698 mW (virus) and 18.598 mW (workload).
 - The ECO's round 1 now routes the whole block again after its changes (`2c30f8f`): an incremental route of the clock nets that the trim changes left router markers that did not clear ([runs/run10.rst](runs/run10.rst)). Round 1 takes about 78 min instead of about 30.
 - Standard-cell power at TT with SPEF misses release 1.1's targets: virus 24.048 mW against at most 23.3 mW (-2.1% from release 1.0's 24.567 mW), workload 16.425 mW against at most 15.6 mW (-0.1%). Four attempts are measured in [runs/run9.rst](runs/run9.rst) and summarised in [runs/release1_1.rst](runs/release1_1.rst). The flops and the clock tree are most of the workload's power. Clock gates from synthesis (trial `exp_cg`, `flow/trials/clock_gates`, outside the build and CI, run at commit `2076636`) met both targets in estimate at global route, but the tree then ran to 341.8 ps at SS, past the 300 ps insertion limit. A tree that balances the new gates is the next step.
