@@ -172,7 +172,23 @@ stream is then picked again with a room of 1 to 3 lines, cuts the record again, 
 fetches. Release 1.1's RTL fetched whole records of 7 or 8 lines in that state. The requirement "issues two
 prefetches every cycle" is therefore not met by the frozen RTL. A repair is a change of the RTL (for example, a
 fetch that is cut at 16 sets the stop itself, so the stream waits for fewer than 8 lines ahead and its next fetch
-has a room of 9), with tests and a new layout; none was made here.
+has a room of 9), with tests and a new layout; none was made here, and the trials below show that this alone is
+not enough.
+
+Two trial changes of ``rtl/ipf_lag_est.sv`` were run on a copy of the RTL, with the bench of this commit, and
+not kept:
+
+- A fetch that was cut sets the stop at its landing (``stop_new`` also set by the read-again flag): the virus
+  run rose to 1.812 prefetches per cycle and the workload run to 1.537, but two cases failed, ``distance``
+  (straight line, round 2 from 7 ahead: 43 lines sent against 46) and ``contention`` (stream C from 7 ahead: 34
+  against 41), because the flag read at a landing can still be the one of the record before.
+- A stream with a record in flight is also runnable while it has at most 7 lines ahead: no change in the virus
+  run (1.468), since its streams are rarely that low, and every run passed.
+- Both together: 1.841, with the same two failures.
+
+Neither reaches 2, so the repair needs more than the stop decision. The rate at which the virus run's trailers
+lower the distance may bound the prefetch rate under an exact 16-line limit; that bound was not worked out.
+Whether the virus stimulus or the RTL has to change is open.
 
 Open
 ----
