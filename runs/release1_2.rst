@@ -59,8 +59,9 @@ from the project's scripts in the same ``make``.
      - Limit or target
    * - Record run
      - 28 passed
-     - ``SIGNOFF FAIL``: 26 passed, ``goals`` failed (4 of 5); lock, frozen, antenna, levels and record not
-       applicable; rebuilt and faults not run
+     - ``SIGNOFF FAIL``: 26 passed, ``goals`` failed (4 of 5); lock (the build clone had no locked limits beside
+       it to compare), frozen, antenna, levels and record (figures written, not compared) not applicable;
+       rebuilt and faults not run
      - ``SIGNOFF PASS``: **missed**
    * - Prefetches per cycle, virus run (``bench_prefetches_per_cycle``)
      - 2.0
