@@ -291,7 +291,7 @@ Log
 - Each leader has one *open record*: a base line and an 8-bit footprint.
 - A leader miss to line ``L`` folds into the open record when ``L`` is 1 to 8 lines above the base in the same 4 KB page. It sets footprint bit ``L - base - 1``.
 - Any other leader miss closes the open record and opens a new one with base ``L`` and an empty footprint.
-- An open record that has not changed for more than 64 cycles is closed in the first later cycle in which misses close fewer than two records. Until then a miss still folds into it. A miss exactly 64 cycles after the last change still folds.
+- An open record that has not changed for 64 cycles is closed at the end of the first cycle from then on in which misses close fewer than two records, unless a miss of its leader folds into it in that cycle.
 - Every leader miss of the record's part restarts the 64-cycle count, including a fold onto a footprint bit already set.
 - A closed record is written to the log with its leader thread and a 13-bit sequence tag, and the index learns its base line.
 - With ``leader1_en`` at 0, leader 0's records fill all 2,048 log positions in order. With ``leader1_en`` at 1, each leader has its own 1,024 positions, so consecutive records of one part always belong to the same leader.
