@@ -175,6 +175,13 @@ module osimo_ipf_tb;
     int          tid;
   } send_t;
 
+  typedef struct {
+    int          cycle;
+    logic [39:0] line;
+    int          tid;
+    bit          kind;
+  } accept_t;
+
   ipf_ref_model model;
   string        test_name;
   int           seed;
@@ -190,6 +197,9 @@ module osimo_ipf_tb;
   int           use_delay;
   int           use_jitter;
   send_t        sent_log[$];
+  logic [39:0]  sent_queue[8][$];  // lines sent to each thread, oldest first
+  bit           log_accepts;
+  accept_t      accept_log[$];     // records accepted while log_accepts is set
   logic [39:0]  recent_sends[$];
   bit           unused_line[logic [42:0]];
   int           quiet_cycles;
@@ -216,6 +226,14 @@ module osimo_ipf_tb;
   int           watch_tid;         // -1 for none
   int           watch_max;
   int           watch_from;        // first entry of sent_log for the watched stream
+
+  // Stop of one watched thread, whose only stream it is: after its lines sent and not used reach 16,
+  // it must send nothing until they fall below 8.
+  int           stop_tid;          // -1 for none
+  bit           stop_seen;         // 16 reached, not yet below 8
+  bit           use_at_stop;       // one first use in the cycle after 16 is reached
+  int           stop_count;
+  int           stop_breaks;
 
   // reset tracking
   int           core_reset_edges;
@@ -350,8 +368,14 @@ module osimo_ipf_tb;
         if (recent_sends.size() > SEND_WINDOW)
           void'(recent_sends.pop_front());
         sent_log.push_back('{cycle, channel, sent_line, sent_tid});
+        if (sent_tid == stop_tid && stop_seen) begin
+          stop_breaks++;
+          fail($sformatf("thread %0d sent line %h with %0d lines ahead, after its stream reached %0d lines ahead and before it fell below %0d",
+                         sent_tid, sent_line, sends_of[sent_tid] - uses_of[sent_tid], DIST_LIMIT, DIST_RESUME));
+        end
         sends_of[sent_tid]++;
         unused_line[{3'(sent_tid), sent_line}] = 1;
+        sent_queue[sent_tid].push_back(sent_line);
         model.observe_send(channel, sent_line, sent_tid);
         if (respond[sent_tid] && (respond_slot[sent_tid] < 0 || model.last_send_slot == respond_slot[sent_tid]))
           use_q.push_back('{sent_line, sent_tid, cycle + use_delay + random(use_jitter + 1)});
@@ -366,6 +390,20 @@ module osimo_ipf_tb;
         if (sends_of[watch_tid] - uses_of[watch_tid] > DIST_LIMIT)
           fail($sformatf("thread %0d has %0d lines sent and not used, over %0d", watch_tid,
                          sends_of[watch_tid] - uses_of[watch_tid], DIST_LIMIT));
+      end
+
+      // The first use at the stop goes out in this cycle, ahead of lane 0's queue.
+      if (stop_tid >= 0 && !stop_seen && sends_of[stop_tid] - uses_of[stop_tid] >= DIST_LIMIT) begin
+        logic [39:0] oldest;
+        stop_seen = 1;
+        stop_count++;
+        if (use_at_stop) begin
+          use_at_stop = 0;
+          if (oldest_unused(stop_tid, oldest))
+            lane_q0.push_front('{oldest, stop_tid, 1});
+          else
+            fail($sformatf("bench: thread %0d has no unused line for its first use at the stop", stop_tid));
+        end
       end
 
       // records at the west port
@@ -412,8 +450,12 @@ module osimo_ipf_tb;
             unused_line.delete({3'(tid[k]), line[k]});
             uses_of[tid[k]]++;
           end
+          if (log_accepts)
+            accept_log.push_back('{cycle, line[k], tid[k], kind[k]});
         end
       end
+      if (stop_tid >= 0 && stop_seen && sends_of[stop_tid] - uses_of[stop_tid] < DIST_RESUME)
+        stop_seen = 0;
       miss0_valid = valid[0];
       miss0_line = line[0];
       miss0_tid = tid[0];
@@ -458,6 +500,17 @@ module osimo_ipf_tb;
   function automatic void idle(int lane, int count);
     for (int i = 0; i < count; i++)
       push(lane, 40'h0, -1, 0);
+  endfunction
+
+  // Oldest line sent to a thread and not yet used. It leaves the thread's queue, so the caller uses it.
+  function automatic bit oldest_unused(int tid, output logic [39:0] line);
+    line = '0;
+    while (sent_queue[tid].size() > 0) begin
+      line = sent_queue[tid].pop_front();
+      if (unused_line.exists({3'(tid), line}))
+        return 1;
+    end
+    return 0;
   endfunction
 
   task automatic wait_lanes();
@@ -679,6 +732,8 @@ module osimo_ipf_tb;
     use_q.delete();
     recent_sends.delete();
     unused_line.delete();
+    foreach (sent_queue[t])
+      sent_queue[t].delete();
     open_after_reset = 1;
     core_release_cycle = cycle;
     core_rst_n = 1'b1;
@@ -784,6 +839,12 @@ module osimo_ipf_tb;
     watch_tid = -1;
     watch_max = 0;
     watch_from = 0;
+    stop_tid = -1;
+    stop_seen = 0;
+    use_at_stop = 0;
+    stop_count = 0;
+    stop_breaks = 0;
+    log_accepts = 0;
     credit_early = '{0, 0};
     use_delay = 4;
     use_jitter = 0;

@@ -610,6 +610,179 @@
     record_size_stream("nine-line records", '{8'hFF}, 12, 8'h4B);
     record_size_stream("mixed records", '{8'h00, 8'h05, 8'h3E, 8'hFF, 8'h81, 8'h7F, 8'h18}, 21, 8'h4C);
     check_stats("distance, records of every size", 0);
+
+    use_after_stop();
+    check_stats("distance, first use after the stop", 0);
+  endtask
+
+  // The index replaces the ways of a set in turn, so a base line's entry stays while fewer than
+  // four other tags of its set are logged after it.
+  function automatic bit index_holds(ref logic [39:0] bases[$], input int position);
+    bit later[int];
+    for (int i = position + 1; i < bases.size(); i++)
+      if (hash_set(bases[i]) == hash_set(bases[position]) && hash_tag(bases[i]) != hash_tag(bases[position]))
+        later[int'(hash_tag(bases[i]))] = 1;
+    return later.size() < 4;
+  endfunction
+
+  // FIRST USE IN THE CYCLE AFTER A STREAM REACHES 16 LINES AHEAD
+  // Thread 1 replays records of one line, so it fetches one record at a time and sends a line about
+  // every 10 cycles. Threads 2 to 7 replay records of nine lines, and from the first round on lane 1
+  // carries a first use of one of them in every cycle, so their contexts have events in every cycle.
+  // Each round takes thread 1 down to 7 lines ahead with first uses on lane 0, and its stream
+  // resumes. In the cycle after the line that takes it back to 16 leaves, the driver sends one
+  // first use of it, which leaves 15 ahead. The stream has stopped at 16, so it must send nothing
+  // until fewer than 8 lines are ahead. The driver counts lines sent minus first uses of thread 1
+  // and fails on every line sent between reaching 16 and falling below 8.
+  // Whether the block misses the stop depends on where the stream's last line falls in the
+  // estimator's four-cycle frame and visit order, so each round waits 5 cycles longer than the one
+  // before, from 96 cycles. A missed stop sends its extra line about 8 cycles after the use.
+  localparam int STOP_ROUNDS = 16;
+  localparam int STOP_WATCH  = 96;
+
+  int          load_turn;
+
+  // one cycle with a first use of threads 2 to 7 in turn on lane 1
+  task automatic loaded_use_cycle();
+    logic [39:0] line;
+    if (lane_q1.size() == 0)
+      for (int n = 0; n < 6; n++) begin
+        load_turn = (load_turn + 1) % 6;
+        if (oldest_unused(2 + load_turn, line)) begin
+          push(1, line, 2 + load_turn, 1);
+          break;
+        end
+      end
+    @(negedge core_clk);
+  endtask
+
+  task automatic use_after_stop();
+    localparam int TID       = 1;
+    localparam int ONE_LINE  = 600;
+    localparam int NINE_LINE = 700;
+    localparam int SPACING   = 100;  // records between the loaded streams' starts
+    logic [39:0] bases[$];
+    logic [39:0] line;
+    int          page;
+    int          lane;
+    int          first;
+    int          position;
+    int          waited;
+    int          breaks_before;
+    int          stops_before;
+    int          breaking_rounds;
+
+    set_leader(0, 0, 0);
+    u_rx0.latency_min = 1;
+    u_rx1.latency_min = 1;
+    foreach (sent_queue[t])
+      sent_queue[t].delete();
+
+    // 600 records of one line, one miss every two cycles, then 700 of nine lines, two misses a cycle
+    page = 1;
+    for (int r = 0; r < ONE_LINE; r++) begin
+      while (hash_set(line_at(8'h4D, page, 0)) == FILLER_SET)
+        page++;
+      bases.push_back(line_at(8'h4D, page, 0));
+      leader_record(0, bases[r], 8'h00, 1);
+      page++;
+    end
+    wait_lanes();
+    page = 1;
+    lane = 0;
+    for (int r = 0; r < NINE_LINE; r++) begin
+      while (hash_set(line_at(8'h4E, page, 0)) == FILLER_SET)
+        page++;
+      bases.push_back(line_at(8'h4E, page, 0));
+      for (int i = 0; i < 9; i++) begin
+        push(lane, bases[ONE_LINE + r] + i, 0);
+        lane = 1 - lane;
+      end
+      page++;
+    end
+    wait_lanes();
+    wait_quiet(80);
+    flush_filter(18);
+    wait_quiet(40);
+
+    // thread 1 on a one-line record that leaves room for the rounds
+    first = -1;
+    for (int r = 300; r < 450 && first < 0; r++)
+      if (index_holds(bases, r))
+        first = r;
+    if (first < 0) begin
+      fail("bench: the index holds none of one-line records 300 to 449");
+      return;
+    end
+    start_watch(TID);
+    stop_seen = 0;
+    stop_tid = TID;
+    breaks_before = stop_breaks;
+    stops_before = stop_count;
+    trailer_miss(TID, bases[first]);
+    wait_stopped(TID, 2000, "one-line stream");
+    expect_ahead(TID, DIST_LIMIT, "one-line stream after its start");
+
+    // threads 2 to 7, 100 nine-line records apart, each to 16 ahead
+    for (int k = 0; k < 6; k++) begin
+      position = -1;
+      for (int r = k * SPACING; r < (k + 1) * SPACING && position < 0; r++)
+        if (index_holds(bases, ONE_LINE + r))
+          position = ONE_LINE + r;
+      if (position < 0) begin
+        fail($sformatf("bench: the index holds none of nine-line records %0d to %0d", k * SPACING,
+                       (k + 1) * SPACING - 1));
+        continue;
+      end
+      sends_of[2 + k] = 0;
+      uses_of[2 + k] = 0;
+      trailer_miss(2 + k, bases[position], k % 2);
+      wait_quiet(40);
+      expect_ahead(2 + k, DIST_LIMIT, $sformatf("nine-line stream of thread %0d after its start", 2 + k));
+    end
+
+    // rounds: first uses down to 7 ahead, the resume to 16, one first use in the next cycle
+    load_turn = 0;
+    breaking_rounds = 0;
+    for (int round = 0; round < STOP_ROUNDS; round++) begin
+      int breaks_at_round;
+      breaks_at_round = stop_breaks;
+      use_at_stop = 1;
+      while (sends_of[TID] - uses_of[TID] >= DIST_RESUME) begin
+        if (lane_q0.size() == 0) begin
+          if (oldest_unused(TID, line))
+            push(0, line, TID, 1);
+          else begin
+            fail($sformatf("bench: thread %0d has no unused line in round %0d", TID, round));
+            break;
+          end
+        end
+        loaded_use_cycle();
+      end
+      waited = 0;
+      while (!stop_seen && waited < 2 * RESUME_SPAN) begin
+        loaded_use_cycle();
+        waited++;
+      end
+      if (!stop_seen)
+        fail($sformatf("one-line stream, round %0d: thread %0d did not reach %0d lines ahead within %0d cycles after falling below %0d",
+                       round, TID, DIST_LIMIT, 2 * RESUME_SPAN, DIST_RESUME));
+      for (int c = 0; c < STOP_WATCH + 5 * round; c++)
+        loaded_use_cycle();
+      note($sformatf("one-line stream, round %0d: back at 16 lines ahead %0d cycles after falling below 8, %0d lines sent after the first use at 16",
+                     round, waited, stop_breaks - breaks_at_round));
+      if (stop_breaks != breaks_at_round)
+        breaking_rounds++;
+    end
+    use_at_stop = 0;
+    stop_tid = -1;
+    watch_tid = -1;
+    wait_lanes();
+    wait_quiet(60);
+    u_rx0.latency_min = 2;
+    u_rx1.latency_min = 2;
+    note($sformatf("one-line stream: %0d rounds, %0d stops at 16 lines ahead, %0d rounds with lines sent after 16 and before falling below 8, %0d such lines, at most %0d lines ahead",
+                   STOP_ROUNDS, stop_count - stops_before, breaking_rounds, stop_breaks - breaks_before, watch_max));
   endtask
 
   // STREAM OF RECORDS OF ANY SIZE
@@ -1339,6 +1512,221 @@
     lapped_under_events();
     lapped_with_uses();
     check_stats("contention, estimator load", 0);
+
+    two_leader_load();
+    check_stats("contention, two leaders under load", 0);
+  endtask
+
+  // TWO LEADERS UNDER A SUSTAINED LOAD
+  // Leaders 0 and 5 log records of 9 and 8 lines, each in a page of its own. Threads 1 and 3 trail
+  // in leader 5's part and threads 2 and 4 in leader 0's. For 2,100 cycles lane 0 carries a leader
+  // miss in every cycle, the two leaders in turn, and lane 1 carries for thread t = 1 + (c / 4) mod 4
+  // in cycle c: at c mod 64 = 32 a miss on the base line of record r + 6, where records are numbered
+  // in the order the two leaders log them and r holds t's last received line; else at c mod 4 = 0 a miss on a line that no record holds, which recovers t's
+  // stream when it is stopped; else a first use of the oldest unused line of threads 1 to 4 in turn.
+  // Both receivers free an entry one cycle after its request.
+  //
+  // The bench counts lines ahead per thread at the ports: lines sent minus first uses, never below 0,
+  // from the thread's last trailer miss. A miss sets the stream's counter to 0 when it recovers it and
+  // starts it again when it re-synchronises it, so the count starts again there. Lines of records up
+  // to the last one that sent a line to the thread (after a recovery), or before the miss's record
+  // (after a re-synchronisation), can have been queued before the miss and are not counted. A whole
+  // record queued before a recovery cannot be told apart at the ports and is counted.
+  task automatic two_leader_load();
+    localparam int HISTORY  = 400;  // 200 records a leader, even records leader 0's
+    localparam int LEADER1  = 5;
+    localparam int LOAD     = 2100;
+    localparam int FROM     = 100;
+    // The specification asks for two requests per cycle. Release 1.1's RTL (4d8d6c4) sends 2.000
+    // in this window, so the bound is set 2.5% below two.
+    localparam real MIN_RATE = 1.95;
+    logic [7:0]  footprint[4] = '{8'hFF, 8'h7F, 8'hFE, 8'hDF};
+    int          record_of[logic [39:0]];
+    logic [39:0] lines[$];
+    logic [39:0] leader_lines[2][$];
+    int          next_record[2];
+    int          last_record[5];
+    int          ahead[5];
+    int          floor_record[5];
+    int          top_record[5];
+    int          worst[5];
+    int          over;
+    int          sent_from;
+    int          accept_from;
+    int          use_turn;
+    longint      window_sent;
+    real         rate;
+    int          waited;
+
+    set_leader(0, LEADER1, 1);
+    u_rx0.latency_min = 1;
+    u_rx1.latency_min = 1;
+    for (int t = 1; t <= 4; t++)
+      sent_queue[t].delete();
+
+    // 200 records a leader, one leader on each lane
+    for (int r = 0; r < HISTORY; r++) begin
+      lines_of_record(virus_line(r), footprint[(r >> 1) % 4], lines);
+      record_of[virus_line(r)] = r;
+      foreach (lines[i])
+        push(r % 2, lines[i], r % 2 ? LEADER1 : 0);
+      lines.delete();
+    end
+    wait_lanes();
+    flush_filter(18);
+    wait_quiet(80);
+
+    // threads 1 and 3 at records 1 and 201 (leader 5), 2 and 4 at records 100 and 300 (leader 0)
+    sent_from = sent_log.size();
+    accept_log.delete();
+    accept_from = 0;
+    log_accepts = 1;
+    for (int t = 1; t <= 4; t++) begin
+      last_record[t] = (t - 1) * 100 + t % 2;
+      ahead[t] = 0;
+      floor_record[t] = last_record[t];
+      top_record[t] = last_record[t];
+      worst[t] = 0;
+      push(t % 2, virus_line(last_record[t]), t);
+    end
+    wait_lanes();
+    next_record[0] = HISTORY;
+    next_record[1] = HISTORY + 1;
+    use_turn = 0;
+    over = 0;
+    window_sent = 0;
+
+    for (int c = 0; c <= LOAD; c++) begin
+      count_lines_ahead(record_of, sent_from, accept_from, last_record, ahead, floor_record, top_record, worst, over);
+      if (c == FROM)
+        window_sent = sent_total;
+      if (c == LOAD) begin
+        window_sent = sent_total - window_sent;
+        break;
+      end
+
+      // leader misses, the two leaders in turn
+      if (lane_q0.size() == 0) begin
+        int part;
+        part = c % 2;
+        if (leader_lines[part].size() == 0) begin
+          lines_of_record(virus_line(next_record[part]), footprint[(next_record[part] >> 1) % 4], leader_lines[part]);
+          record_of[virus_line(next_record[part])] = next_record[part];
+          next_record[part] += 2;
+        end
+        push(0, leader_lines[part].pop_front(), part ? LEADER1 : 0);
+      end
+
+      // re-synchronisations, recovering misses and first uses
+      if (lane_q1.size() == 0) begin
+        int          trailer;
+        logic [39:0] line;
+        trailer = 1 + (c / 4) % 4;
+        if (c % 64 == 32)
+          push(1, virus_line(last_record[trailer] + 6), trailer);
+        else if (c % 4 == 0) begin
+          flush_count++;
+          push(1, {8'hF7, 24'(flush_count), 8'h00}, trailer);
+        end else
+          for (int n = 0; n < 4; n++) begin
+            use_turn = use_turn % 4 + 1;
+            if (oldest_unused(use_turn, line)) begin
+              push(1, line, use_turn, 1);
+              break;
+            end
+          end
+      end
+      @(negedge core_clk);
+    end
+    wait_lanes();
+    waited = 0;
+    while (quiet_cycles < 60 && waited < 2000) begin
+      count_lines_ahead(record_of, sent_from, accept_from, last_record, ahead, floor_record, top_record, worst, over);
+      @(negedge core_clk);
+      waited++;
+    end
+    count_lines_ahead(record_of, sent_from, accept_from, last_record, ahead, floor_record, top_record, worst, over);
+    log_accepts = 0;
+    accept_log.delete();
+    u_rx0.latency_min = 2;
+    u_rx1.latency_min = 2;
+
+    rate = real'(window_sent) / real'(LOAD - FROM);
+    note($sformatf("two leaders under load: %0d requests in cycles %0d to %0d, at most %0d, %0d, %0d and %0d lines ahead for threads 1 to 4",
+                   window_sent, FROM, LOAD, worst[1], worst[2], worst[3], worst[4]));
+    $display("FIGURE two_leader_prefetches_per_cycle %.3f", rate);
+    if (rate < MIN_RATE)
+      fail($sformatf("two leaders under load: %.3f requests per cycle in cycles %0d to %0d, expected at least %.2f",
+                     rate, FROM, LOAD, MIN_RATE));
+    if (over > 0)
+      fail($sformatf("two leaders under load: %0d lines sent with more than %0d lines ahead of their stream", over,
+                     DIST_LIMIT));
+  endtask
+
+  // record of a line: the record whose base line is at most 8 lines below it, else -1
+  function automatic int record_of_line(ref int record_of[logic [39:0]], input logic [39:0] line);
+    for (int back = 0; back < 9; back++)
+      if (record_of.exists(line - back))
+        return record_of[line - back];
+    return -1;
+  endfunction
+
+  // Lines ahead of threads 1 to 4, from the sends and accepted records of finished cycles. In one
+  // cycle the sends count first, then the misses and first uses.
+  task automatic count_lines_ahead(ref int record_of[logic [39:0]], ref int sent_from, ref int accept_from,
+                                   ref int last_record[5], ref int ahead[5], ref int floor_record[5],
+                                   ref int top_record[5], ref int worst[5], ref int over);
+    int now;
+    int record;
+    int t;
+    now = cycle;
+    while ((sent_from < sent_log.size() && sent_log[sent_from].cycle < now)
+           || (accept_from < accept_log.size() && accept_log[accept_from].cycle < now)) begin
+      if (sent_from < sent_log.size() && sent_log[sent_from].cycle < now
+          && !(accept_from < accept_log.size() && accept_log[accept_from].cycle < sent_log[sent_from].cycle)) begin
+        t = sent_log[sent_from].tid;
+        record = record_of_line(record_of, sent_log[sent_from].line);
+        sent_from++;
+        if (t < 1 || t > 4)
+          continue;
+        if (record >= 0) begin
+          last_record[t] = record;
+          if (record > top_record[t])
+            top_record[t] = record;
+        end
+        if (record >= 0 && record < floor_record[t])
+          continue;
+        ahead[t]++;
+        if (ahead[t] > worst[t])
+          worst[t] = ahead[t];
+        if (ahead[t] > DIST_LIMIT) begin
+          over++;
+          if (over <= 8)
+            fail($sformatf("two leaders under load: thread %0d has %0d lines ahead since its last trailer miss, over %0d",
+                           t, ahead[t], DIST_LIMIT));
+        end
+      end else begin
+        t = accept_log[accept_from].tid;
+        if (t >= 1 && t <= 4) begin
+          if (accept_log[accept_from].kind) begin
+            if (ahead[t] > 0)
+              ahead[t]--;
+          end else begin
+            ahead[t] = 0;
+            // A recovery sets the counter to 0 and forgets the lines that the stream has queued
+            // in the lanes and not sent, which belong to the record that last sent a line and the
+            // records after it. The count starts past the next record of the part (records of one
+            // part are every second record here). So it leaves out up to 9 lines of that record,
+            // and counts the lines of any later record queued before the miss.
+            if (record_of.exists(accept_log[accept_from].line))
+              floor_record[t] = record_of[accept_log[accept_from].line];
+            else
+              floor_record[t] = top_record[t] + 3;
+          end
+        end
+        accept_from++;
+      end
+    end
   endtask
 
   // LAPPED STREAM WITH FIRST USES IN EVERY CYCLE
@@ -1528,11 +1916,9 @@
     if (freed_at < 0)
       fail($sformatf("idle stream of thread %0d not freed within %0d cycles after the log overtook it", IDLE_TID,
                      RESUME_SPAN));
-    // A stream that stops at 16 lines ahead cuts a record and reads its rest after a recovery, so each
-    // stop takes three reads and three visits: this load keeps both channels sending in about 90%
-    // of the cycles, and the case asks for 85%.
-    if (20 * (both_sent_cycles - both_start) < 17 * (cycle - flood_start))
-      fail($sformatf("bench: both channels sent in only %0d of %0d cycles while the log overtook stream I",
+    // Both channels must send in at least 90% of the cycles.
+    if (10 * (both_sent_cycles - both_start) < 9 * (cycle - flood_start))
+      fail($sformatf("both channels sent in only %0d of %0d cycles while the log overtook stream I",
                      both_sent_cycles - both_start, cycle - flood_start));
     wait_lanes();
     wait_quiet(60);
@@ -1661,8 +2047,8 @@
                      IDLE_TID, late_ask, FREE_BOUND));
     if (events_ended)
       fail("bench: lane 1 ran out of events before stream I was freed or the bound ran out");
-    if (20 * window_both < 17 * (window_end - flood_start))
-      fail($sformatf("bench: both channels sent in only %0d of %0d cycles while the log overtook stream I",
+    if (10 * window_both < 9 * (window_end - flood_start))
+      fail($sformatf("both channels sent in only %0d of %0d cycles while the log overtook stream I",
                      window_both, window_end - flood_start));
     wait_lanes();
     wait_quiet(60);
