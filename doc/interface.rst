@@ -323,9 +323,11 @@ Each stream has a distance counter ``D`` that counts lines sent and not yet used
 - A replayed record reserves 9 lines (its own line and 8 footprint lines) when it is fetched.
 - When a record is expanded, the lines it will not send are released. A line dropped by the duplicate filter is released.
 - A first use charged to the stream lowers ``D`` by 1. ``D`` never goes below 0.
-- A stream has at most one replayed record fetched and not yet expanded. With no record of the stream in flight, ``D`` counts the lines sent or queued and not yet used, the lines *ahead*.
+- The lines *ahead* are the lines sent or queued and not yet used. With no record of the stream in flight, ``D`` counts them.
 - A stream *stops* when its lines ahead reach 16, and resumes when they fall below 8. Until it stops, it fetches its next record while fewer than 16 lines are ahead.
-- A fetched record keeps only the lines that fit under 16 lines ahead, ``16 - D``. The stream fetches a record cut there again when it resumes, and sends the rest from the first line not yet sent. So a stream never has more than 16 lines ahead, and stops at exactly 16 for every record size.
+- A fetched record keeps only the lines that fit under 16 lines ahead. The room is set in the cycle before the record is expanded and counts every first use and release that has reached the counter by then. A record that fills its room takes the stream to exactly 16 lines ahead. It stops the stream at the stream's next update, even when first uses come in between.
+- A record with more lines than its room is cut. The stream fetches it again when it resumes, and sends the rest from the first line not yet sent. So a stream never has more than 16 lines ahead, and stops at exactly 16 for every record size.
+- A stream has at most two replayed records in flight. It fetches a second record while the first is in flight only when the first can neither be cut nor fill its room (its room is above 9 lines), and only while ``D`` is below 16.
 - A replayed record sends its own line and then its footprint lines that lie in its 4 KB page, in ascending order.
 - A stream that reaches the newest record waits. It resumes within 20 cycles after its part logs the next record. A stream that the log overtakes by its part's size is freed.
 - Lines of records already fetched are still sent after their stream is replaced, re-synchronised or freed.

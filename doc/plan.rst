@@ -40,7 +40,7 @@ The set is ``line[7:0] ^ line[15:8] ^ line[23:16] ^ line[31:24] ^ line[39:32]`` 
 Different lines can share set and tag, so every hit is confirmed against the full line in the record.
 
 Context word A (``u_ctx_a``, written only by ``ipf_replay``): ``valid``, ``gen[2:0]``, ``tid[2:0]``, ``part``, ``leader[2:0]``, ``ptr[12:0]`` in the low 24 bits, and ``last[12:0]``, the record read last, above them.
-Context word B (``u_ctx_b``, written only by ``ipf_lag_est``): ``flight[1:0]``, ``lag[11:0]``, ``dist[4:0]``, ``stop``, ``useful[7:0]``, ``epoch[2:0]``, ``shadow[12:0]`` and ``part``.
+Context word B (``u_ctx_b``, written only by ``ipf_lag_est``): ``skip[3:0]``, ``short``, ``flight[1:0]``, ``lag[11:0]``, ``dist[4:0]``, ``stop``, ``useful[7:0]``, ``epoch[2:0]`` and ``shadow[12:0]``.
 The layouts are the packed structs ``ctx_word_a_t`` and ``ctx_word_b_t`` in ``ipf_pkg``. Unused bits are written 0.
 
 A context (stream) id is ``{thread, slot}``: 64 contexts, 8 per thread.
@@ -177,7 +177,7 @@ Confirm and open, cycle 6:
 Replay step:
 
 - R0: pick the next runnable context round-robin among those that are valid and not being opened, when a lane has at least two free entries (one entry stays free for a start). Read word A. The lag estimator clears the context's runnable bit.
-- R1: take word A, or the word written in the previous cycle when it was the same context (bypass). When the position's record is written and the context is not lapped, request the history read. When granted, write word A with the next position and the position read as ``last``, send a reservation event, and register the lane tags (kind replay) with the context's room and skip count. A context whose ``again`` flag is set reads ``last`` again and keeps its position. A refused request, or one that finds no lane with two free entries, is held and retried, and R0 waits.
+- R1: take word A, or the word written in the previous cycle when it was the same context (bypass). When the position's record is written and the context is not lapped, request the history read. When granted, write word A with the next position and the position read as ``last``, send a reservation event, and register the lane tags (kind replay). A context whose ``again`` flag is set reads ``last`` again and keeps its position. The request waits in the cycles in which the lag estimator's visit belongs to the open queue (``res_block``). A refused request, or one that finds no lane with two free entries, is held and retried, and R0 waits.
 - A trailer miss of a thread with a valid current context sends a recover event for that context.
 - A free event from the lag estimator clears the context's valid bit, and the thread's current context if it is that one. An open in the same cycle wins.
 
@@ -196,7 +196,7 @@ Events are collected in flops from all sources in the cycle they occur:
      - Effect
    * - Reservation
      - ``ipf_replay`` R1
-     - ``res`` flag, +9 at the visit
+     - +9 at the visit of the next cycle, which the reservation takes for its context
    * - Release
      - each lane at expansion (0 to 9 lines), each channel for a duplicate (1 line)
      - ``rel`` sum, subtracted at the visit
@@ -211,7 +211,7 @@ Events are collected in flops from all sources in the cycle they occur:
      - when the context is stopped, its counter is set to 0 at the visit
    * - Record end
      - each lane's release event
-     - ``end`` count, subtracted from ``flight`` at the visit; sets or clears the context's ``again`` flag and skip count at once
+     - ``end`` count, subtracted from ``flight`` at the visit; a record that filled its room sets the ``reached`` flag; a cut record sets the context's ``again`` flag at once
    * - Open
      - ``ipf_replay`` at confirm
      - accumulators cleared, entry into the 4-entry open queue
@@ -226,18 +226,20 @@ Visits. Each cycle the estimator reads word B of one context and writes it back 
 - slot 1 visits the next context with pending events, round-robin;
 - slots 2 and 3 visit the head of the open queue, else a context with pending events.
 
+A granted fetch takes the visit of its cycle, in any slot, so the fetching context is visited in the next cycle. A fetch is not granted while the open queue holds an entry in slots 2 and 3.
 A visit takes the accumulators of its context and clears them in the same cycle. Events of that cycle count towards the next visit.
 Back-to-back visits of one context take the previous result by bypass instead of the macro's read data.
 
 The update, in one cycle:
 
-- ``shadow`` (the replay position as the estimator knows it) steps by the reservation. At an open it is loaded from the open queue.
+- ``shadow`` (the replay position as the estimator knows it) steps by the reservation, unless the fetch reads a cut record again. At an open it is loaded from the open queue.
 - ``lag = count - shadow`` of the context's part, one 12-bit add.
 - ``dist = max(0, base + 9 * res - rel - use)``, where ``base`` is the stored ``dist``, 0 after a recover of a stopped context, or 8 or 16 at an open.
 - ``flight`` steps by the reservation and back by the record ends. At an open it is 1 or 2.
-- With ``flight`` at 0: ``stop`` is set when ``dist >= 16`` and cleared when ``dist < 8``; otherwise it is kept. At an open it starts clear. The room ``16 - dist``, at most 9, goes to the context's room flop.
+- With ``flight`` at 0: ``stop`` is set when ``reached`` was taken or ``dist >= 16``, and cleared when ``dist < 8``; otherwise it is kept. At an open it starts clear.
+- A visit that takes a reservation sets the fetch's room and skip count for the lanes (next section), stores ``skip + room`` in ``skip`` and sets ``short`` when the room is at most 9.
 - ``useful`` is first halved once for each step of the thread's epoch since the context's own epoch, then increased by ``use``, saturating at 255. Reaching 255 steps the thread's epoch and halves the count, so all the thread's counts halve as they are visited. An open or a re-synchronisation starts the usefulness count from 0.
-- The context is freed when ``lag`` reaches the part size. It is runnable when it is valid, not freed, ``lag > 0`` or its ``again`` flag is set, ``flight`` is 0 and ``stop`` is clear, and it was not picked since its accumulators were taken.
+- The context is freed when ``lag`` reaches the part size. It is runnable when it is valid, not freed, ``lag > 0`` or its ``again`` flag is set, ``stop`` is clear, and either ``flight`` is 0, or ``flight`` is 1 with ``short`` and ``again`` clear and ``dist < 16``. A pick clears the runnable bit until the next visit.
 - The thread's victim register holds a slot and its key ``{~stop, useful}``. A visit of the victim slot updates the key. A visit with a lower key takes the register. An open of the victim slot sets the key to its maximum.
 
 Distance counter
@@ -247,22 +249,25 @@ The counter follows "WearCore: A Core for Wearable Workloads", Section 4 and Fig
 Records here carry up to 9 lines, and a record's line count is known only after it is read.
 So the counter includes reservations: a fetch reserves 9 lines, expansion releases the ones not sent, and a line counts from its reservation until its first use.
 Word B's ``flight`` counts the stream's records fetched and not yet expanded: an open sets it to 1 or 2, a fetch adds 1, and each record's release event from a lane takes 1 off.
-With ``flight`` at 0, ``dist`` counts the lines ahead, and only then does a visit decide the stop: ``stop`` is set when ``dist`` reaches 16 and cleared when it falls below 8.
-A stream is runnable only with ``flight`` at 0 and ``stop`` clear, so it has at most one record in flight and fetches while fewer than 16 lines are ahead.
-Each visit stores the room ``16 - dist`` (at most 9) in a flop of the context. The fetch carries it and the skip count to the lane, which keeps the mask lines ranked from ``skip`` to ``skip + room - 1`` and cuts the lines above them.
-A cut sets the context's ``again`` flag and its skip count to ``skip + room``. The next fetch of the stream reads the record again from word A's ``last`` field, keeps its pointer and the shadow, and sends the lines from the skip count on.
+With ``flight`` at 0, ``dist`` counts the lines ahead (sent or queued, not yet used).
+
+The room of a fetch is set by the visit that takes its reservation, in the cycle before the lane expands the record: ``room = 16 - (dist - rel_now - use_now - 9 * in_flight)``, where ``rel_now`` and ``use_now`` are the context's releases and first uses of that cycle and ``in_flight`` counts the records still in flight after that cycle's record ends. The two fetches of one stream are at least three cycles apart (pick, visit, pick), so every other record of the stream has ended by then and the room is exact: ``16`` less the lines ahead. The visit registers the room and the skip count for the lanes. The lane keeps the mask lines ranked from ``skip`` to ``skip + room - 1`` and cuts the lines above them.
+
+A record whose kept lines equal its room takes the stream to exactly 16 lines ahead. Its release event carries ``reached``, and the next visit with ``flight`` at 0 sets ``stop``, whatever first uses came after the record. A record with room for at most 9 lines (``short``) may be cut or reach 16, so no other fetch of the stream starts while it is in flight; a record with room for 10 or more lines can do neither, so a second fetch may follow it while ``dist < 16``. Since the first record's 9 reserved lines count in ``dist``, the second fetch never passes 16.
+
+A cut sets the context's ``again`` flag. A cut record filled its room, so the stream stops at 16 and resumes below 8. Its next fetch reads the record again from word A's ``last`` field, keeps its pointer and the shadow, and starts at word B's ``skip``, the lines the cut read covered. With 8 or fewer lines ahead the room is at least 9, so a record read again is not cut again.
 So a stream never has more than 16 lines ahead, and stops at exactly 16 for every record size.
 A stream start counts 8 lines for record ``p`` (its own line is the demand miss) and 8 for record ``p + 1``, which drops its ninth line, so a start also stays within 16.
 A trailer miss that passes the filter, of a thread whose current stream is stopped, resets the counter, as the reference recovers from a stale count.
 
 Bounds of the accumulators:
 
-- ``res`` is 1 bit. A pick clears the runnable bit and only a visit sets it again, so a context has at most one reservation between visits. ``again`` is 1 bit beside it: the reservation reads the record again, so the shadow does not step.
-- ``end`` is 2 bits: the record ends between visits are at most the records in flight, 2.
-- ``rel`` is 5 bits. Releases never exceed the lines reserved and not yet released, which is at most 16 after an open and 9 + 7 after a fetch, so at most 25 between visits.
+- The reservation is not accumulated: the visit of the next cycle takes it, with a flag that says whether the fetch reads a cut record again, so the shadow does not step.
+- ``end`` is 2 bits: the record ends between visits are at most the records in flight, 2. ``reached`` is 1 bit.
+- ``rel`` is 5 bits. Releases never exceed the lines counted in ``dist``: at most 16 after an open, and 24 with two records in flight (a second fetch starts below 16 and adds 9), so at most 25 between visits.
 - ``use`` is 5 bits and saturates at 31. Since ``base + 9 * res - rel`` is at most 25, any count of 25 or more gives ``dist = 0``, so saturation changes no counter. It can only undercount usefulness, which needs more than 31 first uses of one stream between two visits.
 
-RTL assertions check the ``res``, ``rel`` and ``flight`` bounds, that ``dist`` never exceeds 16 with no record in flight and 25 with one, and that a cut leaves lines of its record.
+RTL assertions check the ``rel`` and ``flight`` bounds, that ``dist`` never exceeds 16 with no record in flight and 25 with some, that a fetch's visit follows it and finds every other record of the stream ended, that a ``reached`` record leaves none in flight, and that a cut leaves lines of its record.
 
 First-use attribution errors. The interface carries no stream tag. A first use is charged wrongly when two streams of one thread last sent lines in pages with equal low 12 page bits, or when the stream that sent the line has since sent a line in another page and no other stream matches, so the current stream is charged. The counter clamps at 0, and a demand miss recovers a stream left stopped.
 
@@ -272,8 +277,8 @@ Issue lanes (``ipf_issue_lane``, two)
 - The input register takes the crossbar's record and the tag in cycle 5.
 - In cycle 6 the record is confirmed: replay records by sequence tag and leader, start-first records also by the full line against the demand miss, start-second records by their own check and the start-first record's result from the other lane.
 - The line mask has bit 0 for the own line (not for start-first) and bit ``i + 1`` for each footprint bit whose line lies in the page. Start records keep at most 8 lines. A failed record has an empty mask.
-- A replay record keeps the mask lines ranked from the fetch's skip count to skip + room - 1, where a line's rank is the number of mask lines below it. Lines ranked above are cut. Start records keep every line.
-- The release event carries the reservation (9, or 8 for start records) minus the lines kept, whether lines were cut, and the skip count for the next read.
+- A replay record keeps the mask lines ranked from the fetch's skip count to skip + room - 1, where a line's rank is the number of mask lines below it. The lag estimator gives both in cycle 6, for the one replay record that can confirm then. Lines ranked above are cut. Start records keep every line.
+- The release event carries the reservation (9, or 8 for start records) minus the lines kept, whether lines were cut, and whether the kept lines equal the room (``reached``).
 - A 4-entry queue holds records with their remaining mask, context and generation. Start records go in at the head, ahead of a partly sent record. Others go in at the tail. There is no bound on how long start records can hold back a partly sent record.
 - Each cycle the line register, when free or taken, loads the lowest remaining line of the head record. A record arriving in cycle 6 can be the head at once, so a start's first line reaches the line register in cycle 6.
 - ``free`` is 4 minus the queued records minus the input register.

@@ -13,8 +13,8 @@ module ipf_issue_lane
   input  logic [SEQ_W-1:0]  tag_seq,
   input  logic [TID_W-1:0]  tag_leader,
   input  logic [LINE_W-1:0] tag_line,
-  input  logic [3:0]        tag_skip,
-  input  logic [3:0]        tag_room,
+  input  logic [3:0]        fetch_skip,
+  input  logic [4:0]        fetch_room,
   output logic              first_valid,
   output logic              first_ok,
   input  logic              other_first_valid,
@@ -25,7 +25,7 @@ module ipf_issue_lane
   output logic [GEN_W-1:0]  rel_gen,
   output logic [3:0]        rel_amount,
   output logic              rel_cut,
-  output logic [3:0]        rel_skip,
+  output logic              rel_reached,
   output logic              line_valid,
   output logic [LINE_W-1:0] line_addr,
   output logic [CTX_W-1:0]  line_ctx,
@@ -50,8 +50,6 @@ module ipf_issue_lane
   logic [SEQ_W-1:0]  in_seq;
   logic [TID_W-1:0]  in_leader;
   logic [LINE_W-1:0] in_demand;
-  logic [3:0]        in_skip;
-  logic [3:0]        in_room;
 
   entry_t            queue [QUEUE_DEPTH];
   logic [2:0]        count;
@@ -87,8 +85,6 @@ module ipf_issue_lane
       in_seq    <= tag_seq;
       in_leader <= tag_leader;
       in_demand <= tag_line;
-      in_skip   <= tag_skip;
-      in_room   <= tag_room;
     end
   end
 
@@ -138,11 +134,12 @@ module ipf_issue_lane
   end
 
   // PART OF A REPLAY RECORD
-  // A replay record keeps the lines ranked from in_skip to in_skip + in_room - 1 in its mask,
-  // where a line's rank is the number of mask lines below it. in_skip lines were sent by an
-  // earlier read of the record, and in_room is the room left under the distance limit.
-  // Lines ranked above are cut: the stream reads the record again for them.
-  // Start records come with in_skip 0 and in_room 9, so they keep every line.
+  // A replay record keeps the lines ranked from fetch_skip to fetch_skip + fetch_room - 1 in its
+  // mask, where a line's rank is the number of mask lines below it. fetch_skip lines were sent by
+  // an earlier read of the record, and fetch_room is the room left under the distance limit in
+  // this cycle; the lag estimator sets both in the cycle before for the one fetch that confirms
+  // now. Lines ranked above are cut: the stream reads the record again for them.
+  // Start records keep every line.
   logic [LINES-1:0] mask_part;
   logic [LINES-1:0] mask_over;
   logic [3:0]       rank;
@@ -150,12 +147,12 @@ module ipf_issue_lane
   logic [LINES-1:0] mask_sel;
   logic             in_cut;
 
-  assign part_end = {1'b0, in_skip} + {1'b0, in_room};
+  assign part_end = {1'b0, fetch_skip} + fetch_room;
 
   always_comb begin
     rank = '0;
     for (int j = 0; j < LINES; j++) begin
-      mask_part[j] = mask_raw[j] & (rank >= in_skip) & ({1'b0, rank} < part_end);
+      mask_part[j] = mask_raw[j] & (rank >= fetch_skip) & ({1'b0, rank} < part_end);
       mask_over[j] = mask_raw[j] & ({1'b0, rank} >= part_end);
       rank = rank + {3'd0, mask_raw[j]};
     end
@@ -192,15 +189,21 @@ module ipf_issue_lane
       rel_ctx    <= in_ctx;
       rel_gen    <= in_gen;
       rel_amount <= reserved - in_lines;
-      rel_skip   <= part_end[3:0];
     end
   end
 
+  // A replay record whose lines fill its room takes its stream to 16 lines ahead.
+  logic in_reached;
+
+  assign in_reached = ~in_start & in_ok & ({1'b0, in_lines} == fetch_room);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rel_cut <= 1'b0;
+      rel_cut     <= 1'b0;
+      rel_reached <= 1'b0;
     end else begin
-      rel_cut <= in_valid & in_cut;
+      rel_cut     <= in_valid & in_cut;
+      rel_reached <= in_valid & in_reached;
     end
   end
 

@@ -34,7 +34,7 @@ module ipf_lag_est
   input  logic [1:0][GEN_W-1:0]     rel_gen,
   input  logic [1:0][3:0]           rel_amount,
   input  logic [1:0]                rel_cut,
-  input  logic [1:0][3:0]           rel_skip,
+  input  logic [1:0]                rel_reached,
   input  logic [1:0]                drop_valid,
   input  logic [1:0][CTX_W-1:0]     drop_ctx,
   input  logic [1:0][GEN_W-1:0]     drop_gen,
@@ -47,8 +47,9 @@ module ipf_lag_est
   input  logic [1:0][LINE_W-1:0]    use_line,
   output logic [CTX-1:0]            runnable,
   output logic                      step_again,
-  output logic [3:0]                step_skip,
-  output logic [3:0]                step_room,
+  output logic                      res_block,
+  output logic [3:0]                fetch_skip,
+  output logic [4:0]                fetch_room,
   input  logic                      pick_valid,
   input  logic [CTX_W-1:0]          pick_ctx,
   output logic [THREADS-1:0][2:0]   victim_slot,
@@ -69,9 +70,8 @@ module ipf_lag_est
   } open_entry_t;
 
   // ACCUMULATOR STATE
-  logic [CTX-1:0]      acc_res;
-  logic [CTX-1:0]      acc_again;
   logic [CTX-1:0][1:0] acc_end;
+  logic [CTX-1:0]      acc_reached;
   logic [CTX-1:0]      acc_rec;
   logic [CTX-1:0][4:0] acc_rel;
   logic [CTX-1:0][4:0] acc_use;
@@ -79,8 +79,6 @@ module ipf_lag_est
 
   // CONTEXT STATE IN FLOPS
   logic [CTX-1:0]                again;
-  logic [CTX-1:0][3:0]           again_skip;
-  logic [CTX-1:0][3:0]           room;
   logic [CTX-1:0][PAGE_W-1:0]    page;
   logic [CTX-1:0]                page_valid;
   logic [CTX-1:0]                ctx_part;
@@ -103,6 +101,8 @@ module ipf_lag_est
   logic             v1_valid;
   logic [CTX_W-1:0] v1_ctx;
   logic             v1_open;
+  logic             v1_res;
+  logic             v1_again;
   logic [SEQ_W-1:0] v1_ptr;
   logic             v1_two;
   logic             take;
@@ -160,13 +160,13 @@ module ipf_lag_est
   end
 
   logic [1:0]            rel_event_cut;
-  logic [1:0][3:0]       rel_event_skip;
+  logic [1:0]            rel_event_reached;
 
   always_ff @(posedge clk) begin
     rel_event_ctx   <= {drop_ctx, rel_ctx};
     rel_event_lines <= rel_amount;
     rel_event_cut   <= rel_cut;
-    rel_event_skip  <= rel_skip;
+    rel_event_reached <= rel_reached;
   end
 
   assign rel_event_amount = {5'd1, 5'd1, {1'b0, rel_event_lines[1]}, {1'b0, rel_event_lines[0]}};
@@ -302,16 +302,15 @@ module ipf_lag_est
   logic [CTX-1:0][4:0] use_base;
   logic [CTX-1:0][1:0] use_inc;
   logic [CTX-1:0][5:0] use_sum;
-  logic [CTX-1:0]      res_set;
   logic [CTX-1:0]      rec_set;
   logic [CTX-1:0][1:0] end_base;
   logic [CTX-1:0][1:0] end_inc;
   logic [1:0][CTX-1:0] end_hit;
+  logic [CTX-1:0]      reached_set;
 
   always_comb begin
     for (int c = 0; c < CTX; c++) begin
       acc_clear[c] = take_hit[c] | open_q_hit[c];
-      res_set[c]   = res_hit[c];
       rec_set[c]   = rec_hit[0][c] | rec_hit[1][c];
 
       rel_base[c] = acc_clear[c] ? 5'd0 : acc_rel[c];
@@ -327,6 +326,9 @@ module ipf_lag_est
 
       end_base[c] = acc_clear[c] ? 2'd0 : acc_end[c];
       end_inc[c]  = open_q_hit[c] ? 2'd0 : ({1'b0, end_hit[0][c]} + {1'b0, end_hit[1][c]});
+
+      // A record end whose lines took the stream to 16 lines ahead
+      reached_set[c] = ~open_q_hit[c] & ((end_hit[0][c] & rel_event_reached[0]) | (end_hit[1][c] & rel_event_reached[1]));
     end
   end
 
@@ -340,17 +342,15 @@ module ipf_lag_est
   // The use count saturates at 31. Any count of 25 or more already takes the distance to 0.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      acc_res   <= '0;
-      acc_again <= '0;
-      acc_end   <= '0;
+      acc_end     <= '0;
+      acc_reached <= '0;
       acc_rec   <= '0;
       acc_rel   <= '0;
       acc_use   <= '0;
     end else begin
       for (int c = 0; c < CTX; c++) begin
-        acc_res[c]   <= (acc_res[c] & ~acc_clear[c]) | res_set[c];
-        acc_again[c] <= (acc_again[c] & ~acc_clear[c]) | (res_set[c] & again[c]);
-        acc_end[c]   <= end_base[c] + end_inc[c];
+        acc_end[c]     <= end_base[c] + end_inc[c];
+        acc_reached[c] <= (acc_reached[c] & ~acc_clear[c]) | reached_set[c];
         acc_rec[c] <= (acc_rec[c] & ~acc_clear[c]) | rec_set[c];
         acc_rel[c] <= rel_base[c] + rel_inc[c];
         acc_use[c] <= use_sum[c][5] ? 5'd31 : use_sum[c][4:0];
@@ -360,8 +360,9 @@ module ipf_lag_est
 
   // READ AGAIN
   // A record cut at the distance limit is read again by the stream's next fetch, from the
-  // first line not yet sent. Each record end sets or clears the flag of its context, and an
-  // open clears it. Only one record of a stream is in flight when a cut is possible.
+  // first line not yet sent (context word A keeps the record and its lines covered). A cut
+  // record end sets the flag of its context. The fetch that reads the record again clears it,
+  // and an open clears it. A record that can be cut is the only one of its stream in flight.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       again <= '0;
@@ -369,27 +370,17 @@ module ipf_lag_est
       for (int c = 0; c < CTX; c++) begin
         if (open_q_hit[c]) begin
           again[c] <= 1'b0;
-        end else if (end_hit[0][c] || end_hit[1][c]) begin
-          again[c] <= (end_hit[0][c] & rel_event_cut[0]) | (end_hit[1][c] & rel_event_cut[1]);
+        end else if ((end_hit[0][c] && rel_event_cut[0]) || (end_hit[1][c] && rel_event_cut[1])) begin
+          again[c] <= 1'b1;
+        end else if (res_hit[c]) begin
+          again[c] <= 1'b0;
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < CTX; c++) begin
-      if (end_hit[0][c] && rel_event_cut[0]) begin
-        again_skip[c] <= rel_event_skip[0];
-      end else if (end_hit[1][c] && rel_event_cut[1]) begin
-        again_skip[c] <= rel_event_skip[1];
-      end
-    end
-  end
-
-  // The replay step's context reads its flags here. Skip counts only when the record is read again.
+  // The replay step's context reads its flag here.
   assign step_again = again[res_ctx];
-  assign step_skip  = again[res_ctx] ? again_skip[res_ctx] : 4'd0;
-  assign step_room  = room[res_ctx];
 
   // OPEN QUEUE
   // The open register delays a confirmed open by one cycle, in step with the generation vector.
@@ -462,18 +453,23 @@ module ipf_lag_est
 
   always_comb begin
     for (int c = 0; c < CTX; c++) begin
-      pending[c] = acc_res[c] | acc_rec[c] | wake[c] | (acc_end[c] != 2'd0) | (acc_rel[c] != 5'd0)
+      pending[c] = acc_rec[c] | wake[c] | (acc_end[c] != 2'd0) | (acc_rel[c] != 5'd0)
                  | (acc_use[c] != 5'd0);
     end
   end
 
   assign pending_next = pick_round_robin(pending, pending_start);
-  assign queue_pop    = frame[1] & (queue_count != 3'd0);
-  assign use_pending  = ~queue_pop & (frame != 2'd0) & (|pending);
-  assign use_sweep    = ~queue_pop & ~use_pending;
+  // A fetch takes the visit slot of its cycle, so the next cycle visits the fetching context.
+  // A fetch waits in the slots that the open queue needs (res_block).
+  assign res_block    = frame[1] & (queue_count != 3'd0);
+  assign queue_pop    = res_block;
+  assign use_pending  = ~res_valid & ~queue_pop & (frame != 2'd0) & (|pending);
+  assign use_sweep    = ~res_valid & ~queue_pop & ~use_pending;
 
   always_comb begin
-    if (queue_pop) begin
+    if (res_valid) begin
+      v0_ctx = res_ctx;
+    end else if (queue_pop) begin
       v0_ctx = queue[0].ctx;
     end else if (use_pending) begin
       v0_ctx = pending_next;
@@ -504,14 +500,17 @@ module ipf_lag_est
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       v1_valid <= 1'b0;
+      v1_res   <= 1'b0;
     end else begin
       v1_valid <= 1'b1;
+      v1_res   <= res_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     v1_ctx   <= v0_ctx;
     v1_open  <= queue_pop;
+    v1_again <= again[res_ctx];
     v1_ptr   <= queue[0].ptr;
     v1_two   <= queue[0].two;
   end
@@ -544,14 +543,16 @@ module ipf_lag_est
   logic       take_again;
   logic       take_advance;
   logic [1:0] take_end;
+  logic       take_reached;
   logic       take_rec;
   logic [4:0] take_rel;
   logic [4:0] take_use;
 
-  assign take_res     = acc_res[v1_ctx];
-  assign take_again   = acc_again[v1_ctx];
+  assign take_res     = v1_res;
+  assign take_again   = v1_again;
   assign take_advance = take_res & ~take_again;
   assign take_end     = acc_end[v1_ctx];
+  assign take_reached = acc_reached[v1_ctx];
   assign take_rec = acc_rec[v1_ctx];
   assign take_rel = acc_rel[v1_ctx];
   assign take_use = acc_use[v1_ctx];
@@ -574,7 +575,6 @@ module ipf_lag_est
   logic [6:0] net;
   logic [4:0] dist_new;
   logic       stop_new;
-  logic [3:0] room_new;
 
   always_comb begin
     if (v1_open) begin
@@ -602,10 +602,68 @@ module ipf_lag_est
   assign flight_new  = flight_sum[1:0];
   assign landed      = (flight_new == 2'd0);
 
-  // Stop with hysteresis, decided only with no record in flight, when dist counts lines
-  // sent or queued and not yet used: a stream stops at 16 lines ahead and resumes below 8.
+  // ROOM OF A FETCH
+  // The visit that takes a fetch runs in the cycle before the lane confirms the record. It gives
+  // the record its room, 16 minus the lines ahead, counting the releases and first uses of this
+  // cycle too. Any other record of the stream is then ended, since fetches of one stream are at
+  // least three cycles apart. The room and the lines already covered (skip) go to the lanes.
+  logic [1:0]       now_hit;
+  logic [4:0]       now_rel;
+  logic [1:0]       now_end;
+  logic [1:0]       now_use;
+  logic signed [7:0] ahead_now;
+  logic [4:0]       room_now;
+  logic [3:0]       skip_now;
+  logic [4:0]       cover_now;
+
+  always_comb begin
+    now_rel = '0;
+    now_end = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (rel_lead[i] && (rel_event_ctx[i] == v1_ctx)) begin
+        now_rel = now_rel | rel_total[i];
+      end
+    end
+    for (int k = 0; k < 2; k++) begin
+      now_hit[k] = rel_event[k] & (rel_event_ctx[k] == v1_ctx);
+    end
+    now_end = {1'b0, now_hit[0]} + {1'b0, now_hit[1]};
+    now_use = {1'b0, use_q_hit[0][v1_ctx]} + {1'b0, use_q_hit[1][v1_ctx]} + {1'b0, use_same & use_q_valid[0] & (use_q_ctx[0] == v1_ctx)};
+  end
+
+  // Lines ahead other than the new record's: dist less 9 for each record still in flight.
+  assign ahead_now = $signed({3'd0, dist_new}) - $signed({3'd0, now_rel}) - $signed({6'd0, now_use})
+                   - $signed(8'(RESERVE_LINES) * {6'd0, flight_new - now_end});
+  assign room_now  = (ahead_now < 0) ? 5'(DIST_LIMIT)
+                   : (ahead_now >= 8'sd16) ? 5'd0 : 5'(8'sd16 - ahead_now);
+  assign skip_now  = take_again ? stored.skip : 4'd0;
+  assign cover_now = {1'b0, skip_now} + room_now;
+
+  always_ff @(posedge clk) begin
+    if (take_res) begin
+      fetch_skip <= skip_now;
+      fetch_room <= room_now;
+    end
+  end
+
+  // A fetch with room for at most 9 lines can be cut or can fill its room and reach 16, so no
+  // other fetch of the stream starts while it is in flight.
+  logic short_base;
+  logic short_new;
+  logic [3:0] skip_new;
+
+  assign short_base = v1_open ? 1'b0 : stored.short;
+  assign short_new  = landed ? 1'b0 : (take_res ? (room_now <= 5'(RESERVE_LINES)) : short_base);
+
+  // A cut fetch is read again from the first line it did not cover. A cut record keeps fewer
+  // lines than it has, so its cover is below 9.
+  assign skip_new = v1_open ? 4'd0 : (take_res ? cover_now[3:0] : stored.skip);
+
+  // Stop with hysteresis: a stream stops when its lines ahead reach 16 and resumes below 8.
+  // A record end that took the stream to 16 lines ahead (its lines filled its room) stops it,
+  // even when first uses after that end have lowered dist since. Such an end leaves no record
+  // of the stream in flight.
   logic stop_base;
-  logic [4:0] room_lines;
 
   assign stop_base = v1_open ? 1'b0 : stored.stop;
 
@@ -615,14 +673,9 @@ module ipf_lag_est
     end else if (stop_base) begin
       stop_new = dist_new >= 5'(DIST_RESUME);
     end else begin
-      stop_new = dist_new >= 5'(DIST_LIMIT);
+      stop_new = take_reached | (dist_new >= 5'(DIST_LIMIT));
     end
   end
-
-  // Room for the next fetch: lines it may keep without passing 16 lines ahead.
-  assign room_lines = 5'(DIST_LIMIT) - dist_new;
-  assign room_new   = (dist_new <= 5'(DIST_LIMIT - RESERVE_LINES)) ? 4'(RESERVE_LINES)
-                    : (dist_new >= 5'(DIST_LIMIT)) ? 4'd0 : room_lines[3:0];
 
   // Usefulness halved once per epoch step of the thread, then first uses added
   logic [TID_W-1:0] v1_thread;
@@ -649,7 +702,13 @@ module ipf_lag_est
   logic free_new;
 
   assign v1_live  = ctx_valid[v1_ctx] & ~(free_valid & (free_ctx == v1_ctx));
-  assign run_new  = v1_live & ~lapped & ((lag != 13'd0) | again[v1_ctx]) & ~stop_new & landed;
+  // A stream fetches with no record in flight, or with one record in flight that cannot be cut
+  // and room left beside its 9 reserved lines. A record to read again is fetched only with none
+  // in flight, so cut records are read again in order.
+  logic pipe_ok;
+
+  assign pipe_ok  = (flight_new == 2'd1) & ~short_new & ~again[v1_ctx] & (dist_new < 5'(DIST_LIMIT));
+  assign run_new  = v1_live & ~lapped & ((lag != 13'd0) | again[v1_ctx]) & ~stop_new & (landed | pipe_ok);
   assign free_new = take & v1_live & lapped & ~(open_valid & (open_ctx == v1_ctx));
 
   always_comb begin
@@ -661,6 +720,8 @@ module ipf_lag_est
     word_new.epoch    = epoch_new;
     word_new.shadow   = shadow_base + {12'd0, take_advance};
     word_new.flight   = flight_new;
+    word_new.short    = short_new;
+    word_new.skip     = skip_new;
   end
 
   assign ctxb_wen   = take;
@@ -692,13 +753,6 @@ module ipf_lag_est
           runnable[c] <= run_new;
         end
       end
-    end
-  end
-
-  // ROOM
-  always_ff @(posedge clk) begin
-    if (take) begin
-      room[v1_ctx] <= room_new;
     end
   end
 
@@ -805,15 +859,27 @@ module ipf_lag_est
   end
 
   // CHECKS
-  res_once: assert property (@(posedge clk) disable iff (!rst_n)
-                             !res_valid || !acc_res[res_ctx] || acc_clear[res_ctx]);
+  // The visit after a fetch takes it: a fetch never waits for open slots or a queued open.
+  res_free: assert property (@(posedge clk) disable iff (!rst_n)
+                             !res_valid || !res_block);
+
+  res_visit: assert property (@(posedge clk) disable iff (!rst_n)
+                              !v1_res || take);
+
+  // A fetch's room counts every other record of its stream as ended.
+  res_alone: assert property (@(posedge clk) disable iff (!rst_n)
+                              !(take && take_res) || ((flight_new - now_end) == 2'd1));
+
+  // A record end that reaches 16 leaves no record of the stream in flight.
+  reached_landed: assert property (@(posedge clk) disable iff (!rst_n)
+                                   !(take && take_reached) || landed);
 
   for (genvar c = 0; c < CTX; c++) begin : g_check
     rel_bound: assert property (@(posedge clk) disable iff (!rst_n)
                                 (6'(rel_base[c]) + 6'(rel_inc[c])) <= 6'd25);
   end
 
-  // With no record in flight dist counts lines ahead, at most 16. A fetch in flight adds its 9.
+  // With no record in flight dist counts lines ahead, at most 16. Each record in flight adds its 9.
   dist_bound: assert property (@(posedge clk) disable iff (!rst_n)
                                !take || net[6] || (net[5:0] <= 6'(DIST_LIMIT))
                                || (!landed && (net[5:0] <= 6'(DIST_LIMIT + RESERVE_LINES))));

@@ -58,7 +58,9 @@ package ipf_pkg;
 
   // CONTEXT WORD B, written only by ipf_lag_est
   typedef struct packed {
-    logic [19:0]       zero;
+    logic [14:0]       zero;
+    logic [3:0]        skip;    // lines of the last fetched record covered by its reads so far
+    logic              short;   // the record in flight was fetched with room for at most 9 lines
     logic [1:0]        flight;  // records fetched and not yet expanded
     logic [11:0]       lag;
     logic [DIST_W-1:0] distance;

@@ -19,8 +19,7 @@ module ipf_replay
   input  logic [1:0][TID_W-1:0]     trail_tid,
   input  logic [CTX-1:0]            runnable,
   input  logic                      step_again,
-  input  logic [3:0]                step_skip,
-  input  logic [3:0]                step_room,
+  input  logic                      res_block,
   output logic                      pick_valid,
   output logic [CTX_W-1:0]          pick_ctx,
   input  logic [THREADS-1:0][2:0]   victim_slot,
@@ -51,8 +50,6 @@ module ipf_replay
   output logic [1:0][SEQ_W-1:0]     tag_seq,
   output logic [1:0][TID_W-1:0]     tag_leader,
   output logic [1:0][LINE_W-1:0]    tag_line,
-  output logic [1:0][3:0]           tag_skip,
-  output logic [1:0][3:0]           tag_room,
   output logic [1:0][BANKS-1:0]     tag_bank,
   input  logic [1:0][2:0]           lane_free,
   input  logic [1:0]                first_valid,
@@ -362,7 +359,8 @@ module ipf_replay
   // (step_again from the lag estimator), and its pointer stays.
   assign read_ptr = step_again ? word_a.last : word_a.ptr;
 
-  assign rp_valid = r1_valid & r1_room & enable & ~st_valid & ~s2_start & ~r1_freed;
+  // A fetch waits while the lag estimator's visit slot belongs to the open queue (res_block).
+  assign rp_valid = r1_valid & r1_room & enable & ~st_valid & ~s2_start & ~r1_freed & ~res_block;
   assign rp_pos   = leader1_en ? {word_a.part, read_ptr[9:0]} : read_ptr[10:0];
 
   assign r1_done   = r1_valid & (rp_grant | r1_freed);
@@ -439,8 +437,6 @@ module ipf_replay
   logic [GEN_W-1:0]  tag_gen_q;
   logic [TID_W-1:0]  tag_leader_q;
   logic [LINE_W-1:0] tag_line_q;
-  logic [3:0]        tag_skip_q;
-  logic [3:0]        tag_room_q;
 
   always_ff @(posedge clk) begin
     if (st_grant) begin
@@ -448,14 +444,10 @@ module ipf_replay
       tag_gen_q    <= start.gen;
       tag_leader_q <= start.leader;
       tag_line_q   <= start.line;
-      tag_skip_q   <= 4'd0;
-      tag_room_q   <= 4'(RESERVE_LINES);
     end else begin
       tag_ctx_q    <= r1_ctx;
       tag_gen_q    <= word_a.gen;
       tag_leader_q <= word_a.leader;
-      tag_skip_q   <= step_skip;
-      tag_room_q   <= step_room;
     end
   end
 
@@ -483,8 +475,6 @@ module ipf_replay
   assign tag_gen    = {2{tag_gen_q}};
   assign tag_leader = {2{tag_leader_q}};
   assign tag_line   = {2{tag_line_q}};
-  assign tag_skip   = {2{tag_skip_q}};
-  assign tag_room   = {2{tag_room_q}};
 
   // CONTEXT VALID AND GENERATION
   // An open wins over a free of the same context in one cycle.

@@ -309,12 +309,11 @@ module osimo_ipf
   logic [1:0][12:0]  tag_seq;
   logic [1:0][2:0]   tag_leader;
   logic [1:0][39:0]  tag_line;
-  logic [1:0][3:0]   tag_skip;
-  logic [1:0][3:0]   tag_room;
   logic [1:0][7:0]   tag_bank;
   logic              step_again;
-  logic [3:0]        step_skip;
-  logic [3:0]        step_room;
+  logic              res_block;
+  logic [3:0]        fetch_skip;
+  logic [4:0]        fetch_room;
   logic [1:0][2:0]   lane_free;
   logic [1:0]        first_valid;
   logic [1:0]        first_ok;
@@ -351,8 +350,7 @@ module osimo_ipf
     .trail_tid    (s1_tid),
     .runnable     (runnable),
     .step_again   (step_again),
-    .step_skip    (step_skip),
-    .step_room    (step_room),
+    .res_block    (res_block),
     .pick_valid   (pick_valid),
     .pick_ctx     (pick_ctx),
     .victim_slot  (victim_slot),
@@ -383,8 +381,6 @@ module osimo_ipf
     .tag_seq      (tag_seq),
     .tag_leader   (tag_leader),
     .tag_line     (tag_line),
-    .tag_skip     (tag_skip),
-    .tag_room     (tag_room),
     .tag_bank     (tag_bank),
     .lane_free    (lane_free),
     .first_valid  (first_valid),
@@ -420,7 +416,7 @@ module osimo_ipf
   logic [1:0][2:0]   rel_gen;
   logic [1:0][3:0]   rel_amount;
   logic [1:0]        rel_cut;
-  logic [1:0][3:0]   rel_skip;
+  logic [1:0]        rel_reached;
   logic [1:0]        line_valid;
   logic [1:0][39:0]  line_addr;
   logic [1:0][5:0]   line_ctx;
@@ -439,8 +435,8 @@ module osimo_ipf
     .tag_seq      (tag_seq[0]),
     .tag_leader   (tag_leader[0]),
     .tag_line     (tag_line[0]),
-    .tag_skip     (tag_skip[0]),
-    .tag_room     (tag_room[0]),
+    .fetch_skip   (fetch_skip),
+    .fetch_room   (fetch_room),
     .first_valid  (first_valid[0]),
     .first_ok     (first_ok[0]),
     .other_first_valid (first_valid[1]),
@@ -451,7 +447,7 @@ module osimo_ipf
     .rel_gen      (rel_gen[0]),
     .rel_amount   (rel_amount[0]),
     .rel_cut      (rel_cut[0]),
-    .rel_skip     (rel_skip[0]),
+    .rel_reached  (rel_reached[0]),
     .line_valid   (line_valid[0]),
     .line_addr    (line_addr[0]),
     .line_ctx     (line_ctx[0]),
@@ -471,8 +467,8 @@ module osimo_ipf
     .tag_seq      (tag_seq[1]),
     .tag_leader   (tag_leader[1]),
     .tag_line     (tag_line[1]),
-    .tag_skip     (tag_skip[1]),
-    .tag_room     (tag_room[1]),
+    .fetch_skip   (fetch_skip),
+    .fetch_room   (fetch_room),
     .first_valid  (first_valid[1]),
     .first_ok     (first_ok[1]),
     .other_first_valid (first_valid[0]),
@@ -483,7 +479,7 @@ module osimo_ipf
     .rel_gen      (rel_gen[1]),
     .rel_amount   (rel_amount[1]),
     .rel_cut      (rel_cut[1]),
-    .rel_skip     (rel_skip[1]),
+    .rel_reached  (rel_reached[1]),
     .line_valid   (line_valid[1]),
     .line_addr    (line_addr[1]),
     .line_ctx     (line_ctx[1]),
@@ -615,7 +611,7 @@ module osimo_ipf
     .rel_gen      (rel_gen),
     .rel_amount   (rel_amount),
     .rel_cut      (rel_cut),
-    .rel_skip     (rel_skip),
+    .rel_reached  (rel_reached),
     .drop_valid   (drop_valid),
     .drop_ctx     (drop_ctx),
     .drop_gen     (drop_gen),
@@ -628,8 +624,9 @@ module osimo_ipf
     .use_line     (s1_line),
     .runnable     (runnable),
     .step_again   (step_again),
-    .step_skip    (step_skip),
-    .step_room    (step_room),
+    .res_block    (res_block),
+    .fetch_skip   (fetch_skip),
+    .fetch_room   (fetch_room),
     .pick_valid   (pick_valid),
     .pick_ctx     (pick_ctx),
     .victim_slot  (victim_slot),
