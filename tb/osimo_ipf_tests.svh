@@ -1281,6 +1281,60 @@
     respond[3] = 0;
     wait_quiet(60);
     check_stats("contexts, runnable victim", 0);
+    again_per_context();
+  endtask
+
+  // READ-AGAIN FLAG OF ONE CONTEXT
+  // Thread 3 holds stopped streams in slots 0 to 6, each started on a group of its own. Thread 1's stream replays records of 1 and 9
+  // lines in turn, so it cuts a 9-line record at 16 lines ahead in each round, on either lane.
+  // After four rounds, slot 6 (context 30) resumes: it must read its next record, not read again
+  // a record that another context's cut named.
+  task automatic again_per_context();
+    logic [39:0] group[7][2];
+    logic [39:0] chain[40];
+    logic [39:0] lines[$];
+    core_reset();
+    wait_open();
+    model.exact = 1;
+    respond = '{default: 0};
+    set_leader(0, 0, 0);
+    for (int s = 0; s < 7; s++) begin
+      for (int r = 0; r < 2; r++) begin
+        group[s][r] = line_at(8'h61, 12'h101 + s, r * 16);
+        leader_record(0, group[s][r], 8'hFF, 0);
+      end
+      // more than 63 records apart, so each miss opens a stream instead of re-synchronising one
+      fillers(0, 70);
+    end
+    for (int r = 0; r < 40; r++) begin
+      chain[r] = line_at(8'h62, 12'h201 + r / 4, (r % 4) * 16);
+      leader_record(0, chain[r], (r % 2) ? 8'hFF : 8'h00, 0);
+    end
+    flush_filter();
+    wait_quiet(80);
+
+    for (int s = 0; s < 7; s++) begin
+      trailer_miss(3, group[s][0]);
+      wait_quiet(30);
+    end
+    // Each miss also recovers the thread's stopped current stream, which replays fillers to 16.
+    model.check_quiet("seven streams of thread 3");
+
+    trailer_miss(1, chain[0]);
+    wait_quiet(60);
+    for (int round = 0; round < 4; round++)
+      use_all_sent(1);
+    wait_quiet(60);
+    model.check_quiet("thread 1 after four rounds of cut records");
+
+    // Slot 6 started at group 6's first record: its footprint lines and the second record's line
+    // take it from 16 to 7 lines ahead.
+    queue_lines(group[6][0], 8'hFF, 1, 8, lines);
+    queue_lines(group[6][1], 8'hFF, 0, 1, lines);
+    use_lines(3, lines);
+    wait_quiet(60);
+    model.check_quiet("slot 6 after cuts of other streams");
+    check_stats("contexts, read-again flag of one context", 1);
   endtask
 
   // NINTH OPEN OF A THREAD
