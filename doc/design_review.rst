@@ -108,7 +108,7 @@ Second review
    * - S2
      - Straight-line code gives records of 9 lines. The lanes queue 8 records (72 lines) before the counter, which counts only lines sent, reaches 16. The 5-bit counter clamps at 31 and resumes the stream with 48 lines unused.
      - high
-     - The counter includes reservations of 9 lines per fetched record, released at expansion. A stream has one record in flight at most, and a fetch keeps only the lines that fit under 16 lines ahead; the rest of a cut record is read again when the stream resumes. So it never passes 16. A stream start counts 8 lines per record and drops the ninth line of ``p + 1``.
+     - The counter includes reservations of 9 lines per fetched record, released at expansion. A fetch keeps only the lines that fit under 16 lines ahead, counted in the cycle before the record is expanded; the rest of a cut record is read again when the stream resumes. A second record is fetched only while the first in flight can neither be cut nor reach 16, and with its 9 reserved lines counted. So it never passes 16. A stream start counts 8 lines per record and drops the ninth line of ``p + 1``.
      - ``distance`` run: lines ahead per stream never above 16. RTL assertion on ``dist``. Planted fault: ``s2_no_reservation``.
    * - S3
      - Opens and resyncs every cycle keep the estimator from visiting a stopped stream whose first uses overflow a 4-bit count. With two prefetches a cycle the round robin never runs, and an idle stream goes unvisited while its 12-bit lag wraps.

@@ -517,7 +517,7 @@ Survivors left
 Tests of the RTL repairs
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each repair of the frozen RTL (section RTL freeze) has a test section in an existing run. Each section was run on the RTL of commit ``4d8d6c4`` with only the repaired files put back, and failed there; it passes on the repaired RTL.
+Each repair of the frozen RTL (section RTL freeze) has a test section in an existing run. The first three sections were run on the RTL of commit ``4d8d6c4`` with only the repaired files put back, and failed there. The last three were run on the RTL of commit ``a3f2fc0`` (the first repair of the distance counter) and failed there. All pass on the frozen RTL.
 
 .. list-table::
    :header-rows: 1
@@ -535,16 +535,26 @@ Each repair of the frozen RTL (section RTL freeze) has a test section in an exis
    * - ``record_size_stream`` (``distance``)
      - Leader 0 logs 200 records of 1 line, of 9 lines, and of mixed sizes, each in a new page. Thread 1's stream must send exactly 16 lines and stop with no first use, resume only after first uses take it below 8, run to exactly 16 again, and never have more than 16 lines ahead.
      - ``one-line records: the stream stopped with 8 lines ahead and no first use, expected 16``; the same for mixed records (9).
+   * - ``use_after_stop`` (``distance``)
+     - Leader 0 logs 600 one-line records, then 700 nine-line records. Thread 1's one-line stream runs to 16 lines ahead and stops, and threads 2 to 7 each run a nine-line stream to 16. In 16 rounds thread 1 is taken to 7 lines ahead while lane 1 carries a first use of threads 2 to 7 in every cycle; in the cycle after thread 1's 16th line leaves, the bench sends one first use of thread 1. Any line of thread 1 sent after it reached 16 and before it fell below 8 fails.
+     - On ``a3f2fc0``: ``thread 1 sent line 4d00005ec0 with 15 lines ahead, after its stream reached 16 lines ahead and before it fell below 8``, in 6 of 16 rounds.
+   * - ``two_leader_load`` (``contention``)
+     - Two leaders (0 and 5) log records of 9 and 8 lines; threads 1 to 4 start one stream each. For 2,100 cycles lane 0 carries a leader miss every cycle, and lane 1 carries for thread ``1 + (c / 4) mod 4``: a re-synchronisation 6 records ahead when ``c mod 64 = 32``, else a miss that recovers a stopped stream when ``c mod 4 = 0``, else a first use of the oldest unused line of threads 1 to 4 in turn. Receivers free each entry one cycle after its request. The run fails below 1.95 requests per cycle over cycles 100 to 2,100, and when a thread has more than 16 lines ahead counted at the ports since its last recovering miss (the count starts past the next record of the part, since lines queued before the miss are not counted by the block).
+     - On ``a3f2fc0``: ``0.971 requests per cycle in cycles 100 to 2100, expected at least 1.95``. The RTL of ``4d8d6c4`` gives 2.000 and fails the 16-line count (24 lines ahead). The planted fault ``s2_no_reservation`` fails the 16-line count.
+   * - ``lapped_under_traffic`` and ``lapped_under_events`` (``contention``)
+     - Both channels must send in at least 90% of the cycles while the log overtakes the idle stream, the load with which the run catches the planted fault ``s3_no_visit_frames``.
+     - On ``a3f2fc0``: ``both channels sent in only 1076 of 1262 cycles`` (85.3%) and ``1038 of 1186`` (87.5%).
+   * - ``again_per_context`` (``contexts``)
+     - Thread 3 holds stopped streams in slots 0 to 6 while thread 1's stream replays records of 1 and 9 lines in turn and cuts a 9-line record on lane 0 in each round. Slot 6 (context 30) then resumes and must read its next record.
+     - Written for mutant 24 of the default seed (``end_hit[0][30]`` inverted in the set term of the ``again`` flag), which survived run ``build/signoff_rtl13``: the mutated RTL sends lines of record 0 for thread 3. Not run on ``a3f2fc0``, whose flag logic differs.
 
 The reference model follows the 16-line rule: it plans whole records until 16 lines are planned ahead, accepts the last record partly sent while its stream has 8 or more lines sent and not used, checks the order of a record read in parts on each channel, and counts a first use of a line fetched and not yet sent.
 Cases whose stimulus was built on the earlier rule of fetching only below 8 were changed to reach the same states: the slot sweeps log records of 7, 9, 7, 9 and 9 lines so that a stream stops at exactly 16 with 9 lines in its last page; the straight-line stream runs to 16 in every round; ``duplicate_releases`` takes its targets from the recovered slots 5 and 6; ``two_leader_latency`` starts its second trial of each part at record 6, past the first stream's 16 lines; the contexts run writes LEADER after its lag-1 case so that stream does not replay the chain that follows; ``two_leaders`` takes thread 0 from 16 to 7 lines with nine first uses.
-In the two lap cases of the ``contention`` run, one event in 32 on lane 1 is a first use and the rest are misses that recover stopped streams. A stream that stops at 16 cuts a record and reads its rest after a recovery, so each stop takes three reads and three visits. Both channels sent in 1,076 of 1,262 and 1,038 of 1,186 cycles (85% and 88%), and the cases ask for 85%, down from 90%.
+In the two lap cases of the ``contention`` run, one event in 32 on lane 1 is a first use and the rest are misses that recover stopped streams. On the frozen RTL both channels sent in 1,315 of 1,339 and 1,059 of 1,072 cycles (98.2% and 98.8%) in run ``build/signoff_rtl13``, against the 90% that the cases ask for.
 
 The planted fault ``r6_clear_pass_no_write`` (a clear pass that writes nothing) was caught only by the ``dist_bound`` assertion, which now allows 25 lines while a record is in flight; the checkerboard left in word B reads as two records in flight on contexts that are not valid, so every bench run passed with it. The ``mbist`` run now looks up, after BIST, a line of thread 2 in index set 0x05 with tag 0x55555, where the checkerboard background leaves a valid entry in every odd set. With the fault ``STAT_INDEX_HITS`` read 3 against the model's 2.
 
-Run ``build/signoff_cm`` (coverage and mutants on the repaired RTL, default seed): 99.8% of lines and 99.4% of branches covered; 29 of 30 mutants caught over all modules and 20 of 20 in control logic. The survivor is seed 0 #19 in the table above.
-
-Miss: the ``virus`` run sends 1.469 prefetches per cycle on the repaired RTL (1,469 requests in its 1,000-cycle window, both channels sending in 580 cycles) against 2.0 on the RTL of ``4d8d6c4``, with the same stimulus. The requirement asks for two prefetches every cycle, and sign-off's ``goals`` check fails on it (record run of the release 1.2 build, ``runs/release1_2.rst``). The figure was already 1.469 in run ``build/signoff_cm``, whose checks do not include ``goals``, and was not read there. A probe added to a copy of the bench (not kept) recorded each pick in the virus run: 369 picks for 1,626 requests (4.4 lines per pick at 0.35 picks per cycle, where 2 lines per cycle needs about 6); 237 picks had a room of at most 4 lines and 204 read again a cut record. The trailers' uses lower the distance while a fetch is in flight, so when the flight count returns to 0 the stream is below 16, the stop is not set, and the stream goes on with fetches of 1 to 3 lines instead of waiting for fewer than 8 lines ahead. ``runs/release1_2.rst`` (section Throughput under the virus load) gives the figures and the repair that this points to.
+Run ``build/signoff_rtl13`` (``signoff run --only lock,design,bench,coverage,mutants,rtl,levels,goals`` on commit ``7b1b5f9``, default seed): every bench run passed; the ``virus`` run sends 2.000 prefetches per cycle (2,000 requests in its 1,000-cycle window) and ``two_leader_load`` 2.000; 99.8% of lines and 99.6% of branches covered; 28 of 30 mutants caught over all modules and 20 of 20 in control logic. The survivors were seed 0 #19 (table above) and #24, for which ``again_per_context`` was written. ``rtl`` and ``goals`` could not run there without a layout (no ``6_final.odb``, no die area).
 
 Floorplan
 ---------
@@ -704,10 +714,10 @@ The lag estimator is the largest overrun. Its 64 contexts each keep 12 accumulat
 The index keeps 512 round-robin bits and two queues in flops.
 Each step of ``FILTER_DEPTH`` is worth about 620 cells over both filters, not 380, because ASAP7 has no flop with an enable and each entry is compared twice a cycle.
 The block is over the planned size at every allowed depth, so ``FILTER_DEPTH`` is set to 16, the depth nearest to about 50,000 cells. No function was cut or added to reach a size.
+At depth 16 the RTL of ``4d8d6c4`` (releases 1.0 and 1.1) gave 61,106 cells after synthesis, that of ``a3f2fc0`` 68,162 (run 10), and the frozen RTL (``7b1b5f9``) 64,495 (``1_synth`` of the release 1.3 build, ``runs/release1_3.rst``). The repairs of the distance counter add 64 ``again`` flags, a 2-bit record-end count and a ``reached`` flag per context, and the lanes' cut logic.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``a3f2fc0``, the RTL of release 1.2. Against the RTL of releases 1.0 and 1.1 (commit ``4d8d6c4``) it repairs three faults, each with a test of its own: a register access repeated by a core reset, a request in the first cycle of BIST, and a distance counter that stopped streams of short records at 8 lines ahead.
+The RTL is frozen at commit ``7b1b5f9``, the RTL of release 1.3. Against the RTL of releases 1.0 and 1.1 (commit ``4d8d6c4``) it repairs three faults: a register access repeated by a core reset, a request in the first cycle of BIST, and a distance counter that stopped streams of short records at 8 lines ahead. Against the first repair of the distance counter (commit ``a3f2fc0``, RTL of the release 1.2 build, not signed off) it repairs three more: a stream that reached 16 lines ahead fetched again after a first use that came before its next update, a sustained load gave about one prefetch per cycle instead of two, and 12 flops per context that the first repair added. Each repair has a test of its own (section Tests of the RTL repairs).
 A later RTL change needs a reason from a report, a review or a failing test, named in its commit message.
-The frozen RTL misses the requirement of two prefetches every cycle under the virus load (1.469, section Tests of the RTL repairs); that miss is the reason for the next RTL change, which needs a new layout.

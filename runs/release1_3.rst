@@ -1,0 +1,43 @@
+Release 1.3 build
+=================
+
+Release 1.3 is the layout of the frozen RTL (``7b1b5f9``, ``doc/plan.rst``, section RTL freeze). Against the RTL
+of release 1.2's build (``a3f2fc0``) it repairs the stop at 16 lines ahead under early first uses, brings the
+rate back to two prefetches per cycle under load, and removes the fetch's room and skip count from
+per-context flops (section Tests of the RTL repairs of ``doc/plan.rst``).
+
+Status: **the build is not finished and nothing of it is signed off.** The sections below say which stages ran.
+
+How it is made
+--------------
+
+- A fresh clone of the repository at ``7b1b5f9``, with ``build/`` linked to an empty folder, on a 15-core
+  machine with 47 GB. Command: ``make eco NUM_CORES=8``, which runs synthesis, floorplan, placement, the clock
+  tree, routing, the final stage, the clock trim and both ECO rounds. Started at 03:47 on the build machine's
+  clock.
+- The sign-off record run and ``make release`` follow on the ECO database.
+
+RTL-level runs
+--------------
+
+Run ``build/signoff_rtl13`` (``signoff run --only lock,design,bench,coverage,mutants,rtl,levels,goals`` at
+``7b1b5f9``): every bench run passed. The ``virus`` run sends 2.000 prefetches per cycle (2,000 requests in its
+1,000-cycle window, both channels in all 1,000 cycles) and the ``contention`` run's two-leader load 2.000. The
+lap cases' channels sent together in 1,315 of 1,339 and 1,059 of 1,072 cycles. Coverage 99.8% of lines and
+99.6% of branches. Mutants 28 of 30 (all) and 20 of 20 (control); survivor #24 got the ``again_per_context``
+case (commit ``fd5606b``). ``rtl`` and ``goals`` need the layout and failed there for want of it.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - Synthesis
+     - 64,495 cells, 15,332.0 um2 with the 12 macros (``a3f2fc0``: 68,162 cells, 15,769.4 um2)
+   * - Placement
+     - global placement at 49.7% utilisation of the core
+   * - Clock tree and repair
+     - 775 hold buffers; flow estimate after repair: setup +15.62 ps, hold +10.01 ps

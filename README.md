@@ -2,13 +2,13 @@
 
 Osimo-IPF is the temporal instruction-stream prefetcher on the shared L2 of one server core cluster.
 It logs the instruction misses of one or two leader threads, and when a trailing thread misses on a logged line it replays the leader's records ahead of the trailer as prefetch requests to the L2 fill arbiter.
-The block is one flat level, `osimo_ipf`, in ASAP7 at 850 MHz, with 12 SRAM macros and about 68,000 cells after synthesis of the frozen RTL (68,162 in run 10).
+The block is one flat level, `osimo_ipf`, in ASAP7 at 850 MHz, with 12 SRAM macros and about 64,500 cells after synthesis of the frozen RTL (64,495 in the release 1.3 build).
 
-![Routed layout of the release 1.2 build](runs/layout_release1_2.png)
+![Routed layout of the release 1.2 build (RTL a3f2fc0)](runs/layout_release1_2.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the review of the plan is in [doc/design_review.rst](doc/design_review.rst), and the notes for chip integration are in [doc/integration.rst](doc/integration.rst).
-Runs of the flow are recorded in [runs/runs.rst](runs/runs.rst); the latest layout with an ECO database is the release 1.2 build ([runs/release1_2.rst](runs/release1_2.rst)), of the repaired RTL, which is not signed off.
-The RTL is frozen at commit `a3f2fc0` (doc/plan.rst, section RTL freeze). It repairs three faults of the RTL of releases 1.0 and 1.1 (`4d8d6c4`), each with a test of its own.
+Runs of the flow are recorded in [runs/runs.rst](runs/runs.rst); the latest layout with an ECO database is the release 1.2 build ([runs/release1_2.rst](runs/release1_2.rst)), of RTL `a3f2fc0`, which is not signed off. The release 1.3 build, of the frozen RTL, is recorded in [runs/release1_3.rst](runs/release1_3.rst).
+The RTL is frozen at commit `7b1b5f9` (doc/plan.rst, section RTL freeze). It repairs three faults of the RTL of releases 1.0 and 1.1 (`4d8d6c4`) and three faults of the first repair of the distance counter (`a3f2fc0`), each with a test of its own.
 
 ## Status
 
@@ -16,7 +16,9 @@ The design of record is release 1.1, release commit `cc81c40` ([runs/release1_1.
 Two targets of release 1.1 are missed: the standard-cell power of the virus and of the workload at TT (open items below, and rows in `signoff/pending`, which `signoff` does not judge).
 Its RTL has three faults that the frozen RTL repairs: a core reset during a register handshake makes the access a second time, a request leaves in the first cycle of BIST with `pfK_credit_ready` already low, and a stream of records of fewer than 9 lines stops at 8 lines ahead instead of 16.
 
-The layout of the repaired RTL, the release 1.2 build ([runs/release1_2.rst](runs/release1_2.rst), ECO database SHA-256 `491f40f6...`, flow of commit `2c30f8f`), routed with no router marker and met timing (setup +10.1 ps at SS, hold +5.8 ps at FF), IR drop (VDD 1.353% at virus power), DRC, LVS, equivalence and the gate-level runs. Its record run ended **SIGNOFF FAIL** on `goals`: the virus run sends 1.469 prefetches per cycle against at least 2. The repair of the distance counter lowered that figure from release 1.1's 2.0, so the frozen RTL misses the requirement of two prefetches every cycle. It also has 67,622 standard cells (release 1.1's target: 63,000) and draws 26.698 mW (virus) and 18.598 mW (workload) at TT. No `signoff run --release` was made of it, and `views/` and `runs/signoff.csv` are still release 1.1's.
+The first repair of the distance counter (RTL `a3f2fc0`) was laid out as the release 1.2 build ([runs/release1_2.rst](runs/release1_2.rst)); it is not to be signed off. Its record run ended SIGNOFF FAIL on `goals` (1.469 prefetches per cycle in the virus run), a stream that reached 16 lines ahead fetched again after an early first use, and it had 67,622 cells after the ECO. The frozen RTL (`7b1b5f9`) repairs these: the room of each fetch counts the first uses up to the cycle before the record is expanded, a record that fills its room stops the stream whatever uses follow, a stream fetches a second record while a first one that can neither be cut nor reach 16 is in flight, and the fetch's room and skip count no longer sit in per-context flops. On the RTL (run `build/signoff_rtl13`) the virus run sends 2.000 prefetches per cycle, the two-leader load 2.000, and every bench, coverage and mutant check passes.
+
+The layout of the frozen RTL, the release 1.3 build, is not finished ([runs/release1_3.rst](runs/release1_3.rst) says which stages ran). No layout of the frozen RTL is signed off yet, and `views/` and `runs/signoff.csv` are still release 1.1's.
 
 Every figure in the table comes from release 1.1's build of `cc81c40` (ECO database `6_final.odb`, SHA-256 `d98557cb4997a973...`): the sign-off figures from its record run (`runs/signoff.csv`), the others from the project's scripts in its `make release`. The release 1.2 build's figures, from its record run and the same scripts, are in [runs/release1_2.rst](runs/release1_2.rst).
 
@@ -52,8 +54,8 @@ Every figure in the table comes from release 1.1's build of `cc81c40` (ECO datab
 
 Open items:
 
-- The repaired RTL (`a3f2fc0`) sends 1.469 prefetches per cycle in the virus run, against the requirement of two every cycle (sign-off `goals`, release 1.2 build; release 1.1's RTL: 2.0). A probe of the virus run found 4.4 lines per pick: the trailers' uses keep each stream just below 16 lines when its fetch lands, so the stop and the wait for fewer than 8 lines never start, and the stream goes on with cut fetches of 1 to 3 lines ([runs/release1_2.rst](runs/release1_2.rst), section Throughput under the virus load). A repair needs an RTL change and a new layout. Until then no layout of the repaired RTL can be signed off.
-- The repaired RTL is larger: 67,622 standard cells and 9,278.5 um2 after the ECO of the release 1.2 build, against release 1.1's 60,251 cells and 8,385 um2. Release 1.1's target of at most 63,000 cells is missed; the repairs' per-context state (827 flops and 5,514 logic cells) accounts for the growth, and the specification's limit of 100,000 cells is met. Standard-cell power at TT grew to 26.698 mW (virus) and 18.598 mW (workload).
+- The layout and sign-off of the frozen RTL (release 1.3 build) are not finished, and no `signoff run --release` of it is recorded. Until then the design of record is release 1.1, whose RTL has the three faults above.
+- The frozen RTL is larger than release 1.1's: 64,495 cells after synthesis against 61,106. The repairs of the distance counter add 64 `again` flags, a 2-bit record-end count and a `reached` flag per context, and the lanes' cut logic. So the size that release 1.1 gave is not kept; the first repair (`a3f2fc0`) had 68,162. Cells after the ECO and standard-cell power at TT come with the release 1.3 build; release 1.1's target of at most 63,000 cells after the ECO is likely missed.
 - The ECO's round 1 now routes the whole block again after its changes (`2c30f8f`): an incremental route of the clock nets that the trim changes left router markers that did not clear ([runs/run10.rst](runs/run10.rst)). Round 1 takes about 78 min instead of about 30.
 - Standard-cell power at TT with SPEF misses release 1.1's targets: virus 24.048 mW against at most 23.3 mW (-2.1% from release 1.0's 24.567 mW), workload 16.425 mW against at most 15.6 mW (-0.1%). Four attempts are measured in [runs/run9.rst](runs/run9.rst) and summarised in [runs/release1_1.rst](runs/release1_1.rst). The flops and the clock tree are most of the workload's power. Clock gates from synthesis (trial `exp_cg`, `flow/trials/clock_gates`, outside the build and CI, run at commit `2076636`) met both targets in estimate at global route, but the tree then ran to 341.8 ps at SS, past the 300 ps insertion limit. A tree that balances the new gates is the next step.
 - Hold at FF is +2.6 ps after the ECO, the thinnest margin of the block (`miss1_tid[2]` to `u_intake1.rec_tid[2]`, an input port path).
