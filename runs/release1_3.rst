@@ -26,6 +26,12 @@ Run ``build/signoff_rtl13`` (``signoff run --only lock,design,bench,coverage,mut
 lap cases' channels sent together in 1,315 of 1,339 and 1,059 of 1,072 cycles. Coverage 99.8% of lines and
 99.6% of branches. Mutants 28 of 30 (all) and 20 of 20 (control); survivor #24 got the ``again_per_context``
 case (commit ``fd5606b``). ``rtl`` and ``goals`` need the layout and failed there for want of it.
+Run ``build/signoff_rtl13b`` (``--only lock,design,bench,coverage,mutants`` at ``fd5606b``): every check passed;
+mutants 29 of 30 (all) and 20 of 20 (control), the survivor being #19 (``doc/plan.rst``, table of survivors).
+Run ``build/signoff_faults13`` (``--only design,faults`` at ``c1ef915``, 1,987 s): 15 of the 17 planted faults that
+are not release-only failed the runs their cases name, among them the redrawn ``s3_no_visit_frames``. The two
+stuck macro bits (``mbist_stuck_256x64``, ``mbist_stuck_64x64``) name the gate-level run on the final netlist,
+which did not exist yet, so they could not fail there.
 
 Stages
 ------
@@ -41,3 +47,6 @@ Stages
      - global placement at 49.7% utilisation of the core
    * - Clock tree and repair
      - 775 hold buffers; flow estimate after repair: setup +15.62 ps, hold +10.01 ps
+   * - Global route
+     - no overflow on any layer; 582,034 um of wire, 64,221 nets; flow estimate after repair: setup +15.25 ps
+       (release 1.2 build: +11.69 ps)
