@@ -50,3 +50,8 @@ Stages
    * - Global route
      - no overflow on any layer; 582,034 um of wire, 64,221 nets; flow estimate after repair: setup +15.25 ps
        (release 1.2 build: +11.69 ps)
+   * - Detailed route
+     - 0 violations after the last pass, 0 antenna violations; 466,013 um of wire, 765,301 vias; 67 min at 8
+       threads, 27.7 GB peak
+   * - Final stage
+     - flow estimate on the routed database: setup +5.35 ps, no negative slack (release 1.2 build: -4.62 ps)
