@@ -4,7 +4,7 @@ Osimo-IPF is the temporal instruction-stream prefetcher on the shared L2 of one 
 It logs the instruction misses of one or two leader threads, and when a trailing thread misses on a logged line it replays the leader's records ahead of the trailer as prefetch requests to the L2 fill arbiter.
 The block is one flat level, `osimo_ipf`, in ASAP7 at 850 MHz, with 12 SRAM macros and about 64,500 cells after synthesis of the frozen RTL (64,495 in the release 1.3 build).
 
-![Routed layout of the release 1.2 build (RTL a3f2fc0)](runs/layout_release1_2.png)
+![Routed layout of the release 1.3 build](runs/layout_release1_3.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the review of the plan is in [doc/design_review.rst](doc/design_review.rst), and the notes for chip integration are in [doc/integration.rst](doc/integration.rst).
 Runs of the flow are recorded in [runs/runs.rst](runs/runs.rst); the latest layout with an ECO database is the release 1.2 build ([runs/release1_2.rst](runs/release1_2.rst)), of RTL `a3f2fc0`, which is not signed off. The release 1.3 build, of the frozen RTL, is recorded in [runs/release1_3.rst](runs/release1_3.rst).
@@ -18,9 +18,9 @@ Its RTL has three faults that the frozen RTL repairs: a core reset during a regi
 
 The first repair of the distance counter (RTL `a3f2fc0`) was laid out as the release 1.2 build ([runs/release1_2.rst](runs/release1_2.rst)); it is not to be signed off. Its record run ended SIGNOFF FAIL on `goals` (1.469 prefetches per cycle in the virus run), a stream that reached 16 lines ahead fetched again after an early first use, and it had 67,622 cells after the ECO. The frozen RTL (`7b1b5f9`) repairs these: the room of each fetch counts the first uses up to the cycle before the record is expanded, a record that fills its room stops the stream whatever uses follow, a stream fetches a second record while a first one that can neither be cut nor reach 16 is in flight, and the fetch's room and skip count no longer sit in per-context flops. On the RTL (run `build/signoff_rtl13`) the virus run sends 2.000 prefetches per cycle, the two-leader load 2.000, and every bench, coverage and mutant check passes.
 
-The layout of the frozen RTL, the release 1.3 build, is not finished ([runs/release1_3.rst](runs/release1_3.rst) says which stages ran). No layout of the frozen RTL is signed off yet, and `views/` and `runs/signoff.csv` are still release 1.1's.
+The layout of the frozen RTL is the release 1.3 build ([runs/release1_3.rst](runs/release1_3.rst), ECO database SHA-256 `24b2528f...`, built from a fresh clone of `7b1b5f9`). It routed with no router marker, and its record run (`signoff run --record`, every check but `rebuilt` and `faults`) ended SIGNOFF PARTIAL with 27 checks passed and none failed, `goals` included: setup +12.0 ps and hold +4.8 ps at SS, hold +3.6 ps at FF, IR drop VDD 1.346% at virus power, 2.0 prefetches per cycle in the virus run. **It is not signed off**: `signoff run --release` has not run on it. `views/` and `runs/signoff.csv` are this build's, committed from its clone. It misses three of release 1.1's own targets: 63,914 standard cells (target 63,000), standard-cell power at TT of 25.028 mW (virus) and 17.188 mW (workload) against 23.3 and 15.6 mW, and 26.8 ps of clock skew at SS against 25 ps; the specification's limits are met.
 
-Every figure in the table comes from release 1.1's build of `cc81c40` (ECO database `6_final.odb`, SHA-256 `d98557cb4997a973...`): the sign-off figures from its record run (`runs/signoff.csv`), the others from the project's scripts in its `make release`. The release 1.2 build's figures, from its record run and the same scripts, are in [runs/release1_2.rst](runs/release1_2.rst).
+Every figure in the table comes from release 1.1's build of `cc81c40` (ECO database `6_final.odb`, SHA-256 `d98557cb4997a973...`): the sign-off figures from its record run (`runs/signoff.csv` as committed at `cc81c40`), the others from the project's scripts in its `make release`. The release 1.3 build's figures, from its record run (`runs/signoff.csv` now) and the same scripts, are in [runs/release1_3.rst](runs/release1_3.rst); the release 1.2 build's in [runs/release1_2.rst](runs/release1_2.rst).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -54,8 +54,8 @@ Every figure in the table comes from release 1.1's build of `cc81c40` (ECO datab
 
 Open items:
 
-- The layout and sign-off of the frozen RTL (release 1.3 build) are not finished, and no `signoff run --release` of it is recorded. Until then the design of record is release 1.1, whose RTL has the three faults above.
-- The frozen RTL is larger than release 1.1's: 64,495 cells after synthesis against 61,106. The repairs of the distance counter add 64 `again` flags, a 2-bit record-end count and a `reached` flag per context, and the lanes' cut logic. So the size that release 1.1 gave is not kept; the first repair (`a3f2fc0`) had 68,162. Cells after the ECO and standard-cell power at TT come with the release 1.3 build; release 1.1's target of at most 63,000 cells after the ECO is likely missed.
+- No `signoff run --release` of the release 1.3 build is recorded, so `rebuilt` and `faults` (among them the stuck macro bits on the final netlist) are not judged on it. Until then the design of record is release 1.1, whose RTL has the three faults above.
+- The frozen RTL is larger than release 1.1's: 64,495 cells after synthesis against 61,106. The repairs of the distance counter add 64 `again` flags, a 2-bit record-end count and a `reached` flag per context, and the lanes' cut logic. So the size that release 1.1 gave is not kept; the first repair (`a3f2fc0`) had 68,162. After the ECO of the release 1.3 build: 63,914 standard cells (release 1.1's target: 63,000, missed) and 8,789.9 um2; standard-cell power at TT 25.028 mW (virus) and 17.188 mW (workload), above release 1.1's 24.048 and 16.425 mW; clock skew 26.8 ps at SS (release 1.1's target: 25 ps, missed; limit 30 ps, met).
 - The ECO's round 1 now routes the whole block again after its changes (`2c30f8f`): an incremental route of the clock nets that the trim changes left router markers that did not clear ([runs/run10.rst](runs/run10.rst)). Round 1 takes about 78 min instead of about 30.
 - Standard-cell power at TT with SPEF misses release 1.1's targets: virus 24.048 mW against at most 23.3 mW (-2.1% from release 1.0's 24.567 mW), workload 16.425 mW against at most 15.6 mW (-0.1%). Four attempts are measured in [runs/run9.rst](runs/run9.rst) and summarised in [runs/release1_1.rst](runs/release1_1.rst). The flops and the clock tree are most of the workload's power. Clock gates from synthesis (trial `exp_cg`, `flow/trials/clock_gates`, outside the build and CI, run at commit `2076636`) met both targets in estimate at global route, but the tree then ran to 341.8 ps at SS, past the 300 ps insertion limit. A tree that balances the new gates is the next step.
 - Hold at FF is +2.6 ps after the ECO, the thinnest margin of the block (`miss1_tid[2]` to `u_intake1.rec_tid[2]`, an input port path).
@@ -99,6 +99,7 @@ The release 1.0 column comes from the same scripts on release 1.0's build and fr
 |---|---|---|---|---|
 | 1.0 | `d50f24e` | `make release NUM_CORES=8` in a fresh clone, `build/` linked to an empty folder | SIGNOFF PASS under `--release`, 31 passed; frozen, antenna and levels not applicable; `rebuilt` 8 of 8, `faults` 18 of 18, `record` 35 of 35; 11,584 s (3 h 13 min) at 8 threads on a 15-core machine with 47 GB; ECO `6_final.odb` SHA-256 `91e4d720...` as run 6's | [runs/release1.rst](runs/release1.rst) |
 | 1.1 | `cc81c40` | `make release NUM_CORES=8` in a fresh clone, `build/` linked to an empty folder, then `make release NUM_CORES=8` again after the views and the record of that build were committed as `cc81c40` (how and why in the record) | Not signed off under `--release`: the record run (`--record`, every check but `rebuilt` and `faults`) passed 28 checks with none failed; the verdict of the second run's `signoff run --release` was not kept; ECO `6_final.odb` SHA-256 `d98557cb...` | [runs/release1_1.rst](runs/release1_1.rst) |
+| 1.3 build | `7b1b5f9` | `make eco NUM_CORES=8` in a fresh clone, `build/` linked to an empty folder; then `make signoff SIGNOFF=true NUM_CORES=8` beside `signoff run ... --record` with every check but `rebuilt` and `faults` | Not signed off: the record run ended SIGNOFF PARTIAL, 27 passed, none failed; no `--release` run yet; views and `runs/signoff.csv` committed; ECO `6_final.odb` SHA-256 `24b2528f...` | [runs/release1_3.rst](runs/release1_3.rst) |
 | 1.2 build | flow of `2c30f8f` (RTL `a3f2fc0`) | `make release NUM_CORES=8 SIGNOFF=true` in run 10's clone, continued from the clock trim after the ECO changes of `71651a5` and `2c30f8f`; then `signoff run ... --record` with every check but `rebuilt` and `faults` | Not signed off: the record run ended SIGNOFF FAIL, 26 passed, `goals` failed (`bench_prefetches_per_cycle` 1.469, at least 2); no `--release` run; views not committed; ECO `6_final.odb` SHA-256 `491f40f6...` | [runs/release1_2.rst](runs/release1_2.rst) |
 
 A release is named by the commit that was built; git tags are not part of the repository.
