@@ -623,11 +623,19 @@ Measured static drop, from sign-off's ``ir`` check at virus power, and the same 
      - Rail
      - At virus power (limit 2.4%)
      - At 1.25 times virus power (limit 3%)
-   * - Run 6 (design of record)
+   * - Release 1.3 (design of record)
+     - VDD
+     - 1.35%, 9.42 mV
+     - 1.68%, 11.78 mV
+   * - Release 1.3 (design of record)
+     - VSS
+     - 0.84%, 5.88 mV
+     - 1.05%, 7.35 mV
+   * - Run 6 (release 1.0)
      - VDD
      - 1.34%, 9.37 mV
      - 1.67%, 11.72 mV
-   * - Run 6 (design of record)
+   * - Run 6 (release 1.0)
      - VSS
      - 0.84%, 5.87 mV
      - 1.05%, 7.34 mV

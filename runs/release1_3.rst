@@ -1,15 +1,14 @@
-Release 1.3 build
-=================
+Release 1.3
+===========
 
 Release 1.3 is the layout of the frozen RTL (``7b1b5f9``, ``doc/plan.rst``, section RTL freeze). Against the RTL
 of release 1.2's build (``a3f2fc0``) it repairs the stop at 16 lines ahead under early first uses, brings the
 rate back to two prefetches per cycle under load, and removes the fetch's room and skip count from
 per-context flops (section Tests of the RTL repairs of ``doc/plan.rst``).
 
-Status: the build ran to the ECO database, the project's checks and the views. Its record run (``signoff run
---record`` with every check but ``rebuilt`` and ``faults``) ended ``SIGNOFF PARTIAL`` with 27 checks passed and
-none failed, ``goals`` included. **It is not signed off**: no ``signoff run --release`` of it has run, so
-``rebuilt`` and ``faults`` (with the two stuck-bit faults on the final netlist) are not judged.
+Status: signed off. ``make release NUM_CORES=8`` at the release commit ``1b9fd4c`` redid no flow stage and ended
+``SIGNOFF PASS osimo_ipf: 30 passed; not applicable: lock, frozen, antenna, levels`` under ``--release``, with
+``rebuilt``, ``faults`` and ``record`` passed (section Release run). Release 1.3 is the design of record.
 
 .. image:: layout_release1_3.png
    :alt: Routed layout of the release 1.3 build's ECO database: cell and macro outlines, pins and supply straps
@@ -27,6 +26,12 @@ How it is made
   ``rebuilt`` and ``faults``. ``make views-commit`` copied the views; they, ``runs/signoff.csv`` and the activity
   files were committed from the clone.
 - The ECO database ``6_final.odb`` has the SHA-256 ``24b2528f8c1dbdf1...``.
+- The views, ``runs/signoff.csv``, the activity files and this record were committed as ``1b9fd4c``. Commits
+  after ``7b1b5f9`` change no file that a flow stage reads, so the stages' content stamps did not change.
+- In the same clone, brought to ``1b9fd4c``: ``make release NUM_CORES=8``, 4,730 s (1 h 19 min), 08:41 to 10:00 on
+  the build machine's clock. It redid no flow stage, ran the project's checks, power and views again, and ended
+  with ``signoff run signoff/osimo_ipf.toml -j 8 -D results=build/flow/results/asap7/osimo_ipf/eco -D
+  final=6_final --release``.
 
 RTL-level runs
 --------------
@@ -43,6 +48,69 @@ Run ``build/signoff_faults13`` (``--only design,faults`` at ``c1ef915``, 1,987 s
 are not release-only failed the runs their cases name, among them the redrawn ``s3_no_visit_frames``. The two
 stuck macro bits (``mbist_stuck_256x64``, ``mbist_stuck_64x64``) name the gate-level run on the final netlist,
 which did not exist yet, so they could not fail there.
+
+Release run
+-----------
+
+``make release NUM_CORES=8`` in the build clone at ``1b9fd4c`` (log lines below as the run printed them; notes left
+out; the build clone's ``build/signoff/osimo_ipf/report.json`` holds every item).
+
+- Verdict: ``SIGNOFF PASS osimo_ipf: 30 passed; not applicable: lock, frozen, antenna, levels``.
+- ``rebuilt``: the committed LEF, 5 Liberty files and 2 SDC files equal the ones that the run built (8 of 8).
+- ``record``: every figure of ``runs/signoff.csv`` was measured again with the same value (36 of 36).
+- ``faults``: 18 of 18 planted faults caught, in 2,705 s. The two stuck macro bits failed the gate-level
+  ``mbist`` run on the final netlist (``mbist_stuck_64x64``: ``MBIST u_ctx_b FAIL``; ``mbist_stuck_256x64``:
+  ``MBIST u_idx_m1 FAIL``), from seeds 1, 2, 3 and the all-ones pattern. The release-only fault ``r9_sparse_mesh``
+  took the drop on ``VDD`` to 6.75% (47.3 mV) at ``u_ctx_a.u_ram``, against 2.4%. ``s3_no_visit_frames``, as
+  redrawn for the frozen RTL, failed the ``contention`` run.
+- ``mutants``: 29 of 30 (all) and 20 of 20 (control); the survivor is #19 (``doc/plan.rst``, table of survivors).
+  ``coverage``: 99.8% of lines (1,130 of 1,132) and 99.6% of branches (544 of 546).
+- ``lock``: not applicable in the clone, which has no locked limits beside it. In the main checkout at
+  ``1b9fd4c``, ``signoff run signoff/osimo_ipf.toml --only lock --out build/signoff_lock13`` passed 2 of 2, so the
+  limits file of the release equals the locked one.
+- The project's checks gave the figures of the build's first run: skew 26.8, 24.7 and 28.3 ps at SS, TT and FF,
+  insertion delay up to 299.6 ps at SS, SLVT share 10.4% (6,657 of 63,914 cells), power ratio 1.456 (25.028 over
+  17.188 mW), 16 scan chains with 8,111 flops flushed (4 synchroniser first stages outside the chains), and the
+  reset X check over 496 ``core_clk`` and 115 ``reg_clk`` cycles on both netlists. The two SAIF files in
+  ``runs/activity`` are byte for byte the committed ones; their page now names the commit ``1b9fd4c``.
+
+::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      8 of 8 items passed, 1 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 30 s
+    PASS  size         2 of 2 items passed, 36 s
+    PASS  structure    7 of 7 items passed, 40 s
+    PASS  grid         7 of 7 items passed, 56 s
+    PASS  design       14 of 14 items passed, 130 s
+    PASS  parasitics   3 of 3 items passed, 175 s
+    PASS  electrical   13 of 13 items passed, 177 s
+    PASS  slack        36 of 36 items passed, 180 s
+    PASS  corners      11 of 11 items passed, 183 s
+    PASS  equiv        6 of 6 items passed, 238 s
+    PASS  crossings    10 of 10 items passed, 248 s
+    PASS  lvs          7 of 7 items passed, 279 s
+    PASS  exceptions   3 of 3 items passed, 467 s
+    PASS  clocks       16 of 16 items passed, 467 s
+    PASS  constrained  19 of 19 items passed, 467 s
+    PASS  sdc          23 of 23 items passed, 468 s
+    PASS  macros       11 of 11 items passed, 497 s
+    PASS  bench        16 of 16 items passed, 535 s
+    PASS  coverage     3 of 3 items passed, 735 s
+    PASS  power        4 of 4 items passed, 858 s
+    PASS  ir           2 of 2 items passed, 1001 s
+    PASS  routing      5 of 5 items passed, 1037 s
+    PASS  drc          3 of 3 items passed, 1122 s
+    PASS  rtl          6 of 6 items passed, 1130 s
+    PASS  gatesim      24 of 24 items passed, 1132 s
+    PASS  mutants      2 of 2 items passed, 1185 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       18 of 18 items passed, 2705 s
+    PASS  record       36 of 36 items passed, 0 s
+    SIGNOFF PASS osimo_ipf: 30 passed; not applicable: lock, frozen, antenna, levels
 
 Stages
 ------
@@ -91,7 +159,12 @@ from the project's scripts in the same build.
      - 28 passed
      - ``SIGNOFF PARTIAL``: 27 passed, none failed; lock (no locked limits beside the clone), frozen, antenna,
        levels and record (figures written, not compared) not applicable; rebuilt and faults not run
-     - ``SIGNOFF PASS`` under ``--release``: **not yet run**
+     -
+   * - Release run (``--release``)
+     - verdict not kept
+     - ``SIGNOFF PASS``: 30 passed; lock (no locked limits beside the clone; 2 of 2 in the main checkout), frozen,
+       antenna and levels not applicable
+     - ``SIGNOFF PASS``: met
    * - Prefetches per cycle, virus run; two-leader load
      - 2.0; not run
      - 2.0; 2.0
@@ -173,8 +246,8 @@ from the project's scripts in the same build.
 Open
 ----
 
-- ``signoff run --release`` of this build (with ``rebuilt`` and ``faults``) has not run; the build is not signed off.
-- Standard cells 63,914 against release 1.1's target of 63,000 (its RTL gave 60,251); standard-cell power at TT
-  25.028 mW (virus) and 17.188 mW (workload) against release 1.1's 23.3 and 15.6 mW; clock skew 26.8 ps at SS
-  against release 1.1's 25 ps. The specification's limits (100,000 cells, 30 ps, 300 ps) are met.
+- The repairs did not keep the size and power of release 1.1: 63,914 standard cells against its 60,251 (and
+  against its target of 63,000); standard-cell power at TT 25.028 mW (virus) and 17.188 mW (workload) against its
+  24.048 and 16.425 mW (and its targets of 23.3 and 15.6 mW); clock skew 26.8 ps at SS against its target of
+  25 ps. The specification's limits (100,000 cells, 30 ps, 300 ps) are met.
 - Hold at FF is +3.6 ps and insertion delay at SS 299.6 ps, the thinnest margins.

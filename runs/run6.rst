@@ -1,7 +1,7 @@
 Run 6: the release run from a clean checkout
 ============================================
 
-Run 6 is the design of record. It was built by the Makefile alone (``make gds``, then ``make signoff``) in a fresh clone of the repository, with ``build/`` linked to an empty cache folder, at 8 threads (``NUM_CORES=8``, the Makefile's default) on a 15-core machine with 47 GB.
+Run 6 is the design of release 1.0 (``release1.rst``). It was built by the Makefile alone (``make gds``, then ``make signoff``) in a fresh clone of the repository, with ``build/`` linked to an empty cache folder, at 8 threads (``NUM_CORES=8``, the Makefile's default) on a 15-core machine with 47 GB.
 It runs every level: synthesis, floorplan, placement with scan, clock tree, global and detailed route, final stage, GDS, the ECO stage, the project's own checks, and every sign-off check on the ECO database with ``--record``.
 
 How the run was made

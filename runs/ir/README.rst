@@ -46,15 +46,25 @@ At 0.7 V that is 16.8 mV at virus power, or 21 mV at 1.25 times it.
      - 5.87 mV, 0.84%
      - 7.34 mV, 1.05%
      - met
-   * - Release 1.1 (design of record)
+   * - Release 1.1
      - VDD
      - 9.37 mV, 1.34%
      - 11.71 mV, 1.67%
      - met
-   * - Release 1.1 (design of record)
+   * - Release 1.1
      - VSS
      - 5.87 mV, 0.84%
      - 7.34 mV, 1.05%
+     - met
+   * - Release 1.3 (design of record; release run at ``1b9fd4c``)
+     - VDD
+     - 9.42 mV, 1.35%
+     - 11.78 mV, 1.68%
+     - met
+   * - Release 1.3 (design of record; release run at ``1b9fd4c``)
+     - VSS
+     - 5.88 mV, 0.84%
+     - 7.35 mV, 1.05%
      - met
 
 Maps
