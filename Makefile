@@ -168,6 +168,26 @@ clock-tests: $(RESULTS)/4_cts.odb
 clean-flow:
 	rm -rf $(FLOW_BUILD)
 
+# RTL EQUIVALENCE
+# The size cuts of the lag estimator, the issue lanes and the register file keep the behaviour of the
+# RTL of release 1.3 (7b1b5f9): each module is proved sequentially equivalent to its version there.
+# Needs the repository's history. rtl-equiv-tests shows the proof failing on a copy whose open no longer
+# clears the accumulators.
+EQUIV_BASE := 7b1b5f9
+EQUIV_MODULES := ipf_lag_est ipf_issue_lane ipf_regfile
+
+.PHONY: rtl-equiv rtl-equiv-tests
+rtl-equiv:
+	scripts/rtl_equiv.sh $(EQUIV_BASE) build/rtl_equiv rtl $(EQUIV_MODULES)
+
+rtl-equiv-tests: TESTS := build/rtl_equiv_tests
+rtl-equiv-tests:
+	@rm -rf $(TESTS) && mkdir -p $(TESTS)/rtl
+	cp rtl/*.sv $(TESTS)/rtl/
+	sed -i 's/if (!rst_n || open_q_hit\[c\]) begin/if (!rst_n) begin/' $(TESTS)/rtl/ipf_lag_est.sv
+	@! cmp -s rtl/ipf_lag_est.sv $(TESTS)/rtl/ipf_lag_est.sv || { echo "rtl-equiv-tests: the damage was not applied"; exit 1; }
+	$(call expect_failure,rtl_equiv_open_clear,scripts/rtl_equiv.sh $(EQUIV_BASE) $(TESTS)/run $(TESTS)/rtl ipf_lag_est,FAIL ipf_lag_est)
+
 # SIGN-OFF
 SIGNOFF := signoff run signoff/osimo_ipf.toml -j $(NUM_CORES)
 

@@ -140,12 +140,14 @@ module ipf_issue_lane
   // this cycle; the lag estimator sets both in the cycle before for the one fetch that confirms
   // now. Lines ranked above are cut: the stream reads the record again for them.
   // Start records keep every line.
+  // A record is cut when it has more lines than skip + room, and it fills its room when it has
+  // at least skip + room lines or its room is 0.
   logic [LINES-1:0] mask_part;
-  logic [LINES-1:0] mask_over;
   logic [3:0]       rank;
   logic [4:0]       part_end;
   logic [LINES-1:0] mask_sel;
   logic             in_cut;
+  logic             in_reached;
 
   assign part_end = {1'b0, fetch_skip} + fetch_room;
 
@@ -153,14 +155,14 @@ module ipf_issue_lane
     rank = '0;
     for (int j = 0; j < LINES; j++) begin
       mask_part[j] = mask_raw[j] & (rank >= fetch_skip) & ({1'b0, rank} < part_end);
-      mask_over[j] = mask_raw[j] & ({1'b0, rank} >= part_end);
       rank = rank + {3'd0, mask_raw[j]};
     end
   end
 
-  assign mask_sel = in_start ? mask_raw : mask_part;
-  assign in_cut   = ~in_start & in_ok & (mask_over != '0);
-  assign in_mask  = in_ok ? mask_sel : '0;
+  assign mask_sel   = in_start ? mask_raw : mask_part;
+  assign in_cut     = ~in_start & in_ok & ({1'b0, rank} > part_end);
+  assign in_reached = ~in_start & in_ok & (({2'b0, rank} >= ({2'b0, fetch_skip} + {1'b0, fetch_room})) | (fetch_room == 5'd0));
+  assign in_mask    = in_ok ? mask_sel : '0;
 
   // RELEASE EVENT
   // Lines reserved for the record and not in its mask are released one cycle after the confirm.
@@ -191,11 +193,6 @@ module ipf_issue_lane
       rel_amount <= reserved - in_lines;
     end
   end
-
-  // A replay record whose lines fill its room takes its stream to 16 lines ahead.
-  logic in_reached;
-
-  assign in_reached = ~in_start & in_ok & ({1'b0, in_lines} == fetch_room);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

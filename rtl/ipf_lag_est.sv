@@ -109,15 +109,33 @@ module ipf_lag_est
 
   // EVENT ACCEPTANCE
   // Events of a replaced stream carry an older generation and are dropped.
+  // Each generation is read with a one-hot decode of its context, an AND-OR select.
   logic [1:0] rel_ok;
   logic [1:0] drop_ok;
   logic [1:0] fill_ok;
+  logic [1:0][CTX-1:0]   rel_dec;
+  logic [1:0][CTX-1:0]   drop_dec;
+  logic [1:0][CTX-1:0]   fill_dec;
+  logic [1:0][GEN_W-1:0] rel_ctx_gen;
+  logic [1:0][GEN_W-1:0] drop_ctx_gen;
+  logic [1:0][GEN_W-1:0] fill_ctx_gen;
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      rel_ok[k]  = rel_valid[k] & (rel_gen[k] == ctx_gen[rel_ctx[k]]);
-      drop_ok[k] = drop_valid[k] & (drop_gen[k] == ctx_gen[drop_ctx[k]]);
-      fill_ok[k] = fill_valid[k] & (fill_gen[k] == ctx_gen[fill_ctx[k]]);
+      rel_dec[k]      = CTX'(1) << rel_ctx[k];
+      drop_dec[k]     = CTX'(1) << drop_ctx[k];
+      fill_dec[k]     = CTX'(1) << fill_ctx[k];
+      rel_ctx_gen[k]  = '0;
+      drop_ctx_gen[k] = '0;
+      fill_ctx_gen[k] = '0;
+      for (int c = 0; c < CTX; c++) begin
+        rel_ctx_gen[k]  = rel_ctx_gen[k] | (ctx_gen[c] & {GEN_W{rel_dec[k][c]}});
+        drop_ctx_gen[k] = drop_ctx_gen[k] | (ctx_gen[c] & {GEN_W{drop_dec[k][c]}});
+        fill_ctx_gen[k] = fill_ctx_gen[k] | (ctx_gen[c] & {GEN_W{fill_dec[k][c]}});
+      end
+      rel_ok[k]  = rel_valid[k] & (rel_gen[k] == rel_ctx_gen[k]);
+      drop_ok[k] = drop_valid[k] & (drop_gen[k] == drop_ctx_gen[k]);
+      fill_ok[k] = fill_valid[k] & (fill_gen[k] == fill_ctx_gen[k]);
     end
   end
 
@@ -132,7 +150,7 @@ module ipf_lag_est
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      fill_hit[k] = fill_ok[k] ? (CTX'(1) << fill_ctx[k]) : '0;
+      fill_hit[k] = fill_ok[k] ? fill_dec[k] : '0;
       rec_hit[k]  = recover_valid[k] ? (CTX'(1) << recover_ctx[k]) : '0;
     end
   end
@@ -203,17 +221,26 @@ module ipf_lag_est
   // FIRST-USE ATTRIBUTION
   // A first use goes to the lowest slot of its thread whose page tag matches, else to the
   // thread's current context. It is applied from a register one cycle later.
-  logic [1:0][CTX-1:0]   page_match;
-  logic [1:0][SLOTS-1:0] use_match;
-  logic [1:0]            use_hit;
-  logic [1:0][2:0]       use_slot;
+  // The thread's eight tags are selected first, so each lane compares eight tags, not 64.
+  logic [1:0][THREADS-1:0]           use_thread;
+  logic [1:0][SLOTS-1:0][PAGE_W-1:0] use_page;
+  logic [1:0][SLOTS-1:0]             use_live;
+  logic [1:0][SLOTS-1:0]             use_match;
+  logic [1:0]                        use_hit;
+  logic [1:0][2:0]                   use_slot;
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      for (int c = 0; c < CTX; c++) begin
-        page_match[k][c] = ctx_valid[c] & page_valid[c] & (page[c] == page_tag(use_line[k]));
+      use_thread[k] = THREADS'(1) << use_tid[k];
+      for (int s = 0; s < SLOTS; s++) begin
+        use_page[k][s] = '0;
+        use_live[k][s] = 1'b0;
+        for (int t = 0; t < THREADS; t++) begin
+          use_page[k][s] = use_page[k][s] | (page[t*SLOTS+s] & {PAGE_W{use_thread[k][t]}});
+          use_live[k][s] = use_live[k][s] | (ctx_valid[t*SLOTS+s] & page_valid[t*SLOTS+s] & use_thread[k][t]);
+        end
+        use_match[k][s] = use_live[k][s] & (use_page[k][s] == page_tag(use_line[k]));
       end
-      use_match[k] = page_match[k][{use_tid[k], 3'd0} +: SLOTS];
       use_hit[k]   = |use_match[k];
       if (use_hit[k]) begin
         use_slot[k] = lowest_one8(use_match[k]);
@@ -313,22 +340,21 @@ module ipf_lag_est
       acc_clear[c] = take_hit[c] | open_q_hit[c];
       rec_set[c]   = rec_hit[0][c] | rec_hit[1][c];
 
-      rel_base[c] = acc_clear[c] ? 5'd0 : acc_rel[c];
+      rel_base[c] = take_hit[c] ? 5'd0 : acc_rel[c];
       rel_inc[c]  = 5'd0;
       for (int i = 0; i < 4; i++) begin
-        rel_inc[c] = rel_inc[c] | ((rel_hit[i][c] && !open_q_hit[c]) ? rel_total[i] : 5'd0);
+        rel_inc[c] = rel_inc[c] | (rel_hit[i][c] ? rel_total[i] : 5'd0);
       end
 
-      use_base[c] = acc_clear[c] ? 5'd0 : acc_use[c];
-      use_inc[c]  = open_q_hit[c] ? 2'd0
-                  : {use_q_hit[0][c] & use_same, (use_q_hit[0][c] & ~use_same) | use_q_hit[1][c]};
+      use_base[c] = take_hit[c] ? 5'd0 : acc_use[c];
+      use_inc[c]  = {use_q_hit[0][c] & use_same, (use_q_hit[0][c] & ~use_same) | use_q_hit[1][c]};
       use_sum[c]  = {1'b0, use_base[c]} + {4'd0, use_inc[c]};
 
-      end_base[c] = acc_clear[c] ? 2'd0 : acc_end[c];
-      end_inc[c]  = open_q_hit[c] ? 2'd0 : ({1'b0, end_hit[0][c]} + {1'b0, end_hit[1][c]});
+      end_base[c] = take_hit[c] ? 2'd0 : acc_end[c];
+      end_inc[c]  = {1'b0, end_hit[0][c]} + {1'b0, end_hit[1][c]};
 
       // A record end whose lines took the stream to 16 lines ahead
-      reached_set[c] = ~open_q_hit[c] & ((end_hit[0][c] & rel_event_reached[0]) | (end_hit[1][c] & rel_event_reached[1]));
+      reached_set[c] = (end_hit[0][c] & rel_event_reached[0]) | (end_hit[1][c] & rel_event_reached[1]);
     end
   end
 
@@ -340,20 +366,29 @@ module ipf_lag_est
   end
 
   // The use count saturates at 31. Any count of 25 or more already takes the distance to 0.
+  // An open clears the accumulators of its context and drops the events of its cycle.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CTX; c++) begin
+      if (!rst_n || open_q_hit[c]) begin
+        acc_end[c]     <= '0;
+        acc_reached[c] <= 1'b0;
+        acc_rel[c]     <= '0;
+        acc_use[c]     <= '0;
+      end else begin
+        acc_end[c]     <= end_base[c] + end_inc[c];
+        acc_reached[c] <= (acc_reached[c] & ~take_hit[c]) | reached_set[c];
+        acc_rel[c]     <= rel_base[c] + rel_inc[c];
+        acc_use[c]     <= use_sum[c][5] ? 5'd31 : use_sum[c][4:0];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      acc_end     <= '0;
-      acc_reached <= '0;
-      acc_rec   <= '0;
-      acc_rel   <= '0;
-      acc_use   <= '0;
+      acc_rec <= '0;
     end else begin
       for (int c = 0; c < CTX; c++) begin
-        acc_end[c]     <= end_base[c] + end_inc[c];
-        acc_reached[c] <= (acc_reached[c] & ~acc_clear[c]) | reached_set[c];
         acc_rec[c] <= (acc_rec[c] & ~acc_clear[c]) | rec_set[c];
-        acc_rel[c] <= rel_base[c] + rel_inc[c];
-        acc_use[c] <= use_sum[c][5] ? 5'd31 : use_sum[c][4:0];
       end
     end
   end
@@ -380,7 +415,12 @@ module ipf_lag_est
   end
 
   // The replay step's context reads its flag here.
-  assign step_again = again[res_ctx];
+  logic [CTX-1:0] res_dec;
+  logic           res_again;
+
+  assign res_dec    = CTX'(1) << res_ctx;
+  assign res_again  = |(again & res_dec);
+  assign step_again = res_again;
 
   // OPEN QUEUE
   // The open register delays a confirmed open by one cycle, in step with the generation vector.
@@ -510,7 +550,7 @@ module ipf_lag_est
   always_ff @(posedge clk) begin
     v1_ctx   <= v0_ctx;
     v1_open  <= queue_pop;
-    v1_again <= again[res_ctx];
+    v1_again <= res_again;
     v1_ptr   <= queue[0].ptr;
     v1_two   <= queue[0].two;
   end
@@ -551,11 +591,31 @@ module ipf_lag_est
   assign take_res     = v1_res;
   assign take_again   = v1_again;
   assign take_advance = take_res & ~take_again;
-  assign take_end     = acc_end[v1_ctx];
-  assign take_reached = acc_reached[v1_ctx];
-  assign take_rec = acc_rec[v1_ctx];
-  assign take_rel = acc_rel[v1_ctx];
-  assign take_use = acc_use[v1_ctx];
+  // The visited context's accumulators and flags, selected by its one-hot decode
+  logic [CTX-1:0] v1_hit;
+  logic           v1_part;
+  logic           v1_ctx_valid;
+  logic           v1_ctx_again;
+
+  assign v1_hit       = CTX'(1) << v1_ctx;
+  assign v1_part      = |(ctx_part & v1_hit);
+  assign v1_ctx_valid = |(ctx_valid & v1_hit);
+  assign v1_ctx_again = |(again & v1_hit);
+
+  always_comb begin
+    take_end     = '0;
+    take_reached = 1'b0;
+    take_rec     = 1'b0;
+    take_rel     = '0;
+    take_use     = '0;
+    for (int c = 0; c < CTX; c++) begin
+      take_end     = take_end | (acc_end[c] & {2{v1_hit[c]}});
+      take_reached = take_reached | (acc_reached[c] & v1_hit[c]);
+      take_rec     = take_rec | (acc_rec[c] & v1_hit[c]);
+      take_rel     = take_rel | (acc_rel[c] & {5{v1_hit[c]}});
+      take_use     = take_use | (acc_use[c] & {5{v1_hit[c]}});
+    end
+  end
 
   // Lag as count - shadow - res in one add
   // The add keeps all 13 bits, so a lag past 4,095 still reads as lapped.
@@ -564,7 +624,7 @@ module ipf_lag_est
   logic [SEQ_W-1:0] lag;
   logic             lapped;
 
-  assign v1_count    = ctx_part[v1_ctx] ? count1 : count0;
+  assign v1_count    = v1_part ? count1 : count0;
   assign shadow_base = v1_open ? v1_ptr : stored.shadow;
   assign lag         = v1_count + ~shadow_base + {12'd0, ~take_advance};
   assign lapped      = leader1_en ? (lag[12:10] != 3'd0) : (lag[12:11] != 2'd0);
@@ -628,7 +688,9 @@ module ipf_lag_est
       now_hit[k] = rel_event[k] & (rel_event_ctx[k] == v1_ctx);
     end
     now_end = {1'b0, now_hit[0]} + {1'b0, now_hit[1]};
-    now_use = {1'b0, use_q_hit[0][v1_ctx]} + {1'b0, use_q_hit[1][v1_ctx]} + {1'b0, use_same & use_q_valid[0] & (use_q_ctx[0] == v1_ctx)};
+    now_use = {1'b0, use_q_valid[0] & (use_q_ctx[0] == v1_ctx)}
+            + {1'b0, use_q_valid[1] & ~use_same & (use_q_ctx[1] == v1_ctx)}
+            + {1'b0, use_same & use_q_valid[0] & (use_q_ctx[0] == v1_ctx)};
   end
 
   // Lines ahead other than the new record's: dist less 9 for each record still in flight.
@@ -701,14 +763,14 @@ module ipf_lag_est
   logic run_new;
   logic free_new;
 
-  assign v1_live  = ctx_valid[v1_ctx] & ~(free_valid & (free_ctx == v1_ctx));
+  assign v1_live  = v1_ctx_valid & ~(free_valid & (free_ctx == v1_ctx));
   // A stream fetches with no record in flight, or with one record in flight that cannot be cut
   // and room left beside its 9 reserved lines. A record to read again is fetched only with none
   // in flight, so cut records are read again in order.
   logic pipe_ok;
 
-  assign pipe_ok  = (flight_new == 2'd1) & ~short_new & ~again[v1_ctx] & (dist_new < 5'(DIST_LIMIT));
-  assign run_new  = v1_live & ~lapped & ((lag != 13'd0) | again[v1_ctx]) & ~stop_new & (landed | pipe_ok);
+  assign pipe_ok  = (flight_new == 2'd1) & ~short_new & ~v1_ctx_again & (dist_new < 5'(DIST_LIMIT));
+  assign run_new  = v1_live & ~lapped & ((lag != 13'd0) | v1_ctx_again) & ~stop_new & (landed | pipe_ok);
   assign free_new = take & v1_live & lapped & ~(open_valid & (open_ctx == v1_ctx));
 
   always_comb begin
@@ -794,7 +856,7 @@ module ipf_lag_est
     end else begin
       for (int c = 0; c < CTX; c++) begin
         if (take_hit[c]) begin
-          waiting[c] <= v1_live & (lag == 13'd0) & ~again[v1_ctx] & ~stop_new & landed;
+          waiting[c] <= v1_live & (lag == 13'd0) & ~v1_ctx_again & ~stop_new & landed;
         end
         wake[c] <= (wake[c] & ~acc_clear[c]) | (waiting[c] & grew[ctx_part[c]]);
       end
@@ -876,7 +938,7 @@ module ipf_lag_est
 
   for (genvar c = 0; c < CTX; c++) begin : g_check
     rel_bound: assert property (@(posedge clk) disable iff (!rst_n)
-                                (6'(rel_base[c]) + 6'(rel_inc[c])) <= 6'd25);
+                                open_q_hit[c] || ((6'(rel_base[c]) + 6'(rel_inc[c])) <= 6'd25));
   end
 
   // With no record in flight dist counts lines ahead, at most 16. Each record in flight adds its 9.

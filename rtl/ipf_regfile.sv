@@ -222,6 +222,19 @@ module ipf_regfile
 
   assign stat_index = 4'(hold_addr - ADDR_STAT_FIRST);
 
+  // The statistics register is selected with an AND-OR on the index's one-hot decode.
+  logic [15:0]       stat_hit;
+  logic [STAT_W-1:0] stat_value;
+
+  assign stat_hit = 16'(1) << stat_index;
+
+  always_comb begin
+    stat_value = '0;
+    for (int i = 0; i < 16; i++) begin
+      stat_value = stat_value | (stat[i] & {STAT_W{stat_hit[i]}});
+    end
+  end
+
   always_comb begin
     read_value = '0;
     if (hold_addr == ADDR_ID) begin
@@ -237,7 +250,7 @@ module ipf_regfile
     end else if (hold_addr == ADDR_BIST_STATUS) begin
       read_value[13:0] = {bist_fail, bist_done, bist_active};
     end else if (hold_addr >= ADDR_STAT_FIRST && hold_addr <= ADDR_STAT_LAST) begin
-      read_value = stat[stat_index];
+      read_value = stat_value;
     end
   end
 
