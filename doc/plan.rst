@@ -547,13 +547,17 @@ Each repair of the frozen RTL (section RTL freeze) has a test section in an exis
    * - ``again_per_context`` (``contexts``)
      - Thread 3 holds stopped streams in slots 0 to 6 while thread 1's stream replays records of 1 and 9 lines in turn and cuts a 9-line record on lane 0 in each round. Slot 6 (context 30) then resumes and must read its next record.
      - Written for mutant 24 of the default seed (``end_hit[0][30]`` inverted in the set term of the ``again`` flag), which survived run ``build/signoff_rtl13``: the mutated RTL sends lines of record 0 for thread 3. Not run on ``a3f2fc0``, whose flag logic differs.
+   * - ``duplicates_at_generation`` (``contexts``)
+     - Thread 5 opens slots 0 to 2 and re-synchronises slot 2 (context 42) five times, to generation 6. Thread 2 then sends the 16 lines of a record pair, and thread 5 re-synchronises there at generation 7, so all 16 of its start lines are duplicates, 8 on each channel. Each drop must be released to the stream, which then sends exactly 16 lines.
+     - Written for mutant 26 of the default seed on the frozen RTL (``ipf_lag_est.sv:133``, bit 2 of context 42's generation stuck at 0 in channel 1's drop check), which survived run ``build/signoff_rtl14``: with that change by hand the stream sends 5 lines, not 16, and the model misses 13 lines of records 158 and 159. A structure-only change of the RTL draws new mutants, since the draw follows the netlist.
 
 The reference model follows the 16-line rule: it plans whole records until 16 lines are planned ahead, accepts the last record partly sent while its stream has 8 or more lines sent and not used, checks the order of a record read in parts on each channel, and counts a first use of a line fetched and not yet sent.
 Cases whose stimulus was built on the earlier rule of fetching only below 8 were changed to reach the same states: the slot sweeps log records of 7, 9, 7, 9 and 9 lines so that a stream stops at exactly 16 with 9 lines in its last page; the straight-line stream runs to 16 in every round; ``duplicate_releases`` takes its targets from the recovered slots 5 and 6; ``two_leader_latency`` starts its second trial of each part at record 6, past the first stream's 16 lines; the contexts run writes LEADER after its lag-1 case so that stream does not replay the chain that follows; ``two_leaders`` takes thread 0 from 16 to 7 lines with nine first uses.
-In the two lap cases of the ``contention`` run, one event in 32 on lane 1 is a first use and the rest are misses that recover stopped streams. On the frozen RTL both channels sent in 1,315 of 1,339 and 1,059 of 1,072 cycles (98.2% and 98.8%) in run ``build/signoff_rtl13``, against the 90% that the cases ask for.
+In the two lap cases of the ``contention`` run, one event in 32 on lane 1 is a first use and the rest are misses that recover stopped streams. On the RTL of ``7b1b5f9`` both channels sent in 1,315 of 1,339 and 1,059 of 1,072 cycles (98.2% and 98.8%) in run ``build/signoff_rtl13``, against the 90% that the cases ask for.
 
 The planted fault ``r6_clear_pass_no_write`` (a clear pass that writes nothing) was caught only by the ``dist_bound`` assertion, which now allows 25 lines while a record is in flight; the checkerboard left in word B reads as two records in flight on contexts that are not valid, so every bench run passed with it. The ``mbist`` run now looks up, after BIST, a line of thread 2 in index set 0x05 with tag 0x55555, where the checkerboard background leaves a valid entry in every odd set. With the fault ``STAT_INDEX_HITS`` read 3 against the model's 2.
 
+Run ``build/signoff_rtl14`` (``signoff run --only lock,design,bench,coverage,mutants`` on the frozen RTL ``44daa80``, default seed): every bench run passed with the figures of ``7b1b5f9``; 99.8% of lines and 99.6% of branches covered; 28 of 30 mutants caught over all modules and 20 of 20 in control logic. The survivors were #19 (table above) and #26, for which ``duplicates_at_generation`` was written.
 Run ``build/signoff_rtl13`` (``signoff run --only lock,design,bench,coverage,mutants,rtl,levels,goals`` on commit ``7b1b5f9``, default seed): every bench run passed; the ``virus`` run sends 2.000 prefetches per cycle (2,000 requests in its 1,000-cycle window) and ``two_leader_load`` 2.000; 99.8% of lines and 99.6% of branches covered; 28 of 30 mutants caught over all modules and 20 of 20 in control logic. The survivors were seed 0 #19 (table above) and #24, for which ``again_per_context`` was written. ``rtl`` and ``goals`` could not run there without a layout (no ``6_final.odb``, no die area). Run ``build/signoff_rtl13b`` (the same checks but ``rtl``, ``levels`` and ``goals``, at ``fd5606b``): 29 of 30 mutants caught over all modules and 20 of 20 in control logic; #19 survives.
 
 Floorplan
@@ -722,10 +726,18 @@ The lag estimator is the largest overrun. Its 64 contexts each keep 12 accumulat
 The index keeps 512 round-robin bits and two queues in flops.
 Each step of ``FILTER_DEPTH`` is worth about 620 cells over both filters, not 380, because ASAP7 has no flop with an enable and each entry is compared twice a cycle.
 The block is over the planned size at every allowed depth, so ``FILTER_DEPTH`` is set to 16, the depth nearest to about 50,000 cells. No function was cut or added to reach a size.
-At depth 16 the RTL of ``4d8d6c4`` (releases 1.0 and 1.1) gave 61,106 cells after synthesis, that of ``a3f2fc0`` 68,162 (run 10), and the frozen RTL (``7b1b5f9``) 64,495 (``1_synth`` of the release 1.3 build, ``runs/release1_3.rst``). The repairs of the distance counter add 64 ``again`` flags, a 2-bit record-end count and a ``reached`` flag per context, and the lanes' cut logic.
+At depth 16 the RTL of ``4d8d6c4`` (releases 1.0 and 1.1) gave 61,106 cells after synthesis, that of ``a3f2fc0`` 68,162 (run 10), and that of release 1.3 (``7b1b5f9``) 64,495 (``1_synth`` of the release 1.3 build, ``runs/release1_3.rst``). The repairs of the distance counter add 64 ``again`` flags, a 2-bit record-end count and a ``reached`` flag per context, and the lanes' cut logic.
+The frozen RTL (``44daa80``) gives 61,064 cells and 15,045.9 um2 with the macros (``1_synth`` of the release 1.4 build). It has the behaviour of ``7b1b5f9`` and a different structure in three modules, each proved equivalent to its ``7b1b5f9`` version (section RTL freeze). The cells are saved in these structures:
+
+- A first use selects the 8 page tags of its thread and compares those, instead of comparing all 64 tags and then selecting the thread's 8 results.
+- An open clears its context's accumulators at their registers, instead of gating each increment with the open.
+- The visited context's accumulators, its generation checks, part, valid and ``again`` flags are read by AND-OR on a one-hot decode of the context, instead of by multiplexer trees.
+
+Each issue lane takes its cut and reached flags from the record's line count against skip plus room, and the register file reads its statistics by AND-OR on the decoded index.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``7b1b5f9``, the RTL of release 1.3. Against the RTL of releases 1.0 and 1.1 (commit ``4d8d6c4``) it repairs three faults: a register access repeated by a core reset, a request in the first cycle of BIST, and a distance counter that stopped streams of short records at 8 lines ahead. Against the first repair of the distance counter (commit ``a3f2fc0``, RTL of the release 1.2 build, not signed off) it repairs three more: a stream that reached 16 lines ahead fetched again after a first use that came before its next update, a sustained load gave about one prefetch per cycle instead of two, and 12 flops per context that the first repair added. Each repair has a test of its own (section Tests of the RTL repairs).
+The RTL is frozen at commit ``44daa80``, the RTL of release 1.4. It is the RTL of release 1.3 (commit ``7b1b5f9``) with fewer cells: ``ipf_lag_est``, ``ipf_issue_lane`` and ``ipf_regfile`` have a new structure (section Size), and ``make rtl-equiv`` (``scripts/rtl_equiv.sh``) proves each of them sequentially equivalent to its ``7b1b5f9`` version with Yosys (``equiv_make``, ``equiv_simple`` and ``equiv_induct`` over 2 steps, every output and state register matched by name): 5,495, 1,112 and 664 points proven and none unproven. ``make rtl-equiv-tests`` shows the proof failing, with 832 points unproven, on a copy of the lag estimator whose open does not clear the accumulators. The proof models the clock-gate wrapper as a plain clock and compares the gates' enables by name; the bench, coverage and mutant runs cover the gated registers.
+Against the RTL of releases 1.0 and 1.1 (commit ``4d8d6c4``) it repairs three faults: a register access repeated by a core reset, a request in the first cycle of BIST, and a distance counter that stopped streams of short records at 8 lines ahead. Against the first repair of the distance counter (commit ``a3f2fc0``, RTL of the release 1.2 build, not signed off) it repairs three more: a stream that reached 16 lines ahead fetched again after a first use that came before its next update, a sustained load gave about one prefetch per cycle instead of two, and 12 flops per context that the first repair added. Each repair has a test of its own (section Tests of the RTL repairs).
 A later RTL change needs a reason from a report, a review or a failing test, named in its commit message.

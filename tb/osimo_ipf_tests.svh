@@ -1335,6 +1335,88 @@
     wait_quiet(60);
     model.check_quiet("slot 6 after cuts of other streams");
     check_stats("contexts, read-again flag of one context", 1);
+    duplicates_at_generation(5, 2);
+  endtask
+
+  // DUPLICATES OF A CONTEXT AT GENERATION 7
+  // Thread TID fills slots 0 to SLOT - 1 with streams of their own, opens slot SLOT and re-synchronises
+  // it five times, so that the slot's generation is 6 (each open and re-synchronisation adds 1).
+  // Thread 2 then starts at the next record pair and sends its 16 lines, and thread TID re-synchronises
+  // there at generation 7, so all 16 of its start lines are duplicates, 8 on each channel. Each drop
+  // carries generation 7 and must be released to the stream: it resumes from 0 lines ahead and
+  // sends 16 lines, the next record and 7 lines of the one after.
+  task automatic duplicates_at_generation(int tid, int slot);
+    logic [39:0] group[8][2];
+    logic [39:0] chain[16];
+    ipf_stream   stream;
+    int          from;
+    int          sent_tid;
+    int          sent_other;
+    longint      model_before;
+    core_reset();
+    wait_open();
+    model.exact = 1;
+    respond = '{default: 0};
+    set_leader(0, 0, 0);
+    // Two 9-line records a group, so each stream stops at 16 lines ahead at once.
+    for (int s = 0; s < slot; s++) begin
+      for (int r = 0; r < 2; r++) begin
+        group[s][r] = line_at(8'h63, 12'h101 + s, r * 16);
+        leader_record(0, group[s][r], 8'hFF, 0);
+      end
+      // more than 63 records apart, so each miss opens a stream instead of re-synchronising one
+      fillers(0, 70);
+    end
+    for (int r = 0; r < 16; r++) begin
+      chain[r] = line_at(8'h64, 12'h201 + r / 4, (r % 4) * 16);
+      leader_record(0, chain[r], 8'hFF, 0);
+    end
+    flush_filter();
+    wait_quiet(80);
+
+    for (int s = 0; s < slot; s++) begin
+      trailer_miss(tid, group[s][0]);
+      wait_quiet(40);
+    end
+    // open at generation 1, then re-synchronisations at generations 2 to 6, each two records on
+    trailer_miss(tid, chain[0]);
+    wait_quiet(40);
+    for (int r = 2; r <= 10; r += 2) begin
+      trailer_miss(tid, chain[r]);
+      wait_quiet(40);
+    end
+    model.check_quiet($sformatf("thread %0d slot %0d after five re-synchronisations", tid, slot));
+    stream = model.current[tid];
+    if (stream == null || stream.slot != slot || stream.gen != 5)
+      fail($sformatf("bench: thread %0d's current stream is not in slot %0d after five re-synchronisations", tid, slot));
+
+    // 16 lines of thread 2, the last 16 sent
+    trailer_miss(2, chain[12]);
+    wait_quiet(40);
+    model.check_quiet("thread 2 start at the pair");
+    flush_filter(20);
+
+    model_before = model.st_duplicates;
+    from = sent_log.size();
+    model.predict_duplicates = 1;
+    trailer_miss(tid, chain[12]);
+    wait_quiet(60);
+    model.predict_duplicates = 0;
+    model.check_quiet($sformatf("thread %0d re-synchronised at generation 7 onto duplicates", tid));
+    if (model.st_duplicates - model_before != 2 * START_LINES)
+      fail($sformatf("bench: the model predicts %0d duplicates, the case needs %0d", model.st_duplicates - model_before,
+                     2 * START_LINES));
+    sent_tid = 0;
+    sent_other = 0;
+    for (int i = from; i < sent_log.size(); i++)
+      if (sent_log[i].tid == tid)
+        sent_tid++;
+      else
+        sent_other++;
+    if (sent_tid != DIST_LIMIT || sent_other != 0)
+      fail($sformatf("after a re-synchronisation onto duplicates at generation 7 thread %0d sent %0d lines and other threads %0d, expected %0d and 0",
+                     tid, sent_tid, sent_other, DIST_LIMIT));
+    check_stats("contexts, duplicates at generation 7", 1);
   endtask
 
   // NINTH OPEN OF A THREAD
