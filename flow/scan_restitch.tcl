@@ -27,11 +27,40 @@ proc scan_load {net} {
   return ""
 }
 
+# The scan flop whose SI pin a flop's output net reaches, directly or through the buffers that placement's
+# repair puts on a net that also drives functional loads (a BUF cell with one input and one output), at most 8
+# buffers deep. The SI pin is then moved off the buffered net, and the buffers keep their functional loads.
+proc scan_load_through {net {depth 0}} {
+  set flop [scan_load $net]
+  if {$flop ne "" || $depth >= 8} {
+    return $flop
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]] || [llength [netlist::signal_iterms $inst input]] != 1
+        || [llength [netlist::signal_iterms $inst output]] != 1} {
+      continue
+    }
+    set output [[lindex [netlist::signal_iterms $inst output] 0] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set flop [scan_load_through $output [expr {$depth + 1}]]
+    if {$flop ne ""} {
+      return $flop
+    }
+  }
+  return ""
+}
+
 # The flops of a chain in order, from the net behind its scan input.
 proc chain_flops {block port} {
   set net [scan_input_net $block $port]
   set flops {}
-  while {[set flop [scan_load $net]] ne ""} {
+  while {[set flop [scan_load_through $net]] ne ""} {
     lappend flops $flop
     set net [[$flop findITerm QN] getNet]
     if {[llength $flops] > 100000} {
@@ -229,15 +258,25 @@ foreach bterm [$block getBTerms] {
   incr after_changes [leaf_changes $order]
   incr before_length [link_length $flops]
   incr after_length [link_length $order]
-  # Restitch
+  # Restitch. A buffer that drove only a moved SI pin is left without a load and is removed.
+  set old_si_nets {}
   set previous $input
   foreach flop $order {
-    [$flop findITerm SI] connect $previous
+    set si [$flop findITerm SI]
+    lappend old_si_nets [[$si getNet] getName]
+    $si connect $previous
     set previous [[$flop findITerm QN] getNet]
   }
-  set old_net [expr {[string match "*dbBTerm*" $end] ? [$end getNet] : [$end getNet]}]
+  set old_net [$end getNet]
   $end connect $previous
   incr dead [remove_dead_buffers $block $old_net]
+  # By name, since one removal can take a net of the list with it.
+  foreach name [lsort -unique $old_si_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      incr dead [remove_dead_buffers $block $net]
+    }
+  }
   utl::info FLW 63 [format "%s: %d flops, %d leaf changes before and %d after." $port [llength $order] \
     [leaf_changes $flops] [leaf_changes $order]]
 }
