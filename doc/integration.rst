@@ -6,7 +6,7 @@ It holds 63,914 standard cells and 12 SRAM macros after routing and the ECO stag
 The chip places 16 copies, one for each core cluster, with the miss intake facing the L2 tag pipelines on the west and the prefetch channels facing the L2 fill arbiter on the east.
 What the block does at its ports and registers is in ``interface.rst``. This page covers what the chip integrator needs to place, connect and time it.
 
-The views and figures below come from release 1.3 (``runs/release1_3.rst``), the design of record: the ECO stage's result of ``make eco NUM_CORES=8`` from a fresh clone of the frozen RTL ``7b1b5f9``, signed off by ``make release NUM_CORES=8`` at the release commit ``1b9fd4c``; ``views/MANIFEST.csv`` is from that build.
+The views and figures below come from release 1.3 (``runs/release1_3.rst``), the design of record: the ECO stage's result of ``make eco NUM_CORES=8`` from a fresh clone of its RTL ``7b1b5f9``, signed off by ``make release NUM_CORES=8`` at the release commit ``1b9fd4c``; ``views/MANIFEST.csv`` is from that build.
 Releases 1.0 (``runs/release1.rst``, commit ``d50f24e``) and 1.1 (``runs/release1_1.rst``, commit ``cc81c40``) have the same ports, constraints, outline and grid, and the RTL that release 1.3 repairs; their figures are in their records.
 After the route, the clock trim resized 26 clock buffers and gave 621 SLVT cells their LVT twin. ECO round 1 added 4 buffers on 2 nets and 21 hold buffers and swapped the Vt of 8 cells; round 2 swapped the Vt of 38 cells.
 

@@ -1,7 +1,7 @@
 Release 1.3
 ===========
 
-Release 1.3 is the layout of the frozen RTL (``7b1b5f9``, ``doc/plan.rst``, section RTL freeze). Against the RTL
+Release 1.3 is the layout of the RTL of commit ``7b1b5f9``, frozen for it. Against the RTL
 of release 1.2's build (``a3f2fc0``) it repairs the stop at 16 lines ahead under early first uses, brings the
 rate back to two prefetches per cycle under load, and removes the fetch's room and skip count from
 per-context flops (section Tests of the RTL repairs of ``doc/plan.rst``).

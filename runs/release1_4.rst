@@ -1,0 +1,63 @@
+Release 1.4 build
+=================
+
+Release 1.4 is the layout of the frozen RTL ``44daa80`` (``doc/plan.rst``, section RTL freeze). That RTL has the
+behaviour of release 1.3's RTL (``7b1b5f9``) with a new structure in ``ipf_lag_est``, ``ipf_issue_lane`` and
+``ipf_regfile``, each proved sequentially equivalent to its ``7b1b5f9`` version by ``make rtl-equiv``. It is made
+to give back the cells and power that the repairs of the distance counter added (``runs/release1_3.rst``, Open).
+
+Status: **the build is not finished**. The stages up to the last one listed below ran; the ECO stage, the
+project's checks, the views and the sign-off have not run. Nothing of this build is signed off.
+
+How it is made
+--------------
+
+- A fresh clone of the repository at ``44daa80`` in a cache folder, with ``build/`` linked to an empty folder,
+  on a 15-core machine with 47 GB. Command: ``make eco NUM_CORES=8``, started at 10:49 on the build machine's
+  clock.
+- Synthesis, floorplan and placement ran. The tree stage stopped after 33 min in all with ``FLW-0062 The chain
+  from scan_in[5] does not reach a scan output``: placement's repair had put a ``BUFx12f`` (``wire11042``)
+  between the output of ``u_logger.wr_rec[118]``, which also drives functional loads, and the SI pin of the
+  next flop of chain 5, and the scan restitch (``flow/scan_restitch.tcl``) followed a chain only from an output
+  straight to an SI pin. So chain 5 read as 58 flops, whose last output reached no scan output.
+- Commit ``4b0b273`` makes the restitch follow a chain through up to 8 buffers and remove a buffer that a moved
+  SI pin leaves without a load. On the placed database it found 16 chains of 537, 538 and 53 flops, every
+  functional pin kept its source, and 15 dead buffers were removed.
+- The clone was brought to ``4b0b273`` (its later commits change only ``tb/``, ``doc/``, the planted faults and
+  the restitch script) and ``make eco NUM_CORES=8`` was started again at 11:22. The stages before the tree kept
+  their content stamps and were not redone; the tree stage ran again.
+
+RTL-level runs
+--------------
+
+- ``make rtl-equiv`` at ``44daa80``: ``ipf_lag_est`` 5,495, ``ipf_issue_lane`` 1,112 and ``ipf_regfile`` 664
+  points proven equal to ``7b1b5f9``, none unproven. ``make rtl-equiv-tests``: the proof fails on a copy whose open
+  does not clear the accumulators (832 points unproven).
+- Run ``build/signoff_rtl14`` (``signoff run --only lock,design,bench,coverage,mutants`` at ``44daa80``): bench 16
+  of 16 with the figures of ``7b1b5f9`` (2.000 prefetches per cycle in the virus run and in the two-leader load),
+  coverage 99.8% of lines and 99.6% of branches, mutants 28 of 30 and 20 of 20. Survivor #26 (bit 2 of context
+  42's generation stuck at 0 in channel 1's drop check) got the ``duplicates_at_generation`` case (``9112cf8``).
+- Run ``build/signoff_rtl14b`` (the same checks at ``9112cf8``): every check passed; mutants 29 of 30 and 20 of 20,
+  the survivor being #19 (``doc/plan.rst``, table of survivors).
+- The planted faults ``r1_use_lost_with_release`` and ``r2_use_to_current`` were drawn again for the new
+  structure (``8a348db``); they undo the same fixes.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - Synthesis
+     - 61,064 cells, 15,045.9 um2 with the 12 macros (release 1.3: 64,495 cells, 15,332.0 um2; release 1.1's RTL:
+       61,106 cells)
+   * - Placement
+     - global placement at 48.2% utilisation of the core (release 1.3: 49.7%); after detailed placement, setup
+       -50.9 ps at SS with ideal clocks, on ``u_replay.pick_ctx[2]`` to the read address of ``u_ctx_b.u_ram``
+       (release 1.3: -27.1 ps, on an input port)
+   * - Clock tree and repair
+     - 16 chains restitched by leaf clock net: leaf changes 3,881 before and 831 after, flop-to-flop length
+       22,492 um before and 16,552 um after; 361 hold buffers (release 1.3: 775); flow estimate after repair:
+       setup +15.22 ps, hold +10.00 ps

@@ -2,25 +2,26 @@
 
 Osimo-IPF is the temporal instruction-stream prefetcher on the shared L2 of one server core cluster.
 It logs the instruction misses of one or two leader threads, and when a trailing thread misses on a logged line it replays the leader's records ahead of the trailer as prefetch requests to the L2 fill arbiter.
-The block is one flat level, `osimo_ipf`, in ASAP7 at 850 MHz, with 12 SRAM macros and about 64,500 cells after synthesis of the frozen RTL (64,495 in the release 1.3 build).
+The block is one flat level, `osimo_ipf`, in ASAP7 at 850 MHz, with 12 SRAM macros and about 61,000 cells after synthesis of the frozen RTL (61,064 in the release 1.4 build; the RTL of release 1.3 gave 64,495).
 
 ![Routed layout of the release 1.3 build](runs/layout_release1_3.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the review of the plan is in [doc/design_review.rst](doc/design_review.rst), and the notes for chip integration are in [doc/integration.rst](doc/integration.rst).
-Runs of the flow are recorded in [runs/runs.rst](runs/runs.rst). The latest layout, and the design of record, is release 1.3 ([runs/release1_3.rst](runs/release1_3.rst)), the layout of the frozen RTL, signed off.
-The RTL is frozen at commit `7b1b5f9` (doc/plan.rst, section RTL freeze). It repairs three faults of the RTL of releases 1.0 and 1.1 (`4d8d6c4`) and three faults of the first repair of the distance counter (`a3f2fc0`), each with a test of its own.
+Runs of the flow are recorded in [runs/runs.rst](runs/runs.rst). The latest layout, and the design of record, is release 1.3 ([runs/release1_3.rst](runs/release1_3.rst)), the layout of the RTL `7b1b5f9`, signed off. The build of release 1.4, of the frozen RTL, is recorded in [runs/release1_4.rst](runs/release1_4.rst).
+The RTL is frozen at commit `44daa80` (doc/plan.rst, section RTL freeze), the RTL of release 1.4. It has the behaviour of release 1.3's RTL (`7b1b5f9`) with 3,431 fewer cells after synthesis: `make rtl-equiv` proves its three changed modules sequentially equivalent to their `7b1b5f9` versions. The RTL of release 1.3 repairs three faults of the RTL of releases 1.0 and 1.1 (`4d8d6c4`) and three faults of the first repair of the distance counter (`a3f2fc0`), each with a test of its own.
+**The layout of the frozen RTL (release 1.4) is not made yet**: its build from a fresh clone stopped once in the tree stage on a scan-chain walk that a repair buffer broke (mended in `4b0b273`) and was started again; no figure of it but the synthesis count is in this README. The design of record, the views and `runs/signoff.csv` are release 1.3's, whose RTL is `7b1b5f9`.
 
 ## Status
 
 The design of record is release 1.3, release commit `1b9fd4c` ([runs/release1_3.rst](runs/release1_3.rst)). **It is signed off**: `make release NUM_CORES=8` at `1b9fd4c` ended `SIGNOFF PASS osimo_ipf: 30 passed; not applicable: lock, frozen, antenna, levels` under `signoff run --release`, with `rebuilt` 8 of 8, `faults` 18 of 18 and `record` 36 of 36.
-It was built by `make eco NUM_CORES=8` from a fresh clone of the frozen RTL `7b1b5f9` with an empty `build/` (3 h 46 min, no router marker; ECO database SHA-256 `24b2528f...`). Its views, `runs/signoff.csv` and activity files were committed as `1b9fd4c`, which changes no input of a flow stage, and the release run in the same clone redid no flow stage.
+It was built by `make eco NUM_CORES=8` from a fresh clone of its RTL `7b1b5f9` with an empty `build/` (3 h 46 min, no router marker; ECO database SHA-256 `24b2528f...`). Its views, `runs/signoff.csv` and activity files were committed as `1b9fd4c`, which changes no input of a flow stage, and the release run in the same clone redid no flow stage.
 `lock` is not applicable in that clone, which has no locked limits beside it; `signoff run --only lock` in the main checkout at `1b9fd4c` passed 2 of 2.
 Every figure in the table below comes from that build: the sign-off figures from its runs (`runs/signoff.csv`), the others from the project's scripts in its `make release`.
 
 Release 1.3 misses three targets that release 1.1 set for itself, and the repairs did not keep release 1.1's size and power: 63,914 standard cells after the ECO (release 1.1: 60,251; target 63,000), standard-cell power at TT of 25.028 mW (virus) and 17.188 mW (workload) (release 1.1: 24.048 and 16.425 mW; targets 23.3 and 15.6 mW), and 26.8 ps of clock skew at SS (target 25 ps). The specification's limits are met. These are open items below and rows in `signoff/pending`, which `signoff` does not judge.
 
-Release 1.1 (`cc81c40`, [runs/release1_1.rst](runs/release1_1.rst)) was the design of record before; it is not signed off under `--release`, and its RTL has the three faults that the frozen RTL repairs: a core reset during a register handshake makes the access a second time, a request leaves in the first cycle of BIST with `pfK_credit_ready` already low, and a stream of records of fewer than 9 lines stops at 8 lines ahead instead of 16.
-The first repair of the distance counter (RTL `a3f2fc0`) was laid out as the release 1.2 build ([runs/release1_2.rst](runs/release1_2.rst)); it is not to be signed off. Its record run ended SIGNOFF FAIL on `goals` (1.469 prefetches per cycle in the virus run), a stream that reached 16 lines ahead fetched again after an early first use, and it had 67,622 cells after the ECO. The frozen RTL repairs these: the room of each fetch counts the first uses up to the cycle before the record is expanded, a record that fills its room stops the stream whatever uses follow, a stream fetches a second record while a first one that can neither be cut nor reach 16 is in flight, and the fetch's room and skip count no longer sit in per-context flops.
+Release 1.1 (`cc81c40`, [runs/release1_1.rst](runs/release1_1.rst)) was the design of record before; it is not signed off under `--release`, and its RTL has the three faults that the RTL of release 1.3 repairs: a core reset during a register handshake makes the access a second time, a request leaves in the first cycle of BIST with `pfK_credit_ready` already low, and a stream of records of fewer than 9 lines stops at 8 lines ahead instead of 16.
+The first repair of the distance counter (RTL `a3f2fc0`) was laid out as the release 1.2 build ([runs/release1_2.rst](runs/release1_2.rst)); it is not to be signed off. Its record run ended SIGNOFF FAIL on `goals` (1.469 prefetches per cycle in the virus run), a stream that reached 16 lines ahead fetched again after an early first use, and it had 67,622 cells after the ECO. The RTL of release 1.3 repairs these: the room of each fetch counts the first uses up to the cycle before the record is expanded, a record that fills its room stops the stream whatever uses follow, a stream fetches a second record while a first one that can neither be cut nor reach 16 is in flight, and the fetch's room and skip count no longer sit in per-context flops.
 
 | Target | Limit | Measured (release 1.3) | Source |
 |---|---|---|---|
@@ -54,7 +55,7 @@ The first repair of the distance counter (RTL `a3f2fc0`) was laid out as the rel
 
 Open items:
 
-- The frozen RTL is larger than release 1.1's: 64,495 cells after synthesis against 61,106. The repairs of the distance counter add 64 `again` flags, a 2-bit record-end count and a `reached` flag per context, and the lanes' cut logic; the first repair (`a3f2fc0`) had 68,162. So release 1.3 does not keep the size and power that release 1.1 gave: 63,914 standard cells after the ECO against 60,251 (release 1.1's target: 63,000, missed), 8,789.9 um2 against 8,384.7 um2, and standard-cell power at TT of 25.028 mW (virus) and 17.188 mW (workload) against 24.048 and 16.425 mW. Clock skew at SS is 26.8 ps (release 1.1's target: 25 ps, missed; limit 30 ps, met).
+- Release 1.3's RTL (`7b1b5f9`) is larger than release 1.1's: 64,495 cells after synthesis against 61,106. The repairs of the distance counter add 64 `again` flags, a 2-bit record-end count and a `reached` flag per context, and the lanes' cut logic; the first repair (`a3f2fc0`) had 68,162. The frozen RTL (`44daa80`) gives 61,064 with the same behaviour, but its layout is not made, so its cells after the ECO and its power are not measured. Release 1.3 does not keep the size and power that release 1.1 gave: 63,914 standard cells after the ECO against 60,251 (release 1.1's target: 63,000, missed), 8,789.9 um2 against 8,384.7 um2, and standard-cell power at TT of 25.028 mW (virus) and 17.188 mW (workload) against 24.048 and 16.425 mW. Clock skew at SS is 26.8 ps (release 1.1's target: 25 ps, missed; limit 30 ps, met).
 - Standard-cell power at TT with SPEF misses release 1.1's targets of 23.3 mW (virus) and 15.6 mW (workload) in every release since: 24.048 and 16.425 mW in release 1.1, 25.028 and 17.188 mW in release 1.3. Four attempts on release 1.1's RTL are measured in [runs/run9.rst](runs/run9.rst) and summarised in [runs/release1_1.rst](runs/release1_1.rst). The flops and the clock tree are most of the workload's power. Clock gates from synthesis (trial `exp_cg`, `flow/trials/clock_gates`, outside the build and CI, run at commit `2076636`) met both targets in estimate at global route, but the tree then ran to 341.8 ps at SS, past the 300 ps insertion limit. A tree that balances the new gates is the next step.
 - The ECO's round 1 routes the whole block again after its changes (`2c30f8f`): an incremental route of the clock nets that the trim changes left router markers that did not clear ([runs/run10.rst](runs/run10.rst)). Round 1 takes about 78 min instead of about 30.
 - The thinnest margins of release 1.3 are hold at FF, +3.6 ps (`u_regfile.stat[499]` to the scan input of `u_regfile.core_rdata[13]`), and insertion delay at SS, 299.6 ps against 300 ps.
@@ -133,6 +134,7 @@ The project needs the `signoff` command, which is its sign-off of record (only `
 | `make hold-split` | Every hold buffer by the path that it sits on, the hold slack at FF that it was inserted for, and extracted less estimated hold slack, into `runs/hold_split/$(SPLIT_LABEL).rst` |
 | `make power-ratio` | Activity of the virus and workload runs on the final netlist, and their power ratio |
 | `make power-classes` | Virus and workload power by register class (behind a clock gate, with a load enable, plain) and with the flops and tree buffers in RVT, from the files of `make power-ratio` |
+| `make rtl-equiv`, `make rtl-equiv-tests` | Sequential equivalence of the lag estimator, the issue lanes and the register file with their version in release 1.3's RTL (`7b1b5f9`), by Yosys; the tests show it failing on a damaged copy. Needs the repository's history |
 | `make release` | `make signoff` held to the release bars: `signoff run --release`, with nothing open |
 | `make signoff` | The whole flow from a clean checkout to GDS and the ECO stage, the project's own checks (clock tree, scan flush, reset check, SLVT share, power ratio), then every sign-off check with `--record`, which writes `runs/signoff.csv` |
 
