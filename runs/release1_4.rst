@@ -61,3 +61,12 @@ Stages
      - 16 chains restitched by leaf clock net: leaf changes 3,881 before and 831 after, flop-to-flop length
        22,492 um before and 16,552 um after; 361 hold buffers (release 1.3: 775); flow estimate after repair:
        setup +15.22 ps, hold +10.00 ps
+   * - Global route
+     - no overflow on any layer; 595,961 um of wire; 4 repair buffers and 197 hold buffers; flow estimate after
+       repair: setup +13.17 ps, no negative slack (release 1.3: +15.25 ps, 582,034 um)
+
+Run ``build/signoff_faults14`` (``signoff run --only design,faults`` at ``8a348db``, 1,493 s): 15 of the 17 planted
+faults that are not release-only failed the runs their cases name, among them the redrawn
+``r1_use_lost_with_release`` (the ``contention`` run's ``rel_bound`` assertion) and ``r2_use_to_current`` (the
+``distance`` run). The two stuck macro bits name the gate-level run on the final netlist, which does not exist
+yet, so they could not fail there; the check reports ``FAIL`` for them.
