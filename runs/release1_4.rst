@@ -6,8 +6,8 @@ behaviour of release 1.3's RTL (``7b1b5f9``) with a new structure in ``ipf_lag_e
 ``ipf_regfile``, each proved sequentially equivalent to its ``7b1b5f9`` version by ``make rtl-equiv``. It is made
 to give back the cells and power that the repairs of the distance counter added (``runs/release1_3.rst``, Open).
 
-Status: **the build is not finished**. The stages up to the last one listed below ran; the ECO stage, the
-project's checks, the views and the sign-off have not run. Nothing of this build is signed off.
+Status: **the build is not finished**. The stages listed below ran; ECO round 1 was started at 13:19 and
+ECO round 2, the project's checks, the views and the sign-off have not run. Nothing of this build is signed off.
 
 How it is made
 --------------
@@ -64,6 +64,15 @@ Stages
    * - Global route
      - no overflow on any layer; 595,961 um of wire; 4 repair buffers and 197 hold buffers; flow estimate after
        repair: setup +13.17 ps, no negative slack (release 1.3: +15.25 ps, 582,034 um)
+   * - Detailed route
+     - 0 violations after the last pass (27,285 after the first); 483,032 um of wire, 768,495 vias; 67.6 min at 8
+       threads, 26.9 GB peak (release 1.3: 466,013 um, 765,301 vias, 67 min)
+   * - Final stage
+     - flow estimate on the routed database: setup +2.82 ps, no negative slack (release 1.3: +5.35 ps)
+   * - Clock trim
+     - 5 rounds on the routed extraction at SS: flops at 259.5 to 298.0 ps (38.5 ps) before and 268.6 to 295.1 ps
+       (26.6 ps) after; 34 clock buffers resized (release 1.3: 26, to 25.4 ps); Vt recovery gave 788 SLVT cells
+       their LVT twin (release 1.3: 621)
 
 Run ``build/signoff_faults14`` (``signoff run --only design,faults`` at ``8a348db``, 1,493 s): 15 of the 17 planted
 faults that are not release-only failed the runs their cases name, among them the redrawn
