@@ -74,6 +74,37 @@ Stages
        (26.6 ps) after; 34 clock buffers resized (release 1.3: 26, to 25.4 ps); Vt recovery gave 788 SLVT cells
        their LVT twin (release 1.3: 621)
 
+Standard cells of the routed database before the ECO (``scripts/cell_classes.tcl`` on ``base/6_final.odb``), against
+release 1.3's routed database by the same script:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.3 (``7b1b5f9``)
+     - Release 1.4 build (``44daa80``)
+   * - Logic
+     - 49,883 (5,156.9 um2)
+     - 46,949 (4,909.0 um2)
+   * - Flops
+     - 8,115 (2,966.2 um2)
+     - 8,115 (2,964.2 um2)
+   * - Clock tree
+     - 834 (218.1 um2)
+     - 841 (222.1 um2)
+   * - Hold buffers
+     - 941 (68.6 um2)
+     - 968 (70.6 um2)
+   * - Setup and electrical repair
+     - 4,116 (378.8 um2)
+     - 4,082 (359.3 um2)
+   * - Total
+     - 63,889 (8,788.6 um2)
+     - 60,955 (8,525.2 um2)
+
+Release 1.1 had 60,251 cells after its ECO, of which 47,256 logic, 7,884 flops and 3,300 repair cells. The
+flops that the repairs of the distance counter added (231) are still there: the size cut keeps every register.
+
 Run ``build/signoff_faults14`` (``signoff run --only design,faults`` at ``8a348db``, 1,493 s): 15 of the 17 planted
 faults that are not release-only failed the runs their cases name, among them the redrawn
 ``r1_use_lost_with_release`` (the ``contention`` run's ``rel_bound`` assertion) and ``r2_use_to_current`` (the

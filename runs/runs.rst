@@ -141,13 +141,13 @@ Figures that rest on the SRAMs' typical-only Liberty view are estimates.
      - 16,280 with macros (8,790 without)
    * - 1.4
      - 44daa80 (frozen RTL), flow of 4b0b273, from a fresh clone (release 1.4 build)
-     - tree stage so far (runs/release1_4.rst); not finished
-     - +15.22 after the tree's repair (flow estimate)
+     - clock trim; ECO not finished (runs/release1_4.rst)
+     - +13.17 at global route, +2.82 routed (flow view)
      - 0
-     - +10.00 (flow estimate)
-     - not yet
-     - not yet
-     - 61,064 after synthesis
-     - 15,046 with macros after synthesis
+     - +10.00 after the tree (flow estimate)
+     - 0
+     - 0 router violations after the main route
+     - 60,955 before the ECO (61,064 after synthesis)
+     - 16,016 with macros (8,525 without), before the ECO
 
 Records: ``run1.rst`` (size and the first long path), ``run2.rst`` (flow constraints and hold repair), ``run3.rst`` (the first full pass), ``run4.rst`` (runs 4 and 5: the power grid and the balanced tree), ``run6.rst`` (run 6: the release run from a clean checkout), ``release1.rst`` (release 1.0: run 6 rebuilt by ``make release`` at ``d50f24e`` and held to the release bars), ``run7.rst`` (run 7: hold buffers by path, scan chains by leaf, the clock trim, and the figures of release 1.1's targets), ``run9.rst`` (run 9: the first build of release 1.1 from a fresh clone, its sign-off failure on slack after the ECO, the second ECO round, and the attempts at the power targets, among them the clock-gate trial), ``release1_1.rst`` (release 1.1: the Vt recovery, the release build, its record run, and the before-and-after table against release 1.0; not signed off under ``--release``). ``run10.rst`` (run 10: the first build of the repaired RTL, stopped in ECO round 1 by router markers, and the cause), ``release1_2.rst`` (the release 1.2 build: run 10 continued with the whole-block route in ECO round 1, its record run and the throughput miss under the virus load; not signed off), ``release1_3.rst`` (release 1.3: the build of the RTL ``7b1b5f9``, its record run, and its release run at ``1b9fd4c``, signed off; the design of record), ``release1_4.rst`` (the release 1.4 build of the frozen RTL ``44daa80``, not finished).
