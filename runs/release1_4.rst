@@ -110,7 +110,7 @@ as ``make power-ratio`` runs them, on ``base/6_final.odb`` (folder ``build/power
 virus run draws 23.949 mW (internal 14.088, switching 9.757, leakage 0.104) and the workload 16.783 mW, ratio 1.427.
 Release 1.3 draws 25.028 and 17.188 mW after its ECO, and release 1.1 24.048 and 16.425 mW. So before its ECO the
 build is below release 1.1 on the virus and 0.358 mW (2.2%) above it on the workload. The ECO has not run, and
-the Vt recovery that the clock trim chose (788 cells) changes only leakage.
+it applies the Vt recovery that the clock trim chose (788 cells), which lowers leakage most.
 
 Run ``build/signoff_faults14`` (``signoff run --only design,faults`` at ``8a348db``, 1,493 s): 15 of the 17 planted
 faults that are not release-only failed the runs their cases name, among them the redrawn

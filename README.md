@@ -55,7 +55,7 @@ The first repair of the distance counter (RTL `a3f2fc0`) was laid out as the rel
 
 Open items:
 
-- Release 1.3's RTL (`7b1b5f9`) is larger than release 1.1's: 64,495 cells after synthesis against 61,106. The repairs of the distance counter add 64 `again` flags, a 2-bit record-end count and a `reached` flag per context, and the lanes' cut logic; the first repair (`a3f2fc0`) had 68,162. The frozen RTL (`44daa80`) gives 61,064 with the same behaviour, but its layout is not made, so its cells after the ECO and its power are not measured. Release 1.3 does not keep the size and power that release 1.1 gave: 63,914 standard cells after the ECO against 60,251 (release 1.1's target: 63,000, missed), 8,789.9 um2 against 8,384.7 um2, and standard-cell power at TT of 25.028 mW (virus) and 17.188 mW (workload) against 24.048 and 16.425 mW. Clock skew at SS is 26.8 ps (release 1.1's target: 25 ps, missed; limit 30 ps, met).
+- Release 1.3's RTL (`7b1b5f9`) is larger than release 1.1's: 64,495 cells after synthesis against 61,106. The repairs of the distance counter add 64 `again` flags, a 2-bit record-end count and a `reached` flag per context, and the lanes' cut logic; the first repair (`a3f2fc0`) had 68,162. The frozen RTL (`44daa80`) gives 61,064 with the same behaviour. Its layout is not finished: before the ECO it has 60,955 standard cells and draws 23.949 mW (virus) and 16.783 mW (workload) at TT, so the workload is still 0.358 mW above release 1.1 ([runs/release1_4.rst](runs/release1_4.rst)); figures after the ECO are not measured. Release 1.3 does not keep the size and power that release 1.1 gave: 63,914 standard cells after the ECO against 60,251 (release 1.1's target: 63,000, missed), 8,789.9 um2 against 8,384.7 um2, and standard-cell power at TT of 25.028 mW (virus) and 17.188 mW (workload) against 24.048 and 16.425 mW. Clock skew at SS is 26.8 ps (release 1.1's target: 25 ps, missed; limit 30 ps, met).
 - Standard-cell power at TT with SPEF misses release 1.1's targets of 23.3 mW (virus) and 15.6 mW (workload) in every release since: 24.048 and 16.425 mW in release 1.1, 25.028 and 17.188 mW in release 1.3. Four attempts on release 1.1's RTL are measured in [runs/run9.rst](runs/run9.rst) and summarised in [runs/release1_1.rst](runs/release1_1.rst). The flops and the clock tree are most of the workload's power. Clock gates from synthesis (trial `exp_cg`, `flow/trials/clock_gates`, outside the build and CI, run at commit `2076636`) met both targets in estimate at global route, but the tree then ran to 341.8 ps at SS, past the 300 ps insertion limit. A tree that balances the new gates is the next step.
 - The ECO's round 1 routes the whole block again after its changes (`2c30f8f`): an incremental route of the clock nets that the trim changes left router markers that did not clear ([runs/run10.rst](runs/run10.rst)). Round 1 takes about 78 min instead of about 30.
 - The thinnest margins of release 1.3 are hold at FF, +3.6 ps (`u_regfile.stat[499]` to the scan input of `u_regfile.core_rdata[13]`), and insertion delay at SS, 299.6 ps against 300 ps.
