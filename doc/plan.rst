@@ -557,7 +557,7 @@ In the two lap cases of the ``contention`` run, one event in 32 on lane 1 is a f
 
 The planted fault ``r6_clear_pass_no_write`` (a clear pass that writes nothing) was caught only by the ``dist_bound`` assertion, which now allows 25 lines while a record is in flight; the checkerboard left in word B reads as two records in flight on contexts that are not valid, so every bench run passed with it. The ``mbist`` run now looks up, after BIST, a line of thread 2 in index set 0x05 with tag 0x55555, where the checkerboard background leaves a valid entry in every odd set. With the fault ``STAT_INDEX_HITS`` read 3 against the model's 2.
 
-Run ``build/signoff_rtl14`` (``signoff run --only lock,design,bench,coverage,mutants`` on the frozen RTL ``44daa80``, default seed): every bench run passed with the figures of ``7b1b5f9``; 99.8% of lines and 99.6% of branches covered; 28 of 30 mutants caught over all modules and 20 of 20 in control logic. The survivors were #19 (table above) and #26, for which ``duplicates_at_generation`` was written.
+Run ``build/signoff_rtl14`` (``signoff run --only lock,design,bench,coverage,mutants`` on the frozen RTL ``44daa80``, default seed): every bench run passed with the figures of ``7b1b5f9``; 99.8% of lines and 99.6% of branches covered; 28 of 30 mutants caught over all modules and 20 of 20 in control logic. The survivors were #19 (table above) and #26, for which ``duplicates_at_generation`` was written. Run ``build/signoff_rtl14b`` (the same checks at ``9112cf8``): every check passed; 29 of 30 mutants caught over all modules and 20 of 20 in control logic; #19 survives.
 Run ``build/signoff_rtl13`` (``signoff run --only lock,design,bench,coverage,mutants,rtl,levels,goals`` on commit ``7b1b5f9``, default seed): every bench run passed; the ``virus`` run sends 2.000 prefetches per cycle (2,000 requests in its 1,000-cycle window) and ``two_leader_load`` 2.000; 99.8% of lines and 99.6% of branches covered; 28 of 30 mutants caught over all modules and 20 of 20 in control logic. The survivors were seed 0 #19 (table above) and #24, for which ``again_per_context`` was written. ``rtl`` and ``goals`` could not run there without a layout (no ``6_final.odb``, no die area). Run ``build/signoff_rtl13b`` (the same checks but ``rtl``, ``levels`` and ``goals``, at ``fd5606b``): 29 of 30 mutants caught over all modules and 20 of 20 in control logic; #19 survives.
 
 Floorplan
