@@ -6,8 +6,12 @@ behaviour of release 1.3's RTL (``7b1b5f9``) with a new structure in ``ipf_lag_e
 ``ipf_regfile``, each proved sequentially equivalent to its ``7b1b5f9`` version by ``make rtl-equiv``. It is made
 to give back the cells and power that the repairs of the distance counter added (``runs/release1_3.rst``, Open).
 
-Status: **the build is not finished**. The stages listed below ran; ECO round 1 was started at 13:19 and
-ECO round 2, the project's checks, the views and the sign-off have not run. Nothing of this build is signed off.
+Status: **the build is not finished**. The stages listed below ran. ECO round 1 started at 13:19; it had
+applied the clock trim and the Vt recovery (66 nets changed) and was in the second pass of its whole-block route
+(27,174 violations after the first pass, as release 1.3's 25,092) when it was stopped at 13:56, unsaved, because
+the session's time ran out. ECO round 2, the project's checks, the views and the sign-off have not run. Nothing of
+this build is signed off. The routed database and the clock trim's choice are saved in the clone's build folder;
+``make eco NUM_CORES=8`` there starts again at ECO round 1.
 
 How it is made
 --------------

@@ -141,7 +141,7 @@ Figures that rest on the SRAMs' typical-only Liberty view are estimates.
      - 16,280 with macros (8,790 without)
    * - 1.4
      - 44daa80 (frozen RTL), flow of 4b0b273, from a fresh clone (release 1.4 build)
-     - clock trim; ECO not finished (runs/release1_4.rst)
+     - clock trim; ECO round 1 stopped unfinished (runs/release1_4.rst)
      - +13.17 at global route, +2.82 routed (flow view)
      - 0
      - +10.00 after the tree (flow estimate)

@@ -9,7 +9,7 @@ The block is one flat level, `osimo_ipf`, in ASAP7 at 850 MHz, with 12 SRAM macr
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the review of the plan is in [doc/design_review.rst](doc/design_review.rst), and the notes for chip integration are in [doc/integration.rst](doc/integration.rst).
 Runs of the flow are recorded in [runs/runs.rst](runs/runs.rst). The latest layout, and the design of record, is release 1.3 ([runs/release1_3.rst](runs/release1_3.rst)), the layout of the RTL `7b1b5f9`, signed off. The build of release 1.4, of the frozen RTL, is recorded in [runs/release1_4.rst](runs/release1_4.rst).
 The RTL is frozen at commit `44daa80` (doc/plan.rst, section RTL freeze), the RTL of release 1.4. It has the behaviour of release 1.3's RTL (`7b1b5f9`) with 3,431 fewer cells after synthesis: `make rtl-equiv` proves its three changed modules sequentially equivalent to their `7b1b5f9` versions. The RTL of release 1.3 repairs three faults of the RTL of releases 1.0 and 1.1 (`4d8d6c4`) and three faults of the first repair of the distance counter (`a3f2fc0`), each with a test of its own.
-**The layout of the frozen RTL (release 1.4) is not finished**: its build from a fresh clone ([runs/release1_4.rst](runs/release1_4.rst)) stopped once in the tree stage on a scan-chain walk that a repair buffer broke (mended in `4b0b273`), was started again, and has routed with no violation and 60,955 standard cells before the ECO (release 1.3: 63,889). Its ECO, checks, views and sign-off have not run, so no figure of it is in the tables below. The design of record, the views and `runs/signoff.csv` are release 1.3's, whose RTL is `7b1b5f9`.
+**The layout of the frozen RTL (release 1.4) is not finished**: its build from a fresh clone ([runs/release1_4.rst](runs/release1_4.rst)) stopped once in the tree stage on a scan-chain walk that a repair buffer broke (mended in `4b0b273`), was started again, and has routed with no violation and 60,955 standard cells before the ECO (release 1.3: 63,889). Its ECO round 1 was started and stopped unfinished; its checks, views and sign-off have not run, so no figure of it is in the tables below. The design of record, the views and `runs/signoff.csv` are release 1.3's, whose RTL is `7b1b5f9`.
 
 ## Status
 
