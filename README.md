@@ -73,7 +73,7 @@ The hand-off views are in [views/](views/README.rst): the abstract, the timing m
 Release 1.1 gives back the area and power that release 1.0 spends on hold repair and narrows the clock skew, with the function of release 1.0 and the RTL frozen.
 
 - The hold buffers were counted by the path they sit on ([runs/hold_split](runs/hold_split/release1.rst), `make hold-split`): 5,269 of release 1.0's 7,072 sat on scan shift paths that crossed leaf clock nets and were spent on the 20 ps repair margin, not on a hold miss.
-- The flow stitches the scan chains again by leaf clock net after the tree (with a guard on every functional pin's source), repairs hold to 10 ps past the 8 ps uncertainty, hangs the SRAM clock pins one buffer stage above the leaves, gives the clock gates the LVT flavour, trims the clock tree on the routed extraction, gives SLVT cells with at least 300 ps of setup slack their LVT twin, and runs the ECO in two rounds, the second on the first one's extraction.
+- The flow stitches the scan chains again by leaf clock net after the tree (with a guard on every functional pin's source), repairs hold to 10 ps past the 8 ps uncertainty, hangs the SRAM clock pins one buffer stage above the leaves, gives the clock gates the LVT flavour, trims the clock tree on the routed extraction, gives SLVT cells with at least 300 ps of setup slack their LVT twin, and runs the ECO in three rounds: the second on the first one's extraction, and the third on the second one's, where it trims the clock skew by the Vt of leaf clock buffers and gives a stronger driver to each net that misses a slew or capacitance limit there.
 
 | Target of release 1.1 | Limit | Release 1.0 (`d50f24e`) | Release 1.1 (`cc81c40`) | |
 |---|---|---|---|---|
