@@ -20,16 +20,16 @@ osimo_ipf,bench_workload_starts,149
 osimo_ipf,bench_workload_trailer_coverage_pct,50.3
 osimo_ipf,bench_workload_uses,2097
 osimo_ipf,bench_workload_uses_lost,0
-osimo_ipf,cell_area_um2,8789.92
+osimo_ipf,cell_area_um2,8526.18
 osimo_ipf,core_area_um2,30051.1
 osimo_ipf,die_area_um2,30851.3
 osimo_ipf,excepted_endpoints,26622
 osimo_ipf,exceptions,13
-osimo_ipf,hold_slack_ns,0.003594
+osimo_ipf,hold_slack_ns,0.005712
 osimo_ipf,max_delays_ns,1.176
 osimo_ipf,period_ns,1.176
-osimo_ipf,power_mw,67.8801
-osimo_ipf,setup_slack_ns,0.011963
-osimo_ipf,synth_cells,64483
+osimo_ipf,power_mw,67.0932
+osimo_ipf,setup_slack_ns,0.009151
+osimo_ipf,synth_cells,61052
 osimo_ipf,timed_endpoints,42862
-osimo_ipf,wire_length_um,466040
+osimo_ipf,wire_length_um,482916

@@ -5,7 +5,7 @@ This page is written by ``scripts/activity_readme.sh``, and the two files beside
 
 The files are SAIF, compressed with gzip, for the standard cells and macros of ``osimo_ipf``.
 The design's scope in them is ``power_trace_top/bench/dut``.
-They come from the testbench ``osimo_ipf_tb``, under ``scripts/power_trace_top.sv``, simulated by Verilator on the netlist that OpenROAD ``write_verilog`` wrote from ``build/flow/results/asap7/osimo_ipf/eco/6_final.odb`` at commit ``1b9fd4c``.
+They come from the testbench ``osimo_ipf_tb``, under ``scripts/power_trace_top.sv``, simulated by Verilator on the netlist that OpenROAD ``write_verilog`` wrote from ``build/flow/results/asap7/osimo_ipf/eco/6_final.odb`` at commit ``296ade2 with local changes``.
 The cells are zero-delay models made from the TT Liberty files, so glitches are not counted.
 
 Clocks in both runs: ``core_clk`` at 1.176 ns (850 MHz), ``reg_clk`` at 5.0 ns (200 MHz), as the bench applies them.
@@ -23,14 +23,14 @@ The power is that of the standard cells at TT (0.7 V, 25 C) with the parasitics 
      - ``+test=virus +period_ns=1.176``
      - 2479.3020 ns to 3767.0220 ns, the longest stretch in which both prefetch channels send
      - 1095
-     - 25.028 mW
+     - 23.935 mW
    * - ``workload.saif.gz``
      - ``+test=workload +period_ns=1.176``
      - 331.9260 ns to 3736.4460 ns, from the first record accepted to the last request sent
      - 2896
-     - 17.188 mW
+     - 16.782 mW
 
-The virus draws 1.456 times the workload's standard-cell power.
+The virus draws 1.426 times the workload's standard-cell power.
 The virus window holds the 1,000 cycles that the testbench measures.
 The workload window holds the testbench's own window, from the first record presented until the lanes are empty, and the requests that follow it.
 Reset, the clear pass, the register accesses before and after the traffic, and the quiet end of each run are left out.
