@@ -2,13 +2,13 @@ Osimo-IPF integration notes
 ===========================
 
 Osimo-IPF is a flat hard block, ``osimo_ipf``, of 248.4 um x 124.2 um in ASAP7.
-It holds 63,914 standard cells and 12 SRAM macros after routing and the ECO stage, and runs ``core_clk`` at 850 MHz.
+It holds 60,961 standard cells and 12 SRAM macros after routing and the ECO stage, and runs ``core_clk`` at 850 MHz.
 The chip places 16 copies, one for each core cluster, with the miss intake facing the L2 tag pipelines on the west and the prefetch channels facing the L2 fill arbiter on the east.
 What the block does at its ports and registers is in ``interface.rst``. This page covers what the chip integrator needs to place, connect and time it.
 
-The views and figures below come from release 1.3 (``runs/release1_3.rst``), the design of record: the ECO stage's result of ``make eco NUM_CORES=8`` from a fresh clone of its RTL ``7b1b5f9``, signed off by ``make release NUM_CORES=8`` at the release commit ``1b9fd4c``; ``views/MANIFEST.csv`` is from that build.
-Releases 1.0 (``runs/release1.rst``, commit ``d50f24e``) and 1.1 (``runs/release1_1.rst``, commit ``cc81c40``) have the same ports, constraints, outline and grid, and the RTL that release 1.3 repairs; their figures are in their records.
-After the route, the clock trim resized 26 clock buffers and gave 621 SLVT cells their LVT twin. ECO round 1 added 4 buffers on 2 nets and 21 hold buffers and swapped the Vt of 8 cells; round 2 swapped the Vt of 38 cells.
+The views and figures below come from release 1.4 (``runs/release1_4.rst``), the design of record: the ECO stage's result of ``make eco NUM_CORES=8`` from a fresh clone of its RTL ``44daa80``, with the views, the sign-off record and the activity files committed at the release commit ``74c1b51``, signed off by ``make release NUM_CORES=8`` at that commit; ``views/MANIFEST.csv`` is from that build.
+Releases 1.0 (``runs/release1.rst``, commit ``d50f24e``), 1.1 (``runs/release1_1.rst``, commit ``cc81c40``) and 1.3 (``runs/release1_3.rst``, commit ``1b9fd4c``) have the same ports, constraints, outline and grid; 1.0 and 1.1 have the RTL that release 1.3 repairs, and release 1.4's RTL has the behaviour of release 1.3's. Their figures are in their records.
+After the route, the clock trim resized 34 clock buffers and gave 788 SLVT cells their LVT twin. ECO round 1 added 1 buffer on 1 net and 5 hold buffers and swapped the Vt of 3 cells; round 2 resized 1 cell up and swapped the Vt of 2; round 3 gave 79 leaf clock buffers their RVT (37) or SLVT (42) twin and one driver (``_059424_``) the next size up.
 
 Views
 -----
@@ -108,12 +108,12 @@ Each bump's 16 um pad lies over three or four straps of its own rail.
 
 The limit of static IR drop is the block's own share. It is 3% at 1.25 times the power-virus power, so 2.4% at virus power, measured from the M9 strap points under each bump's 16 um pad.
 The drop in the bumps, the package and the top-level grid adds to it and must be budgeted by the top level.
-Release 1.3 meets it: 1.35% (9.42 mV) on ``VDD`` and 0.84% (5.88 mV) on ``VSS`` at virus power, worst over the context macro ``u_ctx_a`` at the north edge.
-At 1.25 times the virus power, the specification's own terms, that is 1.68% (11.78 mV) and 1.05% (7.35 mV) against 3% (21 mV).
-So the block takes at most 1.68% of the chip's supply budget on ``VDD`` and 1.05% on ``VSS`` at 1.25 times the virus power; the bumps, the package and the chip's grid above the M9 straps take the rest.
+Release 1.4 meets it: 1.40% (9.82 mV) on ``VDD`` and 0.84% (5.88 mV) on ``VSS`` at virus power. The worst ``VDD`` point is a buffer at (120.5, 45.1) um, and the worst ``VSS`` point is over the context macro ``u_ctx_a`` at the north edge.
+At 1.25 times the virus power, the specification's own terms, that is 1.75% (12.27 mV) and 1.05% (7.35 mV) against 3% (21 mV).
+So the block takes at most 1.75% of the chip's supply budget on ``VDD`` and 1.05% on ``VSS`` at 1.25 times the virus power; the bumps, the package and the chip's grid above the M9 straps take the rest.
 The drop maps before and after each change of the grid are in ``runs/ir/`` (``runs/ir/README.rst``).
 
-Power of release 1.3 at each corner, from ``make power-corners`` (``scripts/power_corners.tcl``): the activity files of ``runs/activity`` on the final netlist, with the extracted parasitics and each corner's Liberty.
+Power of release 1.4 at each corner, from ``make power-corners`` (``scripts/power_corners.tcl``): the activity files of ``runs/activity`` on the final netlist, with the extracted parasitics and each corner's Liberty.
 The macros' Liberty views are typical only, so their power is the same at every corner; it leaves out the specification's 1.5 mW and 1.0 mW per macro, which the sign-off adds on top.
 
 .. list-table::
@@ -126,36 +126,36 @@ The macros' Liberty views are typical only, so their power is the same at every 
      - Total (mW)
    * - Power virus
      - SS (0.63 V, 100 C)
-     - 20.94
+     - 20.03
      - 33.61
-     - 54.54
+     - 53.64
    * - Power virus
      - TT (0.70 V, 25 C)
-     - 25.03
+     - 23.94
      - 33.61
-     - 58.64
+     - 57.54
    * - Power virus
      - FF (0.77 V, 0 C)
-     - 32.51
+     - 30.97
      - 33.61
-     - 66.11
+     - 64.58
    * - Sustained workload
      - SS
-     - 14.72
+     - 14.34
      - 33.59
-     - 48.31
+     - 47.93
    * - Sustained workload
      - TT
-     - 17.19
+     - 16.78
      - 33.59
-     - 50.78
+     - 50.38
    * - Sustained workload
      - FF
-     - 22.21
+     - 21.64
      - 33.59
-     - 55.81
+     - 55.23
 
-Sign-off's ``power`` check, at TT on the virus run with the specification's macro figures added, gives 67.88 mW in release 1.3, of which 50.61 mW in the macros (33.61 mW from their Liberty views and 17.0 mW from the specification's 10 x 1.5 mW and 2 x 1.0 mW). That is the power at which the drop above is judged.
+Sign-off's ``power`` check, at TT on the virus run with the specification's macro figures added, gives 67.09 mW in release 1.4, of which 50.61 mW in the macros (33.61 mW from their Liberty views and 17.0 mW from the specification's 10 x 1.5 mW and 2 x 1.0 mW). That is the power at which the drop above is judged.
 
 The virus sends two new records every cycle on both lanes and keeps every macro busy. The IR-drop analysis adds 1.5 mW to each 256x64 macro and 1.0 mW to each 64x64 macro on top of the power of their Liberty views. The activity of both runs is in ``runs/activity``.
 
@@ -175,45 +175,45 @@ Clocks
    * - ``core_clk``
      - 1.176 ns (850 MHz), 10 ns in shift
      - SS
-     - 211.0
-     - 306.2
-     - 282.5
+     - 212.4
+     - 310.0
+     - 281.6
    * -
      -
      - TT
-     - 160.3
-     - 241.5
-     - 207.5
+     - 161.2
+     - 243.3
+     - 207.7
    * -
      -
      - FF
-     - 130.1
+     - 131.8
      - 206.4
-     - 166.2
+     - 167.1
    * - ``reg_clk``
      - 5.0 ns (200 MHz), 10 ns in shift
      - SS
-     - 40.6
-     - 50.4
-     - 82.9
+     - 41.2
+     - 50.8
+     - 84.4
    * -
      -
      - TT
-     - 31.2
-     - 38.0
-     - 58.1
+     - 31.8
+     - 38.6
+     - 59.2
    * -
      -
      - FF
-     - 26.1
-     - 31.7
-     - 44.7
+     - 26.6
+     - 32.5
+     - 45.5
 
 The earliest and latest tree delays are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the functional models, from the clock pin to the block's clock sinks, rise and fall.
-The mean is the sign-off's clock arrival at the block's registers (``clock_arrival`` figures of release 1.3's release run), each midway between its early and late arrival with the 5% derates, counted from the port with its ``BUFx4`` driver.
+The mean is the sign-off's clock arrival at the block's registers (``clock_arrival`` figures of release 1.4's record run), each midway between its early and late arrival with the 5% derates, counted from the port with its ``BUFx4`` driver.
 ``core_clk`` and ``reg_clk`` are asynchronous to each other. The block has no generated clock, and its clock gates are inside.
 
-Insertion delay and skew of ``core_clk`` at its 8,060 flops, routed and extracted, from ``scripts/clock_tree.tcl`` (``make clock-tree``) on release 1.3, counted from the clock pin:
+Insertion delay and skew of ``core_clk`` at its 8,060 flops, routed and extracted, from ``scripts/clock_tree.tcl`` (``make clock-tree``) on release 1.4, counted from the clock pin:
 
 .. list-table::
    :header-rows: 1
@@ -222,14 +222,14 @@ Insertion delay and skew of ``core_clk`` at its 8,060 flops, routed and extracte
      - Insertion, earliest to latest flop (ps)
      - Skew (ps, limit 30)
    * - SS
-     - 272.8 to 299.6
-     - 26.8
+     - 273.4 to 295.2
+     - 21.8
    * - TT
-     - 197.3 to 222.0
-     - 24.7
+     - 197.6 to 220.8
+     - 23.2
    * - FF
-     - 154.1 to 182.4
-     - 28.3
+     - 155.7 to 181.2
+     - 25.5
 
 The tree delays in the first table also hold the macros' clock pins and the clock gates' own inputs, so their range is wider than the flops'.
 
@@ -257,13 +257,13 @@ Every port budget assumes a ``BUFx4_ASAP7_75t_R`` driving each input and 10 fF o
 
 Chains 0 to 14 run on ``core_clk`` and chain 15 on ``reg_clk``. The chains invert, because the scan flops have only an inverted output.
 ``scan_mode`` is held by case analysis in both modes, and ``scan_en`` in the functional mode only.
-In the shift mode ``scan_en`` is timed against the registers of both clocks, so the shift models carry its setup and hold at each clock pin (at SS: setup 438.8 ps and hold 160.7 ps at ``core_clk``, rise). The tester drives it, with the scan data, at most 40% into the 10 ns cycle.
+In the shift mode ``scan_en`` is timed against the registers of both clocks, so the shift models carry its setup and hold at each clock pin (at SS: setup 533.9 ps and hold 85.6 ps at ``core_clk``, rise). The tester drives it, with the scan data, at most 40% into the 10 ns cycle.
 In the shift mode the setup bounds between the two clocks hold between their registers, and a port's path into either clock is timed as its input delay gives it (``constraints/shift.sdc``).
 ``core_rst_n`` and ``reg_rst_n`` are asynchronous. Every path from them is bounded by 1.176 ns with ``set_max_delay -ignore_clock_latency`` and has no hold check, and so is every crossing between the two clocks.
 The reason for every exception is written beside it in ``constraints/common.sdc`` and ``constraints/shift.sdc``.
 
 The flat SDC files hold the constraints exactly as the sign-off reads them at SS.
-Their port delays name the register nearest the mean clock arrival as ``-reference_pin``: ``u_lag_est.last_word[18]$_DFF_P_/CLK`` for ``core_clk`` and ``u_regport.hold_wdata[0]$_DFFE_PP_/CLK`` for ``reg_clk``.
+Their port delays name the register nearest the mean clock arrival as ``-reference_pin``: ``u_lag_est.acc_use[122]$_SDFF_PP0_/CLK`` for ``core_clk`` and ``u_reg_rst.stage[1]$_DFF_P_/CLK`` for ``reg_clk``.
 The sign-off picks that register afresh at each corner, and at FF it picks another one, so at FF the flat files count from a register near the mean but not the nearest.
 
 Timing models
@@ -285,7 +285,7 @@ The kit's clock-gate views condition the falling GCLK arc on ``ENA | SE``, and O
 Built from the kit's views, the shift model of run 3 had no arc on 9 ``scan_in`` and 11 ``scan_out`` pins.
 ``make views`` therefore reads run-time copies of the kit's sequential views without that condition. The functional models are the same with and without it.
 
-Figures of the models of release 1.3, read back in OpenSTA with propagated clocks and 10 fF on each output (``make views-check``):
+Figures of the models of release 1.4, read back in OpenSTA with propagated clocks and 10 fF on each output (``make views-check``):
 
 .. list-table::
    :header-rows: 1
@@ -295,37 +295,37 @@ Figures of the models of release 1.3, read back in OpenSTA with propagated clock
      - TT
      - FF
    * - ``core_clk`` to ``pf0_valid``
-     - 582.0
-     - 421.7
-     - 330.7
+     - 594.1
+     - 425.0
+     - 330.4
    * - ``core_clk`` to ``miss0_ready``
-     - 543.8
-     - 391.4
-     - 307.8
+     - 585.6
+     - 427.7
+     - 337.6
    * - ``reg_clk`` to ``reg_ack``
-     - 337.9
-     - 233.2
-     - 173.6
+     - 270.1
+     - 189.3
+     - 143.2
    * - ``miss0_valid`` setup / hold
-     - -102.7 / 147.5
-     - -90.8 / 119.5
-     - -81.3 / 106.3
+     - -126.1 / 163.9
+     - -106.8 / 135.1
+     - -92.8 / 117.6
    * - ``pf0_credit`` setup / hold
-     - 74.2 / 108.4
-     - 31.7 / 92.3
-     - 7.9 / 84.5
+     - 86.0 / 132.4
+     - 57.5 / 104.8
+     - 40.9 / 89.4
    * - ``reg_req`` setup / hold
-     - 209.7 / -11.6
-     - 138.4 / -4.8
-     - 101.5 / -0.5
+     - 205.7 / -10.2
+     - 134.3 / -3.3
+     - 96.3 / 1.4
    * - Shift, worst ``scan_out`` clock-to-output
-     - 566.1
+     - 586.7
      -
-     - 363.6
+     - 378.2
    * - Shift, largest ``scan_in`` hold
-     - 164.0
+     - 182.7
      -
-     - 114.3
+     - 121.0
 
 The input checks are negative for setup and large for hold because the clock tree inside is longer than the path from a pin to its register.
 So the top level must bring the clock to the block early by the tree delay, or delay the inputs to meet the hold checks.
@@ -352,7 +352,7 @@ The register port runs on ``reg_clk`` and the registers on ``core_clk``. The tra
 
 - ``u_regport`` captures ``reg_we``, ``reg_addr`` and ``reg_wdata`` when ``reg_req`` rises and holds them, and sends a request level to the core domain through a two-flop synchroniser (``u_regfile.u_req_sync``).
 - ``u_regfile`` performs the access, loads the read data, and returns an acknowledge level through a two-flop synchroniser (``u_regport.u_ack_sync``). The held address and data and the read data are stable for the whole time the other side reads them.
-- An access takes at most 8 ``reg_clk`` cycles plus 4 ``core_clk`` cycles; the bench measured 17.5 ns at most (``bench_register_response_ns``, release 1.3's record).
+- An access takes at most 8 ``reg_clk`` cycles plus 4 ``core_clk`` cycles; the bench measured 17.5 ns at most (``bench_register_response_ns``, release 1.4's record).
 - Every path between the clocks is bounded by one ``core_clk`` period (1.176 ns) and has no hold check. The crossings and their schemes are listed in ``signoff/osimo_ipf.toml`` (``[[crossing]]``) and checked by the sign-off's ``crossings`` check.
 
 Scan chains and memory BIST
@@ -373,7 +373,7 @@ The block has 16 scan chains of ``SDFH`` flops, stitched by placement, checked o
      - ``reg_clk``
      - 53
 
-That is 8,111 flops (release 1.3). The chains invert (the scan flops have only an inverted output), so each ``scan_out`` shows its ``scan_in`` inverted once per stage.
+That is 8,111 flops (release 1.4). The chains invert (the scan flops have only an inverted output), so each ``scan_out`` shows its ``scan_in`` inverted once per stage.
 Shift with ``scan_mode`` and ``scan_en`` at 1 and both clocks at 10 ns. Four flops stay outside the chains, each the first stage of a synchroniser: ``u_core_rst.stage[0]``, ``u_reg_rst.stage[0]``, ``u_regfile.u_req_sync.meta`` and ``u_regport.u_ack_sync.meta``. The 12 macros are outside the chains and are tested by memory BIST.
 
 Memory BIST runs March C- with a solid and a checkerboard background on all 12 macros, from the register port:
@@ -383,7 +383,7 @@ Memory BIST runs March C- with a solid and a checkerboard background on all 12 m
 3. ``BIST_STATUS.fail`` ([13:2]) has one bit per macro: bits 0 to 7 are ``u_hist_b0`` to ``u_hist_b7``, bits 8 and 9 ``u_idx_m0`` and ``u_idx_m1``, bits 10 and 11 ``u_ctx_a`` and ``u_ctx_b``. All zero is a pass.
 4. The block then opens as after a core reset, with its configuration and statistics kept; the credit restart applies.
 
-The bench's ``mbist`` run prints one result per macro and fails unless all 12 pass; it passes on the RTL and on the final netlist (sign-off ``bench`` and ``gatesim``, release 1.3). In release 1.3's release run each planted stuck bit made the gate-level run on the final netlist fail. A stuck bit planted in the model of each macro kind makes it fail (``[[fault]]`` entries ``mbist_stuck_256x64`` and ``mbist_stuck_64x64``).
+The bench's ``mbist`` run prints one result per macro and fails unless all 12 pass; it passes on the RTL and on the final netlist (sign-off ``bench`` and ``gatesim``, release 1.4). In release 1.4's release run each planted stuck bit made the gate-level run on the final netlist fail. A stuck bit planted in the model of each macro kind makes it fail (``[[fault]]`` entries ``mbist_stuck_256x64`` and ``mbist_stuck_64x64``).
 
 Building and checking the views
 -------------------------------

@@ -627,11 +627,19 @@ Measured static drop, from sign-off's ``ir`` check at virus power, and the same 
      - Rail
      - At virus power (limit 2.4%)
      - At 1.25 times virus power (limit 3%)
-   * - Release 1.3 (design of record)
+   * - Release 1.4 (design of record)
+     - VDD
+     - 1.40%, 9.82 mV
+     - 1.75%, 12.27 mV
+   * - Release 1.4 (design of record)
+     - VSS
+     - 0.84%, 5.88 mV
+     - 1.05%, 7.35 mV
+   * - Release 1.3
      - VDD
      - 1.35%, 9.42 mV
      - 1.68%, 11.78 mV
-   * - Release 1.3 (design of record)
+   * - Release 1.3
      - VSS
      - 0.84%, 5.88 mV
      - 1.05%, 7.35 mV
@@ -734,6 +742,8 @@ The frozen RTL (``44daa80``) gives 61,064 cells and 15,045.9 um2 with the macros
 - The visited context's accumulators, its generation checks, part, valid and ``again`` flags are read by AND-OR on a one-hot decode of the context, instead of by multiplexer trees.
 
 Each issue lane takes its cut and reached flags from the record's line count against skip plus room, and the register file reads its statistics by AND-OR on the decoded index.
+
+After layout and the ECO, release 1.4 has 60,961 standard cells and 8,526.2 um2 of them (``runs/release1_4.rst``), against 60,251 cells and 8,384.7 um2 in release 1.1 and 63,914 cells and 8,789.9 um2 in release 1.3. The difference to release 1.1 is in the 231 flops of the repairs and in 783 more setup and electrical repair cells; the logic cells are 307 fewer.
 
 RTL freeze
 ----------

@@ -8,7 +8,7 @@ per-context flops (section Tests of the RTL repairs of ``doc/plan.rst``).
 
 Status: signed off. ``make release NUM_CORES=8`` at the release commit ``1b9fd4c`` redid no flow stage and ended
 ``SIGNOFF PASS osimo_ipf: 30 passed; not applicable: lock, frozen, antenna, levels`` under ``--release``, with
-``rebuilt``, ``faults`` and ``record`` passed (section Release run). Release 1.3 is the design of record.
+``rebuilt``, ``faults`` and ``record`` passed (section Release run). Release 1.3 was the design of record until release 1.4 (``runs/release1_4.rst``), with the same behaviour, was signed off.
 
 .. image:: layout_release1_3.png
    :alt: Routed layout of the release 1.3 build's ECO database: cell and macro outlines, pins and supply straps

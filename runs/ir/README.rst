@@ -56,12 +56,22 @@ At 0.7 V that is 16.8 mV at virus power, or 21 mV at 1.25 times it.
      - 5.87 mV, 0.84%
      - 7.34 mV, 1.05%
      - met
-   * - Release 1.3 (design of record; release run at ``1b9fd4c``)
+   * - Release 1.3 (release run at ``1b9fd4c``)
      - VDD
      - 9.42 mV, 1.35%
      - 11.78 mV, 1.68%
      - met
-   * - Release 1.3 (design of record; release run at ``1b9fd4c``)
+   * - Release 1.3 (release run at ``1b9fd4c``)
+     - VSS
+     - 5.88 mV, 0.84%
+     - 7.35 mV, 1.05%
+     - met
+   * - Release 1.4 (design of record; record run of its build, ``runs/release1_4.rst``)
+     - VDD
+     - 9.82 mV, 1.40%
+     - 12.27 mV, 1.75%
+     - met
+   * - Release 1.4 (design of record; record run of its build, ``runs/release1_4.rst``)
      - VSS
      - 5.88 mV, 0.84%
      - 7.35 mV, 1.05%

@@ -4,46 +4,48 @@ Osimo-IPF is the temporal instruction-stream prefetcher on the shared L2 of one 
 It logs the instruction misses of one or two leader threads, and when a trailing thread misses on a logged line it replays the leader's records ahead of the trailer as prefetch requests to the L2 fill arbiter.
 The block is one flat level, `osimo_ipf`, in ASAP7 at 850 MHz, with 12 SRAM macros and about 61,000 cells after synthesis of the frozen RTL (61,064 in the release 1.4 build; the RTL of release 1.3 gave 64,495).
 
-![Routed layout of the release 1.3 build](runs/layout_release1_3.png)
+![Routed layout of the release 1.4 build](runs/layout_release1_4.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the review of the plan is in [doc/design_review.rst](doc/design_review.rst), and the notes for chip integration are in [doc/integration.rst](doc/integration.rst).
-Runs of the flow are recorded in [runs/runs.rst](runs/runs.rst). The latest layout, and the design of record, is release 1.3 ([runs/release1_3.rst](runs/release1_3.rst)), the layout of the RTL `7b1b5f9`, signed off. The build of release 1.4, of the frozen RTL, is recorded in [runs/release1_4.rst](runs/release1_4.rst).
+Runs of the flow are recorded in [runs/runs.rst](runs/runs.rst). The latest layout, and the design of record, is release 1.4 ([runs/release1_4.rst](runs/release1_4.rst)), the layout of the frozen RTL `44daa80`, signed off. Release 1.3 ([runs/release1_3.rst](runs/release1_3.rst)), the layout of the RTL `7b1b5f9`, was signed off before it.
 The RTL is frozen at commit `44daa80` (doc/plan.rst, section RTL freeze), the RTL of release 1.4. It has the behaviour of release 1.3's RTL (`7b1b5f9`) with 3,431 fewer cells after synthesis: `make rtl-equiv` proves its three changed modules sequentially equivalent to their `7b1b5f9` versions. The RTL of release 1.3 repairs three faults of the RTL of releases 1.0 and 1.1 (`4d8d6c4`) and three faults of the first repair of the distance counter (`a3f2fc0`), each with a test of its own.
-**The layout of the frozen RTL (release 1.4) is not finished**: its build from a fresh clone ([runs/release1_4.rst](runs/release1_4.rst)) stopped once in the tree stage on a scan-chain walk that a repair buffer broke (mended in `4b0b273`), was started again, and has routed with no violation and 60,955 standard cells before the ECO (release 1.3: 63,889). Its ECO round 1 was started and stopped unfinished; its checks, views and sign-off have not run, so no figure of it is in the tables below. The design of record, the views and `runs/signoff.csv` are release 1.3's, whose RTL is `7b1b5f9`.
+The build of release 1.4 needed a third ECO round (`296ade2`): after round 2 the clock skew at SS was 31.2 ps, above the 30 ps limit, and one net missed the slew limit by 20.7 ps at SS, which round 2's repair did not see. Round 3 trims the skew by the Vt of 79 leaf clock buffers, with no wire change, and gave that net's driver the next size up.
 
 ## Status
 
-The design of record is release 1.3, release commit `1b9fd4c` ([runs/release1_3.rst](runs/release1_3.rst)). **It is signed off**: `make release NUM_CORES=8` at `1b9fd4c` ended `SIGNOFF PASS osimo_ipf: 30 passed; not applicable: lock, frozen, antenna, levels` under `signoff run --release`, with `rebuilt` 8 of 8, `faults` 18 of 18 and `record` 36 of 36.
-It was built by `make eco NUM_CORES=8` from a fresh clone of its RTL `7b1b5f9` with an empty `build/` (3 h 46 min, no router marker; ECO database SHA-256 `24b2528f...`). Its views, `runs/signoff.csv` and activity files were committed as `1b9fd4c`, which changes no input of a flow stage, and the release run in the same clone redid no flow stage.
-`lock` is not applicable in that clone, which has no locked limits beside it; `signoff run --only lock` in the main checkout at `1b9fd4c` passed 2 of 2.
-Every figure in the table below comes from that build: the sign-off figures from its runs (`runs/signoff.csv`), the others from the project's scripts in its `make release`.
+The design of record is release 1.4, release commit `74c1b51` ([runs/release1_4.rst](runs/release1_4.rst)). **It is signed off**: `make release NUM_CORES=8` at `74c1b51` ended `SIGNOFF PASS osimo_ipf: 30 passed; not applicable: lock, frozen, antenna, levels` under `signoff run --release`, with `rebuilt` 8 of 8, `faults` 18 of 18 and `record` 36 of 36 (3,951 s at 8 threads).
+It was built by `make eco NUM_CORES=8` from a fresh clone of its RTL `44daa80` with an empty `build/`, with the flow of `296ade2` (no router marker; ECO database SHA-256 `be382f67...`). Its views, `runs/signoff.csv`, activity files and layout picture were committed as `74c1b51`, which changes no input of a flow stage, and the release run in the same clone redid no flow stage.
+`lock` is not applicable in that clone, which has no locked limits beside it; `signoff run --only lock` in the main checkout at `74c1b51` passed 2 of 2.
+Every figure in the table below comes from that build: the sign-off figures from its runs (`runs/signoff.csv`), the others from the project's scripts in its `make signoff` and `make release`.
 
-Release 1.3 misses three targets that release 1.1 set for itself, and the repairs did not keep release 1.1's size and power: 63,914 standard cells after the ECO (release 1.1: 60,251; target 63,000), standard-cell power at TT of 25.028 mW (virus) and 17.188 mW (workload) (release 1.1: 24.048 and 16.425 mW; targets 23.3 and 15.6 mW), and 26.8 ps of clock skew at SS (target 25 ps). The specification's limits are met. These are open items below and rows in `signoff/pending`, which `signoff` does not judge.
+Against the size and power that release 1.1 gave before the repairs of the distance counter, release 1.4 is within on the cells after synthesis (61,064 against 61,106) and on the virus power (23.935 against 24.048 mW), and over on the standard cells after the ECO (60,961 against 60,251, +1.2%), their area (8,526.2 against 8,384.7 um2, +1.7%) and the workload power (16.782 against 16.425 mW, +2.2%) ([runs/release1_4.rst](runs/release1_4.rst), section Against release 1.1's size and power).
+Release 1.4 misses three targets that release 1.1 set for itself: standard-cell power at TT of 23.935 mW (virus) and 16.782 mW (workload) against 23.3 and 15.6 mW, and setup at SS of +9.2 ps against +10 ps. The specification's limits are met. These are open items below and rows in `signoff/pending`, which `signoff` does not judge.
 
-Release 1.1 (`cc81c40`, [runs/release1_1.rst](runs/release1_1.rst)) was the design of record before; it is not signed off under `--release`, and its RTL has the three faults that the RTL of release 1.3 repairs: a core reset during a register handshake makes the access a second time, a request leaves in the first cycle of BIST with `pfK_credit_ready` already low, and a stream of records of fewer than 9 lines stops at 8 lines ahead instead of 16.
+Release 1.3 (`1b9fd4c`, [runs/release1_3.rst](runs/release1_3.rst)) was the design of record before; it is signed off, with the same behaviour as release 1.4 and 63,914 standard cells after its ECO.
+Release 1.1 (`cc81c40`, [runs/release1_1.rst](runs/release1_1.rst)) is not signed off under `--release`, and its RTL has the three faults that the RTL of release 1.3 repairs: a core reset during a register handshake makes the access a second time, a request leaves in the first cycle of BIST with `pfK_credit_ready` already low, and a stream of records of fewer than 9 lines stops at 8 lines ahead instead of 16.
 The first repair of the distance counter (RTL `a3f2fc0`) was laid out as the release 1.2 build ([runs/release1_2.rst](runs/release1_2.rst)); it is not to be signed off. Its record run ended SIGNOFF FAIL on `goals` (1.469 prefetches per cycle in the virus run), a stream that reached 16 lines ahead fetched again after an early first use, and it had 67,622 cells after the ECO. The RTL of release 1.3 repairs these: the room of each fetch counts the first uses up to the cycle before the record is expanded, a record that fills its room stops the stream whatever uses follow, a stream fetches a second record while a first one that can neither be cut nor reach 16 is in flight, and the fetch's room and skip count no longer sit in per-context flops.
 
-| Target | Limit | Measured (release 1.3) | Source |
+| Target | Limit | Measured (release 1.4) | Source |
 |---|---|---|---|
 | Records accepted per cycle (virus) | 2.0 | 2.0 | bench `test=virus`, `signoff` bench |
 | Prefetches sent per cycle (virus; two-leader load) | 2.0 | 2.0; 2.0 | bench `test=virus` and `test=contention`, `signoff` bench |
 | First prefetch after a miss, uncontended | at most 10 cycles | 8 | bench `test=latency` and `test=smoke` |
 | Context update in one cycle with bypass | one cycle | one cycle, asserted in the RTL | bench, all runs |
-| Setup at SS, 5% OCV, 35 ps | slack at least 0 (release 1.1: at least +10 ps) | +12.0 ps (func), +116.2 ps (shift, `scan_en` free) | `signoff` slack |
-| Hold at SS, TT and FF, 8 ps | slack at least 0 | +4.8, +5.0 and +3.6 ps | `signoff` slack |
-| Slew, capacitance, port buffers | Liberty and SDC limits | pass (worst slew 0.3135 ns at SS, limit 0.32 ns) | `signoff` electrical |
-| Clock skew among core registers | at most 30 ps (release 1.1: 25 ps at SS) | 26.8 ps at SS (**release 1.1's 25 ps missed**), 24.7 at TT, 28.3 at FF (routed, extracted) | `scripts/clock_tree.tcl` (`make clock-tree`) |
-| Clock insertion delay | at most 300 ps | 299.6 ps at SS | `scripts/clock_tree.tcl` |
-| SLVT share of cells | at most 28% (release 1.1: not above release 1.0's 12.6%) | 10.4% (6,657 of 63,914) | `scripts/slvt_share.tcl` |
+| Setup at SS, 5% OCV, 35 ps | slack at least 0 (release 1.1: at least +10 ps) | +9.2 ps (func; **release 1.1's +10 ps missed**), +270.5 ps (shift, `scan_en` free) | `signoff` slack |
+| Hold at SS, TT and FF, 8 ps | slack at least 0 | +19.8, +10.7 and +5.7 ps | `signoff` slack |
+| Slew, capacitance, port buffers | Liberty and SDC limits | pass (worst slew 0.3082 ns at SS, limit 0.32 ns) | `signoff` electrical |
+| Clock skew among core registers | at most 30 ps (release 1.1: 25 ps at SS) | 21.8 ps at SS, 23.2 at TT, 25.5 at FF (routed, extracted) | `scripts/clock_tree.tcl` (`make clock-tree`) |
+| Clock insertion delay | at most 300 ps | 295.2 ps at SS | `scripts/clock_tree.tcl` |
+| SLVT share of cells | at most 28% (release 1.1: not above release 1.0's 12.6%) | 9.5% (5,776 of 60,961) | `scripts/slvt_share.tcl` |
 | Outline | at most 30,900 um2 | 248.4 x 124.2 um, 30,851 um2 | `signoff` goals |
-| Utilisation | 54% planned | 54.2%: standard cells 8,789.9 um2 and macros 7,490.6 um2 over the core's 30,051 um2 | `cell_area_um2` and `core_area_um2` of `runs/signoff.csv`; macro outlines from the database |
-| Hold buffers; standard cells after the ECO | at most 3,500; at most 63,000 (release 1.1's target) | 962; 63,914: **missed** | `scripts/cell_classes.tcl` |
-| Standard-cell power at TT with SPEF, virus and workload | at most 23.3 and 15.6 mW (release 1.1's targets) | 25.028 and 17.188 mW: **missed** | `make power-ratio` |
-| Virus power over workload power (cells) | at least 1.3 | 1.46 (25.03 over 17.19 mW at TT with SPEF) | `make power-ratio` |
-| Static IR drop at 1.25 times the virus power, 256x64 macros at 1.5 mW, 64x64 at 1.0 mW | at most 3% on VDD and on VSS | VDD 1.68% (11.78 mV), VSS 1.05% (7.35 mV), scaled from the drop at virus power | `signoff` ir |
-| Static IR drop at virus power (the same limit, since static drop is linear in current) | at most 2.4% | VDD 1.35% (9.42 mV), VSS 0.84% (5.88 mV) | `signoff` ir |
+| Utilisation | 54% planned | 53.3%: standard cells 8,526.2 um2 and macros 7,490.6 um2 over the core's 30,051 um2 | `cell_area_um2` and `core_area_um2` of `runs/signoff.csv`; macro outlines from the database |
+| Hold buffers; standard cells after the ECO | at most 3,500; at most 63,000 (release 1.1's target) | 973; 60,961 | `scripts/cell_classes.tcl` |
+| Standard-cell power at TT with SPEF, virus and workload | at most 23.3 and 15.6 mW (release 1.1's targets) | 23.935 and 16.782 mW: **missed** | `make power-ratio` |
+| Virus power over workload power (cells) | at least 1.3 | 1.43 (23.94 over 16.78 mW at TT with SPEF) | `make power-ratio` |
+| Static IR drop at 1.25 times the virus power, 256x64 macros at 1.5 mW, 64x64 at 1.0 mW | at most 3% on VDD and on VSS | VDD 1.75% (12.27 mV), VSS 1.05% (7.35 mV), scaled from the drop at virus power | `signoff` ir |
+| Static IR drop at virus power (the same limit, since static drop is linear in current) | at most 2.4% | VDD 1.40% (9.82 mV), VSS 0.84% (5.88 mV) | `signoff` ir |
 | DRC | no marker beyond a stock block's | 0 | `signoff` drc |
-| Router markers, main route and ECO | none | 0 and 0 | `flow/eco.tcl` |
+| Router markers, main route and ECO | none | 0, and 0 after each of the three rounds | `flow/eco.tcl`, `flow/eco_round3.tcl` |
 | LVS, routing | clean | pass | `signoff` |
 | Gate-level simulation, equivalence, crossings | pass | pass | `signoff` |
 | Scan chains flushed | every chain | 16 chains, 8,111 flops, 4 synchroniser first stages outside | `make scan-flush` |
@@ -55,16 +57,16 @@ The first repair of the distance counter (RTL `a3f2fc0`) was laid out as the rel
 
 Open items:
 
-- Release 1.3's RTL (`7b1b5f9`) is larger than release 1.1's: 64,495 cells after synthesis against 61,106. The repairs of the distance counter add 64 `again` flags, a 2-bit record-end count and a `reached` flag per context, and the lanes' cut logic; the first repair (`a3f2fc0`) had 68,162. The frozen RTL (`44daa80`) gives 61,064 with the same behaviour. Its layout is not finished: before the ECO it has 60,955 standard cells and draws 23.949 mW (virus) and 16.783 mW (workload) at TT, so the workload is still 0.358 mW above release 1.1 ([runs/release1_4.rst](runs/release1_4.rst)); figures after the ECO are not measured. Release 1.3 does not keep the size and power that release 1.1 gave: 63,914 standard cells after the ECO against 60,251 (release 1.1's target: 63,000, missed), 8,789.9 um2 against 8,384.7 um2, and standard-cell power at TT of 25.028 mW (virus) and 17.188 mW (workload) against 24.048 and 16.425 mW. Clock skew at SS is 26.8 ps (release 1.1's target: 25 ps, missed; limit 30 ps, met).
-- Standard-cell power at TT with SPEF misses release 1.1's targets of 23.3 mW (virus) and 15.6 mW (workload) in every release since: 24.048 and 16.425 mW in release 1.1, 25.028 and 17.188 mW in release 1.3. Four attempts on release 1.1's RTL are measured in [runs/run9.rst](runs/run9.rst) and summarised in [runs/release1_1.rst](runs/release1_1.rst). The flops and the clock tree are most of the workload's power. Clock gates from synthesis (trial `exp_cg`, `flow/trials/clock_gates`, outside the build and CI, run at commit `2076636`) met both targets in estimate at global route, but the tree then ran to 341.8 ps at SS, past the 300 ps insertion limit. A tree that balances the new gates is the next step.
-- The ECO's round 1 routes the whole block again after its changes (`2c30f8f`): an incremental route of the clock nets that the trim changes left router markers that did not clear ([runs/run10.rst](runs/run10.rst)). Round 1 takes about 78 min instead of about 30.
-- The thinnest margins of release 1.3 are hold at FF, +3.6 ps (`u_regfile.stat[499]` to the scan input of `u_regfile.core_rdata[13]`), and insertion delay at SS, 299.6 ps against 300 ps.
+- Release 1.4 does not fully keep the size and power that release 1.1 gave: 60,961 standard cells after the ECO against 60,251 (+710: the repairs' 231 flops and 783 more setup and electrical repair cells, with 307 fewer logic cells), 8,526.2 um2 against 8,384.7 um2, and 16.782 mW of workload power at TT against 16.425 mW. Its cells after synthesis (61,064 against 61,106) and its virus power (23.935 against 24.048 mW) are within. Release 1.3's RTL (`7b1b5f9`), of the same behaviour, had 64,495 cells after synthesis and 63,914 after the ECO.
+- Standard-cell power at TT with SPEF misses release 1.1's targets of 23.3 mW (virus) and 15.6 mW (workload) in every release since: 24.048 and 16.425 mW in release 1.1, 25.028 and 17.188 mW in release 1.3, 23.935 and 16.782 mW in release 1.4. Four attempts on release 1.1's RTL are measured in [runs/run9.rst](runs/run9.rst) and summarised in [runs/release1_1.rst](runs/release1_1.rst). The flops and the clock tree are most of the workload's power. Clock gates from synthesis (trial `exp_cg`, `flow/trials/clock_gates`, outside the build and CI, run at commit `2076636`) met both targets in estimate at global route, but the tree then ran to 341.8 ps at SS, past the 300 ps insertion limit. A tree that balances the new gates is the next step.
+- The ECO's round 1 routes the whole block again after its changes (`2c30f8f`): an incremental route of the clock nets that the trim changes left router markers that did not clear ([runs/run10.rst](runs/run10.rst)). Round 1 takes about 78 min instead of about 30, and its new clock wires undo part of the trim (release 1.4: 26.6 ps of skew at SS after the trim, 31.2 ps after round 2), which round 3 then trims by Vt.
+- The thinnest margins of release 1.4 are hold at FF, +5.7 ps (`u_credit1.fill_line[35]` to the scan input of `u_dup_filter.entry_line[313]`), and setup at SS, +9.2 ps (`u_miss_filter.out_tid[2]` to `u_lag_est.stat_use_miss[0]`), below release 1.1's own target of +10 ps.
 - The planted fault `s3_no_visit_frames` is caught by the `contention` run's `lapped_under_events` case (idle stream freed within 267 cycles with events pending in every cycle). The stopped-stream half of review case S3 is not separated by it ([doc/design_review.rst](doc/design_review.rst)).
 - The burst check of the latency run (five starts in five cycles, contended) reaches 10 cycles, the limit, for one of its starts; the model holds each start to that limit.
 - Each of the three mutant seeds leaves survivors that no legal input shows; they are listed with the reason in doc/plan.rst (Testbench and mutants). One of them (`hold_we` loaded in every `reg_clk` cycle) is not strictly equivalent: it shows only when a master breaks the register port's protocol, which no test drives.
 
 The drop maps at virus load are in [runs/ir](runs/ir/README.rst): release 1.0's sign-off against release 1.1's ([VDD](runs/ir/signoff_release1.0_release1.1_vdd.png), [VSS](runs/ir/signoff_release1.0_release1.1_vss.png)), run 3's grid against run 6's sign-off, and each grid change that landed as a trial on run 3's database, each pair on one scale in mV.
-The activity files of release 1.3's virus and workload runs are in [runs/activity](runs/activity/README.rst); `make power-corners` gives their power at SS, TT and FF ([doc/integration.rst](doc/integration.rst), section Power).
+The activity files of release 1.4's virus and workload runs are in [runs/activity](runs/activity/README.rst); `make power-corners` gives their power at SS, TT and FF ([doc/integration.rst](doc/integration.rst), section Power).
 The hand-off views are in [views/](views/README.rst): the abstract, the timing models per mode and corner and the flat constraints per mode, with a manifest of the GDS, SPEF, netlists and database by size and SHA-256.
 `FILTER_DEPTH` is 16, the smallest allowed depth, because the block is over its planned size at every depth ([doc/plan.rst](doc/plan.rst), section Size).
 
@@ -100,6 +102,7 @@ The release 1.0 column comes from the same scripts on release 1.0's build and fr
 | 1.0 | `d50f24e` | `make release NUM_CORES=8` in a fresh clone, `build/` linked to an empty folder | SIGNOFF PASS under `--release`, 31 passed; frozen, antenna and levels not applicable; `rebuilt` 8 of 8, `faults` 18 of 18, `record` 35 of 35; 11,584 s (3 h 13 min) at 8 threads on a 15-core machine with 47 GB; ECO `6_final.odb` SHA-256 `91e4d720...` as run 6's | [runs/release1.rst](runs/release1.rst) |
 | 1.1 | `cc81c40` | `make release NUM_CORES=8` in a fresh clone, `build/` linked to an empty folder, then `make release NUM_CORES=8` again after the views and the record of that build were committed as `cc81c40` (how and why in the record) | Not signed off under `--release`: the record run (`--record`, every check but `rebuilt` and `faults`) passed 28 checks with none failed; the verdict of the second run's `signoff run --release` was not kept; ECO `6_final.odb` SHA-256 `d98557cb...` | [runs/release1_1.rst](runs/release1_1.rst) |
 | 1.3 | `1b9fd4c` (flow inputs as `7b1b5f9`) | `make eco NUM_CORES=8` in a fresh clone of `7b1b5f9`, `build/` linked to an empty folder, and `signoff run ... --record`; views and record committed as `1b9fd4c`; then `make release NUM_CORES=8` at `1b9fd4c` in the same clone, which redid no flow stage (how in the record) | SIGNOFF PASS under `--release`, 30 passed; lock (no locked limits beside the clone; 2 of 2 in the main checkout), frozen, antenna and levels not applicable; `rebuilt` 8 of 8, `faults` 18 of 18, `record` 36 of 36; release run 4,730 s at 8 threads; ECO `6_final.odb` SHA-256 `24b2528f...` | [runs/release1_3.rst](runs/release1_3.rst) |
+| 1.4 | `74c1b51` (flow inputs as `296ade2`, RTL `44daa80`) | `make eco NUM_CORES=8` in a fresh clone of `44daa80`, `build/` linked to an empty folder, continued at `4b0b273` and `296ade2` (how in the record), and `signoff run ... --record`; views and record committed as `74c1b51`; then `make release NUM_CORES=8` at `74c1b51` in the same clone, which redid no flow stage | SIGNOFF PASS under `--release`, 30 passed; lock (no locked limits beside the clone; 2 of 2 in the main checkout), frozen, antenna and levels not applicable; `rebuilt` 8 of 8, `faults` 18 of 18, `record` 36 of 36; release run 3,951 s at 8 threads; ECO `6_final.odb` SHA-256 `be382f67...` | [runs/release1_4.rst](runs/release1_4.rst) |
 | 1.2 build | flow of `2c30f8f` (RTL `a3f2fc0`) | `make release NUM_CORES=8 SIGNOFF=true` in run 10's clone, continued from the clock trim after the ECO changes of `71651a5` and `2c30f8f`; then `signoff run ... --record` with every check but `rebuilt` and `faults` | Not signed off: the record run ended SIGNOFF FAIL, 26 passed, `goals` failed (`bench_prefetches_per_cycle` 1.469, at least 2); no `--release` run; views not committed; ECO `6_final.odb` SHA-256 `491f40f6...` | [runs/release1_2.rst](runs/release1_2.rst) |
 
 A release is named by the commit that was built; git tags are not part of the repository.
@@ -107,7 +110,7 @@ The release record, the manifest of its views and the activity page were committ
 To rebuild an earlier release, clone the repository, check out its commit, link `build/` to an empty folder and run its command:
 
 ```
-git clone <repository> osimo_ipf && cd osimo_ipf && git checkout 1b9fd4c
+git clone <repository> osimo_ipf && cd osimo_ipf && git checkout 74c1b51
 mkdir -p <empty folder> && ln -s <empty folder> build
 make release NUM_CORES=8
 ```
