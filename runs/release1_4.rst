@@ -275,3 +275,27 @@ the workload power are not. The 231 flops that the repairs add (the ``again`` fl
 1.1's. The workload run sends 1.555 prefetches per cycle against release 1.1's 1.549, and drops 264 duplicates
 against 226 (``bench_workload_*`` figures of the records). No attempt at the workload power has been made on this
 RTL beyond the Vt recovery of the flow.
+
+Power by register class (``make power-classes`` in the build clone, ``scripts/power_classes.tcl``, workload at TT
+with SPEF), against run 9, the build of release 1.1's RTL in ``runs/run9.rst``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flops
+     - Run 9 (``4d8d6c4``): count, workload (mW)
+     - Release 1.4 (``44daa80``): count, workload (mW)
+   * - Behind a clock gate
+     - 3,576, 2.074
+     - 3,576, 2.081
+   * - Ungated, with a load enable from synthesis
+     - 1,677, 1.781
+     - 1,750, 1.858
+   * - Ungated, without an enable
+     - 2,631, 3.158
+     - 2,789, 3.302
+
+The 231 flops that the repairs add are all ungated, and the ungated flops draw 0.221 mW more in the workload run.
+That is most of the 0.357 mW by which release 1.4 is over release 1.1. In the same run, RVT flops and ``BUFx12f``
+tree buffers, swapped in the timer only, would give 16.523 mW (virus 23.627 mW), still over release 1.1's 16.425
+mW, and they slow every flop's clock to output and the tree.
