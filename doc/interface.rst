@@ -325,8 +325,8 @@ Each stream has a distance counter ``D`` that counts lines sent and not yet used
 - A first use charged to the stream lowers ``D`` by 1. ``D`` never goes below 0.
 - The lines *ahead* are the lines sent or queued and not yet used. With no record of the stream in flight, ``D`` counts them.
 - A stream *stops* when its lines ahead reach 16, and resumes when they fall below 8. Until it stops, it fetches its next record while fewer than 16 lines are ahead.
-- A fetched record keeps only the lines that fit under 16 lines ahead. The room is set in the cycle before the record is expanded and counts every first use and release that has reached the counter by then. A record that fills its room takes the stream to exactly 16 lines ahead. It stops the stream at the stream's next update, even when first uses come in between.
-- A record with more lines than its room is cut. The stream fetches it again when it resumes, and sends the rest from the first line not yet sent. So a stream never has more than 16 lines ahead, and stops at exactly 16 for every record size.
+- A fetched record keeps only the lines that fit under 16 lines ahead. The room is set in the cycle before the record is expanded and counts every first use and release that has reached the counter by then. A record that fills its room takes the stream to 16 lines sent or queued. It stops the stream at the stream's next update, even when first uses come, or lines then queued are dropped as duplicates, in between.
+- A record with more lines than its room is cut. The stream fetches it again when it resumes, and sends the rest from the first line that the cut read did not keep. So a stream never has more than 16 lines ahead, and for every record size it stops when its lines sent or queued reach 16.
 - A stream has at most two replayed records in flight. It fetches a second record while the first is in flight only when the first can neither be cut nor fill its room (its room is above 9 lines), and only while ``D`` is below 16.
 - A replayed record sends its own line and then its footprint lines that lie in its 4 KB page, in ascending order.
 - A stream that reaches the newest record waits. It resumes within 20 cycles after its part logs the next record. A stream that the log overtakes by its part's size is freed.

@@ -253,10 +253,10 @@ With ``flight`` at 0, ``dist`` counts the lines ahead (sent or queued, not yet u
 
 The room of a fetch is set by the visit that takes its reservation, in the cycle before the lane expands the record: ``room = 16 - (dist - rel_now - use_now - 9 * in_flight)``, where ``rel_now`` and ``use_now`` are the context's releases and first uses of that cycle and ``in_flight`` counts the records still in flight after that cycle's record ends. The two fetches of one stream are at least three cycles apart (pick, visit, pick), so every other record of the stream has ended by then and the room is exact: ``16`` less the lines ahead. The visit registers the room and the skip count for the lanes. The lane keeps the mask lines ranked from ``skip`` to ``skip + room - 1`` and cuts the lines above them.
 
-A record whose kept lines equal its room takes the stream to exactly 16 lines ahead. Its release event carries ``reached``, and the next visit with ``flight`` at 0 sets ``stop``, whatever first uses came after the record. A record with room for at most 9 lines (``short``) may be cut or reach 16, so no other fetch of the stream starts while it is in flight; a record with room for 10 or more lines can do neither, so a second fetch may follow it while ``dist < 16``. Since the first record's 9 reserved lines count in ``dist``, the second fetch never passes 16.
+A record whose kept lines equal its room takes the stream to 16 lines sent or queued. A line queued then and dropped later as a duplicate of another stream's line is released, so the stream can stop with fewer than 16 lines ahead; it resumes below 8. Its release event carries ``reached``, and the next visit with ``flight`` at 0 sets ``stop``, whatever first uses came after the record. A record with room for at most 9 lines (``short``) may be cut or reach 16, so no other fetch of the stream starts while it is in flight; a record with room for 10 or more lines can do neither, so a second fetch may follow it while ``dist < 16``. Since the first record's 9 reserved lines count in ``dist``, the second fetch never passes 16.
 
 A cut sets the context's ``again`` flag. A cut record filled its room, so the stream stops at 16 and resumes below 8. Its next fetch reads the record again from word A's ``last`` field, keeps its pointer and the shadow, and starts at word B's ``skip``, the lines the cut read covered. With 8 or fewer lines ahead the room is at least 9, so a record read again is not cut again.
-So a stream never has more than 16 lines ahead, and stops at exactly 16 for every record size.
+So a stream never has more than 16 lines ahead, and for every record size it stops when its lines sent or queued reach 16.
 A stream start counts 8 lines for record ``p`` (its own line is the demand miss) and 8 for record ``p + 1``, which drops its ninth line, so a start also stays within 16.
 A trailer miss that passes the filter, of a thread whose current stream is stopped, resets the counter, as the reference recovers from a stale count.
 
