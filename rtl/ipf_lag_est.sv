@@ -306,17 +306,6 @@ module ipf_lag_est
     end
 
     assign page[c] = tag;
-
-    // An open drops the tag of the stream that held the slot before.
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        page_valid[c] <= 1'b0;
-      end else if (|fill_here) begin
-        page_valid[c] <= 1'b1;
-      end else if (open_q_hit[c]) begin
-        page_valid[c] <= 1'b0;
-      end
-    end
   end
 
   // ACCUMULATORS
@@ -365,37 +354,12 @@ module ipf_lag_est
     end
   end
 
-  // The use count saturates at 31. Any count of 25 or more already takes the distance to 0.
-  // An open clears the accumulators of its context and drops the events of its cycle.
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < CTX; c++) begin
-      if (!rst_n || open_q_hit[c]) begin
-        acc_end[c]     <= '0;
-        acc_reached[c] <= 1'b0;
-        acc_rel[c]     <= '0;
-        acc_use[c]     <= '0;
-      end else begin
-        acc_end[c]     <= end_base[c] + end_inc[c];
-        acc_reached[c] <= (acc_reached[c] & ~take_hit[c]) | reached_set[c];
-        acc_rel[c]     <= rel_base[c] + rel_inc[c];
-        acc_use[c]     <= use_sum[c][5] ? 5'd31 : use_sum[c][4:0];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      acc_rec <= '0;
-    end else begin
-      for (int c = 0; c < CTX; c++) begin
-        acc_rec[c] <= (acc_rec[c] & ~acc_clear[c]) | rec_set[c];
-      end
-    end
-  end
+  // The accumulator flops are in PER-CONTEXT STATE below, behind their context's clock gate.
 
   // READ AGAIN
   // A record cut at the distance limit is read again by the stream's next fetch, from the
-  // first line not yet sent (context word A keeps the record and its lines covered). A cut
+  // first line that the cut read did not keep (context word A keeps the record, word B the
+  // lines the cut read covered). A cut
   // record end sets the flag of its context. The fetch that reads the record again clears it,
   // and an open clears it. A record that can be cut is the only one of its stream in flight.
   always_ff @(posedge clk) begin
@@ -849,29 +813,107 @@ module ipf_lag_est
   assign grew[0] = count0 != count0_q;
   assign grew[1] = count1 != count1_q;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      waiting <= '0;
-      wake    <= '0;
-    end else begin
-      for (int c = 0; c < CTX; c++) begin
-        if (take_hit[c]) begin
-          waiting[c] <= v1_live & (lag == 13'd0) & ~v1_ctx_again & ~stop_new & landed;
-        end
-        wake[c] <= (wake[c] & ~acc_clear[c]) | (waiting[c] & grew[ctx_part[c]]);
+  // A visit that finds its stream at the newest record, with nothing to read again, not
+  // stopped and no record in flight, marks its context waiting.
+  logic wait_new;
+
+  assign wait_new = v1_live & (lag == 13'd0) & ~v1_ctx_again & ~stop_new & landed;
+
+  // PER-CONTEXT STATE
+  // A context's accumulators, wake, waiting, page-valid and part flops change only on an event
+  // of that context, so they share a clock gate opened by those events and by reset. The next
+  // value is formed in full, so a closed gate holds exactly what the flops would load
+  // (check state_hold). An open clears the accumulators and drops the events of its cycle. The
+  // use count saturates at 31; any count of 25 or more already takes the distance to 0.
+  for (genvar c = 0; c < CTX; c++) begin : g_state
+    logic       state_en;
+    logic       state_clk;
+    logic       wake_set;
+    logic [1:0] end_d;
+    logic       reached_d;
+    logic       rec_d;
+    logic [4:0] rel_d;
+    logic [4:0] use_d;
+    logic       waiting_d;
+    logic       wake_d;
+    logic       page_valid_d;
+    logic       part_d;
+
+    assign wake_set = waiting[c] & grew[ctx_part[c]];
+    assign state_en = ~rst_n
+                    | open_q_hit[c]
+                    | take_hit[c]
+                    | rel_hit[0][c]
+                    | rel_hit[1][c]
+                    | rel_hit[2][c]
+                    | rel_hit[3][c]
+                    | end_hit[0][c]
+                    | end_hit[1][c]
+                    | use_q_hit[0][c]
+                    | use_q_hit[1][c]
+                    | rec_set[c]
+                    | fill_hit[0][c]
+                    | fill_hit[1][c]
+                    | wake_set;
+
+    ipf_clkgate u_clkgate (
+      .clk     (clk),
+      .enable  (state_en),
+      .test_en (test_en),
+      .gclk    (state_clk)
+    );
+
+    always_comb begin
+      if (!rst_n || open_q_hit[c]) begin
+        end_d     = '0;
+        reached_d = 1'b0;
+        rel_d     = '0;
+        use_d     = '0;
+      end else begin
+        end_d     = end_base[c] + end_inc[c];
+        reached_d = (acc_reached[c] & ~take_hit[c]) | reached_set[c];
+        rel_d     = rel_base[c] + rel_inc[c];
+        use_d     = use_sum[c][5] ? 5'd31 : use_sum[c][4:0];
       end
     end
-  end
 
-  // PART AND EPOCH
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ctx_part <= '0;
-    end else if (open_q_valid) begin
-      ctx_part[open_q.ctx] <= open_q_part;
+    // A fill sets the page tag valid. An open drops the tag of the stream that held the slot before.
+    always_comb begin
+      if (!rst_n) begin
+        rec_d        = 1'b0;
+        waiting_d    = 1'b0;
+        wake_d       = 1'b0;
+        page_valid_d = 1'b0;
+        part_d       = 1'b0;
+      end else begin
+        rec_d        = (acc_rec[c] & ~acc_clear[c]) | rec_set[c];
+        waiting_d    = take_hit[c] ? wait_new : waiting[c];
+        wake_d       = (wake[c] & ~acc_clear[c]) | wake_set;
+        page_valid_d = (fill_hit[0][c] | fill_hit[1][c]) | (page_valid[c] & ~open_q_hit[c]);
+        part_d       = open_q_hit[c] ? open_q_part : ctx_part[c];
+      end
     end
+
+    always_ff @(posedge state_clk) begin
+      acc_end[c]     <= end_d;
+      acc_reached[c] <= reached_d;
+      acc_rec[c]     <= rec_d;
+      acc_rel[c]     <= rel_d;
+      acc_use[c]     <= use_d;
+      waiting[c]     <= waiting_d;
+      wake[c]        <= wake_d;
+      page_valid[c]  <= page_valid_d;
+      ctx_part[c]    <= part_d;
+    end
+
+    // With the gate closed the flops hold, so their next value must equal their value.
+    state_hold: assert property (@(posedge clk) state_en
+                                 || ({end_d, reached_d, rec_d, rel_d, use_d, waiting_d, wake_d, page_valid_d, part_d}
+                                     == {acc_end[c], acc_reached[c], acc_rec[c], acc_rel[c], acc_use[c], waiting[c],
+                                         wake[c], page_valid[c], ctx_part[c]}));
   end
 
+  // EPOCH
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       epoch <= '0;

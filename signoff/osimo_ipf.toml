@@ -214,6 +214,13 @@ name = "latency_hit_delay"
 patch = "tests/cases/faults/latency_hit_delay.patch"
 fails = "bench:run/test=latency"
 
+# Per-context clock gate of the lag estimator: a first use on lane 1 does not open it, so the
+# state_hold assertion stops the run
+[[fault]]
+name = "state_gate_no_use1"
+patch = "tests/cases/faults/state_gate_no_use1.patch"
+fails = "bench:run/test=smoke"
+
 # No transfer while the logic is in reset: missK_ready high during the clear pass and BIST
 [[fault]]
 name = "reset_port_open_in_clear"
