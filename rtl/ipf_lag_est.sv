@@ -106,6 +106,8 @@ module ipf_lag_est
   logic [SEQ_W-1:0] v1_ptr;
   logic             v1_two;
   logic             take;
+  logic             v1_lap;
+  logic             lap_check;
 
   // EVENT ACCEPTANCE
   // Events of a replaced stream carry an older generation and are dropped.
@@ -444,11 +446,37 @@ module ipf_lag_est
   assign open_ready = (queue_count == 3'd0) | ((queue_count == 3'd1) & ~open_q_valid);
 
   // VISIT CHOICE, V0
-  // Visits run in frames of four cycles. Slot 0 sweeps all contexts, slot 1 takes a context
-  // with pending events, and slots 2 and 3 take the open queue first. An idle slot sweeps.
+  // Visits run in frames of four cycles.
+  // - Slot 0: the sweep pointer steps once in every frame. When its context is valid, slot 0
+  //   is kept from fetches and checks that context for a lap: it reads word B and frees the
+  //   context when its lag has reached the part size, and changes nothing else. So each valid
+  //   context is checked at least every 256 cycles under any load. An invalid context needs no
+  //   check, and its slot 0 may take a fetch.
+  // - Slots 2 and 3 take the open queue first.
+  // - A granted fetch takes the visit of its cycle in any slot that these leave free, so the
+  //   next cycle visits the fetching context.
+  // - A slot of 1 to 3 without a fetch or an open visits a context with pending events, else
+  //   sweeps. A slot 0 without a fetch sweeps.
+  // - A waiting context has pending events and is not runnable, so no fetch of its own visits
+  //   it: a stopped, recovered or woken stream, or one whose records have ended. When waiting
+  //   contexts exist and no slot has visited a context with pending events for WAIT_MAX
+  //   cycles, the next slot of 1 to 3 is kept from fetches and visits a waiting context, in
+  //   round-robin order. So waiting contexts are visited under any load.
+  // A lap check takes no events: a full visit of a stream just ended would start its next
+  // record before its first uses are counted, with a smaller room.
+  localparam int WAIT_MAX = 3;
+
   logic [1:0]       frame;
   logic [CTX_W-1:0] sweep;
   logic [CTX-1:0]   pending;
+  logic [CTX-1:0]   waited;
+  logic             waited_any;
+  logic [1:0]       wait_age;
+  logic             wait_force;
+  logic [CTX-1:0]   pending_pick;
+  logic [CTX-1:0]   sweep_hit;
+  logic             sweep_live;
+  logic             sweep_slot;
   logic [CTX_W-1:0] pending_start;
   logic [CTX_W-1:0] pending_next;
   logic             use_pending;
@@ -462,11 +490,33 @@ module ipf_lag_est
     end
   end
 
-  assign pending_next = pick_round_robin(pending, pending_start);
-  // A fetch takes the visit slot of its cycle, so the next cycle visits the fetching context.
-  // A fetch waits in the slots that the open queue needs (res_block).
-  assign res_block    = frame[1] & (queue_count != 3'd0);
-  assign queue_pop    = res_block;
+  assign waited     = pending & ~runnable;
+  assign waited_any = |waited;
+
+  // Cycles for which waiting contexts have existed with no visit of a pending context. The
+  // count reads only flops.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_age <= '0;
+    end else if (!waited_any || use_pending) begin
+      wait_age <= '0;
+    end else if (wait_age != 2'(WAIT_MAX)) begin
+      wait_age <= wait_age + 2'd1;
+    end
+  end
+
+  assign wait_force = (wait_age == 2'(WAIT_MAX)) & waited_any;
+
+  // A kept slot picks among the waiting contexts, any other slot among all pending contexts.
+  assign pending_pick = wait_force ? waited : pending;
+  assign pending_next = pick_round_robin(pending_pick, pending_start);
+
+  assign sweep_hit    = CTX'(1) << sweep;
+  assign sweep_live   = |(ctx_valid & sweep_hit);
+  assign sweep_slot   = (frame == 2'd0) & sweep_live;
+
+  assign queue_pop    = frame[1] & (queue_count != 3'd0);
+  assign res_block    = sweep_slot | ((frame != 2'd0) & wait_force) | queue_pop;
   assign use_pending  = ~res_valid & ~queue_pop & (frame != 2'd0) & (|pending);
   assign use_sweep    = ~res_valid & ~queue_pop & ~use_pending;
 
@@ -492,7 +542,7 @@ module ipf_lag_est
       pending_start <= '0;
     end else begin
       frame <= frame + 2'd1;
-      if (use_sweep) begin
+      if ((frame == 2'd0) || use_sweep) begin
         sweep <= sweep + 6'd1;
       end
       if (use_pending) begin
@@ -514,6 +564,7 @@ module ipf_lag_est
   always_ff @(posedge clk) begin
     v1_ctx   <= v0_ctx;
     v1_open  <= queue_pop;
+    v1_lap   <= sweep_slot;
     v1_again <= res_again;
     v1_ptr   <= queue[0].ptr;
     v1_two   <= queue[0].two;
@@ -536,7 +587,9 @@ module ipf_lag_est
     end
   end
 
-  assign take = v1_valid & ~skip;
+  // A full visit takes its events and writes word B. A lap check only frees a lapped context.
+  assign take      = v1_valid & ~skip & ~v1_lap;
+  assign lap_check = v1_valid & ~skip & v1_lap;
 
   // Back-to-back visits of one context take the word written in the previous cycle.
   // The choice is registered with the visit, so it adds only a multiplexer after the macro.
@@ -735,7 +788,7 @@ module ipf_lag_est
 
   assign pipe_ok  = (flight_new == 2'd1) & ~short_new & ~v1_ctx_again & (dist_new < 5'(DIST_LIMIT));
   assign run_new  = v1_live & ~lapped & ((lag != 13'd0) | v1_ctx_again) & ~stop_new & (landed | pipe_ok);
-  assign free_new = take & v1_live & lapped & ~(open_valid & (open_ctx == v1_ctx));
+  assign free_new = (take | lap_check) & v1_live & lapped & ~(open_valid & (open_ctx == v1_ctx));
 
   always_comb begin
     word_new          = '0;
@@ -963,9 +1016,19 @@ module ipf_lag_est
   end
 
   // CHECKS
-  // The visit after a fetch takes it: a fetch never waits for open slots or a queued open.
+  // The visit after a fetch takes it: a fetch never takes the sweep's slot, a kept slot 1 or the
+  // open queue's slots, and never waits for a queued open.
   res_free: assert property (@(posedge clk) disable iff (!rst_n)
                              !res_valid || !res_block);
+
+  // Slot 0 checks the sweep's context when it is valid.
+  sweep_visit: assert property (@(posedge clk) disable iff (!rst_n)
+                                !sweep_slot || (use_sweep && (v0_ctx == sweep)));
+
+  // A kept slot of 1 to 3 visits a waiting context unless the open queue takes it.
+  wait_visit: assert property (@(posedge clk) disable iff (!rst_n)
+                               !(wait_force && (frame != 2'd0) && !queue_pop)
+                               || (use_pending && (waited[pending_next])));
 
   res_visit: assert property (@(posedge clk) disable iff (!rst_n)
                               !v1_res || take);

@@ -359,7 +359,8 @@ module ipf_replay
   // (step_again from the lag estimator), and its pointer stays.
   assign read_ptr = step_again ? word_a.last : word_a.ptr;
 
-  // A fetch waits while the lag estimator's visit slot belongs to the open queue (res_block).
+  // A fetch waits while the lag estimator's visit slot belongs to the sweep, to a waiting
+  // context or to the open queue (res_block).
   assign rp_valid = r1_valid & r1_room & enable & ~st_valid & ~s2_start & ~r1_freed & ~res_block;
   assign rp_pos   = leader1_en ? {word_a.part, read_ptr[9:0]} : read_ptr[10:0];
 
