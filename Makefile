@@ -169,24 +169,36 @@ clean-flow:
 	rm -rf $(FLOW_BUILD)
 
 # RTL EQUIVALENCE
-# The size cuts of the lag estimator, the issue lanes and the register file keep the behaviour of the
-# RTL of release 1.3 (7b1b5f9): each module is proved sequentially equivalent to its version there.
-# Needs the repository's history. rtl-equiv-tests shows the proof failing on a copy whose open no longer
-# clears the accumulators.
+# Structure-only changes are proved sequentially equivalent to the RTL before them:
+# - the size cuts of the issue lanes and the register file against release 1.3's RTL (7b1b5f9), on rtl/;
+# - the size cuts of the lag estimator against 7b1b5f9, on its version at 44daa80 (release 1.4's RTL);
+# - the per-context clock gates of the lag estimator against 44daa80, on its version at 7549c78.
+# The lag estimator's later visit-slot repair (e48f095) changes its behaviour, so it is not proved here.
+# Needs the repository's history. rtl-equiv-tests shows the proof failing on a copy of the gated
+# lag estimator whose open no longer clears the accumulators.
 EQUIV_BASE := 7b1b5f9
-EQUIV_MODULES := ipf_lag_est ipf_issue_lane ipf_regfile
+EQUIV_MODULES := ipf_issue_lane ipf_regfile
+GATE_BASE := 44daa80
+GATE_COMMIT := 7549c78
+
+# rtl_at(commit, folder): the RTL of a commit, unpacked into a folder
+rtl_at = rm -rf $(2) && mkdir -p $(2) && git archive $(1) rtl | tar -x -C $(2)
 
 .PHONY: rtl-equiv rtl-equiv-tests
 rtl-equiv:
 	scripts/rtl_equiv.sh $(EQUIV_BASE) build/rtl_equiv rtl $(EQUIV_MODULES)
+	$(call rtl_at,$(GATE_BASE),build/rtl_equiv_cuts)
+	scripts/rtl_equiv.sh $(EQUIV_BASE) build/rtl_equiv_cuts/run build/rtl_equiv_cuts/rtl ipf_lag_est
+	$(call rtl_at,$(GATE_COMMIT),build/rtl_equiv_gate)
+	scripts/rtl_equiv.sh $(GATE_BASE) build/rtl_equiv_gate/run build/rtl_equiv_gate/rtl ipf_lag_est
 
 rtl-equiv-tests: TESTS := build/rtl_equiv_tests
 rtl-equiv-tests:
-	@rm -rf $(TESTS) && mkdir -p $(TESTS)/rtl
-	cp rtl/*.sv $(TESTS)/rtl/
+	$(call rtl_at,$(GATE_COMMIT),$(TESTS))
+	cp $(TESTS)/rtl/ipf_lag_est.sv $(TESTS)/ipf_lag_est.orig
 	sed -i 's/if (!rst_n || open_q_hit\[c\]) begin/if (!rst_n) begin/' $(TESTS)/rtl/ipf_lag_est.sv
-	@! cmp -s rtl/ipf_lag_est.sv $(TESTS)/rtl/ipf_lag_est.sv || { echo "rtl-equiv-tests: the damage was not applied"; exit 1; }
-	$(call expect_failure,rtl_equiv_open_clear,scripts/rtl_equiv.sh $(EQUIV_BASE) $(TESTS)/run $(TESTS)/rtl ipf_lag_est,FAIL ipf_lag_est)
+	@! cmp -s $(TESTS)/ipf_lag_est.orig $(TESTS)/rtl/ipf_lag_est.sv || { echo "rtl-equiv-tests: the damage was not applied"; exit 1; }
+	$(call expect_failure,rtl_equiv_open_clear,scripts/rtl_equiv.sh $(GATE_BASE) $(TESTS)/run $(TESTS)/rtl ipf_lag_est,FAIL ipf_lag_est)
 
 # SIGN-OFF
 SIGNOFF := signoff run signoff/osimo_ipf.toml -j $(NUM_CORES)

@@ -1651,6 +1651,10 @@
 
     two_leader_load();
     check_stats("contention, two leaders under load", 0);
+
+    wake_under_fetches();
+    lapped_under_fetches();
+    check_stats("contention, estimator visits under fetches", 0);
   endtask
 
   // TWO LEADERS UNDER A SUSTAINED LOAD
@@ -2190,6 +2194,459 @@
     wait_quiet(60);
     expect_reg(REG_LOG_DROPS, drops_before, "bench: log drops while part 0 overtook stream I, which move the lap");
     expect_reg(REG_FREED, freed_before + 1, "streams freed while part 0 overtook stream I under events in every cycle");
+  endtask
+
+  // LOAD OF ONE-LINE RECORDS
+  // Busy streams replay records of one line, each in a page of its own, so a stream fetches one
+  // record for each line it sends. The helpers below plan the load at the rising edge before the
+  // falling edge at which the driver takes it, so every cycle carries what its plan says.
+  int load_tids[$];
+  int load_use_turn;
+  int load_miss_turn;
+  int load_cycle;
+
+  // Leader 0 logs part0 records and leader 5 then part1, one miss every two cycles, and 18 type-0
+  // misses of thread 7 then empty the miss filter. bases holds the base lines in log order.
+  task automatic one_line_history(logic [7:0] region, int part0, int part1, ref logic [39:0] bases[$]);
+    int page;
+    page = 1;
+    for (int r = 0; r < part0 + part1; r++) begin
+      while (hash_set(line_at(region, page, 0)) == FILLER_SET)
+        page++;
+      bases.push_back(line_at(region, page, 0));
+      leader_record(r < part0 ? 0 : 5, bases[r], 8'h00, 1);
+      page++;
+    end
+    wait_lanes();
+    flush_filter(18);
+    wait_quiet(80);
+  endtask
+
+  // first record from a log position on whose base line the index still holds an entry
+  function automatic int held_record(ref logic [39:0] bases[$], input int position);
+    while (!index_holds(bases, position))
+      position++;
+    return position;
+  endfunction
+
+  // first use of the oldest line sent to a busy thread and not yet used, the threads in turn
+  function automatic void load_use(int lane);
+    logic [39:0] line;
+    for (int n = 0; n < load_tids.size(); n++) begin
+      load_use_turn = (load_use_turn + 1) % load_tids.size();
+      if (oldest_unused(load_tids[load_use_turn], line)) begin
+        push(lane, line, load_tids[load_use_turn], 1);
+        return;
+      end
+    end
+  endfunction
+
+  // A trailer miss of the next busy thread on a line that no record holds. It recovers the
+  // thread's stream when the stream is stopped.
+  function automatic void load_miss(int lane);
+    flush_count++;
+    push(lane, {8'hF7, 24'(flush_count), 8'h00}, load_tids[load_miss_turn]);
+    load_miss_turn = (load_miss_turn + 1) % load_tids.size();
+  endfunction
+
+  // lane 1: a recovering miss in every fourth cycle, else a first use
+  function automatic void load_lane1();
+    if (load_cycle % 4 == 0)
+      load_miss(1);
+    else
+      load_use(1);
+    load_cycle++;
+  endfunction
+
+  // Threads 1 to 4 and 7 start one stream each at the given records of part 0, or at the next ones
+  // that the index holds, 13 cycles apart. Each runs to 16 lines ahead and stops.
+  task automatic start_busy_streams(ref logic [39:0] bases[$], input int first[5]);
+    load_tids = '{1, 2, 3, 4, 7};
+    foreach (load_tids[b]) begin
+      push(0, bases[held_record(bases, first[b])], load_tids[b]);
+      idle(0, 12);
+    end
+    wait_lanes();
+    wait_quiet(40);
+  endtask
+
+  // With CTRL.enable at 0 the busy threads use every line sent to them, and every busy stream is
+  // visited and made runnable. The caller writes CTRL.enable back to 1.
+  task automatic hold_busy_streams();
+    logic [39:0] lines[$];
+    logic [39:0] line;
+    reg_write(REG_CTRL, 32'h0);
+    model.enable = 0;
+    foreach (load_tids[b]) begin
+      lines.delete();
+      while (oldest_unused(load_tids[b], line))
+        lines.push_back(line);
+      use_lines(load_tids[b], lines);
+    end
+    wait_quiet(40);
+    load_use_turn = 0;
+    load_miss_turn = 0;
+    load_cycle = 0;
+  endtask
+
+  // cycles from first to last - 1 with a request on either channel, from sent_log entry from on
+  function automatic int request_cycles(int from, int first, int last);
+    int count;
+    int previous;
+    count = 0;
+    previous = -1;
+    for (int i = from; i < sent_log.size(); i++)
+      if (sent_log[i].cycle >= first && sent_log[i].cycle < last && sent_log[i].cycle != previous) begin
+        count++;
+        previous = sent_log[i].cycle;
+      end
+    return count;
+  endfunction
+
+  // WAKE OF A WAITING STREAM UNDER FETCHES IN EVERY CYCLE
+  // Rule (interface, Replay and the distance counter): a stream that reaches the newest record
+  // waits, and resumes within 20 cycles after its part logs the next record.
+  // Thread 6's stream waits at the newest record of part 1 while five busy streams in part 0 fetch
+  // in nearly every cycle. In each round of 100 cycles leader 5 misses on a line in a new page
+  // (record R) and then on a second one, which closes R. Thread 6 must send R's line within
+  // WAKE_BOUND cycles of the miss that closes R:
+  //   6   closing miss to R's log write and the count that the estimator sees (intake, filter,
+  //       logger, closed-record register, write queue, count register)
+  //   20  the resume of the rule, up to the fetch of R
+  //   4   fetch to the request at the port, as cycles 4 to 8 of a stream start
+  //   10  margin for a fetch that waits for a bank or for lane room
+  // The estimator makes the waiting stream pending when the log grows. A granted fetch takes the
+  // visit of its cycle, so only a visit in a cycle without a fetch can make the stream runnable.
+  //
+  // Lane 0 carries the two leader misses and otherwise a first use of the oldest line sent to a
+  // busy thread and not yet used, the threads in turn. Lane 1 carries a recovering miss of a busy
+  // thread in every fourth cycle and otherwise a first use as on lane 0, so each line is used about
+  // one cycle after it is sent. After each round thread 6 uses every line sent to it, one a cycle
+  // on lane 0.
+  // A stream that is picked again three cycles after its last fetch finds that record still in
+  // flight and is not runnable after the visit, so it waits for a cycle without a fetch. So the
+  // load differs from one of threads 1 to 4 alone at records 5, 245, 485 and 725 in two ways, each
+  // needed on the RTL of 44daa80:
+  // - Five busy streams, threads 1 to 4 and 7 at records 5, 75, 145, 215 and 285, so that the
+  //   round-robin pick spaces each stream's fetches five cycles apart and none reaches the newest
+  //   record of part 0 in 30 rounds. With the four streams alone there were requests in 622 of the
+  //   1,200 cycles after the closing misses, and every R left within 28 cycles.
+  // - The busy streams are held with CTRL.enable at 0 until every one is runnable, and released
+  //   together. Five streams that resumed one by one fell into pairs of fetches, with requests in
+  //   641 of the 1,200 cycles.
+  //
+  // Precondition: requests at the ports in at least REQUEST_PERCENT of the cycles in which the rule
+  // runs, from each closing miss to WAKE_BOUND cycles later. A record of one line gives one
+  // request, so this counts granted fetches. Streams in pairs of fetches give requests in about half
+  // of the cycles. 70% leaves room for an estimator that keeps one slot of each four-cycle frame
+  // from fetches.
+  task automatic wake_under_fetches();
+    localparam int LEADER1         = 5;
+    localparam int WAIT_TID        = 6;
+    localparam int PART0           = 1000;
+    localparam int PART1           = 40;
+    localparam int ROUNDS          = 30;
+    localparam int ROUND_CYCLES    = 100;
+    localparam int WAKE_BOUND      = 6 + 20 + 4 + 10;
+    localparam int REQUEST_PERCENT = 70;
+    localparam int DRAIN           = 3000;
+    int          busy_record[5] = '{5, 75, 145, 215, 285};
+    logic [39:0] bases[$];
+    logic [39:0] line;
+    logic [39:0] record_line[ROUNDS];
+    logic [39:0] closing_line[ROUNDS];
+    int          closed_at[ROUNDS];
+    int          sent_at[ROUNDS];
+    int          wait_record;
+    int          sent_from;
+    int          unsent;
+    int          delay;
+    int          worst;
+    int          worst_round;
+    int          late;
+    int          window_requests;
+
+    set_leader(0, LEADER1, 1);
+    u_rx0.latency_min = 1;
+    u_rx1.latency_min = 1;
+    foreach (sent_queue[t])
+      sent_queue[t].delete();
+    one_line_history(8'h91, PART0, PART1, bases);
+
+    // thread 6 at the newest record of part 1
+    wait_record = held_record(bases, PART0 + 30);
+    trailer_miss(WAIT_TID, bases[wait_record]);
+    wait_quiet(40);
+    if (sent_queue[WAIT_TID].size() != PART0 + PART1 - 1 - wait_record)
+      fail($sformatf("bench: thread %0d sent %0d lines from record %0d of part 1, expected %0d", WAIT_TID,
+                     sent_queue[WAIT_TID].size(), wait_record - PART0, PART0 + PART1 - 1 - wait_record));
+
+    start_busy_streams(bases, busy_record);
+    hold_busy_streams();
+    reg_write(REG_CTRL, 32'h1);
+    model.enable = 1;
+
+    // rounds
+    log_accepts = 1;
+    accept_log.delete();
+    sent_from = sent_log.size();
+    for (int round = 0; round < ROUNDS; round++) begin
+      record_line[round] = line_at(8'h92, 1 + 2 * round, 0);
+      closing_line[round] = line_at(8'h92, 2 + 2 * round, 0);
+      for (int c = 0; c < ROUND_CYCLES; c++) begin
+        @(posedge core_clk);
+        if (c == 0)
+          push(0, record_line[round], LEADER1);
+        else if (c == 1)
+          push(0, closing_line[round], LEADER1);
+        else
+          load_use(0);
+        load_lane1();
+      end
+      @(posedge core_clk);
+      while (oldest_unused(WAIT_TID, line))
+        push(0, line, WAIT_TID, 1);
+      while (lane_q0.size() > 0) begin
+        load_lane1();
+        @(posedge core_clk);
+      end
+    end
+
+    // Thread 6 uses its lines until every R has been sent.
+    for (int c = 0; c < DRAIN; c++) begin
+      @(posedge core_clk);
+      if (lane_q0.size() == 0 && oldest_unused(WAIT_TID, line))
+        push(0, line, WAIT_TID, 1);
+      unsent = 0;
+      foreach (record_line[n]) begin
+        sent_at[n] = -1;
+        for (int i = sent_from; i < sent_log.size(); i++)
+          if (sent_log[i].tid == WAIT_TID && sent_log[i].line == record_line[n])
+            sent_at[n] = sent_log[i].cycle;
+        if (sent_at[n] < 0)
+          unsent++;
+      end
+      if (unsent == 0)
+        break;
+    end
+    wait_lanes();
+    wait_quiet(60);
+
+    // delays and load
+    worst = -1;
+    worst_round = 0;
+    late = 0;
+    window_requests = 0;
+    foreach (record_line[n]) begin
+      closed_at[n] = -1;
+      foreach (accept_log[i])
+        if (accept_log[i].tid == LEADER1 && accept_log[i].line == closing_line[n])
+          closed_at[n] = accept_log[i].cycle;
+      if (closed_at[n] < 0) begin
+        fail($sformatf("bench: the miss that closes record R of round %0d was not accepted", n));
+        continue;
+      end
+      delay = sent_at[n] >= 0 ? sent_at[n] - closed_at[n] : cycle - closed_at[n];
+      if (delay > worst) begin
+        worst = delay;
+        worst_round = n;
+      end
+      if (delay > WAKE_BOUND)
+        late++;
+      window_requests += request_cycles(sent_from, closed_at[n], closed_at[n] + WAKE_BOUND);
+    end
+    log_accepts = 0;
+    accept_log.delete();
+    note($sformatf("wake under fetches: requests in %0d of the %0d cycles after the closing misses; R sent at most %0d cycles after its closing miss (round %0d); %0d of %0d rounds over %0d",
+                   window_requests, ROUNDS * WAKE_BOUND, worst, worst_round, late, ROUNDS, WAKE_BOUND));
+    $display("FIGURE wake_resume_cycles_max %0d", worst);
+    if (100 * window_requests < REQUEST_PERCENT * ROUNDS * WAKE_BOUND)
+      fail($sformatf("wake under fetches: requests in only %0d of the %0d cycles after the closing misses, expected at least %0d%%",
+                     window_requests, ROUNDS * WAKE_BOUND, REQUEST_PERCENT));
+    if (late > 0)
+      fail($sformatf("a stream that reaches the newest record resumes within 20 cycles after its part logs the next record: thread %0d sent record R's line %h in cycle %0d, %0d cycles after the miss that closed R in cycle %0d (round %0d, bound %0d); %0d of %0d rounds late",
+                     WAIT_TID, record_line[worst_round], sent_at[worst_round], worst, closed_at[worst_round], worst_round,
+                     WAKE_BOUND, late, ROUNDS));
+    u_rx0.latency_min = 2;
+    u_rx1.latency_min = 2;
+  endtask
+
+  // LAPPED STREAM UNDER FETCHES IN EVERY CYCLE
+  // Rule (plan, Lag estimator): slot 0 visits the next context in round-robin order over all 64, so
+  // each valid context is visited at least every 256 cycles, and the visit frees a context whose
+  // lag reaches the part size.
+  // Thread 6's stream runs to 16 lines ahead in part 1 and stops. Leader 5 then logs records in
+  // part 1, one a cycle, until the lap is LAP_MISSES misses away. The busy streams of
+  // wake_under_fetches are held and released under the same load (first uses on both lanes and a
+  // recovering miss in every fourth cycle on lane 1). LEAD_IN cycles into the load, the last misses,
+  // one a cycle on lane 0, take part 1 past thread 6's stream by the part size. STAT_FREED is read
+  // back to back from the lap on. Bound, in cycles from the cycle in which the bench logs the
+  // record that overtakes the stream to the request of a read that must show the free:
+  //   5    the block's log count follows the bench's through the intake, filter and logger registers
+  //   256  the sweep of slot 0 comes back to the stream within 64 contexts x 4 cycles
+  //   3    visit update to free event, statistics event register, STAT_FREED counter
+  //   3    margin for where the lap watch and the read request fall within their cycles
+  // The read samples the counter after its request, so a read asked later than the bound that still
+  // shows no free fails, whatever the register port's latency. The figure is the cycle in which the
+  // first read that shows the free returns, less the lap cycle, so it can exceed the free's delay
+  // by one read (about 30 cycles).
+  //
+  // With a record a cycle on lane 0 for the whole load, the sweep steps in the cycles of slot 0
+  // without a fetch, and a log write that refuses a fetch's bank read makes such cycles. The outcome
+  // then depends on where the sweep stands at the lap. On the RTL of 44daa80:
+  // - Threads 1 to 4 at records 5, 245, 485 and 725, lane 1 as in wake_under_fetches, thread 6 at
+  //   records 3 to 10 of part 1 in eight trials: the first read that showed the free was asked 26
+  //   or 27 cycles after the lap in two trials and 709 to 714 cycles after it in the other six.
+  // - The five busy streams, held and released, with first uses alone on lane 1: asked 333 and
+  //   1,136 cycles after the lap in two trials.
+  // With only the last LAP_MISSES records logged under the load, nearly every cycle after the lap
+  // has a request. The case still runs TRIALS times, with the busy streams TRIAL_SHIFT records
+  // further on in each trial, because where the sweep stands at the lap is not under the bench's
+  // control.
+  //
+  // Precondition: requests at the ports in at least REQUEST_PERCENT of the cycles from the lap to
+  // the return of the first read that shows the free, or to the first read asked after the bound,
+  // as in wake_under_fetches.
+  task automatic lapped_under_fetches();
+    localparam int LEADER1         = 5;
+    localparam int IDLE_TID        = 6;
+    localparam int PART0           = 1000;
+    localparam int PART1           = 40;
+    localparam int TRIALS          = 2;
+    localparam int TRIAL_SHIFT     = 3;
+    localparam int LAP_MISSES      = 3;
+    localparam int LEAD_IN         = 100;   // load cycles before the last misses
+    localparam int LOAD            = 1500;
+    localparam int FREE_BOUND      = 5 + 256 + 3 + 3;
+    localparam int REQUEST_PERCENT = 70;
+    int          busy_record[5];
+    logic [39:0] bases[$];
+    int          idle_record;
+    int          lap_count;
+    int          early_misses;
+    int          load_start;
+    int          lapped_at;
+    int          freed_at;
+    int          asked_at;
+    int          late_ask;
+    int          sent_from;
+    int          window_end;
+    int          window_requests;
+    int          delay;
+    int          worst;
+    bit          load_done;
+    logic [7:0]  lap_region;
+    logic [31:0] freed_before;
+    logic [31:0] drops_before;
+    logic [31:0] value;
+
+    worst = -1;
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      set_leader(0, LEADER1, 1);
+      u_rx0.latency_min = 1;
+      u_rx1.latency_min = 1;
+      foreach (sent_queue[t])
+        sent_queue[t].delete();
+      bases.delete();
+      one_line_history(8'h93 + 8'(2 * trial), PART0, PART1, bases);
+      lap_region = 8'h94 + 8'(2 * trial);
+
+      // thread 6 runs to 16 lines ahead and stops
+      idle_record = held_record(bases, PART0 + 3);
+      trailer_miss(IDLE_TID, bases[idle_record]);
+      wait_quiet(40);
+      if (sent_queue[IDLE_TID].size() != DIST_LIMIT)
+        fail($sformatf("bench: thread %0d sent %0d lines from record %0d of part 1, expected %0d", IDLE_TID,
+                       sent_queue[IDLE_TID].size(), idle_record - PART0, DIST_LIMIT));
+      // The stream has read records p to p + 16, so the lap comes at count p + 17 + 1,024 of part 1.
+      lap_count = idle_record - PART0 + 1 + DIST_LIMIT + 1024;
+
+      busy_record = '{5, 75, 145, 215, 285};
+      foreach (busy_record[b])
+        busy_record[b] += TRIAL_SHIFT * trial;
+      start_busy_streams(bases, busy_record);
+
+      // Part 1 up to LAP_MISSES misses short of the lap. The last of these records closes when it
+      // has been idle for 64 cycles.
+      early_misses = lap_count - LAP_MISSES + 1 - model.log_count[1];
+      for (int m = 0; m < early_misses; m++)
+        push(0, line_at(lap_region, 1 + m, 0), LEADER1);
+      wait_lanes();
+      wait_quiet(80);
+      if (model.log_count[1] != lap_count - LAP_MISSES + 1)
+        fail($sformatf("bench: part 1 holds %0d records before the load, expected %0d", model.log_count[1],
+                       lap_count - LAP_MISSES + 1));
+
+      hold_busy_streams();
+      reg_read(REG_FREED, freed_before);
+      reg_read(REG_LOG_DROPS, drops_before);
+      reg_write(REG_CTRL, 32'h1);
+      model.enable = 1;
+
+      // the load, with the last misses of the lap on lane 0 after LEAD_IN cycles
+      sent_from = sent_log.size();
+      load_start = cycle;
+      lapped_at = -1;
+      load_done = 0;
+      fork
+        for (int c = 0; c < LOAD && !load_done; c++) begin
+          @(posedge core_clk);
+          if (c >= LEAD_IN && c < LEAD_IN + LAP_MISSES)
+            push(0, line_at(lap_region, 1 + early_misses + c - LEAD_IN, 0), LEADER1);
+          else
+            load_use(0);
+          load_lane1();
+        end
+        while (lapped_at < 0 && cycle - load_start < LOAD) begin
+          @(negedge core_clk);
+          if (model.log_count[1] >= lap_count)
+            lapped_at = cycle;
+        end
+      join_none
+
+      // Reads go on after the bound and after the load, so that a late free is still measured.
+      freed_at = -1;
+      late_ask = -1;
+      window_end = -1;
+      while (freed_at < 0 && cycle - load_start < LOAD + 1000) begin
+        asked_at = cycle;
+        reg_read(REG_FREED, value);
+        if (value != freed_before)
+          freed_at = cycle;
+        else if (late_ask < 0 && lapped_at >= 0 && asked_at - lapped_at > FREE_BOUND)
+          late_ask = asked_at;
+        if (window_end < 0 && late_ask >= 0)
+          window_end = late_ask;
+        else if (window_end < 0 && freed_at >= 0)
+          window_end = freed_at;
+      end
+      load_done = 1;
+      wait_lanes();
+      wait_quiet(60);
+      if (lapped_at < 0) begin
+        fail($sformatf("bench: part 1 did not overtake thread 6's stream in trial %0d", trial));
+        continue;
+      end
+
+      // checks
+      window_requests = request_cycles(sent_from, lapped_at, window_end);
+      delay = freed_at >= 0 ? freed_at - lapped_at : cycle - lapped_at;
+      note($sformatf("lapped under fetches, trial %0d: part 1 overtook thread %0d's stream in cycle %0d; the first read that shows the free returned in cycle %0d (%0d cycles); requests in %0d of the %0d cycles from the lap",
+                     trial, IDLE_TID, lapped_at, freed_at, delay, window_requests, window_end - lapped_at));
+      if (delay > worst)
+        worst = delay;
+      if (100 * window_requests < REQUEST_PERCENT * (window_end - lapped_at))
+        fail($sformatf("lapped under fetches, trial %0d: requests in only %0d of the %0d cycles from the lap, expected at least %0d%%",
+                       trial, window_requests, window_end - lapped_at, REQUEST_PERCENT));
+      if (late_ask >= 0)
+        fail($sformatf("slot 0 visits every valid context at least every 256 cycles, and the visit frees a context whose lag reaches the part size: thread %0d's stream, overtaken by part 1 in cycle %0d, was not freed at a read asked in cycle %0d (%0d cycles, bound %0d); the first read that shows the free returned in cycle %0d (%0d cycles), trial %0d",
+                       IDLE_TID, lapped_at, late_ask, late_ask - lapped_at, FREE_BOUND, freed_at, delay, trial));
+      expect_reg(REG_LOG_DROPS, drops_before, "bench: log drops while part 1 overtook thread 6's stream, which move the lap");
+      expect_reg(REG_FREED, freed_before + 1, $sformatf("lapped under fetches, trial %0d: streams freed", trial));
+    end
+    $display("FIGURE lapped_free_cycles_max %0d", worst);
+    u_rx0.latency_min = 2;
+    u_rx1.latency_min = 2;
   endtask
 
   // REGPORT
