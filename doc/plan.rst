@@ -220,14 +220,16 @@ An event carries the context's generation. It is counted only if it matches the 
 
 A first use of thread ``t`` is charged to the lowest slot of ``t`` whose page tag equals the line's page tag, else to ``t``'s current context, else it is lost and counted.
 
-Visits. Each cycle the estimator reads word B of one context and writes it back in the next cycle. Cycles are taken in frames of four:
+Visits. Each cycle the estimator reads word B of one context and, for a full visit, writes it back in the next cycle. Cycles are taken in frames of four:
 
-- slot 0 visits the next context in round-robin order over all 64, so each valid context is visited at least every 256 cycles;
-- slot 1 visits the next context with pending events, round-robin;
-- slots 2 and 3 visit the head of the open queue, else a context with pending events.
+- Slot 0: the sweep pointer steps once in every frame, round-robin over all 64 contexts. When the pointer's context is valid, slot 0 is kept from fetches and checks that context for a lap: the visit frees the context when its lag has reached the part size, and takes no events and writes nothing. So each valid context is checked at least every 256 cycles under any load. An invalid context needs no check, since an open takes a free slot before the victim, and its slot 0 may take a fetch or a full sweep visit.
+- Slots 2 and 3 visit the head of the open queue first.
+- A granted fetch takes the visit of any slot that these leave free, so the fetching context is visited in the next cycle.
+- A slot of 1 to 3 with no fetch and no open visits the next context with pending events, round-robin, else the sweep's context.
+- A *waiting* context has pending events and is not runnable, so no fetch of its own visits it: a stopped, recovered or woken stream, or one whose records have ended. When waiting contexts exist and no slot has visited a context with pending events for 3 cycles, the next slot of 1 to 3 is kept from fetches and visits a waiting context, round-robin over the waiting contexts. So waiting contexts are visited under any load, and a woken stream resumes within 20 cycles while fetches are granted in nearly every cycle.
 
-A granted fetch takes the visit of its cycle, in any slot, so the fetching context is visited in the next cycle. A fetch is not granted while the open queue holds an entry in slots 2 and 3.
-A visit takes the accumulators of its context and clears them in the same cycle. Events of that cycle count towards the next visit.
+The lap check takes no events because a full visit of a stream whose record has just ended would start its next record before the first uses of the next cycles are counted, with a smaller room: in the ``virus`` run a full visit in slot 0 gave 1.998 prefetches per cycle, the lap check 2.000 (run ``build/signoff_b36``).
+A full visit takes the accumulators of its context and clears them in the same cycle. Events of that cycle count towards the next visit.
 Back-to-back visits of one context take the previous result by bypass instead of the macro's read data.
 
 The update, in one cycle:
@@ -267,7 +269,7 @@ Bounds of the accumulators:
 - ``rel`` is 5 bits. Releases never exceed the lines counted in ``dist``: at most 16 after an open, and 24 with two records in flight (a second fetch starts below 16 and adds 9), so at most 25 between visits.
 - ``use`` is 5 bits and saturates at 31. Since ``base + 9 * res - rel`` is at most 25, any count of 25 or more gives ``dist = 0``, so saturation changes no counter. It can only undercount usefulness, which needs more than 31 first uses of one stream between two visits.
 
-RTL assertions check the ``rel`` and ``flight`` bounds, that ``dist`` never exceeds 16 with no record in flight and 25 with some, that a fetch's visit follows it and finds every other record of the stream ended, that a ``reached`` record leaves none in flight, and that a cut leaves lines of its record.
+RTL assertions check the ``rel`` and ``flight`` bounds, that ``dist`` never exceeds 16 with no record in flight and 25 with some, that a fetch's visit follows it and finds every other record of the stream ended, that a ``reached`` record leaves none in flight, that a cut leaves lines of its record, that slot 0 checks a valid sweep context (``sweep_visit``), that a kept slot visits a waiting context (``wait_visit``), and that a closed per-context clock gate holds exactly what the flops would load (``state_hold``).
 
 First-use attribution errors. The interface carries no stream tag. A first use is charged wrongly when two streams of one thread last sent lines in pages with equal low 12 page bits, or when the stream that sent the line has since sent a line in another page and no other stream matches, so the current stream is charged. The counter clamps at 0, and a demand miss recovers a stream left stopped.
 
@@ -517,7 +519,7 @@ Survivors left
 Tests of the RTL repairs
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each repair of the frozen RTL (section RTL freeze) has a test section in an existing run. The first three sections were run on the RTL of commit ``4d8d6c4`` with only the repaired files put back, and failed there. The last three were run on the RTL of commit ``a3f2fc0`` (the first repair of the distance counter) and failed there. All pass on the frozen RTL.
+Each repair of the frozen RTL (section RTL freeze) has a test section in an existing run. The first three sections were run on the RTL of commit ``4d8d6c4`` with only the repaired files put back, and failed there. The next three were run on the RTL of commit ``a3f2fc0`` (the first repair of the distance counter) and failed there. The two sections of the visit-slot repair were run on the RTL of commit ``44daa80`` (release 1.4) and failed there. All pass on the frozen RTL.
 
 .. list-table::
    :header-rows: 1
@@ -538,12 +540,21 @@ Each repair of the frozen RTL (section RTL freeze) has a test section in an exis
    * - ``use_after_stop`` (``distance``)
      - Leader 0 logs 600 one-line records, then 700 nine-line records. Thread 1's one-line stream runs to 16 lines ahead and stops, and threads 2 to 7 each run a nine-line stream to 16. In 16 rounds thread 1 is taken to 7 lines ahead while lane 1 carries a first use of threads 2 to 7 in every cycle; in the cycle after thread 1's 16th line leaves, the bench sends one first use of thread 1. Any line of thread 1 sent after it reached 16 and before it fell below 8 fails.
      - On ``a3f2fc0``: ``thread 1 sent line 4d00005ec0 with 15 lines ahead, after its stream reached 16 lines ahead and before it fell below 8``, in 6 of 16 rounds.
+   * - ``use_after_stop`` for thread 5 in slot 1 (``distance``)
+     - The same 16 rounds for thread 5, whose one-line stream opens slot 1 (context 41) behind a stream in slot 0 that waits at the newest record; the bench fails if the model does not place the stream in slot 1.
+     - Written for mutant 92 of the default seed on the frozen RTL (``acc_reached[41]`` stuck at 0), which survived run ``build/signoff_rtl15``. With that change by hand: ``thread 5 sent line 4d00007280 with 15 lines ahead, after its stream reached 16 lines ahead and before it fell below 8``, in 8 of 16 rounds.
    * - ``two_leader_load`` (``contention``)
      - Two leaders (0 and 5) log records of 9 and 8 lines; threads 1 to 4 start one stream each. For 2,100 cycles lane 0 carries a leader miss every cycle, and lane 1 carries for thread ``1 + (c / 4) mod 4``: a re-synchronisation 6 records ahead when ``c mod 64 = 32``, else a miss that recovers a stopped stream when ``c mod 4 = 0``, else a first use of the oldest unused line of threads 1 to 4 in turn. Receivers free each entry one cycle after its request. The run fails below 1.95 requests per cycle over cycles 100 to 2,100, and when a thread has more than 16 lines ahead counted at the ports since its last recovering miss (the count starts past the next record of the part, since lines queued before the miss are not counted by the block).
      - On ``a3f2fc0``: ``0.971 requests per cycle in cycles 100 to 2100, expected at least 1.95``. The RTL of ``4d8d6c4`` gives 2.000 and fails the 16-line count (24 lines ahead). The planted fault ``s2_no_reservation`` fails the 16-line count.
    * - ``lapped_under_traffic`` and ``lapped_under_events`` (``contention``)
      - Both channels must send in at least 90% of the cycles while the log overtakes the idle stream, the load with which the run catches the planted fault ``s3_no_visit_frames``.
      - On ``a3f2fc0``: ``both channels sent in only 1076 of 1262 cycles`` (85.3%) and ``1038 of 1186`` (87.5%).
+   * - ``wake_under_fetches`` (``contention``)
+     - Leader 0 logs 1,000 one-line records and leader 5 then 40. Thread 6's stream replays part 1 and waits at its newest record. Threads 1 to 4 and 7 start streams in part 0, are held with ``CTRL.enable`` at 0 until all are runnable, and are released together, so fetches are granted in nearly every cycle. Then 30 rounds of 100 cycles: leader 5 closes a new record R at the start of each round, lane 0 carries first uses of the busy threads, and lane 1 a recovering miss in every fourth cycle and first uses otherwise; after each round thread 6 uses its lines. R's line must leave within 40 cycles of the miss that closed it (resume within 20 cycles of R's write). The case also needs requests in at least 70% of the cycles. Five busy streams, not four, and the common release are needed to reach the load: with four streams released one by one every R left within 28 cycles on ``44daa80``.
+     - On ``44daa80``: ``thread 6 sent record R's line 9200000340 in cycle 36614, 2480 cycles after the miss that closed R in cycle 34134 (round 6, bound 40); 30 of 30 rounds late``, with requests in 1,198 of 1,200 cycles. On the frozen RTL the worst delay is 26 cycles.
+   * - ``lapped_under_fetches`` (``contention``)
+     - Thread 6's stream in part 1 runs to 16 lines ahead and stops. Part 1 is logged up to 3 misses short of the lap, and under the load of ``wake_under_fetches`` the last 3 misses overtake the stream. ``STAT_FREED``, read every 16 cycles, must show the free within 267 cycles of the lap (5 to the log count, 256 for the sweep, 3 to the register, 3 of margin), with requests in at least 70% of the cycles. Two trials, the second with the busy streams 3 records further on.
+     - On ``44daa80``: ``thread 6's stream, overtaken by part 1 in cycle 40943, was not freed at a read asked in cycle 41221 (278 cycles, bound 267); the first read that shows the free returned in cycle 42561 (1618 cycles)``, and the same in trial 1 (1,618 cycles), with requests in every cycle. On the frozen RTL the first reads that show the free return 317 and 241 cycles after the lap, and no read asked after the bound misses it.
    * - ``again_per_context`` (``contexts``)
      - Thread 3 holds stopped streams in slots 0 to 6 while thread 1's stream replays records of 1 and 9 lines in turn and cuts a 9-line record on lane 0 in each round. Slot 6 (context 30) then resumes and must read its next record.
      - Written for mutant 24 of the default seed (``end_hit[0][30]`` inverted in the set term of the ``again`` flag), which survived run ``build/signoff_rtl13``: the mutated RTL sends lines of record 0 for thread 3. Not run on ``a3f2fc0``, whose flag logic differs.
@@ -735,7 +746,7 @@ The index keeps 512 round-robin bits and two queues in flops.
 Each step of ``FILTER_DEPTH`` is worth about 620 cells over both filters, not 380, because ASAP7 has no flop with an enable and each entry is compared twice a cycle.
 The block is over the planned size at every allowed depth, so ``FILTER_DEPTH`` is set to 16, the depth nearest to about 50,000 cells. No function was cut or added to reach a size.
 At depth 16 the RTL of ``4d8d6c4`` (releases 1.0 and 1.1) gave 61,106 cells after synthesis, that of ``a3f2fc0`` 68,162 (run 10), and that of release 1.3 (``7b1b5f9``) 64,495 (``1_synth`` of the release 1.3 build, ``runs/release1_3.rst``). The repairs of the distance counter add 64 ``again`` flags, a 2-bit record-end count and a ``reached`` flag per context, and the lanes' cut logic.
-The frozen RTL (``44daa80``) gives 61,064 cells and 15,045.9 um2 with the macros (``1_synth`` of the release 1.4 build). It has the behaviour of ``7b1b5f9`` and a different structure in three modules, each proved equivalent to its ``7b1b5f9`` version (section RTL freeze). The cells are saved in these structures:
+The RTL of release 1.4 (``44daa80``) gives 61,064 cells and 15,045.9 um2 with the macros (``1_synth`` of the release 1.4 build). It has the behaviour of ``7b1b5f9`` and a different structure in three modules, each proved equivalent to its ``7b1b5f9`` version (section RTL freeze). The cells are saved in these structures:
 
 - A first use selects the 8 page tags of its thread and compares those, instead of comparing all 64 tags and then selecting the thread's 8 results.
 - An open clears its context's accumulators at their registers, instead of gating each increment with the open.
@@ -743,11 +754,18 @@ The frozen RTL (``44daa80``) gives 61,064 cells and 15,045.9 um2 with the macros
 
 Each issue lane takes its cut and reached flags from the record's line count against skip plus room, and the register file reads its statistics by AND-OR on the decoded index.
 
+The frozen RTL (``e48f095``) gives 62,300 cells and 15,160.8 um2 with the macros (``1_synth`` of the release 1.5 build, ``runs/release1_5.rst``), 1,236 cells more than ``44daa80``. A generic Yosys synthesis of the lag estimator alone (``synth``, no mapping) gives 24,411 cells at ``44daa80``, 24,545 with the per-context clock gates (``7549c78``; the wrapper counts as no cell there) and 25,061 with the visit-slot repair: the waiting-context vector, its round-robin choice and the sweep's valid check. The mapped netlist adds the 64 gates themselves. The gates are for power: 1,152 flops that loaded in every cycle now load only in cycles with an event of their context.
+
 After layout and the ECO, release 1.4 has 60,961 standard cells and 8,526.2 um2 of them (``runs/release1_4.rst``), against 60,251 cells and 8,384.7 um2 in release 1.1 and 63,914 cells and 8,789.9 um2 in release 1.3. The difference to release 1.1 is in the 231 flops of the repairs and in 783 more setup and electrical repair cells; the logic cells are 307 fewer.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``44daa80``, the RTL of release 1.4. It is the RTL of release 1.3 (commit ``7b1b5f9``) with fewer cells: ``ipf_lag_est``, ``ipf_issue_lane`` and ``ipf_regfile`` have a new structure (section Size), and ``make rtl-equiv`` (``scripts/rtl_equiv.sh``) proves each of them sequentially equivalent to its ``7b1b5f9`` version with Yosys (``equiv_make``, ``equiv_simple`` and ``equiv_induct`` over 2 steps, every output and state register matched by name): 5,495, 1,112 and 664 points proven and none unproven. ``make rtl-equiv-tests`` shows the proof failing, with 832 points unproven, on a copy of the lag estimator whose open does not clear the accumulators. The proof models the clock-gate wrapper as a plain clock and compares the gates' enables by name; the bench, coverage and mutant runs cover the gated registers.
-Against the RTL of releases 1.0 and 1.1 (commit ``4d8d6c4``) it repairs three faults: a register access repeated by a core reset, a request in the first cycle of BIST, and a distance counter that stopped streams of short records at 8 lines ahead. Against the first repair of the distance counter (commit ``a3f2fc0``, RTL of the release 1.2 build, not signed off) it repairs three more: a stream that reached 16 lines ahead fetched again after a first use that came before its next update, a sustained load gave about one prefetch per cycle instead of two, and 12 flops per context that the first repair added. Each repair has a test of its own (section Tests of the RTL repairs).
+The RTL is frozen at commit ``e48f095``. It is the RTL of release 1.4 (commit ``44daa80``) with two changes, both in ``ipf_lag_est``:
+
+- Commit ``7549c78`` puts each context's accumulators, wake, waiting, page-valid and part flops (18 a context, 1,152 in all) behind a clock gate of their own, opened by reset and by the context's events, to cut the clock power of these flops, which otherwise load in every cycle. The next value is formed in full, and the assertion ``state_hold`` checks in every bench cycle that a closed gate holds exactly what the flops would load; the planted fault ``state_gate_no_use1`` (the gate misses a first use on lane 1) stops the ``smoke`` run on it. ``make rtl-equiv`` proves the module at ``7549c78`` sequentially equivalent to its ``44daa80`` version: 6,253 points proven and none unproven.
+- Commit ``e48f095`` repairs the visit choice (section Lag estimator, Visits). In ``44daa80`` a granted fetch took the visit of its cycle ahead of the sweep and the pending round robin, so with a fetch in nearly every cycle a stream waiting at the newest record resumed up to thousands of cycles late and a lapped stream was freed late. The repair changes the behaviour, so it has no equivalence proof; it has the tests ``wake_under_fetches`` and ``lapped_under_fetches`` (section Tests of the RTL repairs).
+
+``make rtl-equiv`` (``scripts/rtl_equiv.sh``) also proves the earlier structure-only changes sequentially equivalent with Yosys (``equiv_make``, ``equiv_simple`` and ``equiv_induct`` over 2 steps, every output and state register matched by name): ``ipf_issue_lane`` and ``ipf_regfile`` of the frozen RTL against their ``7b1b5f9`` versions (1,112 and 664 points), and ``ipf_lag_est`` of ``44daa80`` against ``7b1b5f9`` (5,495 points). ``make rtl-equiv-tests`` shows the proof failing, with 832 points unproven, on a copy of the gated lag estimator whose open does not clear the accumulators. The proof models the clock-gate wrapper as a plain clock and compares the gates' enables by name; ``state_hold`` and the bench, coverage and mutant runs cover the gates themselves. Run ``build/rtl_equiv`` of commit ``e48f095`` and later: every proof passed.
+The RTL of release 1.3 (``7b1b5f9``), and so the frozen RTL, repairs three faults against the RTL of releases 1.0 and 1.1 (commit ``4d8d6c4``): a register access repeated by a core reset, a request in the first cycle of BIST, and a distance counter that stopped streams of short records at 8 lines ahead. Against the first repair of the distance counter (commit ``a3f2fc0``, RTL of the release 1.2 build, not signed off) it repairs three more: a stream that reached 16 lines ahead fetched again after a first use that came before its next update, a sustained load gave about one prefetch per cycle instead of two, and 12 flops per context that the first repair added. Each repair has a test of its own (section Tests of the RTL repairs).
 A later RTL change needs a reason from a report, a review or a failing test, named in its commit message.

@@ -613,6 +613,10 @@
 
     use_after_stop();
     check_stats("distance, first use after the stop", 0);
+
+    // the same for thread 5 in slot 1 (context 41)
+    use_after_stop(5, 1);
+    check_stats("distance, first use after the stop in slot 1", 0);
   endtask
 
   // The index replaces the ways of a set in turn, so a base line's entry stays while fewer than
@@ -626,43 +630,56 @@
   endfunction
 
   // FIRST USE IN THE CYCLE AFTER A STREAM REACHES 16 LINES AHEAD
-  // Thread 1 replays records of one line, so it fetches one record at a time and sends a line about
-  // every 10 cycles. Threads 2 to 7 replay records of nine lines, and from the first round on lane 1
-  // carries a first use of one of them in every cycle, so their contexts have events in every cycle.
-  // Each round takes thread 1 down to 7 lines ahead with first uses on lane 0, and its stream
+  // Thread TID replays records of one line, so it fetches one record at a time and sends a line about
+  // every 10 cycles. The six threads other than TID and leader 0 replay records of nine lines, and
+  // from the first round on lane 1 carries a first use of one of them in every cycle, so their
+  // contexts have events in every cycle.
+  // Each round takes thread TID down to 7 lines ahead with first uses on lane 0, and its stream
   // resumes. In the cycle after the line that takes it back to 16 leaves, the driver sends one
   // first use of it, which leaves 15 ahead. The stream has stopped at 16, so it must send nothing
-  // until fewer than 8 lines are ahead. The driver counts lines sent minus first uses of thread 1
+  // until fewer than 8 lines are ahead. The driver counts lines sent minus first uses of thread TID
   // and fails on every line sent between reaching 16 and falling below 8.
   // Whether the block misses the stop depends on where the stream's last line falls in the
   // estimator's four-cycle frame and visit order, so each round waits 5 cycles longer than the one
   // before, from 96 cycles. A missed stop sends its extra line about 8 cycles after the use.
+  // Thread 1 runs in the slot that the block chooses after the slot sweeps. With SECOND_SLOT set,
+  // the core is reset and thread TID first opens a stream in slot 0 at a filler logged last. That
+  // stream waits at the newest record and sends nothing, so the one-line stream opens in slot 1,
+  // context 8 * TID + 1. Each context has its own reached flag, so thread 5's case checks the flag
+  // of context 41.
   localparam int STOP_ROUNDS = 16;
   localparam int STOP_WATCH  = 96;
 
+  int          load_threads[6];
   int          load_turn;
 
-  // one cycle with a first use of threads 2 to 7 in turn on lane 1
+  // one cycle with a first use of the loaded threads in turn on lane 1
   task automatic loaded_use_cycle();
     logic [39:0] line;
     if (lane_q1.size() == 0)
       for (int n = 0; n < 6; n++) begin
         load_turn = (load_turn + 1) % 6;
-        if (oldest_unused(2 + load_turn, line)) begin
-          push(1, line, 2 + load_turn, 1);
+        if (oldest_unused(load_threads[load_turn], line)) begin
+          push(1, line, load_threads[load_turn], 1);
           break;
         end
       end
     @(negedge core_clk);
   endtask
 
-  task automatic use_after_stop();
-    localparam int TID       = 1;
+  // The model predicts a look-up only in an index set that has held at most 4 tags since its reset.
+  function automatic bit lookup_known(logic [39:0] line);
+    return !model.exact || !model.set_unsure.exists(int'(hash_set(line)));
+  endfunction
+
+  task automatic use_after_stop(int tid = 1, bit second_slot = 0);
     localparam int ONE_LINE  = 600;
     localparam int NINE_LINE = 700;
     localparam int SPACING   = 100;  // records between the loaded streams' starts
     logic [39:0] bases[$];
     logic [39:0] line;
+    logic [39:0] newest;
+    string       name;
     int          page;
     int          lane;
     int          first;
@@ -671,7 +688,23 @@
     int          breaks_before;
     int          stops_before;
     int          breaking_rounds;
+    int          loaded;
 
+    name = second_slot ? $sformatf("one-line stream of thread %0d in slot 1", tid) : "one-line stream";
+    loaded = 0;
+    for (int t = 1; t < 8; t++)
+      if (t != tid) begin
+        load_threads[loaded] = t;
+        loaded++;
+      end
+
+    // empty slots, and a model that follows the opens
+    if (second_slot) begin
+      core_reset();
+      wait_open();
+      respond = '{default: 0};
+      model.exact = 1;
+    end
     set_leader(0, 0, 0);
     u_rx0.latency_min = 1;
     u_rx1.latency_min = 1;
@@ -701,29 +734,54 @@
       page++;
     end
     wait_lanes();
+
+    // A filler is the only record of its index set, so the model predicts its look-up.
+    if (second_slot) begin
+      newest = filler_line();
+      push(0, newest, 0);
+      wait_lanes();
+    end
     wait_quiet(80);
     flush_filter(18);
     wait_quiet(40);
 
-    // thread 1 on a one-line record that leaves room for the rounds
+    // slot 0 at the newest record, with no line to send
+    if (second_slot) begin
+      trailer_miss(tid, newest);
+      wait_quiet(40);
+      model.check_quiet($sformatf("thread %0d slot 0 at the newest record", tid));
+      if (model.current[tid] == null || model.current[tid].slot != 0)
+        fail($sformatf("bench: thread %0d's stream at the newest record did not open in slot 0", tid));
+    end
+
+    // thread TID on a one-line record that leaves room for the rounds
     first = -1;
     for (int r = 300; r < 450 && first < 0; r++)
-      if (index_holds(bases, r))
+      if (index_holds(bases, r) && lookup_known(bases[r]))
         first = r;
     if (first < 0) begin
-      fail("bench: the index holds none of one-line records 300 to 449");
+      fail("bench: the index holds none of one-line records 300 to 449 with a look-up that the model predicts");
       return;
     end
-    start_watch(TID);
+    start_watch(tid);
     stop_seen = 0;
-    stop_tid = TID;
+    stop_tid = tid;
     breaks_before = stop_breaks;
     stops_before = stop_count;
-    trailer_miss(TID, bases[first]);
-    wait_stopped(TID, 2000, "one-line stream");
-    expect_ahead(TID, DIST_LIMIT, "one-line stream after its start");
+    trailer_miss(tid, bases[first]);
 
-    // threads 2 to 7, 100 nine-line records apart, each to 16 ahead
+    // The case checks context 8 * TID + 1 only if the stream is there. The rounds run loose, since
+    // the model may charge a first use in the cycle of a page-tag change to either stream.
+    if (second_slot) begin
+      if (model.current[tid] == null || model.current[tid].slot != 1)
+        fail($sformatf("bench: thread %0d's one-line stream at record %0d did not open in slot 1 (context %0d)", tid,
+                       first, 8 * tid + 1));
+      model.exact = 0;
+    end
+    wait_stopped(tid, 2000, name);
+    expect_ahead(tid, DIST_LIMIT, $sformatf("%s after its start", name));
+
+    // the loaded threads, 100 nine-line records apart, each to 16 ahead
     for (int k = 0; k < 6; k++) begin
       position = -1;
       for (int r = k * SPACING; r < (k + 1) * SPACING && position < 0; r++)
@@ -734,11 +792,12 @@
                        (k + 1) * SPACING - 1));
         continue;
       end
-      sends_of[2 + k] = 0;
-      uses_of[2 + k] = 0;
-      trailer_miss(2 + k, bases[position], k % 2);
+      sends_of[load_threads[k]] = 0;
+      uses_of[load_threads[k]] = 0;
+      trailer_miss(load_threads[k], bases[position], k % 2);
       wait_quiet(40);
-      expect_ahead(2 + k, DIST_LIMIT, $sformatf("nine-line stream of thread %0d after its start", 2 + k));
+      expect_ahead(load_threads[k], DIST_LIMIT, $sformatf("nine-line stream of thread %0d after its start",
+                                                          load_threads[k]));
     end
 
     // rounds: first uses down to 7 ahead, the resume to 16, one first use in the next cycle
@@ -748,12 +807,12 @@
       int breaks_at_round;
       breaks_at_round = stop_breaks;
       use_at_stop = 1;
-      while (sends_of[TID] - uses_of[TID] >= DIST_RESUME) begin
+      while (sends_of[tid] - uses_of[tid] >= DIST_RESUME) begin
         if (lane_q0.size() == 0) begin
-          if (oldest_unused(TID, line))
-            push(0, line, TID, 1);
+          if (oldest_unused(tid, line))
+            push(0, line, tid, 1);
           else begin
-            fail($sformatf("bench: thread %0d has no unused line in round %0d", TID, round));
+            fail($sformatf("bench: thread %0d has no unused line in round %0d", tid, round));
             break;
           end
         end
@@ -765,12 +824,12 @@
         waited++;
       end
       if (!stop_seen)
-        fail($sformatf("one-line stream, round %0d: thread %0d did not reach %0d lines ahead within %0d cycles after falling below %0d",
-                       round, TID, DIST_LIMIT, 2 * RESUME_SPAN, DIST_RESUME));
+        fail($sformatf("%s, round %0d: thread %0d did not reach %0d lines ahead within %0d cycles after falling below %0d",
+                       name, round, tid, DIST_LIMIT, 2 * RESUME_SPAN, DIST_RESUME));
       for (int c = 0; c < STOP_WATCH + 5 * round; c++)
         loaded_use_cycle();
-      note($sformatf("one-line stream, round %0d: back at 16 lines ahead %0d cycles after falling below 8, %0d lines sent after the first use at 16",
-                     round, waited, stop_breaks - breaks_at_round));
+      note($sformatf("%s, round %0d: back at 16 lines ahead %0d cycles after falling below 8, %0d lines sent after the first use at 16",
+                     name, round, waited, stop_breaks - breaks_at_round));
       if (stop_breaks != breaks_at_round)
         breaking_rounds++;
     end
@@ -781,8 +840,8 @@
     wait_quiet(60);
     u_rx0.latency_min = 2;
     u_rx1.latency_min = 2;
-    note($sformatf("one-line stream: %0d rounds, %0d stops at 16 lines ahead, %0d rounds with lines sent after 16 and before falling below 8, %0d such lines, at most %0d lines ahead",
-                   STOP_ROUNDS, stop_count - stops_before, breaking_rounds, stop_breaks - breaks_before, watch_max));
+    note($sformatf("%s: %0d rounds, %0d stops at 16 lines ahead, %0d rounds with lines sent after 16 and before falling below 8, %0d such lines, at most %0d lines ahead",
+                   name, STOP_ROUNDS, stop_count - stops_before, breaking_rounds, stop_breaks - breaks_before, watch_max));
   endtask
 
   // STREAM OF RECORDS OF ANY SIZE
