@@ -356,14 +356,14 @@ module ipf_lag_est
     end
   end
 
-  // The accumulator flops are in PER-CONTEXT STATE below, behind their context's clock gate.
+  // The accumulator flops are in PER-CONTEXT STATE below, behind their thread's clock gate.
 
   // READ AGAIN
   // A record cut at the distance limit is read again by the stream's next fetch, from the
   // first line that the cut read did not keep (context word A keeps the record, word B the
-  // lines the cut read covered). A cut
-  // record end sets the flag of its context. The fetch that reads the record again clears it,
-  // and an open clears it. A record that can be cut is the only one of its stream in flight.
+  // lines the cut read covered). A cut record end sets the flag of its context. The fetch that
+  // reads the record again clears it, and an open clears it. A record that can be cut is the
+  // only one of its stream in flight.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       again <= '0;
@@ -872,16 +872,66 @@ module ipf_lag_est
 
   assign wait_new = v1_live & (lag == 13'd0) & ~v1_ctx_again & ~stop_new & landed;
 
-  // PER-CONTEXT STATE
+  // STATE CLOCK GATES
   // A context's accumulators, wake, waiting, page-valid and part flops change only on an event
-  // of that context, so they share a clock gate opened by those events and by reset. The next
-  // value is formed in full, so a closed gate holds exactly what the flops would load
+  // of that context. The flops of a thread's 8 contexts share a clock gate, opened by reset and
+  // by any event whose context belongs to the thread. Each event is matched on its context's
+  // thread bits, before its generation check, so the gate may open for an event that is then
+  // dropped. One gate per thread, not per context, keeps the gates few on the clock tree.
+  logic [CTX-1:0]     wake_set;
+  logic [THREADS-1:0] thread_en;
+  logic [THREADS-1:0] thread_clk;
+
+  always_comb begin
+    for (int c = 0; c < CTX; c++) begin
+      wake_set[c] = waiting[c] & grew[ctx_part[c]];
+    end
+  end
+
+  for (genvar t = 0; t < THREADS; t++) begin : g_thread_gate
+    logic [3:0] rel_here;
+    logic [1:0] use_here;
+    logic [1:0] rec_here;
+    logic [1:0] fill_here;
+    logic       visit_here;
+    logic       open_here;
+
+    always_comb begin
+      for (int i = 0; i < 4; i++) begin
+        rel_here[i] = rel_event[i] & (rel_event_ctx[i][5:3] == TID_W'(t));
+      end
+      for (int k = 0; k < 2; k++) begin
+        use_here[k]  = use_q_valid[k] & (use_q_ctx[k][5:3] == TID_W'(t));
+        rec_here[k]  = recover_valid[k] & (recover_ctx[k][5:3] == TID_W'(t));
+        fill_here[k] = fill_valid[k] & (fill_ctx[k][5:3] == TID_W'(t));
+      end
+    end
+
+    assign visit_here = take & (v1_ctx[5:3] == TID_W'(t));
+    assign open_here  = open_q_valid & (open_q.ctx[5:3] == TID_W'(t));
+
+    assign thread_en[t] = ~rst_n
+                        | open_here
+                        | visit_here
+                        | (|rel_here)
+                        | (|use_here)
+                        | (|rec_here)
+                        | (|fill_here)
+                        | (|wake_set[t*SLOTS +: SLOTS]);
+
+    ipf_clkgate u_clkgate (
+      .clk     (clk),
+      .enable  (thread_en[t]),
+      .test_en (test_en),
+      .gclk    (thread_clk[t])
+    );
+  end
+
+  // PER-CONTEXT STATE
+  // The next value is formed in full, so a closed gate holds exactly what the flops would load
   // (check state_hold). An open clears the accumulators and drops the events of its cycle. The
   // use count saturates at 31; any count of 25 or more already takes the distance to 0.
   for (genvar c = 0; c < CTX; c++) begin : g_state
-    logic       state_en;
-    logic       state_clk;
-    logic       wake_set;
     logic [1:0] end_d;
     logic       reached_d;
     logic       rec_d;
@@ -891,30 +941,6 @@ module ipf_lag_est
     logic       wake_d;
     logic       page_valid_d;
     logic       part_d;
-
-    assign wake_set = waiting[c] & grew[ctx_part[c]];
-    assign state_en = ~rst_n
-                    | open_q_hit[c]
-                    | take_hit[c]
-                    | rel_hit[0][c]
-                    | rel_hit[1][c]
-                    | rel_hit[2][c]
-                    | rel_hit[3][c]
-                    | end_hit[0][c]
-                    | end_hit[1][c]
-                    | use_q_hit[0][c]
-                    | use_q_hit[1][c]
-                    | rec_set[c]
-                    | fill_hit[0][c]
-                    | fill_hit[1][c]
-                    | wake_set;
-
-    ipf_clkgate u_clkgate (
-      .clk     (clk),
-      .enable  (state_en),
-      .test_en (test_en),
-      .gclk    (state_clk)
-    );
 
     always_comb begin
       if (!rst_n || open_q_hit[c]) begin
@@ -941,13 +967,13 @@ module ipf_lag_est
       end else begin
         rec_d        = (acc_rec[c] & ~acc_clear[c]) | rec_set[c];
         waiting_d    = take_hit[c] ? wait_new : waiting[c];
-        wake_d       = (wake[c] & ~acc_clear[c]) | wake_set;
+        wake_d       = (wake[c] & ~acc_clear[c]) | wake_set[c];
         page_valid_d = (fill_hit[0][c] | fill_hit[1][c]) | (page_valid[c] & ~open_q_hit[c]);
         part_d       = open_q_hit[c] ? open_q_part : ctx_part[c];
       end
     end
 
-    always_ff @(posedge state_clk) begin
+    always_ff @(posedge thread_clk[c / SLOTS]) begin
       acc_end[c]     <= end_d;
       acc_reached[c] <= reached_d;
       acc_rec[c]     <= rec_d;
@@ -960,7 +986,7 @@ module ipf_lag_est
     end
 
     // With the gate closed the flops hold, so their next value must equal their value.
-    state_hold: assert property (@(posedge clk) state_en
+    state_hold: assert property (@(posedge clk) thread_en[c / SLOTS]
                                  || ({end_d, reached_d, rec_d, rel_d, use_d, waiting_d, wake_d, page_valid_d, part_d}
                                      == {acc_end[c], acc_reached[c], acc_rec[c], acc_rel[c], acc_use[c], waiting[c],
                                          wake[c], page_valid[c], ctx_part[c]}));

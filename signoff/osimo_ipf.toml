@@ -214,7 +214,7 @@ name = "latency_hit_delay"
 patch = "tests/cases/faults/latency_hit_delay.patch"
 fails = "bench:run/test=latency"
 
-# Per-context clock gate of the lag estimator: a first use on lane 1 does not open it, so the
+# Thread clock gate of the lag estimator state: a first use on lane 1 does not open it, so the
 # state_hold assertion stops the run
 [[fault]]
 name = "state_gate_no_use1"
