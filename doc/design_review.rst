@@ -113,8 +113,8 @@ Second review
    * - S3
      - Opens and resyncs every cycle keep the estimator from visiting a stopped stream whose first uses overflow a 4-bit count. With two prefetches a cycle the round robin never runs, and an idle stream goes unvisited while its 12-bit lag wraps.
      - high
-     - Visits run in frames of four cycles with a fixed round-robin slot and a fixed pending-event slot. Opens wait in a 4-entry queue served by the other two slots. Accumulator widths follow the visit bound.
-     - ``contention`` and ``contexts`` runs. RTL assertions on the accumulator bounds. Planted fault: ``s3_no_visit_frames``, caught by the ``contention`` run. Its case ``lapped_under_events`` carries a first use or a miss of a busy stream on lane 1 in every cycle, so some context has events pending in every cycle, while lane 0 logs a record a cycle until well past the lap of an idle stopped stream. The frames bound the free at 267 cycles after the bench logs the overtaking record: 5 to the block's log count, 256 for the sweep to come back to the stream (64 contexts, one sweep slot in every 4 cycles), 3 to ``STAT_FREED`` and 3 of margin. A ``STAT_FREED`` read asked later than that must show the free. In run ``build/so_s3_ci`` the read showed it 199 cycles after the lap. In the faults check of run ``build/so_s3_faults`` a read asked 275 cycles after the lap still showed none, and the free showed only after lane 1's events had ended, in a read that returned 505 cycles after the lap. The older cases still pass with the fault. ``lapped_under_traffic`` (77 cycles without the fault, 154 with it, in the same runs) ends its traffic soon after the lap. In ``visit_under_starts`` the stopped stream's own first uses make it pending, so it resumed 74 cycles after its last first use with and without the fault. Opens cannot arrive in every cycle for long (48 index hits gave 9 opens or resyncs there), so the stopped-stream half of the case is not separated by this fault.
+     - Visits run in frames of four cycles. Slot 0 steps a round-robin sweep pointer in every frame and, when the pointer's context is valid, is kept from fetches for a lap check of that context. Opens wait in a 4-entry queue served by slots 2 and 3. Waiting contexts (pending events, not runnable) take free slots, and a slot of 1 to 3 is kept from fetches for them when none has been visited for 3 cycles. Accumulator widths follow the visit bound.
+     - ``contention`` and ``contexts`` runs; the ``contention`` cases ``wake_under_fetches`` and ``lapped_under_fetches`` hold fetches in nearly every cycle. RTL assertions on the accumulator bounds and on the kept slots (``sweep_visit``, ``wait_visit``). Planted fault: ``s3_no_visit_frames``, caught by the ``contention`` run. Its case ``lapped_under_events`` carries a first use or a miss of a busy stream on lane 1 in every cycle, so some context has events pending in every cycle, while lane 0 logs a record a cycle until well past the lap of an idle stopped stream. The frames bound the free at 267 cycles after the bench logs the overtaking record: 5 to the block's log count, 256 for the sweep to come back to the stream (64 contexts, one sweep slot in every 4 cycles), 3 to ``STAT_FREED`` and 3 of margin. A ``STAT_FREED`` read asked later than that must show the free. In run ``build/so_s3_ci`` the read showed it 199 cycles after the lap. In the faults check of run ``build/so_s3_faults`` a read asked 275 cycles after the lap still showed none, and the free showed only after lane 1's events had ended, in a read that returned 505 cycles after the lap. The older cases still pass with the fault. ``lapped_under_traffic`` (77 cycles without the fault, 154 with it, in the same runs) ends its traffic soon after the lap. In ``visit_under_starts`` the stopped stream's own first uses make it pending, so it resumed 74 cycles after its last first use with and without the fault. Opens cannot arrive in every cycle for long (48 index hits gave 9 opens or resyncs there), so the stopped-stream half of the case is not separated by this fault.
    * - S4
      - The reset synchroniser clears asynchronously, and ready and valid fall a few picoseconds before the neighbour's clock edge. The neighbour, not reset, can take a partial transfer.
      - high

@@ -754,18 +754,19 @@ The RTL of release 1.4 (``44daa80``) gives 61,064 cells and 15,045.9 um2 with th
 
 Each issue lane takes its cut and reached flags from the record's line count against skip plus room, and the register file reads its statistics by AND-OR on the decoded index.
 
-The frozen RTL (``e48f095``) gives 62,300 cells and 15,160.8 um2 with the macros (``1_synth`` of the release 1.5 build, ``runs/release1_5.rst``), 1,236 cells more than ``44daa80``. A generic Yosys synthesis of the lag estimator alone (``synth``, no mapping) gives 24,411 cells at ``44daa80``, 24,545 with the per-context clock gates (``7549c78``; the wrapper counts as no cell there) and 25,061 with the visit-slot repair: the waiting-context vector, its round-robin choice and the sweep's valid check. The mapped netlist adds the 64 gates themselves. The gates are for power: 1,152 flops that loaded in every cycle now load only in cycles with an event of their context.
+The frozen RTL (``c7f1cb1``) gives 61,627 cells and 15,085.7 um2 with the macros (``1_synth`` of the release 1.5 build, ``runs/release1_5.rst``), 563 cells more than ``44daa80`` and 521 more than release 1.1's RTL. A generic Yosys synthesis of the lag estimator alone (``synth``, no mapping, the clock-gate wrapper counted as no cell) gives 24,411 cells at ``44daa80``, 24,545 with the per-context gate enables (``7549c78``), 25,061 with the visit-slot repair (``e48f095``: the waiting-context vector, its round-robin choice and the sweep's valid check) and 25,053 with the gates grouped by thread (``c7f1cb1``). The mapped netlist adds the 8 gates. With one gate per context (``e48f095``) synthesis gave 62,300 cells. The gates are for power: 1,152 flops that loaded in every cycle now load only in cycles with an event of their thread.
 
 After layout and the ECO, release 1.4 has 60,961 standard cells and 8,526.2 um2 of them (``runs/release1_4.rst``), against 60,251 cells and 8,384.7 um2 in release 1.1 and 63,914 cells and 8,789.9 um2 in release 1.3. The difference to release 1.1 is in the 231 flops of the repairs and in 783 more setup and electrical repair cells; the logic cells are 307 fewer.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``e48f095``. It is the RTL of release 1.4 (commit ``44daa80``) with two changes, both in ``ipf_lag_est``:
+The RTL is frozen at commit ``c7f1cb1``. It is the RTL of release 1.4 (commit ``44daa80``) with three changes, all in ``ipf_lag_est``:
 
-- Commit ``7549c78`` puts each context's accumulators, wake, waiting, page-valid and part flops (18 a context, 1,152 in all) behind a clock gate of their own, opened by reset and by the context's events, to cut the clock power of these flops, which otherwise load in every cycle. The next value is formed in full, and the assertion ``state_hold`` checks in every bench cycle that a closed gate holds exactly what the flops would load; the planted fault ``state_gate_no_use1`` (the gate misses a first use on lane 1) stops the ``smoke`` run on it. ``make rtl-equiv`` proves the module at ``7549c78`` sequentially equivalent to its ``44daa80`` version: 6,253 points proven and none unproven.
+- Commit ``7549c78`` puts each context's accumulators, wake, waiting, page-valid and part flops (18 a context, 1,152 in all) behind a clock gate, opened by reset and by the context's events, to cut the clock power of these flops, which otherwise load in every cycle. The next value is formed in full, and the assertion ``state_hold`` checks in every bench cycle that a closed gate holds exactly what the flops would load; the planted fault ``state_gate_no_use1`` (the gate misses a first use on lane 1) stops the ``smoke`` run on it. ``make rtl-equiv`` proves the module at ``7549c78`` sequentially equivalent to its ``44daa80`` version: 6,253 points proven and none unproven.
 - Commit ``e48f095`` repairs the visit choice (section Lag estimator, Visits). In ``44daa80`` a granted fetch took the visit of its cycle ahead of the sweep and the pending round robin, so with a fetch in nearly every cycle a stream waiting at the newest record resumed up to thousands of cycles late and a lapped stream was freed late. The repair changes the behaviour, so it has no equivalence proof; it has the tests ``wake_under_fetches`` and ``lapped_under_fetches`` (section Tests of the RTL repairs).
+- Commit ``c7f1cb1`` groups the clock gates of ``7549c78`` by thread: one gate for the flops of a thread's 8 contexts, opened by reset and by any event whose context belongs to the thread, matched on the context's thread bits before the generation check. The 64 gates of ``7549c78`` took the gated branch of the clock tree one buffer level deeper: at the tree stage of the first release 1.5 build (``e48f095``) flops arrived from 274.3 to 353.7 ps at SS, against 276.5 to 313.8 ps in release 1.4, past the 30 ps skew and 300 ps insertion limits (``runs/release1_5.rst``). In the bench's ``workload`` run a thread's gate is open in 25% of the cycles, where a context's events come in 9.5%. ``make rtl-equiv`` proves the module at ``c7f1cb1`` sequentially equivalent to its ``e48f095`` version: 7,606 points proven and none unproven.
 
-``make rtl-equiv`` (``scripts/rtl_equiv.sh``) also proves the earlier structure-only changes sequentially equivalent with Yosys (``equiv_make``, ``equiv_simple`` and ``equiv_induct`` over 2 steps, every output and state register matched by name): ``ipf_issue_lane`` and ``ipf_regfile`` of the frozen RTL against their ``7b1b5f9`` versions (1,112 and 664 points), and ``ipf_lag_est`` of ``44daa80`` against ``7b1b5f9`` (5,495 points). ``make rtl-equiv-tests`` shows the proof failing, with 832 points unproven, on a copy of the gated lag estimator whose open does not clear the accumulators. The proof models the clock-gate wrapper as a plain clock and compares the gates' enables by name; ``state_hold`` and the bench, coverage and mutant runs cover the gates themselves. Run ``build/rtl_equiv`` of commit ``e48f095`` and later: every proof passed.
+``make rtl-equiv`` (``scripts/rtl_equiv.sh``) also proves the earlier structure-only changes sequentially equivalent with Yosys (``equiv_make``, ``equiv_simple`` and ``equiv_induct`` over 2 steps, every output and state register matched by name): ``ipf_issue_lane`` and ``ipf_regfile`` of the frozen RTL against their ``7b1b5f9`` versions (1,112 and 664 points), and ``ipf_lag_est`` of ``44daa80`` against ``7b1b5f9`` (5,495 points). ``make rtl-equiv-tests`` shows the proof failing, with 832 points unproven, on a copy of the gated lag estimator whose open does not clear the accumulators. The proof models the clock-gate wrapper as a plain clock and compares the gates' enables by name; ``state_hold`` and the bench, coverage and mutant runs cover the gates themselves. ``make rtl-equiv`` at ``c7f1cb1``: every proof passed.
 The RTL of release 1.3 (``7b1b5f9``), and so the frozen RTL, repairs three faults against the RTL of releases 1.0 and 1.1 (commit ``4d8d6c4``): a register access repeated by a core reset, a request in the first cycle of BIST, and a distance counter that stopped streams of short records at 8 lines ahead. Against the first repair of the distance counter (commit ``a3f2fc0``, RTL of the release 1.2 build, not signed off) it repairs three more: a stream that reached 16 lines ahead fetched again after a first use that came before its next update, a sustained load gave about one prefetch per cycle instead of two, and 12 flops per context that the first repair added. Each repair has a test of its own (section Tests of the RTL repairs).
 A later RTL change needs a reason from a report, a review or a failing test, named in its commit message.
