@@ -569,6 +569,8 @@ In the two lap cases of the ``contention`` run, one event in 32 on lane 1 is a f
 The planted fault ``r6_clear_pass_no_write`` (a clear pass that writes nothing) was caught only by the ``dist_bound`` assertion, which now allows 25 lines while a record is in flight; the checkerboard left in word B reads as two records in flight on contexts that are not valid, so every bench run passed with it. The ``mbist`` run now looks up, after BIST, a line of thread 2 in index set 0x05 with tag 0x55555, where the checkerboard background leaves a valid entry in every odd set. With the fault ``STAT_INDEX_HITS`` read 3 against the model's 2.
 
 Run ``build/signoff_rtl14`` (``signoff run --only lock,design,bench,coverage,mutants`` on the frozen RTL ``44daa80``, default seed): every bench run passed with the figures of ``7b1b5f9``; 99.8% of lines and 99.6% of branches covered; 28 of 30 mutants caught over all modules and 20 of 20 in control logic. The survivors were #19 (table above) and #26, for which ``duplicates_at_generation`` was written. Run ``build/signoff_rtl14b`` (the same checks at ``9112cf8``): every check passed; 29 of 30 mutants caught over all modules and 20 of 20 in control logic; #19 survives.
+Run ``build/signoff_rtl15`` (the same checks on the RTL of ``e48f095`` with the bench of ``c165782``): every check passed; 99.8% of lines and 99.6% of branches covered; 29 of 30 mutants caught over all modules and 19 of 20 in control logic. The survivors were #19 and #92 (``acc_reached[41]`` stuck at 0), for which ``use_after_stop`` runs a second time for thread 5 in slot 1. The continuous-integration run on a clean clone of ``5a9b89e`` (frozen RTL ``c7f1cb1``, ``.ci/run`` with 4 threads, 2,120 s, passed): 99.8% of lines and 99.6% of branches covered; 28 of 30 mutants caught over all modules and 20 of 20 in control logic. The survivors were #19 and #30 (bit 7 of context 51's page tag inverted in the first-use attribution), which the RTL change drew anew.
+Run ``build/signoff_faults15`` (``signoff run --only faults`` on ``c7f1cb1``): the 16 bench faults are caught, ``state_gate_no_use1`` and the redrawn ``s3_no_visit_frames`` among them (the latter by the ``wait_visit`` assertion in the ``contention`` run). The two macro faults need the final netlist (``gatesim:final``) and fail there without one; they run with ``make release``.
 Run ``build/signoff_rtl13`` (``signoff run --only lock,design,bench,coverage,mutants,rtl,levels,goals`` on commit ``7b1b5f9``, default seed): every bench run passed; the ``virus`` run sends 2.000 prefetches per cycle (2,000 requests in its 1,000-cycle window) and ``two_leader_load`` 2.000; 99.8% of lines and 99.6% of branches covered; 28 of 30 mutants caught over all modules and 20 of 20 in control logic. The survivors were seed 0 #19 (table above) and #24, for which ``again_per_context`` was written. ``rtl`` and ``goals`` could not run there without a layout (no ``6_final.odb``, no die area). Run ``build/signoff_rtl13b`` (the same checks but ``rtl``, ``levels`` and ``goals``, at ``fd5606b``): 29 of 30 mutants caught over all modules and 20 of 20 in control logic; #19 survives.
 
 Floorplan
