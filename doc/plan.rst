@@ -549,6 +549,9 @@ Each repair of the frozen RTL (section RTL freeze) has a test section in an exis
    * - ``lapped_under_traffic`` and ``lapped_under_events`` (``contention``)
      - Both channels must send in at least 90% of the cycles while the log overtakes the idle stream, the load with which the run catches the planted fault ``s3_no_visit_frames``.
      - On ``a3f2fc0``: ``both channels sent in only 1076 of 1262 cycles`` (85.3%) and ``1038 of 1186`` (87.5%).
+   * - ``use_charge_by_page`` (``contexts``)
+     - Thread 6 opens streams in slots 0 to 4, each stopped at 16 lines ahead with its last line in its own page; slot 4 is the current stream, and its page differs from slot 3's (context 51) only in page-tag bit 7. Four probes, slot 3 then slot 4, on lane 0 then lane 1: nine first uses in the target slot's page must take that slot from 16 to 7 lines ahead, and it must then send exactly nine lines in its page, with nothing else sent. The bench fails if the model does not hold the streams in those slots.
+     - Written for mutant 30 of the default seed on the frozen RTL (bit 7 of context 51's page tag inverted in lane 0's first-use attribution), which survived the continuous-integration run on ``5a9b89e``. With that bit inverted by hand: ``thread 6 slot 3 (context 51): 9 first uses of its page on lane 0 take it from 16 to 7 lines ahead, so it must send 9 lines in its page and nothing else may be sent, but 0 lines went out in its page, 9 in slot 4's page and 0 elsewhere``, and the same in the other three probes.
    * - ``wake_under_fetches`` (``contention``)
      - Leader 0 logs 1,000 one-line records and leader 5 then 40. Thread 6's stream replays part 1 and waits at its newest record. Threads 1 to 4 and 7 start streams in part 0, are held with ``CTRL.enable`` at 0 until all are runnable, and are released together, so fetches are granted in nearly every cycle. Then 30 rounds of 100 cycles: leader 5 closes a new record R at the start of each round, lane 0 carries first uses of the busy threads, and lane 1 a recovering miss in every fourth cycle and first uses otherwise; after each round thread 6 uses its lines. R's line must leave within 40 cycles of the miss that closed it (resume within 20 cycles of R's write). The case also needs requests in at least 70% of the cycles. Five busy streams, not four, and the common release are needed to reach the load: with four streams released one by one every R left within 28 cycles on ``44daa80``.
      - On ``44daa80``: ``thread 6 sent record R's line 9200000340 in cycle 36614, 2480 cycles after the miss that closed R in cycle 34134 (round 6, bound 40); 30 of 30 rounds late``, with requests in 1,198 of 1,200 cycles. On the frozen RTL the worst delay is 26 cycles.
@@ -569,7 +572,7 @@ In the two lap cases of the ``contention`` run, one event in 32 on lane 1 is a f
 The planted fault ``r6_clear_pass_no_write`` (a clear pass that writes nothing) was caught only by the ``dist_bound`` assertion, which now allows 25 lines while a record is in flight; the checkerboard left in word B reads as two records in flight on contexts that are not valid, so every bench run passed with it. The ``mbist`` run now looks up, after BIST, a line of thread 2 in index set 0x05 with tag 0x55555, where the checkerboard background leaves a valid entry in every odd set. With the fault ``STAT_INDEX_HITS`` read 3 against the model's 2.
 
 Run ``build/signoff_rtl14`` (``signoff run --only lock,design,bench,coverage,mutants`` on the frozen RTL ``44daa80``, default seed): every bench run passed with the figures of ``7b1b5f9``; 99.8% of lines and 99.6% of branches covered; 28 of 30 mutants caught over all modules and 20 of 20 in control logic. The survivors were #19 (table above) and #26, for which ``duplicates_at_generation`` was written. Run ``build/signoff_rtl14b`` (the same checks at ``9112cf8``): every check passed; 29 of 30 mutants caught over all modules and 20 of 20 in control logic; #19 survives.
-Run ``build/signoff_rtl15`` (the same checks on the RTL of ``e48f095`` with the bench of ``c165782``): every check passed; 99.8% of lines and 99.6% of branches covered; 29 of 30 mutants caught over all modules and 19 of 20 in control logic. The survivors were #19 and #92 (``acc_reached[41]`` stuck at 0), for which ``use_after_stop`` runs a second time for thread 5 in slot 1. The continuous-integration run on a clean clone of ``5a9b89e`` (frozen RTL ``c7f1cb1``, ``.ci/run`` with 4 threads, 2,120 s, passed): 99.8% of lines and 99.6% of branches covered; 28 of 30 mutants caught over all modules and 20 of 20 in control logic. The survivors were #19 and #30 (bit 7 of context 51's page tag inverted in the first-use attribution), which the RTL change drew anew.
+Run ``build/signoff_rtl15`` (the same checks on the RTL of ``e48f095`` with the bench of ``c165782``): every check passed; 99.8% of lines and 99.6% of branches covered; 29 of 30 mutants caught over all modules and 19 of 20 in control logic. The survivors were #19 and #92 (``acc_reached[41]`` stuck at 0), for which ``use_after_stop`` runs a second time for thread 5 in slot 1. The continuous-integration run on a clean clone of ``5a9b89e`` (frozen RTL ``c7f1cb1``, ``.ci/run`` with 4 threads, 2,120 s, passed): 99.8% of lines and 99.6% of branches covered; 28 of 30 mutants caught over all modules and 20 of 20 in control logic. The survivors were #19 and #30 (bit 7 of context 51's page tag inverted in the first-use attribution), which the RTL change drew anew; ``use_charge_by_page`` was written for #30, and a mutant check on the bench with it caught 29 of 30 and 20 of 20 (survivor #19).
 Run ``build/signoff_faults15`` (``signoff run --only faults`` on ``c7f1cb1``): the 16 bench faults are caught, ``state_gate_no_use1`` and the redrawn ``s3_no_visit_frames`` among them (the latter by the ``wait_visit`` assertion in the ``contention`` run). The two macro faults need the final netlist (``gatesim:final``) and fail there without one; they run with ``make release``.
 Run ``build/signoff_rtl13`` (``signoff run --only lock,design,bench,coverage,mutants,rtl,levels,goals`` on commit ``7b1b5f9``, default seed): every bench run passed; the ``virus`` run sends 2.000 prefetches per cycle (2,000 requests in its 1,000-cycle window) and ``two_leader_load`` 2.000; 99.8% of lines and 99.6% of branches covered; 28 of 30 mutants caught over all modules and 20 of 20 in control logic. The survivors were seed 0 #19 (table above) and #24, for which ``again_per_context`` was written. ``rtl`` and ``goals`` could not run there without a layout (no ``6_final.odb``, no die area). Run ``build/signoff_rtl13b`` (the same checks but ``rtl``, ``levels`` and ``goals``, at ``fd5606b``): 29 of 30 mutants caught over all modules and 20 of 20 in control logic; #19 survives.
 

@@ -1341,6 +1341,9 @@
     wait_quiet(60);
     check_stats("contexts, runnable victim", 0);
     again_per_context();
+
+    // first uses of thread 6 charged to slot 3 (context 51), below its current stream
+    use_charge_by_page(6, 3);
   endtask
 
   // READ-AGAIN FLAG OF ONE CONTEXT
@@ -1476,6 +1479,112 @@
       fail($sformatf("after a re-synchronisation onto duplicates at generation 7 thread %0d sent %0d lines and other threads %0d, expected %0d and 0",
                      tid, sent_tid, sent_other, DIST_LIMIT));
     check_stats("contexts, duplicates at generation 7", 1);
+  endtask
+
+  // FIRST USES CHARGED BY PAGE BELOW THE CURRENT SLOT
+  // Thread TID opens streams in slots 0 to SLOT + 1, each on a group of seven 9-line records in a
+  // page of its own, the newest group first. Each open also recovers the stopped stream of the slot
+  // below, which replays records 2 and 3 of its group, so every stream stops at 16 lines ahead with
+  // its last line in its own page, and slot SLOT + 1 is the current stream. Slot SLOT + 1's page
+  // differs from slot SLOT's only in page-tag bit 7.
+  // A first use goes to the lowest slot whose page tag matches, else to the current stream. So nine
+  // first uses of lines that slot SLOT sent must take slot SLOT from 16 to 7 lines ahead, and it must
+  // send 9 lines in its page. If they went to the current stream, that stream would send its next
+  // record instead. Nine first uses in slot SLOT + 1's page must then go to that slot and not to slot
+  // SLOT, whose tag then differs from theirs only in bit 7.
+  // Each lane selects and compares the tags on its own, so both probes run on lane 0 and then on
+  // lane 1. The groups hold records for both rounds.
+  localparam int PROBE_USES = 9;
+
+  task automatic use_charge_by_page(int tid, int slot);
+    logic [39:0] group[8];
+    logic [11:0] page[8];
+    ipf_stream   stream;
+    int          last;
+    core_reset();
+    wait_open();
+    model.exact = 1;
+    respond = '{default: 0};
+    set_leader(0, 0, 0);
+    last = slot + 1;
+    for (int s = 0; s <= last; s++) begin
+      page[s] = s == last ? page[slot] ^ 12'h080 : 12'h301 + 12'(s);
+      group[s] = line_at(8'h65, page[s], 0);
+    end
+
+    // Slot LAST's group is logged first. With 12 fillers between groups, each start lies at least 21
+    // records behind the current stream's position, so it opens a slot instead of re-synchronising.
+    for (int s = last; s >= 0; s--) begin
+      for (int r = 0; r < 7; r++)
+        leader_record(0, group[s] + 9 * r, 8'hFF, 0);
+      if (s > 0)
+        fillers(0, 12, 2);
+    end
+    flush_filter();
+    wait_quiet(80);
+
+    for (int s = 0; s <= last; s++) begin
+      trailer_miss(tid, group[s]);
+      wait_quiet(40);
+    end
+    model.check_quiet($sformatf("thread %0d slots 0 to %0d", tid, last));
+
+    // The case needs the stream in context 8 * TID + SLOT, below the current one.
+    if (model.current[tid] == null || model.current[tid].slot != last)
+      fail($sformatf("bench: thread %0d's current stream is not in slot %0d", tid, last));
+    for (int s = 0; s <= last; s++) begin
+      stream = model.slots[8 * tid + s];
+      if (stream == null || !stream.valid || stream.tid != tid || stream.slot != s || !stream.stopped
+          || stream.outstanding != DIST_LIMIT || !stream.has_page || stream.page != page[s])
+        fail($sformatf("bench: thread %0d slot %0d (context %0d) is not stopped at %0d lines ahead in page %h",
+                       tid, s, 8 * tid + s, DIST_LIMIT, page[s]));
+    end
+
+    for (int lane = 0; lane < 2; lane++) begin
+      charge_probe(tid, slot, last, page[slot], page[last], lane);
+      charge_probe(tid, last, slot, page[last], page[slot], lane);
+    end
+    check_stats($sformatf("contexts, first uses charged to thread %0d slot %0d by page", tid, slot), 1);
+  endtask
+
+  // Nine first uses on one lane in the page of slot TARGET, whose stream is stopped at 16 lines ahead.
+  // Only slot TARGET may resume, and it sends 9 lines in its page. Lines in slot OTHER's page show a
+  // resume of OTHER's stream.
+  task automatic charge_probe(int tid, int target, int other, logic [11:0] target_page, logic [11:0] other_page,
+                              int lane);
+    logic [39:0] lines[$];
+    int          from;
+    int          in_target;
+    int          in_other;
+    int          elsewhere;
+    foreach (unused_line[key])
+      if (key[42:40] == 3'(tid) && page_tag(key[39:0]) == target_page && lines.size() < PROBE_USES)
+        lines.push_back(key[39:0]);
+    if (lines.size() != PROBE_USES)
+      fail($sformatf("bench: thread %0d slot %0d has %0d unused lines in its page, expected %0d", tid, target,
+                     lines.size(), PROBE_USES));
+    from = sent_log.size();
+    use_lines(tid, lines, lane);
+    wait_quiet(60);
+    model.check_quiet($sformatf("thread %0d slot %0d after first uses of its page on lane %0d", tid, target, lane));
+    in_target = 0;
+    in_other = 0;
+    elsewhere = 0;
+    for (int i = from; i < sent_log.size(); i++)
+      if (sent_log[i].tid != tid)
+        elsewhere++;
+      else if (page_tag(sent_log[i].line) == target_page)
+        in_target++;
+      else if (page_tag(sent_log[i].line) == other_page)
+        in_other++;
+      else
+        elsewhere++;
+    note($sformatf("thread %0d slot %0d: %0d first uses of its page on lane %0d, then %0d lines sent in its page, %0d in slot %0d's page, %0d elsewhere",
+                   tid, target, lines.size(), lane, in_target, in_other, other, elsewhere));
+    if (in_target != PROBE_USES || in_other != 0 || elsewhere != 0)
+      fail($sformatf("thread %0d slot %0d (context %0d): %0d first uses of its page on lane %0d take it from %0d to %0d lines ahead, so it must send %0d lines in its page and nothing else may be sent, but %0d lines went out in its page, %0d in slot %0d's page and %0d elsewhere",
+                     tid, target, 8 * tid + target, lines.size(), lane, DIST_LIMIT, DIST_LIMIT - PROBE_USES,
+                     PROBE_USES, in_target, in_other, other, elsewhere));
   endtask
 
   // NINTH OPEN OF A THREAD
