@@ -24,7 +24,9 @@ How it is made
   in detailed route.
 - Commit ``c7f1cb1`` groups the gates by thread (8 gates, 76 gate clock pins in all). The clone was brought to
   ``c7f1cb1``, its first ``build/`` was set aside, and ``make eco NUM_CORES=8`` started at 22:41 in an empty
-  ``build/``.
+  ``build/``. After the tree stage the flops arrived from 276.5 to 315.7 ps at SS (release 1.4: 276.5 to 313.8).
+- Detailed route ended at 00:23 with 0 router markers after 5 iterations (55.7 min). The ECO's clock trim then
+  started on the routed database.
 
 Results so far
 --------------
@@ -36,3 +38,31 @@ Results so far
      - Figure
    * - Synthesis (``1_synth``)
      - 61,627 cells, 15,085.7 um2 with the macros (release 1.4: 61,064 and 15,045.9 um2)
+   * - Tree stage (``4_1_cts``, flow view after its repair)
+     - setup +15.25 ps, hold +9.76 ps; 65,834 standard cells, 987 hold buffers
+   * - Global route (``5_1_grt``)
+     - setup +15.7 ps, hold +10.0 ps (flow view); no overflow; 67,044 standard cells with the tap and fill
+       cells, 8,776.3 um2 (release 1.4: +13.2 and +10.0 ps, 66,036 cells)
+   * - Detailed route (``5_2_route``)
+     - 0 router markers; 474,908 um of wire, 762,202 vias (release 1.4: 482,916 um and 768,773 vias after the ECO)
+   * - Routed database (``6_final`` of the base variant, flow view)
+     - setup -8.8 ps, hold +1.4 ps; the ECO repairs these (release 1.4: +2.8 ps setup at this stage)
+   * - Cells of the routed database (``scripts/cell_classes.tcl`` on ``base/6_final.odb``)
+     - 61,963 cells, 8,628.2 um2: logic 47,297, flops 8,118, clock tree 971, hold 1,180, setup and electrical
+       repair 4,397 (release 1.4 at this stage: 60,955 cells, 8,525.2 um2; logic 46,949, flops 8,115, clock 841,
+       hold 968)
+   * - Standard-cell power of the routed database at TT with SPEF (``scripts/power_activity.sh`` and
+       ``scripts/power_ratio.tcl`` on ``base/6_final.odb``, into ``build/power_base``)
+     - workload 15.568 mW (internal 10.108, switching 5.354, leakage 0.105), virus 22.736 mW (13.290, 9.347,
+       0.098), ratio 1.460. Release 1.4 by the same run on its routed database: 16.783 and 23.949 mW; release 1.1
+       after its ECO: 16.425 and 24.048 mW; release 1.1's targets: 15.6 and 23.3 mW.
+
+The picture of the routed database is ``runs/layout_release1_5_routed.png`` (``scripts/write_def.tcl`` and
+``scripts/layout_picture.py``).
+
+Open
+----
+
+- The ECO rounds, ``make signoff`` and ``make release`` of this build have not run to the end. The figures above
+  are of the routed database before the ECO; the sign-off figures come from the ECO database.
+
