@@ -7,7 +7,7 @@ The block is one flat level, `osimo_ipf`, in ASAP7 at 850 MHz, with 12 SRAM macr
 ![Routed layout of the release 1.4 build](runs/layout_release1_4.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the review of the plan is in [doc/design_review.rst](doc/design_review.rst), and the notes for chip integration are in [doc/integration.rst](doc/integration.rst).
-Runs of the flow are recorded in [runs/runs.rst](runs/runs.rst). The latest layout, and the design of record, is release 1.4 ([runs/release1_4.rst](runs/release1_4.rst)), the layout of the frozen RTL `44daa80`, signed off. Release 1.3 ([runs/release1_3.rst](runs/release1_3.rst)), the layout of the RTL `7b1b5f9`, was signed off before it.
+Runs of the flow are recorded in [runs/runs.rst](runs/runs.rst). The design of record is release 1.4 ([runs/release1_4.rst](runs/release1_4.rst)), the layout of the RTL `44daa80`, signed off. Release 1.3 ([runs/release1_3.rst](runs/release1_3.rst)), the layout of the RTL `7b1b5f9`, was signed off before it.
 The RTL is frozen at commit `c7f1cb1` (doc/plan.rst, section RTL freeze). It is release 1.4's RTL (`44daa80`) with two changes in the lag estimator: clock gates on the per-context accumulators and flags, one gate per thread (`7549c78` and `c7f1cb1`, each proved equivalent to the RTL before it by `make rtl-equiv`), to cut the clock power of 1,152 flops that loaded in every cycle; and a repair of the visit slots (`e48f095`): in release 1.4's RTL a fetch in nearly every cycle took every visit, so a stream waiting at the newest record resumed up to 2,480 cycles late and a lapped stream was freed up to 1,618 cycles late (bench cases `wake_under_fetches` and `lapped_under_fetches`, which fail on `44daa80` and pass on the frozen RTL). The RTL of release 1.3, and so the frozen RTL, repairs three faults of the RTL of releases 1.0 and 1.1 (`4d8d6c4`) and three faults of the first repair of the distance counter (`a3f2fc0`), each with a test of its own.
 The layout of the frozen RTL, the release 1.5 build, is in progress ([runs/release1_5.rst](runs/release1_5.rst)); until it is signed off, release 1.4 stays the design of record, with the visit-slot fault of its RTL.
 The build of release 1.4 needed a third ECO round (`296ade2`): after round 2 the clock skew at SS was 31.2 ps, above the 30 ps limit, and one net missed the slew limit by 20.7 ps at SS, which round 2's repair did not see. Round 3 trims the skew by the Vt of 79 leaf clock buffers, with no wire change, and gave that net's driver the next size up.
