@@ -26,7 +26,14 @@ How it is made
   ``c7f1cb1``, its first ``build/`` was set aside, and ``make eco NUM_CORES=8`` started at 22:41 in an empty
   ``build/``. After the tree stage the flops arrived from 276.5 to 315.7 ps at SS (release 1.4: 276.5 to 313.8).
 - Detailed route ended at 00:23 with 0 router markers after 5 iterations (55.7 min). The ECO's clock trim then
-  started on the routed database.
+  started on the routed database: five trim rounds took the core_clk flops from 256.2 to 297.9 ps (skew 41.7 ps)
+  to 270.2 to 294.3 ps (24.1 ps) at SS with 34 clock buffers resized, and Vt recovery gave 795 SLVT cells their
+  LVT twin.
+- ECO round 1 (whole-block route) ended at 01:54 with 0 router markers. In the flow's view: setup -2.08 ps and
+  hold -0.74 ps at slow, hold -7.76 ps at fast before it; setup +3.89 ps, hold +0.01 ps at slow and -2.97 ps at
+  fast after it, with 10 slew misses at slow and 5 at fast for round 2 (release 1.4 after round 1: -23.78 ps
+  setup). Round 2 started at 01:54 and was stopped unfinished at the end of the session; ``make eco`` continues
+  from round 1's saved database (``eco/6_0_eco1.odb``).
 
 Results so far
 --------------
@@ -63,6 +70,6 @@ The picture of the routed database is ``runs/layout_release1_5_routed.png`` (``s
 Open
 ----
 
-- The ECO rounds, ``make signoff`` and ``make release`` of this build have not run to the end. The figures above
+- ECO rounds 2 and 3, ``make signoff`` and ``make release`` of this build have not run. The figures above
   are of the routed database before the ECO; the sign-off figures come from the ECO database.
 

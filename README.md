@@ -14,7 +14,7 @@ The build of release 1.4 needed a third ECO round (`296ade2`): after round 2 the
 
 ## Status
 
-The release 1.5 build, the layout of the frozen RTL `c7f1cb1`, is in progress ([runs/release1_5.rst](runs/release1_5.rst)): it is routed with 0 router markers, and its ECO rounds, `make signoff` and `make release` have not run to the end. Before the ECO its routed database has 61,963 standard cells (8,628.2 um2) and draws 15.568 mW (workload) and 22.736 mW (virus) at TT with SPEF, against 16.783 and 23.949 mW for release 1.4's routed database by the same scripts. Those are not sign-off figures; the table below is release 1.4's.
+The release 1.5 build, the layout of the frozen RTL `c7f1cb1`, is in progress ([runs/release1_5.rst](runs/release1_5.rst)): it is routed with 0 router markers and ECO round 1 is done (0 markers); rounds 2 and 3, `make signoff` and `make release` have not run to the end. Before the ECO its routed database has 61,963 standard cells (8,628.2 um2) and draws 15.568 mW (workload) and 22.736 mW (virus) at TT with SPEF, against 16.783 and 23.949 mW for release 1.4's routed database by the same scripts. Those are not sign-off figures; the table below is release 1.4's.
 
 The design of record is release 1.4, release commit `74c1b51` ([runs/release1_4.rst](runs/release1_4.rst)). **It is signed off**: `make release NUM_CORES=8` at `74c1b51` ended `SIGNOFF PASS osimo_ipf: 30 passed; not applicable: lock, frozen, antenna, levels` under `signoff run --release`, with `rebuilt` 8 of 8, `faults` 18 of 18 and `record` 36 of 36 (3,951 s at 8 threads).
 It was built by `make eco NUM_CORES=8` from a fresh clone of its RTL `44daa80` with an empty `build/`, with the flow of `296ade2` (no router marker; ECO database SHA-256 `be382f67...`). Its views, `runs/signoff.csv`, activity files and layout picture were committed as `74c1b51`, which changes no input of a flow stage, and the release run in the same clone redid no flow stage.
@@ -108,7 +108,7 @@ The release 1.0 column comes from the same scripts on release 1.0's build and fr
 | 1.1 | `cc81c40` | `make release NUM_CORES=8` in a fresh clone, `build/` linked to an empty folder, then `make release NUM_CORES=8` again after the views and the record of that build were committed as `cc81c40` (how and why in the record) | Not signed off under `--release`: the record run (`--record`, every check but `rebuilt` and `faults`) passed 28 checks with none failed; the verdict of the second run's `signoff run --release` was not kept; ECO `6_final.odb` SHA-256 `d98557cb...` | [runs/release1_1.rst](runs/release1_1.rst) |
 | 1.3 | `1b9fd4c` (flow inputs as `7b1b5f9`) | `make eco NUM_CORES=8` in a fresh clone of `7b1b5f9`, `build/` linked to an empty folder, and `signoff run ... --record`; views and record committed as `1b9fd4c`; then `make release NUM_CORES=8` at `1b9fd4c` in the same clone, which redid no flow stage (how in the record) | SIGNOFF PASS under `--release`, 30 passed; lock (no locked limits beside the clone; 2 of 2 in the main checkout), frozen, antenna and levels not applicable; `rebuilt` 8 of 8, `faults` 18 of 18, `record` 36 of 36; release run 4,730 s at 8 threads; ECO `6_final.odb` SHA-256 `24b2528f...` | [runs/release1_3.rst](runs/release1_3.rst) |
 | 1.4 | `74c1b51` (flow inputs as `296ade2`, RTL `44daa80`) | `make eco NUM_CORES=8` in a fresh clone of `44daa80`, `build/` linked to an empty folder, continued at `4b0b273` and `296ade2` (how in the record), and `signoff run ... --record`; views and record committed as `74c1b51`; then `make release NUM_CORES=8` at `74c1b51` in the same clone, which redid no flow stage | SIGNOFF PASS under `--release`, 30 passed; lock (no locked limits beside the clone; 2 of 2 in the main checkout), frozen, antenna and levels not applicable; `rebuilt` 8 of 8, `faults` 18 of 18, `record` 36 of 36; release run 3,951 s at 8 threads; ECO `6_final.odb` SHA-256 `be382f67...` | [runs/release1_4.rst](runs/release1_4.rst) |
-| 1.5 build | `c7f1cb1` (frozen RTL) | `make eco NUM_CORES=8` in a fresh clone of `c7f1cb1`, `build/` linked to an empty folder | In progress: routed, ECO not finished; not signed off | [runs/release1_5.rst](runs/release1_5.rst) |
+| 1.5 build | `c7f1cb1` (frozen RTL) | `make eco NUM_CORES=8` in a fresh clone of `c7f1cb1`, `build/` linked to an empty folder | In progress: routed, ECO round 1 done (0 markers), rounds 2 and 3 not finished; not signed off | [runs/release1_5.rst](runs/release1_5.rst) |
 | 1.2 build | flow of `2c30f8f` (RTL `a3f2fc0`) | `make release NUM_CORES=8 SIGNOFF=true` in run 10's clone, continued from the clock trim after the ECO changes of `71651a5` and `2c30f8f`; then `signoff run ... --record` with every check but `rebuilt` and `faults` | Not signed off: the record run ended SIGNOFF FAIL, 26 passed, `goals` failed (`bench_prefetches_per_cycle` 1.469, at least 2); no `--release` run; views not committed; ECO `6_final.odb` SHA-256 `491f40f6...` | [runs/release1_2.rst](runs/release1_2.rst) |
 
 A release is named by the commit that was built; git tags are not part of the repository.
