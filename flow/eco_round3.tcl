@@ -12,18 +12,29 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 #   does not see. In the same build, round 2's extraction showed 4 load pins of net _015649_ (an INVx1 that
 #   drives 8 loads 127 um away) at 340.7 ps against the 320 ps limit at the slow corner, and its repair_design
 #   found no miss.
+# - Hold. Round 2's repair_timing -hold times the nets around a move that it tries and takes back from their
+#   global routes, and keeps that estimate. In the release 1.5 build it ended with 8 hold buffers elsewhere and no
+#   change on the path to u_hist_b0.u_ram/wd_in[55], which it then read at +4.92 ps; its own extraction after
+#   routing read -3.13 ps at the fast corner, as before the round.
 # This round starts from round 2's database and extraction, in a session of its own.
 # - CLOCK VT TRIM: a leaf clock buffer whose flops all lie late in the window takes its SLVT twin, and one whose
 #   flops all lie early its RVT twin. A twin has the same footprint and pins, so no wire changes.
 # - DRIVER RESIZE: the driver of each net that misses a slew or capacitance limit at any corner takes the
 #   smallest stronger cell of the same function and Vt under which the net has no miss and every pin of a net
 #   with a slew miss stays within 80% of its slew limit (slew_share), since the net is routed again.
-# Then it legalises the resized cells, routes their nets and extracts, as round 2 does.
+# - HOLD BUFFERS: each endpoint whose hold slack at the fast corner in the extraction is below hold_goal gets
+#   BUFx2 RVT buffers in front of its pin, one at a time, until the estimate reaches hold_goal (four at most).
+#   The endpoint must keep setup_floor of setup slack.
+# Then it legalises the resized and new cells, routes their nets and extracts, as round 2 does. The round fails
+# if the extraction then shows a negative setup or hold slack at any corner.
 #   ECO_INPUT   the stem of the starting database and its SPEF (round 2's output)
 #   ECO_OUTPUT  the stem of the database, SDC and SPEF that the round writes
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 set slew_share 0.8
+set hold_goal 2.0
+set setup_floor 50.0
+set hold_limit 4
 utl::info FLW 90 "ECO round 3 from $input.odb to $output.odb."
 
 # ROUTED DATABASE AND ITS EXTRACTION
@@ -114,6 +125,19 @@ proc stronger_cells {master} {
     }
   }
   return [lmap cell [lsort -integer -index 0 $cells] {lindex $cell 1}]
+}
+
+# Each endpoint whose hold slack at the fast corner is below hold_goal ps, as "pin slack" pairs, from the end
+# report of report_checks (lines "pin (cell) required arrival slack (VIOLATED|MET)").
+proc hold_misses {} {
+  set scene [lindex $::env(CORNERS) end]
+  with_output_to_variable text "report_checks -path_delay min -scenes $scene -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $::hold_goal -format end"
+  set misses {}
+  foreach {line pin slack} [regexp -all -inline -line {^(\S+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+) \((?:VIOLATED|MET)\)} $text] {
+    lappend misses [list $pin $slack]
+  }
+  return $misses
 }
 
 proc net_slew_share {net limit} {
@@ -292,7 +316,9 @@ foreach miss [electrical_misses] {
   }
 }
 utl::info FLW 91 "[dict size $limits] nets miss a slew or capacitance limit in the extraction."
-if {[dict size $limits] == 0 && [dict size $vt_changed] == 0} {
+set holds [hold_misses]
+utl::info FLW 110 "[llength $holds] endpoints lie below $hold_goal ps of hold slack at the fast corner in the extraction."
+if {[dict size $limits] == 0 && [dict size $vt_changed] == 0 && [llength $holds] == 0} {
   # Nothing changed: the database, its SDC and its extraction are written on as they are.
   write_db $output.odb
   write_sdc -no_timestamp $output.sdc
@@ -354,10 +380,48 @@ if {$left > 0} {
   utl::error FLW 95 "$left slew or capacitance misses are left after the resize."
 }
 
+# HOLD BUFFERS
+# A buffer goes between the endpoint pin and its net, placed at the pin; the legalisation below moves it to the
+# nearest free site. Its output net is new and short, and the old net keeps its route to the pin's place. The
+# estimate after each buffer times the changed nets without parasitics, so it reads less delay than the route
+# will give; the extraction at the end of the round is the judge.
+set hold_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set hold_count 0
+foreach miss [hold_misses] {
+  lassign $miss name slack
+  set pin [sta::find_pin $name]
+  set setup [get_property $pin slack_max]
+  if {$setup < $setup_floor} {
+    utl::error FLW 111 "$name lies at $slack ps of hold slack, below the goal, and has only $setup ps of setup slack."
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set box [$iterm getBBox]
+  set added 0
+  while {$slack < $hold_goal && $added < $hold_limit} {
+    set net [$iterm getNet]
+    set buffer [odb::dbInst_create $block $hold_master eco_hold_$hold_count]
+    set inner [odb::dbNet_create $block eco_hold_net_$hold_count]
+    $iterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    incr hold_count
+    incr added
+    set slack [get_property $pin slack_min]
+  }
+  utl::info FLW 112 [format "%s: %d hold buffers, hold slack %.2f ps estimated, setup slack %.2f ps before." \
+    $name $added $slack $setup]
+}
+global_connect
+
 # LEGALISATION
-# Cells that this round left as they were are locked, so only resized cells move.
+# Cells that this round left as they were are locked, so only resized and new cells move.
 set held {}
 foreach inst [$block getInsts] {
+  if {![dict exists $routed_insts [$inst getName]]} {
+    continue
+  }
   if {[lindex [dict get $routed_insts [$inst getName]] 0] ne [[$inst getMaster] getName]} {
     continue
   }
@@ -373,11 +437,11 @@ foreach inst $held {
 check_placement -verbose
 
 # CHANGED NETS
-# Every net on a resized or moved cell is routed again.
+# Every net on a resized, moved or new cell is routed again.
 set changed {}
 foreach inst [$block getInsts] {
   set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict get $routed_insts [$inst getName]] eq $state} {
+  if {[dict exists $routed_insts [$inst getName]] && [dict get $routed_insts [$inst getName]] eq $state} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -461,6 +525,15 @@ report_corners after
 set left [llength [electrical_misses]]
 if {$left > 0} {
   utl::error FLW 103 "$left slew or capacitance misses are left in the extraction after ECO round 3."
+}
+foreach corner $::env(CORNERS) {
+  set scene [sta::find_scene $corner]
+  foreach {side kind} {max setup min hold} {
+    set slack [sta::worst_slack_scene $scene $side]
+    if {$slack < 0} {
+      utl::error FLW 113 "The extraction after ECO round 3 reads [sta::format_time $slack 2] ps of $kind slack at the $corner corner."
+    }
+  }
 }
 set spans [lmap {leaf pins} $vt_leaves {vt_span $pins}]
 set earliest [tcl::mathfunc::min {*}[lmap span $spans {lindex $span 0}]]
