@@ -2,13 +2,24 @@ Osimo-IPF integration notes
 ===========================
 
 Osimo-IPF is a flat hard block, ``osimo_ipf``, of 248.4 um x 124.2 um in ASAP7.
-It holds 60,961 standard cells and 12 SRAM macros after routing and the ECO stage, and runs ``core_clk`` at 850 MHz.
+It holds 62,015 standard cells and 12 SRAM macros after routing and the ECO stage, and runs ``core_clk`` at 850 MHz.
 The chip places 16 copies, one for each core cluster, with the miss intake facing the L2 tag pipelines on the west and the prefetch channels facing the L2 fill arbiter on the east.
 What the block does at its ports and registers is in ``interface.rst``. This page covers what the chip integrator needs to place, connect and time it.
 
-The views and figures below come from release 1.4 (``runs/release1_4.rst``), the design of record: the ECO stage's result of ``make eco NUM_CORES=8`` from a fresh clone of its RTL ``44daa80``, with the views, the sign-off record and the activity files committed at the release commit ``74c1b51``, signed off by ``make release NUM_CORES=8`` at that commit; ``views/MANIFEST.csv`` is from that build.
-Releases 1.0 (``runs/release1.rst``, commit ``d50f24e``), 1.1 (``runs/release1_1.rst``, commit ``cc81c40``) and 1.3 (``runs/release1_3.rst``, commit ``1b9fd4c``) have the same ports, constraints, outline and grid; 1.0 and 1.1 have the RTL that release 1.3 repairs, and release 1.4's RTL has the behaviour of release 1.3's. Their figures are in their records.
-After the route, the clock trim resized 34 clock buffers and gave 788 SLVT cells their LVT twin. ECO round 1 added 1 buffer on 1 net and 5 hold buffers and swapped the Vt of 3 cells; round 2 resized 1 cell up and swapped the Vt of 2; round 3 gave 79 leaf clock buffers their RVT (37) or SLVT (42) twin and one driver (``_059424_``) the next size up.
+The views and figures below come from release 1.5 (``runs/release1_5.rst``), the design of record.
+It is the ECO stage's result of ``make eco NUM_CORES=8`` from a fresh clone of its RTL ``c7f1cb1``, continued with the flow of ``02341ba``.
+The views, the sign-off record and the activity files are committed at the release commit ``232e3b5``, and ``views/MANIFEST.csv`` is from that build.
+The record run of that build (``build/signoff_record``) passed 27 checks and failed none. It left the ``rebuilt`` and ``faults`` checks to the release run.
+
+The release run, ``make release NUM_CORES=8`` at ``232e3b5`` in the same clone, redid no flow stage and ended ``SIGNOFF PASS`` under ``signoff run --release`` (30 passed; ``rebuilt`` 8 of 8, ``faults`` 19 of 19, ``record`` 38 of 38), so release 1.5 is signed off.
+
+Releases 1.0 (``runs/release1.rst``, commit ``d50f24e``), 1.1 (``runs/release1_1.rst``, commit ``cc81c40``), 1.3 (``runs/release1_3.rst``, commit ``1b9fd4c``) and 1.4 (``runs/release1_4.rst``, commit ``74c1b51``) have the same ports, constraints, outline and grid.
+Releases 1.0 and 1.1 have the RTL that release 1.3 repairs, and release 1.4's RTL has the behaviour of release 1.3's.
+Release 1.5's RTL repairs the visit slots of the lag estimator and adds clock gates on its per-context state, one gate for each thread (``doc/plan.rst``, section RTL freeze). The figures of the earlier releases are in their records.
+After the route, the clock trim resized 34 clock buffers and gave 795 SLVT cells their LVT twin.
+ECO round 1 added 4 buffers on 2 nets and 36 hold buffers, and swapped the Vt of 9 cells.
+Round 2 added 3 buffers on 2 nets and 8 hold buffers, resized 2 cells up and swapped the Vt of 2.
+Round 3 gave 22 leaf clock buffers their RVT (12) or SLVT (10) twin, one driver (``_062393_``) a larger size (``INVx1`` to ``INVx5``), and one macro input (``u_hist_b0.u_ram/wd_in[55]``) a hold buffer.
 
 Views
 -----
@@ -28,16 +39,16 @@ The layout, the parasitics and the netlists are too large to commit: ``views/MAN
      - Content
      - Source
    * - ``osimo_ipf.gds``
-     - Layout, 101.1 MB. The SRAM macros are instances without layout (``fakeram_256x64``, ``fakeregfile_64x64``).
+     - Layout, 101.0 MB. The SRAM macros are instances without layout (``fakeram_256x64``, ``fakeregfile_64x64``).
      - ``6_final.gds`` of the flow, copied
    * - ``osimo_ipf.lef``
      - Abstract, 50 KB. Signal pins, supply pins and obstructions.
      - ``write_abstract_lef -bloat_occupied_layers`` on ``6_final.odb``
    * - ``osimo_ipf.v``
-     - Netlist for simulation, 7.8 MB. No supply pins, and no fill, decap or tap cells.
+     - Netlist for simulation, 7.7 MB. No supply pins, and no fill, decap or tap cells.
      - ``write_verilog -remove_cells`` on ``6_final.odb``
    * - ``osimo_ipf_lvs.v``
-     - Netlist for LVS, 15.9 MB. Supply pins, and every cell of the layout, fill, decap and tap cells included.
+     - Netlist for LVS, 15.7 MB. Supply pins, and every cell of the layout, fill, decap and tap cells included.
      - ``write_verilog -include_pwr_gnd`` on ``6_final.odb``
    * - ``osimo_ipf_SS.spef``, ``_TT``, ``_FF``
      - Parasitics of every net, 123 MB each, one extraction a corner. The header names the corner.
@@ -46,7 +57,7 @@ The layout, the parasitics and the netlists are too large to commit: ``views/MAN
      - Timing models of the functional mode, 234 KB each.
      - ``write_timing_model``, one corner a session, with the SPEF
    * - ``osimo_ipf_shift_SS.lib``, ``_FF``
-     - Timing models of scan shift, 242 KB each.
+     - Timing models of scan shift, 243 KB (SS) and 242 KB (FF).
      - As above
    * - ``osimo_ipf_func.sdc``, ``osimo_ipf_shift.sdc``
      - Block constraints of each mode, 4.8 MB (func) and 5.7 MB (shift).
@@ -108,12 +119,13 @@ Each bump's 16 um pad lies over three or four straps of its own rail.
 
 The limit of static IR drop is the block's own share. It is 3% at 1.25 times the power-virus power, so 2.4% at virus power, measured from the M9 strap points under each bump's 16 um pad.
 The drop in the bumps, the package and the top-level grid adds to it and must be budgeted by the top level.
-Release 1.4 meets it: 1.40% (9.82 mV) on ``VDD`` and 0.84% (5.88 mV) on ``VSS`` at virus power. The worst ``VDD`` point is a buffer at (120.5, 45.1) um, and the worst ``VSS`` point is over the context macro ``u_ctx_a`` at the north edge.
-At 1.25 times the virus power, the specification's own terms, that is 1.75% (12.27 mV) and 1.05% (7.35 mV) against 3% (21 mV).
-So the block takes at most 1.75% of the chip's supply budget on ``VDD`` and 1.05% on ``VSS`` at 1.25 times the virus power; the bumps, the package and the chip's grid above the M9 straps take the rest.
+Release 1.5 meets it in its record run (sign-off ``ir`` check, ``build/signoff_record``): 1.33% (9.32 mV) on ``VDD`` and 0.84% (5.86 mV) on ``VSS`` at virus power.
+The worst point of both rails is over the context macro ``u_ctx_a`` (``u_ctx_a.u_ram``) at (175.58, 109.008) um, near the north edge.
+Scaled linearly to 1.25 times the virus power, the specification's own terms, that is 1.66% (11.65 mV) and 1.05% (7.33 mV) against 3% (21 mV).
+So the block takes at most 1.66% of the chip's supply budget on ``VDD`` and 1.05% on ``VSS`` at 1.25 times the virus power. The bumps, the package and the chip's grid above the M9 straps take the rest.
 The drop maps before and after each change of the grid are in ``runs/ir/`` (``runs/ir/README.rst``).
 
-Power of release 1.4 at each corner, from ``make power-corners`` (``scripts/power_corners.tcl``): the activity files of ``runs/activity`` on the final netlist, with the extracted parasitics and each corner's Liberty.
+Power of release 1.5 at each corner, from ``make power-corners`` (``scripts/power_corners.tcl``): the activity files of ``runs/activity`` on the final netlist, with the extracted parasitics and each corner's Liberty.
 The macros' Liberty views are typical only, so their power is the same at every corner; it leaves out the specification's 1.5 mW and 1.0 mW per macro, which the sign-off adds on top.
 
 .. list-table::
@@ -126,36 +138,36 @@ The macros' Liberty views are typical only, so their power is the same at every 
      - Total (mW)
    * - Power virus
      - SS (0.63 V, 100 C)
-     - 20.03
-     - 33.61
-     - 53.64
+     - 19.013
+     - 33.606
+     - 52.618
    * - Power virus
      - TT (0.70 V, 25 C)
-     - 23.94
-     - 33.61
-     - 57.54
+     - 22.741
+     - 33.606
+     - 56.349
    * - Power virus
      - FF (0.77 V, 0 C)
-     - 30.97
-     - 33.61
-     - 64.58
+     - 29.461
+     - 33.606
+     - 63.066
    * - Sustained workload
      - SS
-     - 14.34
-     - 33.59
-     - 47.93
+     - 13.305
+     - 33.595
+     - 46.899
    * - Sustained workload
      - TT
-     - 16.78
-     - 33.59
-     - 50.38
+     - 15.562
+     - 33.595
+     - 49.159
    * - Sustained workload
      - FF
-     - 21.64
-     - 33.59
-     - 55.23
+     - 20.089
+     - 33.595
+     - 53.684
 
-Sign-off's ``power`` check, at TT on the virus run with the specification's macro figures added, gives 67.09 mW in release 1.4, of which 50.61 mW in the macros (33.61 mW from their Liberty views and 17.0 mW from the specification's 10 x 1.5 mW and 2 x 1.0 mW). That is the power at which the drop above is judged.
+Sign-off's ``power`` check, at TT on the virus run with the specification's macro figures added, gives 65.73 mW in release 1.5's record run (``build/signoff_record``), of which 50.61 mW in the macros (33.61 mW from their Liberty views and 17.0 mW from the specification's 10 x 1.5 mW and 2 x 1.0 mW). That is the power at which the drop above is judged.
 
 The virus sends two new records every cycle on both lanes and keeps every macro busy. The IR-drop analysis adds 1.5 mW to each 256x64 macro and 1.0 mW to each 64x64 macro on top of the power of their Liberty views. The activity of both runs is in ``runs/activity``.
 
@@ -175,45 +187,45 @@ Clocks
    * - ``core_clk``
      - 1.176 ns (850 MHz), 10 ns in shift
      - SS
-     - 212.4
-     - 310.0
-     - 281.6
+     - 209.0
+     - 314.8
+     - 279.8
    * -
      -
      - TT
-     - 161.2
-     - 243.3
-     - 207.7
+     - 158.5
+     - 246.0
+     - 206.2
    * -
      -
      - FF
-     - 131.8
-     - 206.4
-     - 167.1
+     - 129.2
+     - 208.4
+     - 166.0
    * - ``reg_clk``
      - 5.0 ns (200 MHz), 10 ns in shift
      - SS
-     - 41.2
+     - 41.1
      - 50.8
-     - 84.4
+     - 84.7
    * -
      -
      - TT
      - 31.8
      - 38.6
-     - 59.2
+     - 59.4
    * -
      -
      - FF
      - 26.6
-     - 32.5
-     - 45.5
+     - 32.4
+     - 45.7
 
 The earliest and latest tree delays are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the functional models, from the clock pin to the block's clock sinks, rise and fall.
-The mean is the sign-off's clock arrival at the block's registers (``clock_arrival`` figures of release 1.4's record run), each midway between its early and late arrival with the 5% derates, counted from the port with its ``BUFx4`` driver.
+The mean is the sign-off's clock arrival at the block's registers (``clock_arrival`` figures of release 1.5's record run, ``build/signoff_record``), each midway between its early and late arrival with the 5% derates, counted from the port with its ``BUFx4`` driver.
 ``core_clk`` and ``reg_clk`` are asynchronous to each other. The block has no generated clock, and its clock gates are inside.
 
-Insertion delay and skew of ``core_clk`` at its 8,060 flops, routed and extracted, from ``scripts/clock_tree.tcl`` (``make clock-tree``) on release 1.4, counted from the clock pin:
+Insertion delay and skew of ``core_clk`` at its 8,063 flops, routed and extracted, from ``scripts/clock_tree.tcl`` (``make clock-tree``) on release 1.5, counted from the clock pin:
 
 .. list-table::
    :header-rows: 1
@@ -222,14 +234,14 @@ Insertion delay and skew of ``core_clk`` at its 8,060 flops, routed and extracte
      - Insertion, earliest to latest flop (ps)
      - Skew (ps, limit 30)
    * - SS
-     - 273.4 to 295.2
-     - 21.8
+     - 267.9 to 288.6
+     - 20.7
    * - TT
-     - 197.6 to 220.8
-     - 23.2
+     - 193.2 to 216.1
+     - 22.9
    * - FF
-     - 155.7 to 181.2
-     - 25.5
+     - 152.6 to 177.9
+     - 25.3
 
 The tree delays in the first table also hold the macros' clock pins and the clock gates' own inputs, so their range is wider than the flops'.
 
@@ -257,14 +269,14 @@ Every port budget assumes a ``BUFx4_ASAP7_75t_R`` driving each input and 10 fF o
 
 Chains 0 to 14 run on ``core_clk`` and chain 15 on ``reg_clk``. The chains invert, because the scan flops have only an inverted output.
 ``scan_mode`` is held by case analysis in both modes, and ``scan_en`` in the functional mode only.
-In the shift mode ``scan_en`` is timed against the registers of both clocks, so the shift models carry its setup and hold at each clock pin (at SS: setup 533.9 ps and hold 85.6 ps at ``core_clk``, rise). The tester drives it, with the scan data, at most 40% into the 10 ns cycle.
+In the shift mode ``scan_en`` is timed against the registers of both clocks, so the shift models carry its setup and hold at each clock pin (at SS: setup 368.7 ps and hold 145.1 ps at ``core_clk``, rise). The tester drives it, with the scan data, at most 40% into the 10 ns cycle.
 In the shift mode the setup bounds between the two clocks hold between their registers, and a port's path into either clock is timed as its input delay gives it (``constraints/shift.sdc``).
 ``core_rst_n`` and ``reg_rst_n`` are asynchronous. Every path from them is bounded by 1.176 ns with ``set_max_delay -ignore_clock_latency`` and has no hold check, and so is every crossing between the two clocks.
 The reason for every exception is written beside it in ``constraints/common.sdc`` and ``constraints/shift.sdc``.
 
 The flat SDC files hold the constraints exactly as the sign-off reads them at SS.
-Their port delays name the register nearest the mean clock arrival as ``-reference_pin``: ``u_lag_est.acc_use[122]$_SDFF_PP0_/CLK`` for ``core_clk`` and ``u_reg_rst.stage[1]$_DFF_P_/CLK`` for ``reg_clk``.
-The sign-off picks that register afresh at each corner, and at FF it picks another one, so at FF the flat files count from a register near the mean but not the nearest.
+Their port delays name the register nearest the mean clock arrival as ``-reference_pin``: ``u_index.lookup_line[126]$_DFF_P_/CLK`` for ``core_clk`` and ``u_regport.reg_rdata[29]$_DFFE_PP_/CLK`` for ``reg_clk``.
+The sign-off picks that register afresh at each corner. In release 1.5's record run it picked other registers at TT and at FF, so at those corners the flat files count from a register near the mean but not the nearest.
 
 Timing models
 -------------
@@ -285,7 +297,7 @@ The kit's clock-gate views condition the falling GCLK arc on ``ENA | SE``, and O
 Built from the kit's views, the shift model of run 3 had no arc on 9 ``scan_in`` and 11 ``scan_out`` pins.
 ``make views`` therefore reads run-time copies of the kit's sequential views without that condition. The functional models are the same with and without it.
 
-Figures of the models of release 1.4, read back in OpenSTA with propagated clocks and 10 fF on each output (``make views-check``):
+Figures of the models of release 1.5, read back in OpenSTA with propagated clocks and 10 fF on each output (``make views-check``):
 
 .. list-table::
    :header-rows: 1
@@ -295,37 +307,37 @@ Figures of the models of release 1.4, read back in OpenSTA with propagated clock
      - TT
      - FF
    * - ``core_clk`` to ``pf0_valid``
-     - 594.1
-     - 425.0
-     - 330.4
+     - 575.7
+     - 411.1
+     - 314.4
    * - ``core_clk`` to ``miss0_ready``
-     - 585.6
-     - 427.7
-     - 337.6
+     - 659.4
+     - 477.7
+     - 372.3
    * - ``reg_clk`` to ``reg_ack``
-     - 270.1
-     - 189.3
-     - 143.2
+     - 344.8
+     - 237.8
+     - 177.3
    * - ``miss0_valid`` setup / hold
-     - -126.1 / 163.9
-     - -106.8 / 135.1
-     - -92.8 / 117.6
+     - -109.7 / 154.9
+     - -97.6 / 126.7
+     - -88.6 / 114.7
    * - ``pf0_credit`` setup / hold
-     - 86.0 / 132.4
-     - 57.5 / 104.8
-     - 40.9 / 89.4
+     - 40.8 / 121.6
+     - 15.8 / 95.2
+     - 4.7 / 81.2
    * - ``reg_req`` setup / hold
-     - 205.7 / -10.2
-     - 134.3 / -3.3
-     - 96.3 / 1.4
+     - 207.5 / -10.2
+     - 133.8 / -3.7
+     - 95.2 / 0.5
    * - Shift, worst ``scan_out`` clock-to-output
-     - 586.7
+     - 578.8
      -
-     - 378.2
+     - 340.5
    * - Shift, largest ``scan_in`` hold
-     - 182.7
+     - 191.9
      -
-     - 121.0
+     - 116.6
 
 The input checks are negative for setup and large for hold because the clock tree inside is longer than the path from a pin to its register.
 So the top level must bring the clock to the block early by the tree delay, or delay the inputs to meet the hold checks.
@@ -352,13 +364,13 @@ The register port runs on ``reg_clk`` and the registers on ``core_clk``. The tra
 
 - ``u_regport`` captures ``reg_we``, ``reg_addr`` and ``reg_wdata`` when ``reg_req`` rises and holds them, and sends a request level to the core domain through a two-flop synchroniser (``u_regfile.u_req_sync``).
 - ``u_regfile`` performs the access, loads the read data, and returns an acknowledge level through a two-flop synchroniser (``u_regport.u_ack_sync``). The held address and data and the read data are stable for the whole time the other side reads them.
-- An access takes at most 8 ``reg_clk`` cycles plus 4 ``core_clk`` cycles; the bench measured 17.5 ns at most (``bench_register_response_ns``, release 1.4's record).
+- An access takes at most 8 ``reg_clk`` cycles plus 4 ``core_clk`` cycles; the bench measured 17.5 ns at most (``bench_register_response_ns``, release 1.5's record run).
 - Every path between the clocks is bounded by one ``core_clk`` period (1.176 ns) and has no hold check. The crossings and their schemes are listed in ``signoff/osimo_ipf.toml`` (``[[crossing]]``) and checked by the sign-off's ``crossings`` check.
 
 Scan chains and memory BIST
 ---------------------------
 
-The block has 16 scan chains of ``SDFH`` flops, stitched by placement, checked on the final database by ``make scan-flush`` (release 1.0: pass). From release 1.1 the flow stitches each chain again by leaf clock net after the clock tree; the chains keep their flops and lengths, and only the order within a chain changes:
+The block has 16 scan chains of ``SDFH`` flops, stitched by placement, checked on the final database by ``make scan-flush`` (release 1.5: pass). From release 1.1 the flow stitches each chain again by leaf clock net after the clock tree; the chains keep their flops and lengths, and only the order within a chain changes:
 
 .. list-table::
    :header-rows: 1
@@ -368,12 +380,12 @@ The block has 16 scan chains of ``SDFH`` flops, stitched by placement, checked o
      - Flops each
    * - 0 to 14
      - ``core_clk``
-     - 538 (chains 4, 9 and 14) or 537
+     - 538 (chains 2, 4, 7, 9, 12 and 14) or 537
    * - 15
      - ``reg_clk``
      - 53
 
-That is 8,111 flops (release 1.4). The chains invert (the scan flops have only an inverted output), so each ``scan_out`` shows its ``scan_in`` inverted once per stage.
+That is 8,114 flops (release 1.5, ``make scan-flush``). The chains invert (the scan flops have only an inverted output), so each ``scan_out`` shows its ``scan_in`` inverted once per stage.
 Shift with ``scan_mode`` and ``scan_en`` at 1 and both clocks at 10 ns. Four flops stay outside the chains, each the first stage of a synchroniser: ``u_core_rst.stage[0]``, ``u_reg_rst.stage[0]``, ``u_regfile.u_req_sync.meta`` and ``u_regport.u_ack_sync.meta``. The 12 macros are outside the chains and are tested by memory BIST.
 
 Memory BIST runs March C- with a solid and a checkerboard background on all 12 macros, from the register port:
@@ -383,7 +395,9 @@ Memory BIST runs March C- with a solid and a checkerboard background on all 12 m
 3. ``BIST_STATUS.fail`` ([13:2]) has one bit per macro: bits 0 to 7 are ``u_hist_b0`` to ``u_hist_b7``, bits 8 and 9 ``u_idx_m0`` and ``u_idx_m1``, bits 10 and 11 ``u_ctx_a`` and ``u_ctx_b``. All zero is a pass.
 4. The block then opens as after a core reset, with its configuration and statistics kept; the credit restart applies.
 
-The bench's ``mbist`` run prints one result per macro and fails unless all 12 pass; it passes on the RTL and on the final netlist (sign-off ``bench`` and ``gatesim``, release 1.4). In release 1.4's release run each planted stuck bit made the gate-level run on the final netlist fail. A stuck bit planted in the model of each macro kind makes it fail (``[[fault]]`` entries ``mbist_stuck_256x64`` and ``mbist_stuck_64x64``).
+The bench's ``mbist`` run prints one result per macro and fails unless all 12 pass; it passes on the RTL and on the final netlist (sign-off ``bench`` and ``gatesim``, release 1.5's record run). The ``[[fault]]`` entries ``mbist_stuck_256x64`` and ``mbist_stuck_64x64`` plant a stuck bit in the model of each macro kind, and each must make the gate-level ``mbist`` run on the final netlist fail.
+
+In release 1.5's release run each planted stuck bit made the gate-level run on the final netlist fail (``faults`` 19 of 19).
 
 Building and checking the views
 -------------------------------

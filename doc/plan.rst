@@ -761,7 +761,7 @@ Each issue lane takes its cut and reached flags from the record's line count aga
 
 The frozen RTL (``c7f1cb1``) gives 61,627 cells and 15,085.7 um2 with the macros (``1_synth`` of the release 1.5 build, ``runs/release1_5.rst``), 563 cells more than ``44daa80`` and 521 more than release 1.1's RTL. A generic Yosys synthesis of the lag estimator alone (``synth``, no mapping, the clock-gate wrapper counted as no cell) gives 24,411 cells at ``44daa80``, 24,545 with the per-context gate enables (``7549c78``), 25,061 with the visit-slot repair (``e48f095``: the waiting-context vector, its round-robin choice and the sweep's valid check) and 25,053 with the gates grouped by thread (``c7f1cb1``). The mapped netlist adds the 8 gates. With one gate per context (``e48f095``) synthesis gave 62,300 cells. The gates are for power: 1,152 flops that loaded in every cycle now load only in cycles with an event of their thread.
 
-After layout and the ECO, release 1.4 has 60,961 standard cells and 8,526.2 um2 of them (``runs/release1_4.rst``), against 60,251 cells and 8,384.7 um2 in release 1.1 and 63,914 cells and 8,789.9 um2 in release 1.3. The difference to release 1.1 is in the 231 flops of the repairs and in 783 more setup and electrical repair cells; the logic cells are 307 fewer.
+After layout and the ECO, release 1.5 (the frozen RTL) has 62,015 standard cells and 8,632.7 um2 of them (``runs/release1_5.rst``), against 60,961 cells and 8,526.2 um2 in release 1.4, 60,251 cells and 8,384.7 um2 in release 1.1 and 63,914 cells and 8,789.9 um2 in release 1.3. The difference to release 1.1 is 234 flops (the repairs' 231, and 3 more that the frozen RTL adds to release 1.4's), 42 logic cells, 142 clock-tree cells (the thread gates' branch), 242 hold buffers and 1,104 setup and electrical repair cells. Its standard-cell power at TT with SPEF is 22.741 mW (virus) and 15.562 mW (workload), against 24.048 and 16.425 mW in release 1.1 and 23.935 and 16.782 mW in release 1.4.
 
 RTL freeze
 ----------

@@ -149,15 +149,15 @@ Figures that rest on the SRAMs' typical-only Liberty view are estimates.
      - 0 router markers after the main route and after each ECO round
      - 60,961 after the ECO (61,064 after synthesis)
      - 16,017 with macros (8,526 without)
-   * - 1.5 build
-     - c7f1cb1 (frozen RTL), from a fresh clone (release 1.5 build; a first build of e48f095 stopped in detailed route, runs/release1_5.rst)
-     - GDS of the base variant; ECO not finished (runs/release1_5.rst)
-     - +15.7 at global route, -8.8 routed (flow view)
-     - 0 at global route, -43.4 routed (flow view)
-     - +1.4 routed (flow view)
+   * - 1.5
+     - c7f1cb1 (frozen RTL), flow of 02341ba, from a fresh clone (release 1.5; a first build of e48f095 stopped in detailed route); release run at 232e3b5
+     - GDS, three ECO rounds (round 3 again with hold buffers), project checks and views, sign-off with ``--record`` (SIGNOFF PARTIAL: 27 passed, none failed; rebuilt and faults not run), then ``make release`` at 232e3b5 with no flow stage redone (SIGNOFF PASS: 30 passed; runs/release1_5.rst)
+     - +15.7 at global route, -8.8 routed (flow view), +3.89 after ECO round 1, +12.02 after rounds 2 and 3 (flow view); +12.0 (sign-off, func/SS)
      - 0
-     - 0 router markers after the main route
-     - 61,963 routed, before the ECO (61,627 after synthesis)
-     - 8,628 without macros, routed
+     - -3.13 after round 2 and the first round 3 (flow view, FF), +3.27 after round 3 with hold buffers; +3.3 (sign-off, FF)
+     - 0
+     - 0 router markers after the main route and after each ECO round
+     - 62,015 after the ECO (61,627 after synthesis)
+     - 16,123 with macros (8,633 without)
 
-Records: ``run1.rst`` (size and the first long path), ``run2.rst`` (flow constraints and hold repair), ``run3.rst`` (the first full pass), ``run4.rst`` (runs 4 and 5: the power grid and the balanced tree), ``run6.rst`` (run 6: the release run from a clean checkout), ``release1.rst`` (release 1.0: run 6 rebuilt by ``make release`` at ``d50f24e`` and held to the release bars), ``run7.rst`` (run 7: hold buffers by path, scan chains by leaf, the clock trim, and the figures of release 1.1's targets), ``run9.rst`` (run 9: the first build of release 1.1 from a fresh clone, its sign-off failure on slack after the ECO, the second ECO round, and the attempts at the power targets, among them the clock-gate trial), ``release1_1.rst`` (release 1.1: the Vt recovery, the release build, its record run, and the before-and-after table against release 1.0; not signed off under ``--release``). ``run10.rst`` (run 10: the first build of the repaired RTL, stopped in ECO round 1 by router markers, and the cause), ``release1_2.rst`` (the release 1.2 build: run 10 continued with the whole-block route in ECO round 1, its record run and the throughput miss under the virus load; not signed off), ``release1_3.rst`` (release 1.3: the build of the RTL ``7b1b5f9``, its record run, and its release run at ``1b9fd4c``, signed off), ``release1_4.rst`` (release 1.4: the build of the RTL ``44daa80``, ECO round 3, its record run, and its release run at ``74c1b51``, signed off; the design of record), ``release1_5.rst`` (the release 1.5 build of the frozen RTL ``c7f1cb1``: the first build with a gate per context and its deeper clock tree, and the build with a gate per thread; in progress).
+Records: ``run1.rst`` (size and the first long path), ``run2.rst`` (flow constraints and hold repair), ``run3.rst`` (the first full pass), ``run4.rst`` (runs 4 and 5: the power grid and the balanced tree), ``run6.rst`` (run 6: the release run from a clean checkout), ``release1.rst`` (release 1.0: run 6 rebuilt by ``make release`` at ``d50f24e`` and held to the release bars), ``run7.rst`` (run 7: hold buffers by path, scan chains by leaf, the clock trim, and the figures of release 1.1's targets), ``run9.rst`` (run 9: the first build of release 1.1 from a fresh clone, its sign-off failure on slack after the ECO, the second ECO round, and the attempts at the power targets, among them the clock-gate trial), ``release1_1.rst`` (release 1.1: the Vt recovery, the release build, its record run, and the before-and-after table against release 1.0; not signed off under ``--release``). ``run10.rst`` (run 10: the first build of the repaired RTL, stopped in ECO round 1 by router markers, and the cause), ``release1_2.rst`` (the release 1.2 build: run 10 continued with the whole-block route in ECO round 1, its record run and the throughput miss under the virus load; not signed off), ``release1_3.rst`` (release 1.3: the build of the RTL ``7b1b5f9``, its record run, and its release run at ``1b9fd4c``, signed off), ``release1_4.rst`` (release 1.4: the build of the RTL ``44daa80``, ECO round 3, its record run, and its release run at ``74c1b51``, signed off), ``release1_5.rst`` (release 1.5: the build of the frozen RTL ``c7f1cb1``, the first build with a gate per context and its deeper clock tree, the build with a gate per thread, the hold buffers of ECO round 3, its record run, and its release run at ``232e3b5``; signed off; the design of record).

@@ -5,7 +5,7 @@ This page is written by ``scripts/activity_readme.sh``, and the two files beside
 
 The files are SAIF, compressed with gzip, for the standard cells and macros of ``osimo_ipf``.
 The design's scope in them is ``power_trace_top/bench/dut``.
-They come from the testbench ``osimo_ipf_tb``, under ``scripts/power_trace_top.sv``, simulated by Verilator on the netlist that OpenROAD ``write_verilog`` wrote from ``build/flow/results/asap7/osimo_ipf/eco/6_final.odb`` at commit ``02341ba with local changes``.
+They come from the testbench ``osimo_ipf_tb``, under ``scripts/power_trace_top.sv``, simulated by Verilator on the netlist that OpenROAD ``write_verilog`` wrote from ``build/flow/results/asap7/osimo_ipf/eco/6_final.odb`` at commit ``232e3b5``.
 The cells are zero-delay models made from the TT Liberty files, so glitches are not counted.
 
 Clocks in both runs: ``core_clk`` at 1.176 ns (850 MHz), ``reg_clk`` at 5.0 ns (200 MHz), as the bench applies them.
