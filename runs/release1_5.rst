@@ -243,8 +243,15 @@ Open
 
 - Size: 62,015 standard cells after the ECO against release 1.1's 60,251 (section Against release 1.1's size and
   power), and over the requirements' size of about 50,000.
-- The two-leader load sends 1.998 prefetches per cycle (3,996 requests in 2,000 cycles) against 2.000 in release
-  1.4 and the bench's bound of 1.95. The cause has not been traced.
+- The two-leader load sends 1.998 prefetches per cycle at the bench's default start (3,995 requests in 2,000
+  cycles) against 2.000 (3,999) on release 1.4's RTL, with the bench's bound at 1.95. A probe of the contention
+  run with the load's start delayed by 0 to 15 cycles (bench copies outside the repository, seed 1) gave 3,994 to
+  4,000 requests on both RTLs, 3,997.6 on average on each. A lane idles when all four trailer streams are stopped
+  or have two records in flight after its last fetches went to the other lane.
+- The same probe found that with some start delays the two-leader load's lines-ahead check fails after the load
+  ends: up to 23 lines ahead of thread 4 on the frozen RTL (delays 1, 3 and 14) and up to 24 of thread 3 on release
+  1.4's RTL (delays 4, 6, 10, 12, 13 and 14), against 16. The default start passes. Whether the RTL or the bench's
+  count is at fault has not been determined, and no test in the repository holds this input yet.
 - Hold at FF is +3.3 ps, the thinnest margin (``u_mbist.checkerboard`` to the scan input of ``u_logger.seq1[0]``).
 - ECO round 2's ``repair_timing -hold`` can read an endpoint as met after a move that it takes back (section How it
   is made). Round 3's hold buffers repair what the extraction then shows; round 2 is not changed.

@@ -27,7 +27,7 @@ The first repair of the distance counter (RTL `a3f2fc0`) was laid out as the rel
 | Target | Limit | Measured (release 1.5) | Source |
 |---|---|---|---|
 | Records accepted per cycle (virus) | 2.0 | 2.0 | bench `test=virus`, `signoff` bench |
-| Prefetches sent per cycle (virus; two-leader load) | 2.0 | 2.0; 1.998 (the bench's bound is 1.95; release 1.4: 2.0) | bench `test=virus` and `test=contention`, `signoff` bench |
+| Prefetches sent per cycle (virus; two-leader load) | 2.0 | 2.0; 1.998 (the bench's bound is 1.95; release 1.4: 2.0; 1.997 to 2.000 over 16 start cycles on both RTLs, see open items) | bench `test=virus` and `test=contention`, `signoff` bench |
 | First prefetch after a miss, uncontended | at most 10 cycles | 8 | bench `test=latency` and `test=smoke` |
 | A waiting stream resumes after its part's next record; a lapped stream is freed | within 20 cycles; within 256 cycles of the visit | its line leaves within 26 cycles of the miss that closes the record (bound 40); every status read asked more than 267 cycles after the lap shows the stream freed (the latest first read to show it came 317 cycles after the lap) | bench `test=contention`, cases `wake_under_fetches` and `lapped_under_fetches` |
 | Context update in one cycle with bypass | one cycle | one cycle, asserted in the RTL | bench, all runs |
@@ -58,7 +58,8 @@ The first repair of the distance counter (RTL `a3f2fc0`) was laid out as the rel
 Open items:
 
 - Size: the block is over the requirements' size of about 50,000 standard cells, and over release 1.1's figures: 61,627 cells after synthesis against 61,106, and 62,015 standard cells after the ECO against 60,251 (+1,764: 234 more flops, 142 more clock-tree cells from the thread gates' branch, 242 more hold buffers and 1,104 more setup and electrical repair cells), 8,632.7 um2 against 8,384.7 um2. Release 1.4 had 60,961 cells. No attempt at the size has been made on the frozen RTL beyond the flow's own repair settings ([runs/release1_5.rst](runs/release1_5.rst)).
-- The two-leader load sends 1.998 prefetches per cycle (3,996 requests in 2,000 cycles) against 2.000 in release 1.4 and in release 1.1's RTL. The bench's bound is 1.95. The cause of the 4 missing requests has not been traced. One candidate, not measured, is the visit-slot repair, which keeps slot 0 from fetches in a frame whose swept context is valid.
+- The two-leader load sends 1.998 prefetches per cycle at the bench's default start (3,995 requests in 2,000 cycles) against 2.000 (3,999) on release 1.4's RTL. The bench's bound is 1.95. A probe of the contention run, with the load's start delayed by 0 to 15 cycles (bench copies outside the repository, seed 1), gave 3,994 to 4,000 requests on both RTLs, 3,997.6 on average on each: the figure depends on the start cycle, and the visit-slot repair does not lower it on average. A lane idles when all four trailer streams are stopped (resumed by their thread's recovering miss, one every 4 cycles) or have two records in flight, after its last fetches went to the other lane.
+- The same probe found a weakness that the bench's default start does not show: with some start delays the lines-ahead check of the two-leader load fails after the load ends, with up to 23 lines ahead of thread 4 on the frozen RTL (delays 1, 3 and 14) and up to 24 of thread 3 on release 1.4's RTL (delays 4, 6, 10, 12, 13 and 14), against the limit of 16. Whether the RTL or the bench's count of lines ahead is at fault has not been determined. No test in the repository holds this input yet.
 - The thinnest margins of release 1.5 are hold at FF, +3.3 ps (`u_mbist.checkerboard` to the scan input of `u_logger.seq1[0]`), and setup at SS, +12.0 ps (`u_lag_est.acc_rel[23]` to the read address of `u_ctx_b.u_ram`).
 - ECO round 2's `repair_timing -hold` can read an endpoint as repaired after a move that it takes back, with the nets around the move left on their global-route estimate. Round 3's hold buffers (`02341ba`) catch what the extraction then shows; round 2's own hold repair is not changed.
 - The ECO's round 1 routes the whole block again after its changes (`2c30f8f`): an incremental route of the clock nets that the trim changes left router markers that did not clear ([runs/run10.rst](runs/run10.rst)). Round 1 takes about 72 to 78 min instead of about 30, and its new clock wires undo part of the trim, which round 3 then trims by Vt.
