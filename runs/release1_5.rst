@@ -249,9 +249,13 @@ Open
   4,000 requests on both RTLs, 3,997.6 on average on each. A lane idles when all four trailer streams are stopped
   or have two records in flight after its last fetches went to the other lane.
 - The same probe found that with some start delays the two-leader load's lines-ahead check fails after the load
-  ends: up to 23 lines ahead of thread 4 on the frozen RTL (delays 1, 3 and 14) and up to 24 of thread 3 on release
-  1.4's RTL (delays 4, 6, 10, 12, 13 and 14), against 16. The default start passes. Whether the RTL or the bench's
-  count is at fault has not been determined, and no test in the repository holds this input yet.
+  ends, against 16 (frozen RTL: delays 1, 3 and 14; release 1.4's RTL: delays 4, 6, 10, 12, 13 and 14); the
+  default start passes. On the frozen RTL, seed 1: at delay 1 a line of thread 2 leaves in cycle 30,091 with 17
+  lines ahead, an RTL fault by doc/interface.rst's rule: a first use that comes at D = 0 is taken in the same
+  update as the next reservation (D = max(0, D + reserved - used), doc/plan.rst) instead of being dropped, so the
+  next room is one line larger and the stream does not stop at 16. At delays 3 and 14 the bench's count is at
+  fault: it counts lines of a record queued before a recovering miss, which the RTL forgets as specified. No test
+  in the repository holds these inputs yet.
 - Hold at FF is +3.3 ps, the thinnest margin (``u_mbist.checkerboard`` to the scan input of ``u_logger.seq1[0]``).
 - ECO round 2's ``repair_timing -hold`` can read an endpoint as met after a move that it takes back (section How it
   is made). Round 3's hold buffers repair what the extraction then shows; round 2 is not changed.

@@ -59,7 +59,10 @@ Open items:
 
 - Size: the block is over the requirements' size of about 50,000 standard cells, and over release 1.1's figures: 61,627 cells after synthesis against 61,106, and 62,015 standard cells after the ECO against 60,251 (+1,764: 234 more flops, 142 more clock-tree cells from the thread gates' branch, 242 more hold buffers and 1,104 more setup and electrical repair cells), 8,632.7 um2 against 8,384.7 um2. Release 1.4 had 60,961 cells. No attempt at the size has been made on the frozen RTL beyond the flow's own repair settings ([runs/release1_5.rst](runs/release1_5.rst)).
 - The two-leader load sends 1.998 prefetches per cycle at the bench's default start (3,995 requests in 2,000 cycles) against 2.000 (3,999) on release 1.4's RTL. The bench's bound is 1.95. A probe of the contention run, with the load's start delayed by 0 to 15 cycles (bench copies outside the repository, seed 1), gave 3,994 to 4,000 requests on both RTLs, 3,997.6 on average on each: the figure depends on the start cycle, and the visit-slot repair does not lower it on average. A lane idles when all four trailer streams are stopped (resumed by their thread's recovering miss, one every 4 cycles) or have two records in flight, after its last fetches went to the other lane.
-- The same probe found a weakness that the bench's default start does not show: with some start delays the lines-ahead check of the two-leader load fails after the load ends, with up to 23 lines ahead of thread 4 on the frozen RTL (delays 1, 3 and 14) and up to 24 of thread 3 on release 1.4's RTL (delays 4, 6, 10, 12, 13 and 14), against the limit of 16. Whether the RTL or the bench's count of lines ahead is at fault has not been determined. No test in the repository holds this input yet.
+- The same probe found a weakness that the bench's default start does not show: with some start delays the lines-ahead check of the two-leader load fails after the load ends, against the limit of 16 (frozen RTL: delays 1, 3 and 14; release 1.4's RTL: delays 4, 6, 10, 12, 13 and 14). Two causes were traced on the frozen RTL, seed 1:
+  - Delay 1 (17 lines ahead of thread 2, a line sent in cycle 30,091): an RTL fault by doc/interface.rst's rule. A first use that comes while the stream's count D is 0 should be dropped ("D never goes below 0"). The lag estimator takes it in the same update as the next reservation, D = max(0, D + reserved - used), as doc/plan.rst's formula sums a visit's events before the clamp. The use is thus netted against the reservation, the next fetch gets a room one line larger, the stream does not stop at 16, and one more record is fetched. Release 1.4's RTL has the same update; its failing delays were not traced.
+  - Delays 3 and 14 (23 and 19 lines ahead): a fault of the bench's count. After a recovering miss the RTL forgets lines queued before the miss, as doc/interface.rst says; the bench leaves out only the first such record and counts the lines of the next one.
+  No test in the repository holds these inputs yet.
 - The thinnest margins of release 1.5 are hold at FF, +3.3 ps (`u_mbist.checkerboard` to the scan input of `u_logger.seq1[0]`), and setup at SS, +12.0 ps (`u_lag_est.acc_rel[23]` to the read address of `u_ctx_b.u_ram`).
 - ECO round 2's `repair_timing -hold` can read an endpoint as repaired after a move that it takes back, with the nets around the move left on their global-route estimate. Round 3's hold buffers (`02341ba`) catch what the extraction then shows; round 2's own hold repair is not changed.
 - The ECO's round 1 routes the whole block again after its changes (`2c30f8f`): an incremental route of the clock nets that the trim changes left router markers that did not clear ([runs/run10.rst](runs/run10.rst)). Round 1 takes about 72 to 78 min instead of about 30, and its new clock wires undo part of the trim, which round 3 then trims by Vt.
