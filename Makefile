@@ -173,8 +173,9 @@ clean-flow:
 # - the size cuts of the issue lanes and the register file against release 1.3's RTL (7b1b5f9), on rtl/;
 # - the size cuts of the lag estimator against 7b1b5f9, on its version at 44daa80 (release 1.4's RTL);
 # - the per-context clock gates of the lag estimator against 44daa80, on its version at 7549c78;
-# - the lag estimator's gates grouped by thread, on rtl/, against its version at e48f095.
-# The lag estimator's visit-slot repair (e48f095) changes its behaviour, so it is not proved here.
+# - the lag estimator's gates grouped by thread, on its version at c7f1cb1, against its version at e48f095.
+# The lag estimator's visit-slot repair (e48f095) and its distance-counter repair after c7f1cb1 (a first
+# use taken with a reservation no longer lowers it) change its behaviour, so they are not proved here.
 # Needs the repository's history. rtl-equiv-tests shows the proof failing on a copy of the gated
 # lag estimator whose open no longer clears the accumulators.
 EQUIV_BASE := 7b1b5f9
@@ -182,6 +183,7 @@ EQUIV_MODULES := ipf_issue_lane ipf_regfile
 GATE_BASE := 44daa80
 GATE_COMMIT := 7549c78
 VISIT_COMMIT := e48f095
+THREAD_COMMIT := c7f1cb1
 
 # rtl_at(commit, folder): the RTL of a commit, unpacked into a folder
 rtl_at = rm -rf $(2) && mkdir -p $(2) && git archive $(1) rtl | tar -x -C $(2)
@@ -193,7 +195,8 @@ rtl-equiv:
 	scripts/rtl_equiv.sh $(EQUIV_BASE) build/rtl_equiv_cuts/run build/rtl_equiv_cuts/rtl ipf_lag_est
 	$(call rtl_at,$(GATE_COMMIT),build/rtl_equiv_gate)
 	scripts/rtl_equiv.sh $(GATE_BASE) build/rtl_equiv_gate/run build/rtl_equiv_gate/rtl ipf_lag_est
-	scripts/rtl_equiv.sh $(VISIT_COMMIT) build/rtl_equiv_thread rtl ipf_lag_est
+	$(call rtl_at,$(THREAD_COMMIT),build/rtl_equiv_thread)
+	scripts/rtl_equiv.sh $(VISIT_COMMIT) build/rtl_equiv_thread/run build/rtl_equiv_thread/rtl ipf_lag_est
 
 rtl-equiv-tests: TESTS := build/rtl_equiv_tests
 rtl-equiv-tests:

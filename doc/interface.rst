@@ -322,7 +322,7 @@ Each stream has a distance counter ``D`` that counts lines sent and not yet used
 - A stream start sets ``D`` to 8 for record ``p`` alone, or 16 for ``p`` and ``p + 1``.
 - A replayed record reserves 9 lines (its own line and 8 footprint lines) when it is fetched.
 - When a record is expanded, the lines it will not send are released. A line dropped by the duplicate filter is released.
-- A first use charged to the stream lowers ``D`` by 1. ``D`` never goes below 0.
+- A first use charged to the stream lowers ``D`` by 1. ``D`` never goes below 0. A first use that comes while ``D`` is 0 is lost, also when the stream fetches its next record in the same cycle.
 - The lines *ahead* are the lines sent or queued and not yet used. With no record of the stream in flight, ``D`` counts them.
 - A stream *stops* when its lines ahead reach 16, and resumes when they fall below 8. Until it stops, it fetches its next record while fewer than 16 lines are ahead.
 - A fetched record keeps only the lines that fit under 16 lines ahead. The room is set in the cycle before the record is expanded and counts every first use and release that has reached the counter by then. A record that fills its room takes the stream to 16 lines sent or queued. It stops the stream at the stream's next update, even when first uses come, or lines then queued are dropped as duplicates, in between.

@@ -236,7 +236,7 @@ The update, in one cycle:
 
 - ``shadow`` (the replay position as the estimator knows it) steps by the reservation, unless the fetch reads a cut record again. At an open it is loaded from the open queue.
 - ``lag = count - shadow`` of the context's part, one 12-bit add.
-- ``dist = max(0, base + 9 * res - rel - use)``, where ``base`` is the stored ``dist``, 0 after a recover of a stopped context, or 8 or 16 at an open.
+- ``dist = max(0, base - rel - use) + 9 * res``, where ``base`` is the stored ``dist``, 0 after a recover of a stopped context, or 8 or 16 at an open. The releases and first uses that a visit takes came before the reservation that it takes, so they are taken off first: a first use that finds the counter at 0 is lost, also when the same visit takes a fetch.
 - ``flight`` steps by the reservation and back by the record ends. At an open it is 1 or 2.
 - With ``flight`` at 0: ``stop`` is set when ``reached`` was taken or ``dist >= 16``, and cleared when ``dist < 8``; otherwise it is kept. At an open it starts clear.
 - A visit that takes a reservation sets the fetch's room and skip count for the lanes (next section), stores ``skip + room`` in ``skip`` and sets ``short`` when the room is at most 9.
@@ -267,9 +267,9 @@ Bounds of the accumulators:
 - The reservation is not accumulated: the visit of the next cycle takes it, with a flag that says whether the fetch reads a cut record again, so the shadow does not step.
 - ``end`` is 2 bits: the record ends between visits are at most the records in flight, 2. ``reached`` is 1 bit.
 - ``rel`` is 5 bits. Releases never exceed the lines counted in ``dist``: at most 16 after an open, and 24 with two records in flight (a second fetch starts below 16 and adds 9), so at most 25 between visits.
-- ``use`` is 5 bits and saturates at 31. Since ``base + 9 * res - rel`` is at most 25, any count of 25 or more gives ``dist = 0``, so saturation changes no counter. It can only undercount usefulness, which needs more than 31 first uses of one stream between two visits.
+- ``use`` is 5 bits and saturates at 31. Since ``base - rel`` is at most 25, any count of 25 or more gives ``max(0, base - rel - use) = 0``, so saturation changes no counter. It can only undercount usefulness, which needs more than 31 first uses of one stream between two visits.
 
-RTL assertions check the ``rel`` and ``flight`` bounds, that ``dist`` never exceeds 16 with no record in flight and 25 with some, that a fetch's visit follows it and finds every other record of the stream ended, that a ``reached`` record leaves none in flight, that a cut leaves lines of its record, that slot 0 checks a valid sweep context (``sweep_visit``), that a kept slot visits a waiting context (``wait_visit``), and that a closed per-context clock gate holds exactly what the flops would load (``state_hold``).
+RTL assertions check the ``rel`` and ``flight`` bounds, that ``dist`` never exceeds 16 with no record in flight and 25 with some, that a visit that takes a fetch leaves at least its 9 reserved lines in ``dist`` (``res_reserved``), that a fetch's visit follows it and finds every other record of the stream ended, that a ``reached`` record leaves none in flight, that a cut leaves lines of its record, that slot 0 checks a valid sweep context (``sweep_visit``), that a kept slot visits a waiting context (``wait_visit``), and that a closed per-context clock gate holds exactly what the flops would load (``state_hold``).
 
 First-use attribution errors. The interface carries no stream tag. A first use is charged wrongly when two streams of one thread last sent lines in pages with equal low 12 page bits, or when the stream that sent the line has since sent a line in another page and no other stream matches, so the current stream is charged. The counter clamps at 0, and a demand miss recovers a stream left stopped.
 

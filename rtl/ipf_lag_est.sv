@@ -646,10 +646,13 @@ module ipf_lag_est
   assign lag         = v1_count + ~shadow_base + {12'd0, ~take_advance};
   assign lapped      = leader1_en ? (lag[12:10] != 3'd0) : (lag[12:11] != 2'd0);
 
-  // Distance counter base + 9 * res - rel - use, clamped at 0
+  // Distance counter max(0, base - rel - use) + 9 * res
+  // The releases and first uses taken by a visit came before its reservation, so they are taken off
+  // first and the counter never goes below 0 before the reservation adds its 9 lines.
   logic [4:0] dist_base;
-  logic [6:0] adjust;
   logic [6:0] net;
+  logic [4:0] dist_left;
+  logic [5:0] dist_sum;
   logic [4:0] dist_new;
   logic       stop_new;
 
@@ -663,9 +666,10 @@ module ipf_lag_est
     end
   end
 
-  assign adjust   = (take_res ? 7'(RESERVE_LINES) : 7'd0) - {2'd0, take_rel} - {2'd0, take_use};
-  assign net      = {2'd0, dist_base} + adjust;
-  assign dist_new = net[6] ? 5'd0 : net[4:0];
+  assign net       = {2'd0, dist_base} - {2'd0, take_rel} - {2'd0, take_use};
+  assign dist_left = net[6] ? 5'd0 : net[4:0];
+  assign dist_sum  = {1'b0, dist_left} + (take_res ? 6'(RESERVE_LINES) : 6'd0);
+  assign dist_new  = dist_sum[4:0];
 
   // Records in flight: an open has one or two start records, and a fetch adds one.
   // Each record end from a lane takes one off.
@@ -1074,8 +1078,12 @@ module ipf_lag_est
 
   // With no record in flight dist counts lines ahead, at most 16. Each record in flight adds its 9.
   dist_bound: assert property (@(posedge clk) disable iff (!rst_n)
-                               !take || net[6] || (net[5:0] <= 6'(DIST_LIMIT))
-                               || (!landed && (net[5:0] <= 6'(DIST_LIMIT + RESERVE_LINES))));
+                               !take || (dist_sum <= 6'(DIST_LIMIT))
+                               || (!landed && (dist_sum <= 6'(DIST_LIMIT + RESERVE_LINES))));
+
+  // A fetch reserves 9 lines on top of a count that never went below 0.
+  res_reserved: assert property (@(posedge clk) disable iff (!rst_n)
+                                 !(take && take_res) || (dist_new >= 5'(RESERVE_LINES)));
 
   flight_bound: assert property (@(posedge clk) disable iff (!rst_n)
                                  !take || (flight_sum <= 3'd2));

@@ -221,6 +221,13 @@ name = "state_gate_no_use1"
 patch = "tests/cases/faults/state_gate_no_use1.patch"
 fails = "bench:run/test=smoke"
 
+# Distance counter: a first use taken with a reservation is netted against it, so the counter
+# goes below 0 before the 9 reserved lines are added; the res_reserved assertion stops the run
+[[fault]]
+name = "dist_use_before_reservation"
+patch = "tests/cases/faults/dist_use_before_reservation.patch"
+fails = "bench:run/test=workload"
+
 # No transfer while the logic is in reset: missK_ready high during the clear pass and BIST
 [[fault]]
 name = "reset_port_open_in_clear"
