@@ -519,7 +519,7 @@ Survivors left
 Tests of the RTL repairs
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each repair of the frozen RTL (section RTL freeze) has a test section in an existing run. The first three sections were run on the RTL of commit ``4d8d6c4`` with only the repaired files put back, and failed there. The next three were run on the RTL of commit ``a3f2fc0`` (the first repair of the distance counter) and failed there. The two sections of the visit-slot repair were run on the RTL of commit ``44daa80`` (release 1.4) and failed there. All pass on the frozen RTL.
+Each repair of the frozen RTL (section RTL freeze) has a test section in an existing run. The first three sections were run on the RTL of commit ``4d8d6c4`` with only the repaired files put back, and failed there. The next three were run on the RTL of commit ``a3f2fc0`` (the first repair of the distance counter) and failed there. The two sections of the visit-slot repair were run on the RTL of commit ``44daa80`` (release 1.4) and failed there. The assertion of the counter-order repair (``3e89af8``) was run on ``c7f1cb1``'s formula and failed there. All pass on the frozen RTL.
 
 .. list-table::
    :header-rows: 1
@@ -552,6 +552,9 @@ Each repair of the frozen RTL (section RTL freeze) has a test section in an exis
    * - ``use_charge_by_page`` (``contexts``)
      - Thread 6 opens streams in slots 0 to 4, each stopped at 16 lines ahead with its last line in its own page; slot 4 is the current stream, and its page differs from slot 3's (context 51) only in page-tag bit 7. Four probes, slot 3 then slot 4, on lane 0 then lane 1: nine first uses in the target slot's page must take that slot from 16 to 7 lines ahead, and it must then send exactly nine lines in its page, with nothing else sent. The bench fails if the model does not hold the streams in those slots.
      - Written for mutant 30 of the default seed on the frozen RTL (bit 7 of context 51's page tag inverted in lane 0's first-use attribution), which survived the continuous-integration run on ``5a9b89e``. With that bit inverted by hand: ``thread 6 slot 3 (context 51): 9 first uses of its page on lane 0 take it from 16 to 7 lines ahead, so it must send 9 lines in its page and nothing else may be sent, but 0 lines went out in its page, 9 in slot 4's page and 0 elsewhere``, and the same in the other three probes.
+   * - Assertion ``res_reserved`` in ``ipf_lag_est`` (every run)
+     - A visit that takes a fetch leaves at least the fetch's 9 reserved lines in ``dist``: the releases and first uses that it takes came before the reservation, and ``D`` never goes below 0.
+     - On ``c7f1cb1``'s formula (planted fault ``dist_use_before_reservation``, a local Verilator build of the bench): the assertion fails in the ``workload`` run at 769 ns and in the ``virus``, ``contexts``, ``contention`` and both ``random`` runs. Without the assertion, ``c7f1cb1`` passes every run at the bench's default start.
    * - ``wake_under_fetches`` (``contention``)
      - Leader 0 logs 1,000 one-line records and leader 5 then 40. Thread 6's stream replays part 1 and waits at its newest record. Threads 1 to 4 and 7 start streams in part 0, are held with ``CTRL.enable`` at 0 until all are runnable, and are released together, so fetches are granted in nearly every cycle. Then 30 rounds of 100 cycles: leader 5 closes a new record R at the start of each round, lane 0 carries first uses of the busy threads, and lane 1 a recovering miss in every fourth cycle and first uses otherwise; after each round thread 6 uses its lines. R's line must leave within 40 cycles of the miss that closed it (resume within 20 cycles of R's write). The case also needs requests in at least 70% of the cycles. Five busy streams, not four, and the common release are needed to reach the load: with four streams released one by one every R left within 28 cycles on ``44daa80``.
      - On ``44daa80``: ``thread 6 sent record R's line 9200000340 in cycle 36614, 2480 cycles after the miss that closed R in cycle 34134 (round 6, bound 40); 30 of 30 rounds late``, with requests in 1,198 of 1,200 cycles. On the frozen RTL the worst delay is 26 cycles.
@@ -766,12 +769,17 @@ After layout and the ECO, release 1.5 (the frozen RTL) has 62,015 standard cells
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``c7f1cb1``. It is the RTL of release 1.4 (commit ``44daa80``) with three changes, all in ``ipf_lag_est``:
+The RTL is frozen at commit ``3e89af8`` for release 1.6. Release 1.5, the design of record until release 1.6 is signed off, is the layout of the RTL of commit ``c7f1cb1``. ``3e89af8`` changes one thing against ``c7f1cb1``, in ``ipf_lag_est``:
+
+- The distance counter takes a visit's releases and first uses off, clamped at 0, before it adds the visit's reservation: ``dist = max(0, base - rel - use) + 9 * res`` (section Lag estimator, the list that starts "The update, in one cycle"). ``c7f1cb1`` summed them first, ``max(0, base + 9 * res - rel - use)``, so a first use pending at ``D = 0`` when the stream's fetch was visited lowered the new reservation to 8 lines, against doc/interface.rst's rule that ``D`` never goes below 0. The next room was then one line larger, and a stream could send a 17th line: a probe of the ``contention`` run with the two-leader load started one cycle late (seed 1) saw a line of thread 2 leave with 17 lines ahead in cycle 30,091. The assertion ``res_reserved`` checks that a visit that takes a fetch leaves at least 9 lines in ``dist``; the planted fault ``dist_use_before_reservation`` (``c7f1cb1``'s formula) stops the ``workload`` run on it (section Tests of the RTL repairs).
+
+The RTL of ``c7f1cb1`` is the RTL of release 1.4 (commit ``44daa80``) with three changes, all in ``ipf_lag_est``:
 
 - Commit ``7549c78`` puts each context's accumulators, wake, waiting, page-valid and part flops (18 a context, 1,152 in all) behind a clock gate, opened by reset and by the context's events, to cut the clock power of these flops, which otherwise load in every cycle. The next value is formed in full, and the assertion ``state_hold`` checks in every bench cycle that a closed gate holds exactly what the flops would load; the planted fault ``state_gate_no_use1`` (the gate misses a first use on lane 1) stops the ``smoke`` run on it. ``make rtl-equiv`` proves the module at ``7549c78`` sequentially equivalent to its ``44daa80`` version: 6,253 points proven and none unproven.
 - Commit ``e48f095`` repairs the visit choice (section Lag estimator, Visits). In ``44daa80`` a granted fetch took the visit of its cycle ahead of the sweep and the pending round robin, so with a fetch in nearly every cycle a stream waiting at the newest record resumed up to thousands of cycles late and a lapped stream was freed late. The repair changes the behaviour, so it has no equivalence proof; it has the tests ``wake_under_fetches`` and ``lapped_under_fetches`` (section Tests of the RTL repairs).
 - Commit ``c7f1cb1`` groups the clock gates of ``7549c78`` by thread: one gate for the flops of a thread's 8 contexts, opened by reset and by any event whose context belongs to the thread, matched on the context's thread bits before the generation check. The 64 gates of ``7549c78`` took the gated branch of the clock tree one buffer level deeper: at the tree stage of the first release 1.5 build (``e48f095``) flops arrived from 274.3 to 353.7 ps at SS, against 276.5 to 313.8 ps in release 1.4, past the 30 ps skew and 300 ps insertion limits (``runs/release1_5.rst``). In the bench's ``workload`` run a thread's gate is open in 25% of the cycles, where a context's events come in 9.5%. ``make rtl-equiv`` proves the module at ``c7f1cb1`` sequentially equivalent to its ``e48f095`` version: 7,606 points proven and none unproven.
 
-``make rtl-equiv`` (``scripts/rtl_equiv.sh``) also proves the earlier structure-only changes sequentially equivalent with Yosys (``equiv_make``, ``equiv_simple`` and ``equiv_induct`` over 2 steps, every output and state register matched by name): ``ipf_issue_lane`` and ``ipf_regfile`` of the frozen RTL against their ``7b1b5f9`` versions (1,112 and 664 points), and ``ipf_lag_est`` of ``44daa80`` against ``7b1b5f9`` (5,495 points). ``make rtl-equiv-tests`` shows the proof failing, with 832 points unproven, on a copy of the gated lag estimator whose open does not clear the accumulators. The proof models the clock-gate wrapper as a plain clock and compares the gates' enables by name; ``state_hold`` and the bench, coverage and mutant runs cover the gates themselves. ``make rtl-equiv`` at ``c7f1cb1``: every proof passed.
+``make rtl-equiv`` (``scripts/rtl_equiv.sh``) also proves the earlier structure-only changes sequentially equivalent with Yosys (``equiv_make``, ``equiv_simple`` and ``equiv_induct`` over 2 steps, every output and state register matched by name): ``ipf_issue_lane`` and ``ipf_regfile`` of the frozen RTL against their ``7b1b5f9`` versions (1,112 and 664 points), and ``ipf_lag_est`` of ``44daa80`` against ``7b1b5f9`` (5,495 points). ``make rtl-equiv-tests`` shows the proof failing, with 832 points unproven, on a copy of the gated lag estimator whose open does not clear the accumulators. The proof models the clock-gate wrapper as a plain clock and compares the gates' enables by name; ``state_hold`` and the bench, coverage and mutant runs cover the gates themselves. ``make rtl-equiv`` at ``c7f1cb1``: every proof passed. Since ``3e89af8`` the proof of the thread gates runs on the module's version at ``c7f1cb1``, since the counter repair changes the behaviour of ``rtl/``.
 The RTL of release 1.3 (``7b1b5f9``), and so the frozen RTL, repairs three faults against the RTL of releases 1.0 and 1.1 (commit ``4d8d6c4``): a register access repeated by a core reset, a request in the first cycle of BIST, and a distance counter that stopped streams of short records at 8 lines ahead. Against the first repair of the distance counter (commit ``a3f2fc0``, RTL of the release 1.2 build, not signed off) it repairs three more: a stream that reached 16 lines ahead fetched again after a first use that came before its next update, a sustained load gave about one prefetch per cycle instead of two, and 12 flops per context that the first repair added. Each repair has a test of its own (section Tests of the RTL repairs).
+The RTL of ``3e89af8`` repairs one more fault of ``c7f1cb1``, the order of the counter's update above.
 A later RTL change needs a reason from a report, a review or a failing test, named in its commit message.

@@ -2,18 +2,21 @@
 
 Osimo-IPF is the temporal instruction-stream prefetcher on the shared L2 of one server core cluster.
 It logs the instruction misses of one or two leader threads, and when a trailing thread misses on a logged line it replays the leader's records ahead of the trailer as prefetch requests to the L2 fill arbiter.
-The block is one flat level, `osimo_ipf`, in ASAP7 at 850 MHz, with 12 SRAM macros and about 61,600 cells after synthesis of the frozen RTL (61,627 in release 1.5; release 1.4's RTL gave 61,064 and release 1.3's 64,495).
+The block is one flat level, `osimo_ipf`, in ASAP7 at 850 MHz, with 12 SRAM macros and about 61,600 cells after synthesis (61,627 in release 1.5; release 1.4's RTL gave 61,064 and release 1.3's 64,495).
 
 ![Routed layout of release 1.5](runs/layout_release1_5.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the review of the plan is in [doc/design_review.rst](doc/design_review.rst), and the notes for chip integration are in [doc/integration.rst](doc/integration.rst).
-Runs of the flow are recorded in [runs/runs.rst](runs/runs.rst). The design of record is release 1.5 ([runs/release1_5.rst](runs/release1_5.rst)), the layout of the frozen RTL `c7f1cb1`. It is signed off. Release 1.4 ([runs/release1_4.rst](runs/release1_4.rst)), the layout of the RTL `44daa80`, was signed off before it.
-The RTL is frozen at commit `c7f1cb1` (doc/plan.rst, section RTL freeze). It is release 1.4's RTL (`44daa80`) with two changes in the lag estimator: clock gates on the per-context accumulators and flags, one gate per thread (`7549c78` and `c7f1cb1`, each proved equivalent to the RTL before it by `make rtl-equiv`), to cut the clock power of 1,152 flops that loaded in every cycle; and a repair of the visit slots (`e48f095`): in release 1.4's RTL a fetch in nearly every cycle took every visit, so a stream waiting at the newest record resumed up to 2,480 cycles late and a lapped stream was freed up to 1,618 cycles late (bench cases `wake_under_fetches` and `lapped_under_fetches`, which fail on `44daa80` and pass on the frozen RTL). The RTL of release 1.3, and so the frozen RTL, repairs three faults of the RTL of releases 1.0 and 1.1 (`4d8d6c4`) and three faults of the first repair of the distance counter (`a3f2fc0`), each with a test of its own.
+Runs of the flow are recorded in [runs/runs.rst](runs/runs.rst). The design of record is release 1.5 ([runs/release1_5.rst](runs/release1_5.rst)), the layout of the RTL `c7f1cb1`. It is signed off. Release 1.4 ([runs/release1_4.rst](runs/release1_4.rst)), the layout of the RTL `44daa80`, was signed off before it.
+The RTL is frozen at commit `3e89af8` for release 1.6, which is not yet laid out (doc/plan.rst, section RTL freeze). It is `c7f1cb1` with one repair of the distance counter: a visit's releases and first uses are taken off, clamped at 0, before its reservation is added, so a first use that comes while the count is 0 is lost, as doc/interface.rst says; `c7f1cb1` netted it against the reservation of the same visit, and a stream could then send a 17th line. The assertion `res_reserved` and the planted fault `dist_use_before_reservation` hold the repair.
+`c7f1cb1` is release 1.4's RTL (`44daa80`) with two changes in the lag estimator: clock gates on the per-context accumulators and flags, one gate per thread (`7549c78` and `c7f1cb1`, each proved equivalent to the RTL before it by `make rtl-equiv`), to cut the clock power of 1,152 flops that loaded in every cycle; and a repair of the visit slots (`e48f095`): in release 1.4's RTL a fetch in nearly every cycle took every visit, so a stream waiting at the newest record resumed up to 2,480 cycles late and a lapped stream was freed up to 1,618 cycles late (bench cases `wake_under_fetches` and `lapped_under_fetches`, which fail on `44daa80` and pass on `c7f1cb1`). The RTL of release 1.3, and so `c7f1cb1`, repairs three faults of the RTL of releases 1.0 and 1.1 (`4d8d6c4`) and three faults of the first repair of the distance counter (`a3f2fc0`), each with a test of its own.
 The ECO runs in three rounds (`flow/eco.tcl`, `flow/eco_round3.tcl`). Round 3 trims the clock skew by the Vt of leaf clock buffers, gives a stronger driver to each net that misses a slew or capacitance limit in round 2's extraction, and since `02341ba` puts a hold buffer at each endpoint below 2 ps of hold slack at FF in that extraction: in release 1.5, round 2's hold repair read `u_hist_b0.u_ram/wd_in[55]` as met after a move that it took back, and its extraction read -3.13 ps there.
 
 ## Status
 
-The design of record is release 1.5, release commit `232e3b5` ([runs/release1_5.rst](runs/release1_5.rst)), the layout of the frozen RTL `c7f1cb1`. **It is signed off**: `make release NUM_CORES=8` at `232e3b5` ended `SIGNOFF PASS osimo_ipf: 30 passed; not applicable: lock, frozen, antenna, levels` under `signoff run --release`, with `rebuilt` 8 of 8, `faults` 19 of 19 and `record` 38 of 38 (4,510 s at 8 threads).
+The RTL in the tree, frozen at `3e89af8` for release 1.6, repairs the order of the distance counter's update (above); its layout is not yet made, so nothing in this section or in the table below describes it.
+
+The design of record is release 1.5, release commit `232e3b5` ([runs/release1_5.rst](runs/release1_5.rst)), the layout of the RTL `c7f1cb1`. **It is signed off**: `make release NUM_CORES=8` at `232e3b5` ended `SIGNOFF PASS osimo_ipf: 30 passed; not applicable: lock, frozen, antenna, levels` under `signoff run --release`, with `rebuilt` 8 of 8, `faults` 19 of 19 and `record` 38 of 38 (4,510 s at 8 threads).
 It was built by `make eco NUM_CORES=8` from a fresh clone of `c7f1cb1` with an empty `build/`, continued at `23eec68` (no input of a flow stage changed) and at `02341ba` (ECO round 3 with hold buffers), with no router marker (ECO database SHA-256 `e08f9c81...`). Its views, `runs/signoff.csv`, activity files and layout picture were committed as `232e3b5`, which changes no input of a flow stage, and the release run in the same clone redid no flow stage.
 `lock` is not applicable in that clone, which has no locked limits beside it; `signoff run --only lock` in the main checkout at `232e3b5` passed 2 of 2.
 Every figure in the table below comes from that build: the sign-off figures from its runs (`runs/signoff.csv`), the others from the project's scripts in its `make signoff` and `make release`.
@@ -59,10 +62,10 @@ Open items:
 
 - Size: the block is over the requirements' size of about 50,000 standard cells, and over release 1.1's figures: 61,627 cells after synthesis against 61,106, and 62,015 standard cells after the ECO against 60,251 (+1,764: 234 more flops, 142 more clock-tree cells from the thread gates' branch, 242 more hold buffers and 1,104 more setup and electrical repair cells), 8,632.7 um2 against 8,384.7 um2. Release 1.4 had 60,961 cells. No attempt at the size has been made on the frozen RTL beyond the flow's own repair settings ([runs/release1_5.rst](runs/release1_5.rst)).
 - The two-leader load sends 1.998 prefetches per cycle at the bench's default start (3,995 requests in 2,000 cycles) against 2.000 (3,999) on release 1.4's RTL. The bench's bound is 1.95. A probe of the contention run, with the load's start delayed by 0 to 15 cycles (bench copies outside the repository, seed 1), gave 3,994 to 4,000 requests on both RTLs, 3,997.6 on average on each: the figure depends on the start cycle, and the visit-slot repair does not lower it on average. A lane idles when all four trailer streams are stopped (resumed by their thread's recovering miss, one every 4 cycles) or have two records in flight, after its last fetches went to the other lane.
-- The same probe found a weakness that the bench's default start does not show: with some start delays the lines-ahead check of the two-leader load fails after the load ends, against the limit of 16 (frozen RTL: delays 1, 3 and 14; release 1.4's RTL: delays 4, 6, 10, 12, 13 and 14). Two causes were traced on the frozen RTL, seed 1:
-  - Delay 1 (17 lines ahead of thread 2, a line sent in cycle 30,091): an RTL fault by doc/interface.rst's rule. A first use that comes while the stream's count D is 0 should be dropped ("D never goes below 0"). The lag estimator takes it in the same update as the next reservation, D = max(0, D + reserved - used), as doc/plan.rst's formula sums a visit's events before the clamp. The use is thus netted against the reservation, the next fetch gets a room one line larger, the stream does not stop at 16, and one more record is fetched. Release 1.4's RTL has the same update; its failing delays were not traced.
-  - Delays 3 and 14 (23 and 19 lines ahead): a fault of the bench's count. After a recovering miss the RTL forgets lines queued before the miss, as doc/interface.rst says; the bench leaves out only the first such record and counts the lines of the next one.
-  No test in the repository holds these inputs yet.
+- The same probe found a weakness that the bench's default start does not show: with some start delays the lines-ahead check of the two-leader load fails after the load ends, against the limit of 16 (release 1.5's RTL `c7f1cb1`: delays 1, 3 and 14; release 1.4's RTL: delays 4, 6, 10, 12, 13 and 14). Two causes were traced on `c7f1cb1`, seed 1:
+  - Delay 1 (17 lines ahead of thread 2, a line sent in cycle 30,091): an RTL fault by doc/interface.rst's rule that the count D never goes below 0. The lag estimator took a first use that came while D was 0 in the same update as the next reservation, D = max(0, D + reserved - used), so the use was netted against the reservation, the next fetch got a room one line larger and the stream did not stop at 16. The RTL of `3e89af8` repairs it (assertion `res_reserved`, planted fault `dist_use_before_reservation`); release 1.5 has the fault, and release 1.6, its layout, is not yet made. Release 1.4's RTL has the same update; its failing delays were not traced.
+  - Delays 3 and 14 (23 and 19 lines ahead): a fault of the bench's count, open. After a recovering miss the RTL forgets lines queued before the miss, as doc/interface.rst says; the bench leaves out only the first record after the last one that sent a line, and a trace of another start on `3e89af8` showed two records expanded before the miss and sent after it. A bench copy that leaves out two records passed at the four phases of the visit frame on `c7f1cb1` and failed once (17 lines of thread 3) on `3e89af8`, which was not traced; it also hides lines of records fetched after the miss, which the ports cannot tell apart. The bench is not changed.
+  No test in the repository holds the delayed-start inputs.
 - The thinnest margins of release 1.5 are hold at FF, +3.3 ps (`u_mbist.checkerboard` to the scan input of `u_logger.seq1[0]`), and setup at SS, +12.0 ps (`u_lag_est.acc_rel[23]` to the read address of `u_ctx_b.u_ram`).
 - ECO round 2's `repair_timing -hold` can read an endpoint as repaired after a move that it takes back, with the nets around the move left on their global-route estimate. Round 3's hold buffers (`02341ba`) catch what the extraction then shows; round 2's own hold repair is not changed.
 - The ECO's round 1 routes the whole block again after its changes (`2c30f8f`): an incremental route of the clock nets that the trim changes left router markers that did not clear ([runs/run10.rst](runs/run10.rst)). Round 1 takes about 72 to 78 min instead of about 30, and its new clock wires undo part of the trim, which round 3 then trims by Vt.
