@@ -159,5 +159,15 @@ Figures that rest on the SRAMs' typical-only Liberty view are estimates.
      - 0 router markers after the main route and after each ECO round
      - 62,015 after the ECO (61,627 after synthesis)
      - 16,123 with macros (8,633 without)
+   * - 1.6 build
+     - 3e89af8 (RTL frozen for release 1.6), flow of 02341ba, from a fresh clone
+     - main route and ECO rounds 1 and 2; round 3 stopped with FLW-0093 on net12403 (122 loads on the strongest buffer); no record or release run (runs/release1_6.rst)
+     - +14.7 at global route, -12.2 routed (flow view), -13.17 after ECO round 1, +9.61 after round 2 (flow view, SS)
+     - 0
+     - -1.53 after round 1, +3.55 after round 2 (flow view, FF)
+     - 0
+     - 0 router markers after the main route and after rounds 1 and 2
+     - not measured after the ECO (61,529 after synthesis)
+     - not measured
 
-Records: ``run1.rst`` (size and the first long path), ``run2.rst`` (flow constraints and hold repair), ``run3.rst`` (the first full pass), ``run4.rst`` (runs 4 and 5: the power grid and the balanced tree), ``run6.rst`` (run 6: the release run from a clean checkout), ``release1.rst`` (release 1.0: run 6 rebuilt by ``make release`` at ``d50f24e`` and held to the release bars), ``run7.rst`` (run 7: hold buffers by path, scan chains by leaf, the clock trim, and the figures of release 1.1's targets), ``run9.rst`` (run 9: the first build of release 1.1 from a fresh clone, its sign-off failure on slack after the ECO, the second ECO round, and the attempts at the power targets, among them the clock-gate trial), ``release1_1.rst`` (release 1.1: the Vt recovery, the release build, its record run, and the before-and-after table against release 1.0; not signed off under ``--release``). ``run10.rst`` (run 10: the first build of the repaired RTL, stopped in ECO round 1 by router markers, and the cause), ``release1_2.rst`` (the release 1.2 build: run 10 continued with the whole-block route in ECO round 1, its record run and the throughput miss under the virus load; not signed off), ``release1_3.rst`` (release 1.3: the build of the RTL ``7b1b5f9``, its record run, and its release run at ``1b9fd4c``, signed off), ``release1_4.rst`` (release 1.4: the build of the RTL ``44daa80``, ECO round 3, its record run, and its release run at ``74c1b51``, signed off), ``release1_5.rst`` (release 1.5: the build of the frozen RTL ``c7f1cb1``, the first build with a gate per context and its deeper clock tree, the build with a gate per thread, the hold buffers of ECO round 3, its record run, and its release run at ``232e3b5``; signed off; the design of record).
+Records: ``run1.rst`` (size and the first long path), ``run2.rst`` (flow constraints and hold repair), ``run3.rst`` (the first full pass), ``run4.rst`` (runs 4 and 5: the power grid and the balanced tree), ``run6.rst`` (run 6: the release run from a clean checkout), ``release1.rst`` (release 1.0: run 6 rebuilt by ``make release`` at ``d50f24e`` and held to the release bars), ``run7.rst`` (run 7: hold buffers by path, scan chains by leaf, the clock trim, and the figures of release 1.1's targets), ``run9.rst`` (run 9: the first build of release 1.1 from a fresh clone, its sign-off failure on slack after the ECO, the second ECO round, and the attempts at the power targets, among them the clock-gate trial), ``release1_1.rst`` (release 1.1: the Vt recovery, the release build, its record run, and the before-and-after table against release 1.0; not signed off under ``--release``). ``run10.rst`` (run 10: the first build of the repaired RTL, stopped in ECO round 1 by router markers, and the cause), ``release1_2.rst`` (the release 1.2 build: run 10 continued with the whole-block route in ECO round 1, its record run and the throughput miss under the virus load; not signed off), ``release1_3.rst`` (release 1.3: the build of the RTL ``7b1b5f9``, its record run, and its release run at ``1b9fd4c``, signed off), ``release1_4.rst`` (release 1.4: the build of the RTL ``44daa80``, ECO round 3, its record run, and its release run at ``74c1b51``, signed off), ``release1_5.rst`` (release 1.5: the build of the RTL ``c7f1cb1``, the first build with a gate per context and its deeper clock tree, the build with a gate per thread, the hold buffers of ECO round 3, its record run, and its release run at ``232e3b5``; signed off; the design of record), ``release1_6.rst`` (the release 1.6 build of the RTL ``3e89af8``: main route and ECO rounds 1 and 2; round 3 stopped on a net that its strongest driver cannot repair; not signed off).

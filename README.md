@@ -14,7 +14,7 @@ The ECO runs in three rounds (`flow/eco.tcl`, `flow/eco_round3.tcl`). Round 3 tr
 
 ## Status
 
-The RTL in the tree, frozen at `3e89af8` for release 1.6, repairs the order of the distance counter's update (above); its layout is not yet made, so nothing in this section or in the table below describes it.
+The RTL in the tree, frozen at `3e89af8` for release 1.6, repairs the order of the distance counter's update (above). Its build ([runs/release1_6.rst](runs/release1_6.rst)), `make eco NUM_CORES=8` in a fresh clone of `3e89af8`, ran the main route (0 router markers) and ECO rounds 1 and 2 (setup +9.61 ps at SS and hold +3.55 ps at FF in the flow's view after round 2). ECO round 3 stopped with `FLW-0093`: one net (`net12403`, 122 loads) misses a slew or capacitance limit in round 2's extraction while its driver is already the strongest buffer, and round 3 only resizes drivers. The build has no final database, record run or release run, so nothing in this section or in the table below describes it. Synthesis of `3e89af8` gave 61,529 cells (release 1.5: 61,627).
 
 The design of record is release 1.5, release commit `232e3b5` ([runs/release1_5.rst](runs/release1_5.rst)), the layout of the RTL `c7f1cb1`. **It is signed off**: `make release NUM_CORES=8` at `232e3b5` ended `SIGNOFF PASS osimo_ipf: 30 passed; not applicable: lock, frozen, antenna, levels` under `signoff run --release`, with `rebuilt` 8 of 8, `faults` 19 of 19 and `record` 38 of 38 (4,510 s at 8 threads).
 It was built by `make eco NUM_CORES=8` from a fresh clone of `c7f1cb1` with an empty `build/`, continued at `23eec68` (no input of a flow stage changed) and at `02341ba` (ECO round 3 with hold buffers), with no router marker (ECO database SHA-256 `e08f9c81...`). Its views, `runs/signoff.csv`, activity files and layout picture were committed as `232e3b5`, which changes no input of a flow stage, and the release run in the same clone redid no flow stage.
@@ -66,6 +66,7 @@ Open items:
   - Delay 1 (17 lines ahead of thread 2, a line sent in cycle 30,091): an RTL fault by doc/interface.rst's rule that the count D never goes below 0. The lag estimator took a first use that came while D was 0 in the same update as the next reservation, D = max(0, D + reserved - used), so the use was netted against the reservation, the next fetch got a room one line larger and the stream did not stop at 16. The RTL of `3e89af8` repairs it (assertion `res_reserved`, planted fault `dist_use_before_reservation`); release 1.5 has the fault, and release 1.6, its layout, is not yet made. Release 1.4's RTL has the same update; its failing delays were not traced.
   - Delays 3 and 14 (23 and 19 lines ahead): a fault of the bench's count, open. After a recovering miss the RTL forgets lines queued before the miss, as doc/interface.rst says; the bench leaves out only the first record after the last one that sent a line, and a trace of another start on `3e89af8` showed two records expanded before the miss and sent after it. A bench copy that leaves out two records passed at the four phases of the visit frame on `c7f1cb1` and failed once (17 lines of thread 3) on `3e89af8`, which was not traced; it also hides lines of records fetched after the miss, which the ports cannot tell apart. The bench is not changed.
   No test in the repository holds the delayed-start inputs.
+- Release 1.6 (RTL `3e89af8`) is not laid out to the end: ECO round 3 of its build stops on a net that its strongest driver cannot bring within its limit ([runs/release1_6.rst](runs/release1_6.rst)). Splitting such a net's loads over two drivers is not yet in the ECO.
 - The thinnest margins of release 1.5 are hold at FF, +3.3 ps (`u_mbist.checkerboard` to the scan input of `u_logger.seq1[0]`), and setup at SS, +12.0 ps (`u_lag_est.acc_rel[23]` to the read address of `u_ctx_b.u_ram`).
 - ECO round 2's `repair_timing -hold` can read an endpoint as repaired after a move that it takes back, with the nets around the move left on their global-route estimate. Round 3's hold buffers (`02341ba`) catch what the extraction then shows; round 2's own hold repair is not changed.
 - The ECO's round 1 routes the whole block again after its changes (`2c30f8f`): an incremental route of the clock nets that the trim changes left router markers that did not clear ([runs/run10.rst](runs/run10.rst)). Round 1 takes about 72 to 78 min instead of about 30, and its new clock wires undo part of the trim, which round 3 then trims by Vt.
