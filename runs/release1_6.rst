@@ -57,13 +57,17 @@ ECO
        32.0 ps) to 274.1 to 300.2 ps (26.1 ps) at SS; 0 endpoints below 2 ps of hold slack at FF; 1 net misses a
        slew or capacitance limit in round 2's extraction
      - not reached
-     - the round stopped with ``FLW-0093``: net ``net12403`` (one driver, 122 loads, all ``OA211x2_ASAP7_75t_SL``
-       inputs within about 15 by 13 um) is driven by ``BUFx24_ASAP7_75t_SL``, the strongest buffer, so no
-       stronger driver rids it of its miss
+     - the round stopped with ``FLW-0093``: net ``net12403`` (one driver, 122 loads within about 15 by 13 um) is
+       driven by ``BUFx24_ASAP7_75t_SL``, the strongest buffer of its Vt, so no stronger driver rids it of its
+       slew miss
 
-The build stops there. Round 3 resizes drivers only; a net whose strongest driver still misses its limit needs
-its loads split over two drivers, which no ECO round does yet. The limit that the net misses (slew or
-capacitance, and by how much) is not yet read. Not run on this build: the rest of round 3, the final report and
+The build stops there. A scratch session that read round 2's database and extraction (``report_check_types``
+and ``report_net``, outside the repository) shows the miss: slew at the net's loads up to 332.3 ps at SS and
+365.0 ps at FF (``_075193_/A``) against the 320 ps limit, 20 load pins over at SS; no capacitance miss. The driver
+is ``wire12406``, a ``BUFx24_ASAP7_75t_SL`` that the placement repair put in for wire length, at (159, 53) um; the
+net has 122 loads and 86.5 to 105.3 fF at SS (57.3 to 76.2 fF of pins, 29.1 fF of wire). Round 3 resizes drivers
+only; a net whose strongest driver still misses its limit needs its loads split over two drivers, which no ECO
+round does yet. Not run on this build: the rest of round 3, the final report and
 GDS, the record run, ``make signoff`` and ``make release``.
 
 Open

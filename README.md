@@ -14,7 +14,7 @@ The ECO runs in three rounds (`flow/eco.tcl`, `flow/eco_round3.tcl`). Round 3 tr
 
 ## Status
 
-The RTL in the tree, frozen at `3e89af8` for release 1.6, repairs the order of the distance counter's update (above). Its build ([runs/release1_6.rst](runs/release1_6.rst)), `make eco NUM_CORES=8` in a fresh clone of `3e89af8`, ran the main route (0 router markers) and ECO rounds 1 and 2 (setup +9.61 ps at SS and hold +3.55 ps at FF in the flow's view after round 2). ECO round 3 stopped with `FLW-0093`: one net (`net12403`, 122 loads) misses a slew or capacitance limit in round 2's extraction while its driver is already the strongest buffer, and round 3 only resizes drivers. The build has no final database, record run or release run, so nothing in this section or in the table below describes it. Synthesis of `3e89af8` gave 61,529 cells (release 1.5: 61,627).
+The RTL in the tree, frozen at `3e89af8` for release 1.6, repairs the order of the distance counter's update (above). Its build ([runs/release1_6.rst](runs/release1_6.rst)), `make eco NUM_CORES=8` in a fresh clone of `3e89af8`, ran the main route (0 router markers) and ECO rounds 1 and 2 (setup +9.61 ps at SS and hold +3.55 ps at FF in the flow's view after round 2). ECO round 3 stopped with `FLW-0093`: one net (`net12403`, 122 loads) misses the 320 ps slew limit in round 2's extraction (332.3 ps at SS, 365.0 ps at FF) while its driver is already the strongest buffer of its Vt, and round 3 only resizes drivers. The build has no final database, record run or release run, so nothing in this section or in the table below describes it. Synthesis of `3e89af8` gave 61,529 cells (release 1.5: 61,627).
 
 The design of record is release 1.5, release commit `232e3b5` ([runs/release1_5.rst](runs/release1_5.rst)), the layout of the RTL `c7f1cb1`. **It is signed off**: `make release NUM_CORES=8` at `232e3b5` ended `SIGNOFF PASS osimo_ipf: 30 passed; not applicable: lock, frozen, antenna, levels` under `signoff run --release`, with `rebuilt` 8 of 8, `faults` 19 of 19 and `record` 38 of 38 (4,510 s at 8 threads).
 It was built by `make eco NUM_CORES=8` from a fresh clone of `c7f1cb1` with an empty `build/`, continued at `23eec68` (no input of a flow stage changed) and at `02341ba` (ECO round 3 with hold buffers), with no router marker (ECO database SHA-256 `e08f9c81...`). Its views, `runs/signoff.csv`, activity files and layout picture were committed as `232e3b5`, which changes no input of a flow stage, and the release run in the same clone redid no flow stage.
