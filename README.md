@@ -8,7 +8,7 @@ The block is one flat level, `osimo_ipf`, in ASAP7 at 850 MHz, with 12 SRAM macr
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the review of the plan is in [doc/design_review.rst](doc/design_review.rst), and the notes for chip integration are in [doc/integration.rst](doc/integration.rst).
 Runs of the flow are recorded in [runs/runs.rst](runs/runs.rst). The design of record is release 1.5 ([runs/release1_5.rst](runs/release1_5.rst)), the layout of the RTL `c7f1cb1`. It is signed off. Release 1.4 ([runs/release1_4.rst](runs/release1_4.rst)), the layout of the RTL `44daa80`, was signed off before it.
-The RTL is frozen at commit `3e89af8` for release 1.6, which is not yet laid out (doc/plan.rst, section RTL freeze). It is `c7f1cb1` with one repair of the distance counter: a visit's releases and first uses are taken off, clamped at 0, before its reservation is added, so a first use that comes while the count is 0 is lost, as doc/interface.rst says; `c7f1cb1` netted it against the reservation of the same visit, and a stream could then send a 17th line. The assertion `res_reserved` and the planted fault `dist_use_before_reservation` hold the repair.
+The RTL is frozen at commit `3e89af8` for release 1.6, whose layout is not finished (doc/plan.rst, section RTL freeze). It is `c7f1cb1` with one repair of the distance counter: a visit's releases and first uses are taken off, clamped at 0, before its reservation is added, so a first use that comes while the count is 0 is lost, as doc/interface.rst says; `c7f1cb1` netted it against the reservation of the same visit, and a stream could then send a 17th line. The assertion `res_reserved` and the planted fault `dist_use_before_reservation` hold the repair.
 `c7f1cb1` is release 1.4's RTL (`44daa80`) with two changes in the lag estimator: clock gates on the per-context accumulators and flags, one gate per thread (`7549c78` and `c7f1cb1`, each proved equivalent to the RTL before it by `make rtl-equiv`), to cut the clock power of 1,152 flops that loaded in every cycle; and a repair of the visit slots (`e48f095`): in release 1.4's RTL a fetch in nearly every cycle took every visit, so a stream waiting at the newest record resumed up to 2,480 cycles late and a lapped stream was freed up to 1,618 cycles late (bench cases `wake_under_fetches` and `lapped_under_fetches`, which fail on `44daa80` and pass on `c7f1cb1`). The RTL of release 1.3, and so `c7f1cb1`, repairs three faults of the RTL of releases 1.0 and 1.1 (`4d8d6c4`) and three faults of the first repair of the distance counter (`a3f2fc0`), each with a test of its own.
 The ECO runs in three rounds (`flow/eco.tcl`, `flow/eco_round3.tcl`). Round 3 trims the clock skew by the Vt of leaf clock buffers, gives a stronger driver to each net that misses a slew or capacitance limit in round 2's extraction, and since `02341ba` puts a hold buffer at each endpoint below 2 ps of hold slack at FF in that extraction: in release 1.5, round 2's hold repair read `u_hist_b0.u_ram/wd_in[55]` as met after a move that it took back, and its extraction read -3.13 ps there.
 
